@@ -1,0 +1,607 @@
+Buckbean-PTU interface specification
+=====================================
+
+The protocol trace and assertion unit (PTU) takes one handler transition per cycle from each of the four protocol engines of the node controller. It stores every transition, compressed, in a 1,024-line trace buffer, checks each one against a rule table for its engine, compares exclusive grants across engines, and raises ``freeze`` with an 8-bit cause when a trigger fires. Software reaches the rules, the trigger setup, the counters and the trace over AXI4-Lite.
+
+This document gives everything that can be seen at the ports and registers. Where two requests can meet on one address or resource, it gives the outcome, or says that the order is free.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 833 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - core reset, active low
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - AXI reset, active low
+   * - ``axi_clk_phase``
+     - in
+     - 1
+     - ``clk``
+     - phase of the parent's 600 MHz clock (see Clocks)
+   * - ``time_sync``
+     - in
+     - 1
+     - ``clk``
+     - time-base sync pulse
+   * - ``trcN_valid``, N = 0..3
+     - in
+     - 1
+     - ``clk``
+     - a transition of engine N is on ``trcN_data`` in this cycle
+   * - ``trcN_data``
+     - in
+     - 112
+     - ``clk``
+     - transition word
+   * - ``freeze``
+     - out
+     - 1
+     - ``clk``
+     - freeze request to the hub's freeze controller
+   * - ``freeze_cause``
+     - out
+     - 8
+     - ``clk``
+     - cause of the freeze, 0 while ``freeze`` is low
+   * - ``axi_awaddr``, ``axi_araddr``
+     - in
+     - 16
+     - ``axi_clk``
+     - byte address
+   * - ``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid``, ``axi_bready``, ``axi_rready``
+     - in
+     - 1
+     - ``axi_clk``
+     - AXI4-Lite handshakes
+   * - ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``, ``axi_rvalid``
+     - out
+     - 1
+     - ``axi_clk``
+     - AXI4-Lite handshakes
+   * - ``axi_wdata``
+     - in
+     - 32
+     - ``axi_clk``
+     - write data
+   * - ``axi_wstrb``
+     - in
+     - 4
+     - ``axi_clk``
+     - write strobes, must be all ones
+   * - ``axi_rdata``
+     - out
+     - 32
+     - ``axi_clk``
+     - read data
+   * - ``axi_bresp``, ``axi_rresp``
+     - out
+     - 2
+     - ``axi_clk``
+     - OKAY (00) or SLVERR (10)
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - ``clk``
+     - scan controls, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     - ``clk``
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - ``clk``
+     - scan chain outputs
+
+Clocks
+------
+
+``clk`` is the core clock, half the 2.4 GHz DRAM clock. ``axi_clk`` is made inside the block from ``clk`` and runs at 600 MHz, in phase with the parent's 600 MHz clock.
+
+The chip's clock generator drives ``axi_clk_phase`` high in the ``clk`` cycle that begins at each rising edge of its own 600 MHz clock, and low in the other cycle. The PTU registers the pin and uses the registered value as the enable of the clock gate that makes ``axi_clk``. The gate passes the ``clk`` edge that follows, so ``axi_clk`` rises at the parent's 600 MHz rising edges, from the second one after ``axi_clk_phase`` starts toggling. All AXI inputs are sampled, and all AXI outputs change, only at those edges. The AXI clock needs no reset and keeps running through either reset.
+
+In test mode (``test_mode`` high) the gate is open and ``axi_clk`` follows every ``clk`` edge.
+
+Resets
+------
+
+Each reset pin is asynchronous and is synchronized inside the block. All registers use synchronous reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Synchronizer
+     - Minimum low time
+     - What it clears
+   * - ``rst_n``
+     - four flops on ``clk``
+     - 16 ``clk`` cycles
+     - every register of the core: capture, time base, encoders, packer, trace store state, rule lanes, grant window, trigger, counters, control registers
+   * - ``axi_rst_n``
+     - two flops on ``axi_clk``
+     - 16 ``clk`` cycles (8 ``axi_clk`` cycles)
+     - the AXI slave and the request and response registers between it and the core
+
+The contents of the SRAMs (rule tables and trace lines) are not cleared by either reset, and are undefined after power-up.
+
+Core reset alone (``rst_n`` low, ``axi_rst_n`` high):
+
+* The AXI slave drops ``axi_arready``, ``axi_awready`` and ``axi_wready`` from the second ``clk`` edge after ``rst_n`` is sampled low, one AXI cycle before the core is cleared, and keeps them low until the core leaves reset. No address is accepted into a core that is about to reset or is in reset.
+* An access that the slave accepted before that point and has not answered is answered with SLVERR (read data 0).
+* Transitions on the ports are neither recorded nor checked while the core is in reset. ``freeze`` and ``freeze_cause`` are 0.
+* After reset every register holds its reset value (see Register map). Checking and tracing are disabled, the grant window is empty, all counters are 0, and the time counter starts at 0.
+
+AXI reset alone (``axi_rst_n`` low, ``rst_n`` high):
+
+* The slave drops all three READY signals, ``axi_rvalid`` and ``axi_bvalid``, and forgets every access it holds. A read that is still pending in the core is dropped and its data is never returned. A write that the core has already started may take effect.
+* The core keeps tracing and checking, and ``freeze`` is unaffected.
+
+Both resets together clear both domains. Each domain leaves reset on its own, and the slave accepts an address only once both are out of reset. The first access offered in the first ``axi_clk`` cycle after both resets end is accepted and completes normally.
+
+Transition word
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 111:96
+     - handler
+   * - 95:92
+     - state before
+   * - 91:88
+     - state after
+   * - 87:84
+     - incoming message type
+   * - 83:80
+     - outgoing message type
+   * - 79:40
+     - line address
+   * - 39:32
+     - sharer count
+   * - 31:24
+     - ack count
+   * - 23:0
+     - transaction ID
+
+A transition is taken whenever ``trcN_valid`` is high at a rising ``clk`` edge. The PTU never stalls an engine. The rule index of a transition is {state before, incoming message type}.
+
+Time base
+---------
+
+The time counter C is 48 bits wide and advances by one every ``clk`` cycle. It is 0 in the first cycle after the core reset ends. When ``time_sync`` is high in cycle c, the counter holds the value of TIME_SYNC_VALUE in cycle c+2 and counts on from there. A sync in the same cycle as a write of TIME_SYNC_VALUE loads the old value.
+
+The timestamp of a transition is the value of C in the cycle in which the transition is on its port.
+
+Trace records
+-------------
+
+Each traced transition becomes one record of 2 to 22 bytes. A record is delta-encoded against the previous record of the same engine in the trace, or sent whole.
+
+The first two bytes form the header:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Bits
+     - Meaning
+   * - H0
+     - 7:3
+     - length of the record in bytes, header included
+   * - H0
+     - 2:1
+     - engine (port number)
+   * - H0
+     - 0
+     - whole record
+   * - H1
+     - 7
+     - trigger mark: this is the triggering record
+   * - H1
+     - 6
+     - handler present
+   * - H1
+     - 5
+     - states present
+   * - H1
+     - 4
+     - messages present
+   * - H1
+     - 3
+     - address present
+   * - H1
+     - 2
+     - counts present
+   * - H1
+     - 1
+     - transaction ID present
+   * - H1
+     - 0
+     - time present
+
+The present fields follow the header in this order. Multi-byte raw values are little-endian.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Delta record
+     - Whole record
+   * - handler
+     - 2 bytes, raw
+     - 2 bytes, raw
+   * - states
+     - 1 byte: state before in bits 7:4, state after in bits 3:0
+     - same
+   * - messages
+     - 1 byte: incoming in bits 7:4, outgoing in bits 3:0
+     - same
+   * - address
+     - signed LEB128 of the 40-bit difference from the previous address, 1 to 6 bytes
+     - 5 bytes, raw
+   * - counts
+     - 2 bytes: sharer count, then ack count
+     - same
+   * - transaction ID
+     - signed LEB128 of the 24-bit difference from the previous ID, 1 to 4 bytes
+     - 3 bytes, raw
+   * - time
+     - unsigned LEB128 of the 48-bit difference from the previous timestamp, 1 to 7 bytes
+     - 6 bytes, raw timestamp
+
+Delta records:
+
+* A field is present when it differs from the same field of the engine's previous record in the trace. The states byte and the messages byte are compared as bytes, the counts as a pair.
+* The time field is present when the timestamp difference is not exactly 1. A record without a time field is one cycle after the engine's previous record.
+* Differences are taken modulo 2^40 (address), 2^24 (transaction ID) and 2^48 (time). The address and transaction ID differences are read as signed numbers of that width and written in signed LEB128 in the fewest bytes: seven bits a byte, lowest first, bit 7 set on every byte but the last, and bit 6 of the last byte equal to the sign. The time difference is written in unsigned LEB128 in the fewest bytes.
+* When a delta record would be longer than 22 bytes, the record is sent whole instead.
+
+Whole records have every field present (H1 bits 6:0 all set) and are 22 bytes long (H0 = 0xB1 with the engine in bits 2:1). A record is sent whole when:
+
+* it is the engine's first traced record after the core reset, after a restart, or after tracing is enabled;
+* the low eight bits of its timestamp equal 64 x N for its engine N, or such a cycle has passed since the engine's previous record (the request is held until the engine's next record, so an engine that is idle in its own cycle still sends its next record whole);
+* the engine lost a record to an overflow and this is the engine's first record stored after the loss;
+* its delta encoding would be longer than 22 bytes.
+
+A loss marker is three bytes: H0 = 0x19, H1 = 0x00, then a byte whose bits 3:0 name the engines that lost records. A record with the whole bit set and H1 bits 6:0 clear is a loss marker.
+
+A zero byte where a header would start is padding: the rest of that line holds no record.
+
+Trace lines
+-----------
+
+Records are packed byte after byte, with no gap and no framing, into 256-bit lines. Byte k of a line is bits 8k+7:8k. A record can run on into the next line. Each cycle's records are packed in port order, and a cycle's records follow those of every earlier cycle. After a core reset or a restart, the first record starts at byte 0 of line 0.
+
+The store holds 1,024 lines and is written as a ring: line 0 follows line 1,023. TRACE_WRITE_POINTER gives the next line to be written. TRACE_STATUS.WRAPPED is set when line 0 is written for the second time.
+
+Start table
+~~~~~~~~~~~
+
+Records are found from the length in each header. To start decoding at an arbitrary place, the store keeps a 16-entry start table: entry i holds the byte offset (0 to 31) of the first header in line 64i, or 32 if no header starts in that line. The entry is written when line 64i is written. After a core reset or restart every entry reads 63.
+
+To decode the buffer after a wrap, a reader takes the oldest line (TRACE_WRITE_POINTER), moves forward to the next line whose number is a multiple of 64, starts at the offset given by the start table, and decodes from there. The first record of each engine that can be decoded is its first whole record.
+
+Overflow
+~~~~~~~~
+
+The packer buffer holds 160 bytes: a partial line, four whole records, and 22 bytes kept free for the triggering record. Records averaging 64 bits or less at four a cycle are never dropped. When records come faster than one line a cycle for long enough, the packer drops whole records, never part of one, and then:
+
+* every later record of a losing engine is discarded until that engine's next whole record is stored, and each discarded record counts as lost;
+* a loss marker naming every losing engine is placed in the trace after the last record stored before the loss and before the losing engines' next stored records;
+* LOSS_COUNT counts every lost record (saturating), and TRACE_STATUS.LOSS is set.
+
+Which record of a cycle is dropped first is free, but each engine's stored records keep their order, and the first stored record of a losing engine after its loss marker is whole. The triggering record is never dropped.
+
+Trigger window and stop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+When the trigger fires (see Trigger and freeze), the triggering record is marked (H1 bit 7) as it enters the trace. The line holding its first byte is the trigger line, given by TRIGGER_LINE, and TRACE_STATUS.TRIGGERED is set. Only the first trigger after a reset or restart marks a record. The triggering record is stored whenever tracing is enabled and the store has not stopped, even with a post-trigger window of 0.
+
+The store then writes POST more lines after the trigger line and stops, where POST is the smaller of TRACE_POST_WINDOW and 1,023 minus TRACE_PRE_WINDOW. The pre-trigger window therefore keeps at least TRACE_PRE_WINDOW lines from before the trigger line. With POST = 0 the trigger line is padded and written in the cycle after the triggering record enters it.
+
+The window ends early when no transition is traced for TRACE_IDLE_LIMIT consecutive cycles after the trigger (a limit of 0 never ends it), or when software writes TRACE_CONTROL.STOP. The store then writes out every byte still in the packer, pads the last line, and stops. STOP also works without a trigger, and is how software flushes the trace. The store never writes past line TRIGGER_LINE + POST.
+
+Once stopped, TRACE_STATUS.STOPPED is set, no record is accepted, and the write pointer holds the line after the last one written. Only a restart or a core reset clears it.
+
+Rule tables and checks
+----------------------
+
+Each port has its own rule table of 256 entries of 64 bits, indexed by {state before, incoming message type}.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:48
+     - allowed next states: bit s set allows state s as the state after
+   * - 47:32
+     - allowed outgoing messages: bit m set allows outgoing message m
+   * - 31:24
+     - maximum sharer count
+   * - 23:16
+     - maximum ack count
+   * - 15
+     - exclusive-grant mark
+   * - 14
+     - shared-grant mark
+   * - 13
+     - release mark
+   * - 12
+     - freeze enable
+   * - 11
+     - count enable
+   * - 10:8
+     - reserved, write 0
+   * - 7:0
+     - cause code
+
+A transition on a port whose CHECK_ENABLE bit is set is checked against the entry at its index. Each check gives four violation classes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Violation
+     - Cause code
+   * - 0
+     - state after not allowed
+     - the entry's cause code
+   * - 1
+     - outgoing message not allowed
+     - the entry's cause code
+   * - 2
+     - sharer count above its maximum, or ack count above its maximum
+     - the entry's cause code
+   * - 3
+     - grant conflict (see Grant window)
+     - 0xC0 + port
+
+Cause codes 0xC4 to 0xC7 are reserved for a later check. The default protocol and its tables are given in the protocol notes of this specification.
+
+Pipeline timing
+~~~~~~~~~~~~~~~
+
+For a transition on port N in cycle n, the capture register takes it at edge n+1, the rule table is read at edge n+2, the entry is checked at edge n+3, the grant window is compared and updated at edge n+4, and counters, trigger, ``freeze`` and ``freeze_cause`` are registered at edge n+5. ``freeze`` is therefore high in cycle n+5, five cycles after the transition.
+
+Grant window
+------------
+
+The grant window holds the last GRANT_WINDOW_DEPTH exclusive grants as entries of {valid, line address, engine}, newest first. GRANT_WINDOW_DEPTH is read from PTU_CONFIG. In each cycle the records checked in that cycle (at most one a port) are processed in three steps, all at one edge:
+
+1. Every record with a release mark invalidates the window entries of its line, whatever their engine. This includes the release on a record that also grants.
+2. A record with an exclusive- or shared-grant mark is a conflict (class 3) if an entry that survives step 1 holds its line for a different engine, or if another port's record in the same cycle carries an exclusive-grant mark for the same line. The second rule applies whether or not either record also releases the line, so two ownership transfers of one line in one cycle are flagged on both records.
+3. The cycle's exclusive grants are inserted as if one at a time in ascending port order, so the highest-numbered port's grant is the newest. The window moves by the number of inserted grants, and the oldest entries fall out. Invalidated entries stay in place as holes and count toward the depth. An inserted grant invalidates every older entry of its line, so the window holds at most one valid entry a line. Of several exclusive grants of one line in the same cycle, only the highest-numbered port's is inserted. Shared grants are compared but never inserted.
+
+A record with both a release and an exclusive-grant mark is an ownership transfer. A grant by the engine that already holds the entry is not a conflict.
+
+While the CHECK_ENABLE bit of any port is clear, the window neither compares nor inserts and all its entries are invalid. It starts empty when every port is enabled again.
+
+Trigger and freeze
+------------------
+
+Each port has a 16-bit counter for each of the four classes. A violation increments its counter when the entry's count enable is set. Counters saturate at 0xFFFF. A write to COUNTER_CLEAR clears them all, and wins over an increment in the same cycle.
+
+The trigger fires in a cycle when TRIGGER_CONTROL.ARM is set, ``freeze`` is low, and some record has a violation of a class whose bit is set in TRIGGER_CONTROL.CLASS_MASK and whose entry has freeze enable set. It then raises ``freeze`` and sets ``freeze_cause`` at the same edge as the counters. The cause is chosen by port, lowest first, and then by class, lowest first. TRIGGER_STATUS records the cause, port and class.
+
+``freeze`` and ``freeze_cause`` stay until software writes 1 to TRIGGER_STATUS.FROZEN, or a core reset. A trigger while frozen is ignored (counters still count). A trigger in the same cycle as the clear wins, and ``freeze`` stays high with the new cause.
+
+AXI4-Lite
+---------
+
+The slave has a 16-bit byte address and 32-bit data, and ignores address bits 1:0. It holds one read and one write at a time. Each of ``axi_arready``, ``axi_awready`` and ``axi_wready`` is high while its channel has nothing held and neither domain is in reset. A write is served once both its address and its data are held.
+
+The slave serves one access at a time, in the order in which they were accepted. A read and a write accepted at the same edge are served read first. ``axi_rvalid`` and ``axi_bvalid`` are held until the master takes the response.
+
+A response is SLVERR, with read data 0, for:
+
+* an address that the register map does not name;
+* a write whose ``axi_wstrb`` is not all ones (nothing is written);
+* a write to the trace window;
+* a rule-table access while checking on that port is enabled (the table and the staging register are untouched);
+* an access that was outstanding when the core reset began.
+
+Writes to read-only registers are ignored with OKAY. Write-only fields read as 0.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - PTU_ID
+     - RO
+     - 0x50545501
+     -
+   * - 0x0004
+     - PTU_CONFIG
+     - RO
+     -
+     - 5:0 GRANT_WINDOW_DEPTH, 31:16 number of trace lines (1,024)
+   * - 0x0008
+     - CHECK_ENABLE
+     - RW
+     - 0
+     - 3:0 one bit a port
+   * - 0x000C
+     - TRACE_CONTROL
+     - RW
+     - 0
+     - 0 ENABLE; 1 RESTART (write 1, reads 0); 2 STOP (write 1, reads 0)
+   * - 0x0010
+     - TRACE_STATUS
+     - RO
+     - 0
+     - 0 RUNNING, 1 TRIGGERED, 2 STOPPED, 3 WRAPPED, 4 LOSS
+   * - 0x0014
+     - TRACE_WRITE_POINTER
+     - RO
+     - 0
+     - 9:0 next line to be written
+   * - 0x0018
+     - TRIGGER_LINE
+     - RO
+     - 0
+     - 9:0 line that holds the triggering record's first byte
+   * - 0x001C
+     - TRACE_PRE_WINDOW
+     - RW
+     - 0
+     - 9:0 lines kept before the trigger line
+   * - 0x0020
+     - TRACE_POST_WINDOW
+     - RW
+     - 0x200
+     - 9:0 lines written after the trigger line
+   * - 0x0024
+     - TRACE_IDLE_LIMIT
+     - RW
+     - 0x0100
+     - 15:0 idle cycles that end the window after a trigger, 0 for never
+   * - 0x0028
+     - TRIGGER_CONTROL
+     - RW
+     - 0
+     - 0 ARM; 7:4 CLASS_MASK, one bit a class
+   * - 0x002C
+     - TRIGGER_STATUS
+     - RO, W1C
+     - 0
+     - 0 FROZEN (write 1 to clear freeze and cause); 15:8 CAUSE; 17:16 PORT; 19:18 CLASS
+   * - 0x0030
+     - TIME_SYNC_VALUE_LOW
+     - RW
+     - 0
+     - 31:0 of the value loaded by ``time_sync``
+   * - 0x0034
+     - TIME_SYNC_VALUE_HIGH
+     - RW
+     - 0
+     - 15:0 = bits 47:32 of that value
+   * - 0x0038
+     - TIME_NOW_LOW
+     - RO
+     -
+     - 31:0 of C; a read also copies bits 47:32 of C into TIME_NOW_HIGH
+   * - 0x003C
+     - TIME_NOW_HIGH
+     - RO
+     - 0
+     - 15:0 = bits 47:32 of C at the last read of TIME_NOW_LOW
+   * - 0x0040
+     - LOSS_COUNT
+     - RO
+     - 0
+     - 15:0 lost records, saturating
+   * - 0x0044
+     - COUNTER_CLEAR
+     - WO
+     -
+     - 0 write 1 to clear every violation counter
+   * - 0x0080 + 16p + 4c
+     - VIOLATION_COUNT
+     - RO
+     - 0
+     - 15:0 counter of port p (0..3), class c (0..3)
+   * - 0x0100 + 4i
+     - TRACE_START
+     - RO
+     - 63
+     - 5:0 start table entry i (0..15)
+   * - 0x4000 + 0x800p + 8e
+     - RULE_LOW
+     - RW
+     -
+     - bits 31:0 of entry e of port p's table
+   * - 0x4004 + 0x800p + 8e
+     - RULE_HIGH
+     - RW
+     -
+     - bits 63:32 of entry e of port p's table
+   * - 0x8000 + 32L + 4w
+     - TRACE_LINE
+     - RO
+     -
+     - word w (bits 32w+31:32w) of trace line L
+
+A write of RULE_LOW is kept in a staging register. A write of RULE_HIGH writes the whole entry, {written word, staging register}, to the table. A read of either word reads the entry from the table.
+
+A read of word 0 of a trace line copies the whole line into a holding register and returns word 0. A read of another word of the line in the holding register is served from it. A read of any word of another line loads that line first. A line is therefore never torn between two passes of the buffer when it is read in word order from word 0.
+
+TRACE_CONTROL.RESTART empties the packer, clears the write pointer, TRIGGER_LINE, the start table, LOSS_COUNT and the TRIGGERED, STOPPED, WRAPPED and LOSS bits, and makes each engine's next record whole. Records captured in the eight cycles before it takes effect may be discarded, since they are still in the trace path.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - AXI read of a trace line in the bank being written (bank b holds lines 256b to 256b+255)
+     - The read waits for a cycle in which that bank is not written. It returns the line as stored at that cycle, which can be newer than a TRACE_WRITE_POINTER read before it.
+   * - Words 1 to 7 of a line read after word 0 while the writer passes that line
+     - Served from the holding register: all eight words come from one pass.
+   * - Rule-table access while that port's checking is enabled
+     - SLVERR; table and staging register untouched.
+   * - Rule-table access just after checking on that port is disabled
+     - The access waits until no earlier record of that port still reads the table (at most three cycles).
+   * - CHECK_ENABLE change while records are in the pipeline
+     - A record is checked if its port was enabled when it was captured. The window empties while any port is disabled.
+   * - Two ports grant one line exclusively in one cycle
+     - Both records are conflicts (class 3). Only the higher-numbered port's grant is inserted.
+   * - Release and grant of one line in one cycle, on one record or on two
+     - The release applies first. The grant is compared only with surviving entries.
+   * - Shared grant on one port and exclusive grant of the same line on another, same cycle
+     - The shared grant is a conflict. The exclusive grant is a conflict only if a surviving entry of another engine holds the line.
+   * - Trigger while frozen
+     - Ignored. Counters still count. No second record is marked.
+   * - Trigger in the cycle of a freeze clear
+     - The trigger wins: ``freeze`` stays high with the new cause.
+   * - Counter at 0xFFFF
+     - Stays at 0xFFFF.
+   * - COUNTER_CLEAR in the cycle of an increment
+     - The counter reads 0.
+   * - Read and write accepted at one edge
+     - The read is served first.
+   * - ``time_sync`` in the cycle of a TIME_SYNC_VALUE write
+     - The old value is loaded.
+   * - RESTART while the trigger window runs
+     - The window is cancelled and tracing starts again at line 0.
+   * - STOP in the cycle of a trigger
+     - The order is free: the triggering record may or may not be stored before the store stops.
+   * - Core reset while frozen
+     - ``freeze`` and ``freeze_cause`` return to 0.
+
+Test mode
+---------
+
+In functional mode ``scan_en`` and ``test_mode`` are 0. For scan shift both are held at 1, every clock gate is open, and both clock domains shift on ``clk`` at 200 MHz. Every flop except the phase flop of the clock divider is on one of eight chains from ``scan_in[i]`` to ``scan_out[i]``. The chains invert at each scan flop's QN output. In the RTL, before scan insertion, ``scan_out`` is tied low.

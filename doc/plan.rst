@@ -1,0 +1,268 @@
+Buckbean-PTU plan
+=================
+
+The PTU records and checks every handler transition of the node controller's four protocol engines. It is one flat ASAP7 block at 1.2 GHz (833 ps) with about 50,000 standard cells and twenty ``fakeram_256x64`` macros: sixteen for the trace store and one rule table per port. What is seen at the ports and registers is specified in the interface specification. This note gives the structure behind it, the budgets, the floorplan and the clocking.
+
+Data flow
+---------
+
+Each port feeds two paths from one capture register.
+
+* The trace path delta-encodes each transition against its engine's previous record, packs the four variable-length records of a cycle byte after byte into 256-bit lines, and writes one line a cycle into the trace store.
+* The check path reads the port's rule table, checks the record against the entry, compares grants and releases with the grant window, and feeds the counters and the trigger, which drives ``freeze`` and ``freeze_cause``.
+
+The AXI4-Lite slave runs on ``axi_clk``. Register, rule and trace accesses are carried out by the register unit in the ``clk`` domain.
+
+Throughput
+~~~~~~~~~~
+
+Four transitions a cycle at an average of 64 bits a record is 32 bytes a cycle, exactly one 256-bit line. The store therefore writes one line a cycle, 307 Gb/s at 1.2 GHz, and a line carries record bytes only. One byte of framing a line would drop one record in 32 at that average.
+
+Whole records are 22 bytes. With one whole record for each engine every 256 cycles, they add 22 x 4 / 256 = 0.34 bytes a cycle, which counts in the 64-bit average like every other byte. A buffer pass at full rate is 1,024 cycles, so each engine's records can be decoded from the start of any pass after the first 256 cycles of it.
+
+Packer buffer: the largest burst that the plan allows is four whole records in one cycle (88 bytes), arriving on top of a partial line (at most 31 bytes), with 22 bytes kept for the triggering record: 141 bytes, rounded up to 160 (five lines).
+
+Pipelines
+---------
+
+Check path, for a transition on port N in cycle n:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Budget
+   * - n+1
+     - capture register (``ptu_capture``)
+     - input delay 333 ps, flop setup
+   * - n+2
+     - rule macro latches {state before, incoming message}
+     - capture to macro address pins, setup 50 ps
+   * - n+3
+     - entry checked, flags, marks and line registered (``ptu_rule_lane``)
+     - macro clock-to-output 218 ps (typical only, +10% derate), 16:1 selects, 8-bit compares
+   * - n+4
+     - grant window compared and updated, violation vector registered (``ptu_grant_window``, ``ptu_trigger``)
+     - 40-bit compares against every entry, OR over the window, insert shift
+   * - n+5
+     - counters, trigger, cause priority, ``freeze`` and ``freeze_cause`` registered
+     - output delay 458 ps leaves 350 ps from flop to pin
+
+``freeze`` is on the pin in cycle n+5, against the limit of 6. The spare cycle is margin, not logic.
+
+Trace path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - n+1
+     - capture register
+   * - n+2
+     - encode 1: differences from the previous record, field equality, whole-record decision
+   * - n+3
+     - encode 2: LEB128 lengths and bytes of each field
+   * - n+4
+     - encode 3: field offsets, record bytes and length (``ptu_delta_encoder`` output)
+   * - n+5
+     - pack 1: record offsets within the cycle's block, the four records shifted into one block
+   * - n+6
+     - pack 2: trigger mark, drop decision, merge into the 160-byte buffer
+   * - n+7
+     - line register
+   * - n+8
+     - macro write
+   
+The record reaches pack 2 in the cycle in which the trigger decision for its transition is on the trigger's output register (edge n+5). The trigger mark is therefore applied exactly to the triggering record, and the drop decision can keep it.
+
+Units
+-----
+
+One module per file under rtl/. Every flop uses synchronous reset, active high inside the core (``reset``), or none where a valid bit guards the data. Each register group with an enable is clocked through a ``ptu_clock_gate``, whose test enable is ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Job
+   * - ``ptu``
+     - 1
+     - top, wiring only
+   * - ``ptu_capture``
+     - ``u_capture0..3``
+     - input registers, no logic ahead of them but the reset
+   * - ``ptu_timebase``
+     - ``u_timebase``
+     - 48-bit counter, ``time_sync`` register, timestamps and whole-record due flags aligned with the capture registers
+   * - ``ptu_delta_encoder``
+     - ``u_encoder0..3``
+     - three-stage encoder, previous record, whole-record requests
+   * - ``ptu_packer``
+     - ``u_packer``
+     - block assembly, trigger mark, drop and loss marker, 160-byte buffer, line output, loss counter
+   * - ``ptu_trace_store``
+     - ``u_trace_store``
+     - sixteen macros as four banks of four slices, write pointer, start table, trigger window and stop, line reads with the holding register
+   * - ``ptu_rule_lane``
+     - ``u_rule_lane0..3``
+     - rule macro, next-state, outgoing-message and count checks, table access for the register unit
+   * - ``ptu_grant_window``
+     - ``u_grant_window``
+     - the exclusive-grant window
+   * - ``ptu_trigger``
+     - ``u_trigger``
+     - violation vector, sixteen counters, trigger, cause, ``freeze``
+   * - ``ptu_regs``
+     - ``u_regs``
+     - control and status registers, request and response handshake, rule and trace access sequencing
+   * - ``ptu_axi_slave``
+     - ``u_axi_slave``
+     - AXI4-Lite slave on ``axi_clk``
+   * - ``ptu_sram_256x64``
+     - 20, each with ``u_ram``
+     - wrapper of ``fakeram_256x64``
+   * - ``ptu_clock_gate``
+     - many, each with ``u_icg``
+     - wrapper of ICGx2_ASAP7_75t_L
+   * - ``ptu_clock_divider``
+     - ``u_clock_divider``
+     - phase flop and clock gate (``u_gate``) that make ``axi_clk``, test enable on ``test_mode``
+   * - ``ptu_reset_sync``
+     - ``u_reset_sync_core``, ``u_reset_sync_axi``
+     - flop chain of a reset pin, four stages on ``clk``, two on ``axi_clk``
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+Signals between units, by producer. Widths in brackets. Every unit also has ``clk`` (or ``axi_clk``), ``reset`` and ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+   * - ``ptu_reset_sync`` (core)
+     - all core units
+     - ``stages[3:0]``: stage k is 1 when out of reset. ``reset`` of the core is ``~stages[3]``. ``core_block`` = ``~stages[1] | ~stages[3]`` goes to the AXI slave.
+   * - ``ptu_reset_sync`` (AXI)
+     - ``ptu_axi_slave``, ``ptu_regs``
+     - ``axi_reset`` = ``~stages[1]``
+   * - ``ptu_capture`` N
+     - encoder N, rule lane N
+     - ``valid``, ``data[111:0]``: the port's transition, one cycle after the pin
+   * - ``ptu_timebase``
+     - encoders, ``ptu_regs``
+     - ``stamp[47:0]``: timestamp of the records now in the capture registers. ``due[3:0]``: bit k is 1 when the low byte of that timestamp equals 64k. ``count[47:0]``: the counter C now.
+   * - ``ptu_delta_encoder`` N
+     - ``ptu_packer``
+     - at edge n+4: ``record_valid``, ``record_bytes[175:0]`` (byte 0, H0, in bits 7:0; bytes past the length are 0), ``record_length[4:0]``, ``record_whole``
+   * - ``ptu_packer``
+     - encoders
+     - ``force_whole[3:0]``: the engine lost a record; its next encoded record must be whole
+   * - ``ptu_packer``
+     - ``ptu_trace_store``
+     - ``line_valid``, ``line_data[255:0]``, ``line_first_offset[5:0]`` (first header in the line, 32 if none), ``line_has_trigger`` (the triggering record's H0 is in this line), ``trigger_stored`` (pulse: the triggering record entered the buffer), ``packer_empty``
+   * - ``ptu_packer``
+     - ``ptu_regs``
+     - ``loss_count[15:0]``, ``loss_seen``
+   * - ``ptu_trace_store``
+     - ``ptu_packer``, encoders
+     - ``accept`` (records may enter the buffer), ``flush`` (write out every buffered byte, padding the last line), ``mark_enable`` (no record marked since restart), ``trace_restart`` (pulse: empty the buffer, every encoder's next record whole, discard records in flight)
+   * - ``ptu_trace_store``
+     - ``ptu_regs``
+     - ``write_pointer[9:0]``, ``trigger_line[9:0]``, ``status_running``, ``status_triggered``, ``status_stopped``, ``status_wrapped``, start table read (``start_index[3:0]`` in, ``start_entry[5:0]`` out), line read (``read_request``, ``read_line[9:0]``, ``read_word[2:0]`` in; ``read_done``, ``read_data[31:0]`` out)
+   * - ``ptu_rule_lane`` N
+     - ``ptu_grant_window``, ``ptu_trigger``
+     - at edge n+3: ``check_valid``, ``check_violation[2:0]`` (classes 0 to 2), ``check_exclusive``, ``check_shared``, ``check_release``, ``check_freeze``, ``check_count``, ``check_cause[7:0]``, ``check_line[39:0]``
+   * - ``ptu_rule_lane`` N
+     - ``ptu_regs``
+     - table access: ``table_request``, ``table_write``, ``table_index[7:0]``, ``table_write_data[63:0]`` in; ``table_done`` (pulse), ``table_read_data[63:0]`` out
+   * - ``ptu_grant_window``
+     - ``ptu_trigger``
+     - at edge n+4: ``conflict[3:0]``
+   * - ``ptu_trigger``
+     - ``ptu_packer``, pins
+     - at edge n+5: ``trigger_fire`` (pulse), ``trigger_port[1:0]``; ``freeze``, ``freeze_cause[7:0]``
+   * - ``ptu_trigger``
+     - ``ptu_regs``
+     - ``status_port[1:0]``, ``status_class[1:0]``, counter read (``counter_index[3:0]`` in, ``counter_value[15:0]`` out)
+   * - ``ptu_regs``
+     - core units
+     - ``check_enable[3:0]``, ``trace_enable``, ``restart`` (pulse), ``stop`` (pulse), ``pre_window[9:0]``, ``post_window[9:0]``, ``idle_limit[15:0]``, ``trigger_arm``, ``class_mask[3:0]``, ``counter_clear`` (pulse), ``freeze_clear`` (pulse), ``sync_value[47:0]``
+   * - ``ptu_axi_slave``
+     - ``ptu_regs``
+     - ``request_valid`` (held until the response is taken), ``request_write``, ``request_address[15:0]``, ``request_write_data[31:0]``, ``request_strobe_error``
+   * - ``ptu_regs``
+     - ``ptu_axi_slave``
+     - ``response_valid`` (held until ``request_valid`` falls), ``response_read_data[31:0]``, ``response_error``
+
+The request and response form a four-phase handshake between the two synchronous clocks: the slave raises ``request_valid``, the register unit answers with ``response_valid``, the slave drops ``request_valid`` when it takes the response, and the register unit then drops ``response_valid``. The slave starts no new request while ``response_valid`` is high. Either synchronized reset clears both sides. Both clocks come from one source, so the handshake signals are timed as single-cycle synchronous paths and need no synchronizer.
+
+Memories
+--------
+
+Trace store: bank b (0..3) holds lines 256b to 256b+255, and slice s (0..3) holds bits 64s+63:64s of each line. A line write enables the four macros of one bank. The 256-bit line bus reaches all four banks, and each bank has its own chip enable and write enable. A line read for AXI uses the four macros of its bank in a cycle in which the bank is not written.
+
+Rule tables: one macro per port, addressed by the rule index. The check path reads it for each checked record. The register unit reads and writes it only while checking on that port is disabled and no earlier record of the port still needs it.
+
+The macro's read output is undefined in a cycle after one without chip enable, so every consumer takes ``rd_out`` only in the cycle after its own read.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` enters at the south-west corner. ``axi_clk`` is the output of the divider's clock gate, a generated clock with edges {1 2 5} of ``clk``, and paths between the two clocks are timed as synchronous.
+
+The targets are 350 ps of insertion delay to every sink (420 ps through the divider) and 80 ps of skew. The farthest trace macro clock pin is about 394 um (Manhattan) from the clock pin. An RVT BUFx12 trunk on M5 at the slow corner costs about 0.68 ps/um, which with the gate and leaf stages reaches about 363 ps with derate. We therefore use LVT for flops and clock buffers, time clock wires at M5's resistance (19 ohm/um rather than the platform's 51), build our own trunk from the corner toward the trace store, and orient the trace macros with their pins, clock included, toward the trunk.
+
+Reset lengths:
+
+* ``rst_n``: four stages on ``clk``. Stage 2 (the first settled one) drops the AXI READY signals, and stage 4 resets the core two ``clk`` cycles (one AXI cycle) later. The raw pin reaches only stage 1, so no handshake ever sees a metastable value. Every core register clears at one edge, and the request and response handshake needs one AXI cycle to see ``core_block``. Four stages, one AXI cycle and margin for an ``axi_clk_phase`` that starts late give a minimum low time of 16 ``clk`` cycles.
+* ``axi_rst_n``: two stages on ``axi_clk``, one AXI cycle for the handshake, and the slave's registers clear at one edge: 4 ``axi_clk`` cycles, doubled to 8 (16 ``clk`` cycles) for margin.
+
+Full scan: every flop but the divider's phase flop is a scan flop, on eight chains stitched by placement. ASAP7's SDFH has only a QN output, so chains invert at every flop. In shift mode ``test_mode`` and ``scan_en`` are 1, every clock gate is open, and both domains shift on ``clk`` at 200 MHz.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+   * - 20 macros of 16.72 x 42.00 um
+     - 14,045 um2
+   * - about 50,000 standard cells, a seventh of them scan flops
+     - 7,000 to 8,500 um2
+   * - core at 54% utilization
+     - about 40,000 um2, 158 x 253 um at aspect 1.6
+
+The outline is 1.6 times as tall as it is wide, so that the west edge carries the 452 transition pins and the four rule macros, one beside each engine's pins. Each engine has about 63 um of edge for its 113 pins, a pitch of about 0.56 um, far above the M4 and M6 track pitches (0.048 and 0.064 um).
+
+* West strip: transition pins, capture registers and rule lanes. The rule macros form a column about 20 um in from the west edge, one in each engine's band, with their pins facing west toward the capture registers.
+* Middle: delta encoders beside their engines, the grant window at mid-height, the packer toward the south.
+* North-east: the trace store, four columns of four macros, one column per 64-bit slice, so that each slice of the line bus runs up one channel. Columns face each other in pairs across a shared pin channel. The line register and read multiplexers sit at the channel mouths on the south side.
+* South: AXI slave and registers in the middle, trigger and freeze logic in the west part beside their pins, scan pins in the east part.
+* Each macro has 139 signal pins at a 0.288 um pitch on the M4 layer of one long edge. Halos and channels are sized from that count.
+
+The first outline comes from CORE_UTILIZATION 54 at the trial netlist. At RTL freeze it is fixed as the die area that 54% gives for the frozen netlist.
+
+Power
+-----
+
+Signals use M1 to M7. M8 and M9 carry only power, and the block's supply pins are its M9 straps. The grid is rails on M1 and M2, straps on M5 and M6 down to the rows, and M7 to M9 straps up to the pins, with macro grids on M5 over the macros' M4 pins.
+
+For IR analysis each trace macro counts at least 2.5 mW and each rule macro at least 1.5 mW. The macro's Liberty (typical only) already charges 1.345 pJ a clock edge, about 3.2 mW at 1.2 GHz plus 0.13 mW of leakage for a macro clocked every cycle. ``power.macro_mw`` would be added on top of that for every instance of the one master, so we add it only where an instance's Liberty power falls short of its stated figure. The limit is 2.5% per rail, 17.5 mV at the typical corner's 0.70 V. IR figures that rest on these macro figures are estimates.
+
+Verification
+------------
+
+* A Python reference model of the whole unit, written from the interface specification (model/).
+* Two Murphi models run by ``make model``: the default protocol's messages, and the check pipeline cycle by cycle with its rule table and grant window. They are described in the protocol notes.
+* A self-checking Verilator testbench of at most twelve runs and 40 seconds in all. Its workload run keeps all four ports valid every cycle with records averaging 60 to 64 bits, counts every emitted byte, and prints ``FIGURE records_per_cycle``. Every run that raises ``freeze`` prints ``FIGURE freeze_latency_cycles``.
+* The sign-off command judges the locked limits. The project's own scripts measure clock insertion delay and skew per domain at the slow corner, the SLVT share, utilization, pin sides and order, macro orientation and the scan chains.
+
+The design is flat, so flat timing across a hierarchy does not apply.

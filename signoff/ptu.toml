@@ -1,0 +1,37 @@
+include = "signoff/ptu.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/ptu/base/1_synth.v"
+odb = "build/flow/results/asap7/ptu/base/6_final.odb"
+gds = "build/flow/results/asap7/ptu/base/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ptu.sdc", "constraints/ptu_scan.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ptu.sdc", "constraints/ptu_scan.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# RESETS AND SCAN
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "both reset pins are asynchronous and pass through flop chains before they reach any register"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into eight chains after synthesis"
