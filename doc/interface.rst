@@ -397,7 +397,7 @@ The grant window holds the last GRANT_WINDOW_DEPTH exclusive grants as entries o
 
 A record with both a release and an exclusive-grant mark is an ownership transfer. A grant by the engine that already holds the entry is not a conflict.
 
-While the CHECK_ENABLE bit of any port is clear, the window neither compares nor inserts and all its entries are invalid. It starts empty when every port is enabled again.
+A record is compared and inserted only if every port's CHECK_ENABLE bit was set when it was captured. While any bit is clear all window entries are invalid, so the window starts empty with the first records captured after every port is enabled again.
 
 Trigger and freeze
 ------------------
@@ -575,7 +575,7 @@ Where requests meet
    * - Rule-table access just after checking on that port is disabled
      - The access waits until no earlier record of that port still reads the table (at most three cycles).
    * - CHECK_ENABLE change while records are in the pipeline
-     - A record is checked if its port was enabled when it was captured. The window empties while any port is disabled.
+     - A record is checked if its port was enabled when it was captured, and goes through the window only if every port was enabled then. The window empties while any port is disabled.
    * - Two ports grant one line exclusively in one cycle
      - Both records are conflicts (class 3). Only the higher-numbered port's grant is inserted.
    * - Release and grant of one line in one cycle, on one record or on two

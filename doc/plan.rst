@@ -181,6 +181,9 @@ Signals between units, by producer. Widths in brackets. Every unit also has ``cl
    * - ``ptu_rule_lane`` N
      - ``ptu_regs``
      - table access: ``table_request``, ``table_write``, ``table_index[7:0]``, ``table_write_data[63:0]`` in; ``table_done`` (pulse), ``table_read_data[63:0]`` out
+   * - ``ptu_rule_lane`` N
+     - ``ptu_grant_window``
+     - at edge n+2: ``lookup_line[39:0]``, the line of the record whose entry is being read, so that the window can register its six port-to-port line matches at n+3
    * - ``ptu_grant_window``
      - ``ptu_trigger``
      - at edge n+4: ``conflict[3:0]``

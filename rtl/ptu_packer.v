@@ -1,0 +1,563 @@
+// Packs the four encoded records of each cycle, byte after byte, into 256-bit trace lines.
+module ptu_packer (
+    input  wire         clk,
+    input  wire         reset,
+    input  wire         scan_en,
+
+    input  wire [3:0]   record_valid,
+    input  wire [703:0] record_bytes,
+    input  wire [19:0]  record_length,
+    input  wire [3:0]   record_whole,
+
+    input  wire         trigger_fire,
+    input  wire [1:0]   trigger_port,
+
+    input  wire         accept,
+    input  wire         flush,
+    input  wire         mark_enable,
+    input  wire         trace_restart,
+
+    output reg  [3:0]   force_whole,
+
+    output wire         line_valid,
+    output reg  [255:0] line_data,
+    output reg  [5:0]   line_first_offset,
+    output reg          line_has_trigger,
+    output reg          trigger_stored,
+    output wire         packer_empty,
+
+    output reg  [15:0]  loss_count,
+    output reg          loss_seen
+);
+
+    // Records other than the triggering one, with any loss marker, fill the
+    // buffer up to 138 of its 160 bytes, so that 22 bytes are always free
+    // for the triggering record. The room test counts the marker always.
+    localparam [7:0] RECORD_ROOM = 8'd135;
+    localparam [7:0] RECORD_ROOM_AFTER_LINE = 8'd167;
+
+    genvar lane;
+    genvar subset;
+    genvar slot;
+
+    wire clear = reset | trace_restart;
+
+    // PACK 1: RECORD REGISTERS
+
+    reg  [3:0]   held_valid;
+    wire [703:0] held_bytes;
+    wire [19:0]  held_length;
+    wire [3:0]   held_whole;
+
+    always @(posedge clk) begin
+        if (clear)
+            held_valid <= 4'd0;
+        else
+            held_valid <= record_valid;
+    end
+
+    generate
+        for (lane = 0; lane < 4; lane = lane + 1) begin : pack1
+            wire        lane_clk;
+            reg [175:0] bytes;
+            reg [4:0]   length;
+            reg         whole;
+
+            ptu_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (record_valid[lane]),
+                .test_enable (scan_en),
+                .gated_clk   (lane_clk)
+            );
+
+            always @(posedge lane_clk) begin
+                bytes <= record_bytes[176*lane +: 176];
+                length <= record_length[5*lane +: 5];
+                whole <= record_whole[lane];
+            end
+
+            assign held_bytes[176*lane +: 176] = bytes;
+            assign held_length[5*lane +: 5] = length;
+            assign held_whole[lane] = whole;
+        end
+    endgenerate
+
+    // PACK 1: LENGTH SUMS
+
+    // For every subset of the four lanes the sum of their lengths, so that
+    // pack 2 selects the offsets instead of adding them.
+    wire [111:0] subset_sum;    // 7 bits for each of the 16 subsets
+
+    generate
+        for (subset = 0; subset < 16; subset = subset + 1) begin : sums
+            localparam [3:0] MEMBERS = subset;
+            reg [6:0] sum;
+
+            always @(posedge clk) begin
+                sum <= (MEMBERS[0] ? {2'd0, record_length[4:0]} : 7'd0)
+                     + (MEMBERS[1] ? {2'd0, record_length[9:5]} : 7'd0)
+                     + (MEMBERS[2] ? {2'd0, record_length[14:10]} : 7'd0)
+                     + (MEMBERS[3] ? {2'd0, record_length[19:15]} : 7'd0);
+            end
+
+            assign subset_sum[7*subset +: 7] = sum;
+        end
+    endgenerate
+
+    // PACK 1: ROOM TEST
+
+    // The test runs a cycle early against a bound of the level: the group
+    // ahead is taken as whole, with a marker. The bound is exact but for
+    // that marker and any record dropped ahead, and is only ever high.
+    reg  [7:0] base;            // level after this cycle's line, pack 2
+    reg  [6:0] held_total;      // bytes of the valid records in pack 1
+
+    wire [7:0] valid_length0 = record_valid[0] ? {3'd0, record_length[4:0]} : 8'd0;
+    wire [7:0] valid_length1 = record_valid[1] ? {3'd0, record_length[9:5]} : 8'd0;
+    wire [7:0] valid_length2 = record_valid[2] ? {3'd0, record_length[14:10]} : 8'd0;
+    wire [7:0] valid_length3 = record_valid[3] ? {3'd0, record_length[19:15]} : 8'd0;
+    wire [7:0] level_bound = base + 8'd3 + {1'b0, held_total};
+
+    wire [7:0] bound1 = level_bound + valid_length0;
+    wire [7:0] bound2 = level_bound + valid_length0 + valid_length1;
+    wire [7:0] bound3 = level_bound + valid_length0 + valid_length1 + valid_length2;
+    wire [7:0] bound4 = level_bound + valid_length0 + valid_length1 + valid_length2 + valid_length3;
+
+    reg  [4:1] fits_low;        // fits if no line leaves ahead of the group
+    reg  [4:1] fits_high;       // fits if a line leaves
+
+    always @(posedge clk) begin
+        held_total <= valid_length0[6:0] + valid_length1[6:0] + valid_length2[6:0] + valid_length3[6:0];
+        fits_low <= {bound4 <= RECORD_ROOM, bound3 <= RECORD_ROOM, bound2 <= RECORD_ROOM, bound1 <= RECORD_ROOM};
+        fits_high <= {bound4 <= RECORD_ROOM_AFTER_LINE, bound3 <= RECORD_ROOM_AFTER_LINE, bound2 <= RECORD_ROOM_AFTER_LINE, bound1 <= RECORD_ROOM_AFTER_LINE};
+    end
+
+    // PACK 2: LEVEL AND LINE OUTPUT
+
+    reg        level_line;      // level is 32 or more
+    reg        level_empty;
+    reg  [4:0] head;            // slot of the next line, one-hot
+    reg  [3:0] losing;          // discarding until the next whole record
+    reg  [3:0] pending;         // engines to name in the next loss marker
+
+    wire       marker_due = |pending;
+    wire       flush_partial = flush & ~marker_due & ~level_line & ~level_empty;
+    wire       line_out = level_line | flush_partial;
+    wire [4:0] lane0_start = flush_partial ? 5'd0 : base[4:0];
+    wire [4:0] head_after = line_out ? {head[3:0], head[4]} : head;
+    wire [7:0] group_start = base + (marker_due ? 8'd3 : 8'd0);
+
+    function [4:0] slot_ahead;
+        input [4:0] first;
+        input [2:0] lines;
+        begin
+            case (lines)
+                3'd1:    slot_ahead = {first[3:0], first[4]};
+                3'd2:    slot_ahead = {first[2:0], first[4:3]};
+                3'd3:    slot_ahead = {first[1:0], first[4:2]};
+                3'd4:    slot_ahead = {first[0], first[4:1]};
+                default: slot_ahead = first;
+            endcase
+        end
+    endfunction
+
+    // PACK 2: TRIGGER MARK AND RECORDS TAKEN
+
+    wire       take = accept & ~flush;
+    wire       trigger_hit = trigger_fire & mark_enable & ~trigger_stored;
+    wire [3:0] trigger_lane = {4{trigger_hit & take}} & (4'd1 << trigger_port) & held_valid;
+    wire [3:0] usable = held_valid & (~losing | held_whole);
+
+    wire [3:0] before1 = {3'd0, usable[0]};
+    wire [3:0] before2 = {2'd0, usable[1:0]};
+    wire [3:0] before3 = {1'd0, usable[2:0]};
+    wire [3:0] before4 = usable;
+
+    wire [7:0] position1 = group_start + {1'b0, subset_sum[7*before1 +: 7]};
+    wire [7:0] position2 = group_start + {1'b0, subset_sum[7*before2 +: 7]};
+    wire [7:0] position3 = group_start + {1'b0, subset_sum[7*before3 +: 7]};
+    wire [7:0] position4 = group_start + {1'b0, subset_sum[7*before4 +: 7]};
+
+    // PACK 2: DROP DECISION
+
+    // Records are kept in port order while they fit. When the triggering
+    // record is not among them, it is kept alone in the room saved for it.
+    wire [4:1] fits = level_line ? fits_high : fits_low;
+    wire [3:0] keep_fitting = {4{take}} & usable & fits;
+    wire       trigger_alone = |(trigger_lane & ~keep_fitting);
+    wire [3:0] keep = trigger_alone ? trigger_lane : keep_fitting;
+    wire [7:0] trigger_length = {3'd0, held_length[5*trigger_port +: 5]};
+    wire [7:0] alone_end = group_start + trigger_length;
+    wire [7:0] cut_position = fits[4] ? position4 : fits[3] ? position3 : fits[2] ? position2 : fits[1] ? position1 : group_start;
+    wire [7:0] place1 = trigger_alone ? group_start : position1;
+    wire [7:0] place2 = trigger_alone ? group_start : position2;
+    wire [7:0] place3 = trigger_alone ? group_start : position3;
+
+    // The level and the base of the next cycle, with the line that will
+    // leave then already taken off.
+    function [8:0] after_line;
+        input [7:0] level;
+        begin
+            after_line = (|level[7:5]) ? {1'b1, level - 8'd32} : {1'b0, level};
+        end
+    endfunction
+
+    wire [8:0] start_next = after_line(group_start);
+    wire [8:0] alone_next = after_line(alone_end);
+    wire [8:0] cut_next = after_line(cut_position);
+    wire [8:0] base_next = flush_partial ? 9'd0 : ~take ? start_next : trigger_alone ? alone_next : cut_next;
+
+    // PACK 2: LOSS
+
+    wire [3:0] lost = held_valid & {4{take}} & ~keep;
+    wire [3:0] losing_next = (keep & losing & ~held_whole) | (~keep & (losing | lost));
+    wire [3:0] pending_next = (marker_due ? 4'd0 : pending) | (lost & ~losing);
+
+    reg        line_ready;
+    reg  [4:0] out_slot;
+    reg  [3:0] lost_last;
+
+    always @(posedge clk) begin
+        if (clear) begin
+            base <= 8'd0;
+            level_line <= 1'b0;
+            level_empty <= 1'b1;
+            head <= 5'b00001;
+            losing <= 4'd0;
+            pending <= 4'd0;
+            line_ready <= 1'b0;
+            lost_last <= 4'd0;
+            force_whole <= 4'd0;
+            trigger_stored <= 1'b0;
+        end else begin
+            base <= base_next[7:0];
+            level_line <= base_next[8];
+            level_empty <= base_next == 9'd0;
+            head <= head_after;
+            losing <= losing_next;
+            pending <= pending_next;
+            line_ready <= line_out;
+            lost_last <= lost;
+            force_whole <= lost & (~losing | held_whole);
+            trigger_stored <= |trigger_lane;
+        end
+    end
+
+    // Meaningful only with line_ready
+    always @(posedge clk) begin
+        out_slot <= head;
+    end
+
+    // PACK 2: LANE REGISTERS
+
+    // Lane 0 carries the loss marker, when one is due, ahead of record 0.
+    wire [175:0] marked0 = held_bytes[175:0] | {160'd0, trigger_lane[0], 15'd0};
+    wire [175:0] marked1 = held_bytes[351:176] | {160'd0, trigger_lane[1], 15'd0};
+    wire [175:0] marked2 = held_bytes[527:352] | {160'd0, trigger_lane[2], 15'd0};
+    wire [175:0] marked3 = held_bytes[703:528] | {160'd0, trigger_lane[3], 15'd0};
+    wire [23:0]  marker_bytes = {4'd0, pending, 8'h00, 8'h19};
+    wire [199:0] lane0_next = marker_due ? {marked0, marker_bytes} : {24'd0, marked0};
+    wire [3:0]   lane_enable = {keep[3:1], keep[0] | marker_due};
+
+    wire [4:0] record0_slot_next = slot_ahead(head_after, group_start[7:5]);
+    wire [4:0] lane1_slot_next = slot_ahead(head_after, place1[7:5]);
+    wire [4:0] lane2_slot_next = slot_ahead(head_after, place2[7:5]);
+    wire [4:0] lane3_slot_next = slot_ahead(head_after, place3[7:5]);
+
+    reg  [3:0] lane_active;
+    reg  [3:0] lane_stored;
+    reg        lane_marker;
+
+    always @(posedge clk) begin
+        if (clear) begin
+            lane_active <= 4'd0;
+            lane_stored <= 4'd0;
+            lane_marker <= 1'b0;
+        end else begin
+            lane_active <= lane_enable;
+            lane_stored <= keep;
+            lane_marker <= marker_due;
+        end
+    end
+
+    wire lane0_clk;
+    wire lane1_clk;
+    wire lane2_clk;
+    wire lane3_clk;
+
+    ptu_clock_gate u_lane0_gate (
+        .clk         (clk),
+        .enable      (lane_enable[0]),
+        .test_enable (scan_en),
+        .gated_clk   (lane0_clk)
+    );
+
+    ptu_clock_gate u_lane1_gate (
+        .clk         (clk),
+        .enable      (lane_enable[1]),
+        .test_enable (scan_en),
+        .gated_clk   (lane1_clk)
+    );
+
+    ptu_clock_gate u_lane2_gate (
+        .clk         (clk),
+        .enable      (lane_enable[2]),
+        .test_enable (scan_en),
+        .gated_clk   (lane2_clk)
+    );
+
+    ptu_clock_gate u_lane3_gate (
+        .clk         (clk),
+        .enable      (lane_enable[3]),
+        .test_enable (scan_en),
+        .gated_clk   (lane3_clk)
+    );
+
+    reg [199:0] lane0_data;
+    reg [4:0]   lane0_offset;       // lane start, byte within its slot
+    reg [4:0]   lane0_slot;
+    reg [4:0]   record0_offset;     // record 0 header, after any marker
+    reg [4:0]   record0_slot;
+    reg [4:0]   lane0_length;
+    reg         record0_trigger;
+
+    always @(posedge lane0_clk) begin
+        lane0_data <= lane0_next;
+        lane0_offset <= lane0_start;
+        lane0_slot <= head_after;
+        record0_offset <= group_start[4:0];
+        record0_slot <= record0_slot_next;
+        lane0_length <= held_length[4:0];
+        record0_trigger <= trigger_lane[0];
+    end
+
+    reg [175:0] lane1_data;
+    reg [4:0]   lane1_offset;
+    reg [4:0]   lane1_slot;
+    reg [4:0]   lane1_length;
+    reg         lane1_trigger;
+
+    always @(posedge lane1_clk) begin
+        lane1_data <= marked1;
+        lane1_offset <= place1[4:0];
+        lane1_slot <= lane1_slot_next;
+        lane1_length <= held_length[9:5];
+        lane1_trigger <= trigger_lane[1];
+    end
+
+    reg [175:0] lane2_data;
+    reg [4:0]   lane2_offset;
+    reg [4:0]   lane2_slot;
+    reg [4:0]   lane2_length;
+    reg         lane2_trigger;
+
+    always @(posedge lane2_clk) begin
+        lane2_data <= marked2;
+        lane2_offset <= place2[4:0];
+        lane2_slot <= lane2_slot_next;
+        lane2_length <= held_length[14:10];
+        lane2_trigger <= trigger_lane[2];
+    end
+
+    reg [175:0] lane3_data;
+    reg [4:0]   lane3_offset;
+    reg [4:0]   lane3_slot;
+    reg [4:0]   lane3_length;
+    reg         lane3_trigger;
+
+    always @(posedge lane3_clk) begin
+        lane3_data <= marked3;
+        lane3_offset <= place3[4:0];
+        lane3_slot <= lane3_slot_next;
+        lane3_length <= held_length[19:15];
+        lane3_trigger <= trigger_lane[3];
+    end
+
+    // MERGE: ROTATION TO THE BYTE IN THE SLOT
+
+    function [255:0] rotate_bytes;
+        input [255:0] value;
+        input [4:0]   amount;
+        integer stage;
+        begin
+            rotate_bytes = value;
+            for (stage = 0; stage < 5; stage = stage + 1) begin
+                if (amount[stage])
+                    rotate_bytes = (rotate_bytes << (8 << stage)) | (rotate_bytes >> (256 - (8 << stage)));
+            end
+        end
+    endfunction
+
+    wire [175:0] record0_bytes = (lane_marker ? lane0_data[199:24] : lane0_data[175:0]) & {176{lane_stored[0]}};
+    wire [255:0] lane_in0 = lane_marker ? {56'd0, record0_bytes, lane0_data[23:0]} : {80'd0, record0_bytes};
+    wire [255:0] lane_in1 = {80'd0, lane1_data};
+    wire [255:0] lane_in2 = {80'd0, lane2_data};
+    wire [255:0] lane_in3 = {80'd0, lane3_data};
+
+    wire [1023:0] rotated = {rotate_bytes(lane_in3, lane3_offset), rotate_bytes(lane_in2, lane2_offset), rotate_bytes(lane_in1, lane1_offset), rotate_bytes(lane_in0, lane0_offset)};
+    wire [19:0]   lane_offset = {lane3_offset, lane2_offset, lane1_offset, lane0_offset};
+    wire [19:0]   lane_slot = {lane3_slot, lane2_slot, lane1_slot, lane0_slot};
+
+    // Bytes below the lane offset wrapped round and belong to the next slot.
+    reg [31:0] upper [0:3];
+    reg [4:0]  lane_next_slot [0:3];
+
+    always @(*) begin : byte_masks
+        integer index;
+        integer byte_index;
+        for (index = 0; index < 4; index = index + 1) begin
+            for (byte_index = 0; byte_index < 32; byte_index = byte_index + 1) begin
+                upper[index][byte_index] = byte_index >= {27'd0, lane_offset[5*index +: 5]};
+            end
+            lane_next_slot[index] = {lane_slot[5*index +: 4], lane_slot[5*index + 4]};
+        end
+    end
+
+    // MERGE: SLOT WRITE ENABLES
+
+    wire [5:0] lane0_span = (lane_marker ? 6'd3 : 6'd0) + (lane_stored[0] ? {1'b0, lane0_length} : 6'd0);
+    wire [3:0] lane_wraps;
+    assign lane_wraps[0] = {1'b0, lane0_offset} + lane0_span > 6'd32;
+    assign lane_wraps[1] = {1'b0, lane1_offset} + {1'b0, lane1_length} > 6'd32;
+    assign lane_wraps[2] = {1'b0, lane2_offset} + {1'b0, lane2_length} > 6'd32;
+    assign lane_wraps[3] = {1'b0, lane3_offset} + {1'b0, lane3_length} > 6'd32;
+
+    reg [4:0] written;
+
+    always @(*) begin : slot_writes
+        integer index;
+        written = 5'd0;
+        for (index = 0; index < 4; index = index + 1) begin
+            if (lane_active[index])
+                written = written | lane_slot[5*index +: 5] | (lane_wraps[index] ? lane_next_slot[index] : 5'd0);
+        end
+    end
+
+    // MERGE: HEADERS IN STREAM ORDER
+
+    wire [4:0]  header_valid = {lane_stored, lane_marker};
+    wire [24:0] header_offset = {lane3_offset, lane2_offset, lane1_offset, record0_offset, lane0_offset};
+    wire [24:0] header_slot = {lane3_slot, lane2_slot, lane1_slot, record0_slot, lane0_slot};
+    wire [4:0]  header_trigger = {lane3_trigger, lane2_trigger, lane1_trigger, record0_trigger, 1'b0};
+
+    // MERGE: BUFFER SLOTS
+
+    reg  [4:0]    stale;            // slot sent or never written, read as empty
+    wire [4:0]    clean = stale | ({5{line_ready}} & out_slot);
+    wire [1279:0] ring_data;
+    wire [29:0]   ring_first;
+    wire [4:0]    ring_trigger;
+
+    always @(posedge clk) begin
+        if (clear)
+            stale <= 5'b11111;
+        else
+            stale <= ~written & clean;
+    end
+
+    generate
+        for (slot = 0; slot < 5; slot = slot + 1) begin : ring
+            wire        slot_clk;
+            reg [255:0] data;
+            reg [5:0]   first;          // first header, 32 if none
+            reg         has_trigger;
+            reg [255:0] merged;
+            reg [5:0]   merged_first;
+            reg         merged_trigger;
+            reg         found;
+
+            ptu_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (written[slot]),
+                .test_enable (scan_en),
+                .gated_clk   (slot_clk)
+            );
+
+            always @(*) begin : merge_bytes
+                integer index;
+                integer byte_index;
+                merged = clean[slot] ? 256'd0 : data;
+                for (index = 0; index < 4; index = index + 1) begin
+                    for (byte_index = 0; byte_index < 32; byte_index = byte_index + 1) begin
+                        if (lane_active[index] & (upper[index][byte_index] ? lane_slot[5*index + slot] : lane_next_slot[index][slot]))
+                            merged[8*byte_index +: 8] = merged[8*byte_index +: 8] | rotated[256*index + 8*byte_index +: 8];
+                    end
+                end
+            end
+
+            always @(*) begin : merge_headers
+                integer index;
+                merged_first = clean[slot] ? 6'd32 : first;
+                merged_trigger = ~clean[slot] & has_trigger;
+                found = ~merged_first[5];
+                for (index = 0; index < 5; index = index + 1) begin
+                    if (header_valid[index] & header_slot[5*index + slot]) begin
+                        if (~found)
+                            merged_first = {1'b0, header_offset[5*index +: 5]};
+                        found = 1'b1;
+                        merged_trigger = merged_trigger | header_trigger[index];
+                    end
+                end
+            end
+
+            always @(posedge slot_clk) begin
+                data <= merged;
+                first <= merged_first;
+                has_trigger <= merged_trigger;
+            end
+
+            assign ring_data[256*slot +: 256] = data;
+            assign ring_first[6*slot +: 6] = first;
+            assign ring_trigger[slot] = has_trigger;
+        end
+    endgenerate
+
+    // LINE OUTPUT
+
+    // The line leaves straight from its slot, which holds it for this cycle.
+    always @(*) begin : line_select
+        integer index;
+        line_data = 256'd0;
+        line_first_offset = 6'd0;
+        line_has_trigger = 1'b0;
+        for (index = 0; index < 5; index = index + 1) begin
+            if (out_slot[index]) begin
+                line_data = line_data | ring_data[256*index +: 256];
+                line_first_offset = line_first_offset | ring_first[6*index +: 6];
+                line_has_trigger = line_has_trigger | ring_trigger[index];
+            end
+        end
+    end
+
+    assign line_valid = line_ready;
+
+    assign packer_empty = level_empty & ~marker_due & ~line_ready;
+
+    // LOSS COUNTER
+
+    wire [2:0]  lost_number = {2'd0, lost_last[0]} + {2'd0, lost_last[1]} + {2'd0, lost_last[2]} + {2'd0, lost_last[3]};
+    wire [16:0] loss_sum = {1'b0, loss_count} + {14'd0, lost_number};
+    wire        loss_clk;
+
+    ptu_clock_gate u_loss_gate (
+        .clk         (clk),
+        .enable      ((|lost_last) | clear),
+        .test_enable (scan_en),
+        .gated_clk   (loss_clk)
+    );
+
+    always @(posedge loss_clk) begin
+        if (clear)
+            loss_count <= 16'd0;
+        else
+            loss_count <= loss_sum[16] ? 16'hFFFF : loss_sum[15:0];
+    end
+
+    always @(posedge clk) begin
+        if (clear)
+            loss_seen <= 1'b0;
+        else
+            loss_seen <= loss_seen | (|lost_last);
+    end
+
+endmodule
