@@ -306,7 +306,7 @@ To decode the buffer after a wrap, a reader takes the oldest line (TRACE_WRITE_P
 Overflow
 ~~~~~~~~
 
-The packer buffer holds 160 bytes: a partial line, four whole records, and 22 bytes kept free for the triggering record. Records averaging 64 bits or less at four a cycle are never dropped. When records come faster than one line a cycle for long enough, the packer drops whole records, never part of one, and then:
+The packer buffer holds 160 bytes: a partial line, four whole records, and 22 bytes kept free for the triggering record. A record is dropped only when the bytes that have arrived since the buffer was last empty exceed the lines written since then by more than the buffer can hold. At four records a cycle, records averaging 60 bits keep the buffer near empty. At exactly 64 bits the backlog is a random walk, and a wide spread of record lengths can then fill it. The packer drops whole records, never part of one, and then:
 
 * every later record of a losing engine is discarded until that engine's next whole record is stored, and each discarded record counts as lost;
 * a loss marker naming every losing engine is placed in the trace after the last record stored before the loss and before the losing engines' next stored records;

@@ -1,6 +1,6 @@
 // Protocol trace and assertion unit of the node controller.
 module ptu #(
-    parameter GRANT_WINDOW_DEPTH = 16
+    parameter GRANT_WINDOW_DEPTH = 8
 ) (
     input  wire         clk,
     input  wire         rst_n,

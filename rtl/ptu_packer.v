@@ -33,8 +33,8 @@ module ptu_packer (
     // Records other than the triggering one, with any loss marker, fill the
     // buffer up to 138 of its 160 bytes, so that 22 bytes are always free
     // for the triggering record. The room test counts the marker always.
-    localparam [7:0] RECORD_ROOM = 8'd135;
-    localparam [7:0] RECORD_ROOM_AFTER_LINE = 8'd167;
+    localparam [8:0] RECORD_ROOM = 9'd135;
+    localparam [8:0] RECORD_ROOM_AFTER_LINE = 9'd167;
 
     genvar lane;
     genvar subset;
@@ -104,32 +104,29 @@ module ptu_packer (
         end
     endgenerate
 
-    // PACK 1: ROOM TEST
+    // PACK 1: ROOM BOUND
 
-    // The test runs a cycle early against a bound of the level: the group
-    // ahead is taken as whole, with a marker. The bound is exact but for
-    // that marker and any record dropped ahead, and is only ever high.
+    // Room is tested against a bound of the level: the group ahead is
+    // counted whole, with a marker. The bound is exact but for that marker
+    // and any record dropped ahead, and is never low.
     reg  [7:0] base;            // level after this cycle's line, pack 2
-    reg  [6:0] held_total;      // bytes of the valid records in pack 1
+    reg  [7:0] level_bound;
+    reg  [6:0] valid_sum1;      // lengths of the valid records before lane 1
+    reg  [6:0] valid_sum2;
+    reg  [6:0] valid_sum3;
+    reg  [6:0] valid_sum4;
 
-    wire [7:0] valid_length0 = record_valid[0] ? {3'd0, record_length[4:0]} : 8'd0;
-    wire [7:0] valid_length1 = record_valid[1] ? {3'd0, record_length[9:5]} : 8'd0;
-    wire [7:0] valid_length2 = record_valid[2] ? {3'd0, record_length[14:10]} : 8'd0;
-    wire [7:0] valid_length3 = record_valid[3] ? {3'd0, record_length[19:15]} : 8'd0;
-    wire [7:0] level_bound = base + 8'd3 + {1'b0, held_total};
-
-    wire [7:0] bound1 = level_bound + valid_length0;
-    wire [7:0] bound2 = level_bound + valid_length0 + valid_length1;
-    wire [7:0] bound3 = level_bound + valid_length0 + valid_length1 + valid_length2;
-    wire [7:0] bound4 = level_bound + valid_length0 + valid_length1 + valid_length2 + valid_length3;
-
-    reg  [4:1] fits_low;        // fits if no line leaves ahead of the group
-    reg  [4:1] fits_high;       // fits if a line leaves
+    wire [6:0] valid_length0 = record_valid[0] ? {2'd0, record_length[4:0]} : 7'd0;
+    wire [6:0] valid_length1 = record_valid[1] ? {2'd0, record_length[9:5]} : 7'd0;
+    wire [6:0] valid_length2 = record_valid[2] ? {2'd0, record_length[14:10]} : 7'd0;
+    wire [6:0] valid_length3 = record_valid[3] ? {2'd0, record_length[19:15]} : 7'd0;
 
     always @(posedge clk) begin
-        held_total <= valid_length0[6:0] + valid_length1[6:0] + valid_length2[6:0] + valid_length3[6:0];
-        fits_low <= {bound4 <= RECORD_ROOM, bound3 <= RECORD_ROOM, bound2 <= RECORD_ROOM, bound1 <= RECORD_ROOM};
-        fits_high <= {bound4 <= RECORD_ROOM_AFTER_LINE, bound3 <= RECORD_ROOM_AFTER_LINE, bound2 <= RECORD_ROOM_AFTER_LINE, bound1 <= RECORD_ROOM_AFTER_LINE};
+        level_bound <= base + 8'd3 + {1'b0, valid_sum4};
+        valid_sum1 <= valid_length0;
+        valid_sum2 <= valid_length0 + valid_length1;
+        valid_sum3 <= valid_length0 + valid_length1 + valid_length2;
+        valid_sum4 <= valid_length0 + valid_length1 + valid_length2 + valid_length3;
     end
 
     // PACK 2: LEVEL AND LINE OUTPUT
@@ -143,7 +140,7 @@ module ptu_packer (
     wire       marker_due = |pending;
     wire       flush_partial = flush & ~marker_due & ~level_line & ~level_empty;
     wire       line_out = level_line | flush_partial;
-    wire [4:0] lane0_start = flush_partial ? 5'd0 : base[4:0];
+    wire [7:0] lane0_start = flush_partial ? 8'd0 : base;
     wire [4:0] head_after = line_out ? {head[3:0], head[4]} : head;
     wire [7:0] group_start = base + (marker_due ? 8'd3 : 8'd0);
 
@@ -182,7 +179,12 @@ module ptu_packer (
 
     // Records are kept in port order while they fit. When the triggering
     // record is not among them, it is kept alone in the room saved for it.
-    wire [4:1] fits = level_line ? fits_high : fits_low;
+    wire [8:0] room = level_line ? RECORD_ROOM_AFTER_LINE : RECORD_ROOM;
+    wire [4:1] fits;
+    assign fits[1] = {1'b0, level_bound} + {2'b0, valid_sum1} <= room;
+    assign fits[2] = {1'b0, level_bound} + {2'b0, valid_sum2} <= room;
+    assign fits[3] = {1'b0, level_bound} + {2'b0, valid_sum3} <= room;
+    assign fits[4] = {1'b0, level_bound} + {2'b0, valid_sum4} <= room;
     wire [3:0] keep_fitting = {4{take}} & usable & fits;
     wire       trigger_alone = |(trigger_lane & ~keep_fitting);
     wire [3:0] keep = trigger_alone ? trigger_lane : keep_fitting;
@@ -211,7 +213,9 @@ module ptu_packer (
 
     wire [3:0] lost = held_valid & {4{take}} & ~keep;
     wire [3:0] losing_next = (keep & losing & ~held_whole) | (~keep & (losing | lost));
-    wire [3:0] pending_next = (marker_due ? 4'd0 : pending) | (lost & ~losing);
+    // A triggering record stored while its engine discards starts a new gap,
+    // so the engine is named again.
+    wire [3:0] pending_next = (marker_due ? 4'd0 : pending) | (lost & ~losing) | (keep & losing & ~held_whole);
 
     reg        line_ready;
     reg  [4:0] out_slot;
@@ -250,15 +254,37 @@ module ptu_packer (
 
     // PACK 2: LANE REGISTERS
 
+    function [255:0] rotate_bytes;
+        input [255:0] value;
+        input [4:0]   amount;
+        integer stage;
+        begin
+            rotate_bytes = value;
+            for (stage = 0; stage < 5; stage = stage + 1) begin
+                if (amount[stage])
+                    rotate_bytes = (rotate_bytes << (8 << stage)) | (rotate_bytes >> (256 - (8 << stage)));
+            end
+        end
+    endfunction
+
     // Lane 0 carries the loss marker, when one is due, ahead of record 0.
     wire [175:0] marked0 = held_bytes[175:0] | {160'd0, trigger_lane[0], 15'd0};
     wire [175:0] marked1 = held_bytes[351:176] | {160'd0, trigger_lane[1], 15'd0};
     wire [175:0] marked2 = held_bytes[527:352] | {160'd0, trigger_lane[2], 15'd0};
     wire [175:0] marked3 = held_bytes[703:528] | {160'd0, trigger_lane[3], 15'd0};
     wire [23:0]  marker_bytes = {4'd0, pending, 8'h00, 8'h19};
-    wire [199:0] lane0_next = marker_due ? {marked0, marker_bytes} : {24'd0, marked0};
+    wire [255:0] lane0_bytes = marker_due ? {56'd0, marked0, marker_bytes} : {80'd0, marked0};
+
+    // Lane 0 starts at the base, known early, so it is rotated here. The
+    // other lanes are shifted by their offset within four bytes here and
+    // rotated by whole words in the merge, to balance the two stages.
+    wire [255:0] lane0_next = rotate_bytes(lane0_bytes, lane0_start[4:0]);
+    wire [199:0] lane1_next = {24'd0, marked1} << {place1[1:0], 3'b000};
+    wire [199:0] lane2_next = {24'd0, marked2} << {place2[1:0], 3'b000};
+    wire [199:0] lane3_next = {24'd0, marked3} << {place3[1:0], 3'b000};
     wire [3:0]   lane_enable = {keep[3:1], keep[0] | marker_due};
 
+    wire [4:0] lane0_slot_next = slot_ahead(head_after, lane0_start[7:5]);
     wire [4:0] record0_slot_next = slot_ahead(head_after, group_start[7:5]);
     wire [4:0] lane1_slot_next = slot_ahead(head_after, place1[7:5]);
     wire [4:0] lane2_slot_next = slot_ahead(head_after, place2[7:5]);
@@ -313,60 +339,60 @@ module ptu_packer (
         .gated_clk   (lane3_clk)
     );
 
-    reg [199:0] lane0_data;
+    reg [255:0] lane0_data;
     reg [4:0]   lane0_offset;       // lane start, byte within its slot
     reg [4:0]   lane0_slot;
     reg [4:0]   record0_offset;     // record 0 header, after any marker
     reg [4:0]   record0_slot;
-    reg [4:0]   lane0_length;
+    reg [4:0]   record0_length;
     reg         record0_trigger;
 
     always @(posedge lane0_clk) begin
         lane0_data <= lane0_next;
-        lane0_offset <= lane0_start;
-        lane0_slot <= head_after;
+        lane0_offset <= lane0_start[4:0];
+        lane0_slot <= lane0_slot_next;
         record0_offset <= group_start[4:0];
         record0_slot <= record0_slot_next;
-        lane0_length <= held_length[4:0];
+        record0_length <= held_length[4:0];
         record0_trigger <= trigger_lane[0];
     end
 
-    reg [175:0] lane1_data;
+    reg [199:0] lane1_data;
     reg [4:0]   lane1_offset;
     reg [4:0]   lane1_slot;
     reg [4:0]   lane1_length;
     reg         lane1_trigger;
 
     always @(posedge lane1_clk) begin
-        lane1_data <= marked1;
+        lane1_data <= lane1_next;
         lane1_offset <= place1[4:0];
         lane1_slot <= lane1_slot_next;
         lane1_length <= held_length[9:5];
         lane1_trigger <= trigger_lane[1];
     end
 
-    reg [175:0] lane2_data;
+    reg [199:0] lane2_data;
     reg [4:0]   lane2_offset;
     reg [4:0]   lane2_slot;
     reg [4:0]   lane2_length;
     reg         lane2_trigger;
 
     always @(posedge lane2_clk) begin
-        lane2_data <= marked2;
+        lane2_data <= lane2_next;
         lane2_offset <= place2[4:0];
         lane2_slot <= lane2_slot_next;
         lane2_length <= held_length[14:10];
         lane2_trigger <= trigger_lane[2];
     end
 
-    reg [175:0] lane3_data;
+    reg [199:0] lane3_data;
     reg [4:0]   lane3_offset;
     reg [4:0]   lane3_slot;
     reg [4:0]   lane3_length;
     reg         lane3_trigger;
 
     always @(posedge lane3_clk) begin
-        lane3_data <= marked3;
+        lane3_data <= lane3_next;
         lane3_offset <= place3[4:0];
         lane3_slot <= lane3_slot_next;
         lane3_length <= held_length[19:15];
@@ -375,26 +401,31 @@ module ptu_packer (
 
     // MERGE: ROTATION TO THE BYTE IN THE SLOT
 
-    function [255:0] rotate_bytes;
-        input [255:0] value;
-        input [4:0]   amount;
-        integer stage;
-        begin
-            rotate_bytes = value;
-            for (stage = 0; stage < 5; stage = stage + 1) begin
-                if (amount[stage])
-                    rotate_bytes = (rotate_bytes << (8 << stage)) | (rotate_bytes >> (256 - (8 << stage)));
-            end
+    // Record 0 leaves lane 0 when it was not kept, and only the marker
+    // bytes remain.
+    reg [31:0] marker_place;
+
+    always @(*) begin : marker_bytes_place
+        integer byte_index;
+        for (byte_index = 0; byte_index < 32; byte_index = byte_index + 1) begin
+            marker_place[byte_index] = (byte_index[4:0] - lane0_offset) < 5'd3;
         end
-    endfunction
+    end
 
-    wire [175:0] record0_bytes = (lane_marker ? lane0_data[199:24] : lane0_data[175:0]) & {176{lane_stored[0]}};
-    wire [255:0] lane_in0 = lane_marker ? {56'd0, record0_bytes, lane0_data[23:0]} : {80'd0, record0_bytes};
-    wire [255:0] lane_in1 = {80'd0, lane1_data};
-    wire [255:0] lane_in2 = {80'd0, lane2_data};
-    wire [255:0] lane_in3 = {80'd0, lane3_data};
+    reg [255:0] lane_in0;
 
-    wire [1023:0] rotated = {rotate_bytes(lane_in3, lane3_offset), rotate_bytes(lane_in2, lane2_offset), rotate_bytes(lane_in1, lane1_offset), rotate_bytes(lane_in0, lane0_offset)};
+    always @(*) begin : lane0_mask
+        integer byte_index;
+        for (byte_index = 0; byte_index < 32; byte_index = byte_index + 1) begin
+            lane_in0[8*byte_index +: 8] = lane0_data[8*byte_index +: 8] & {8{lane_stored[0] | marker_place[byte_index]}};
+        end
+    end
+
+    wire [255:0] lane_in1 = {56'd0, lane1_data};
+    wire [255:0] lane_in2 = {56'd0, lane2_data};
+    wire [255:0] lane_in3 = {56'd0, lane3_data};
+
+    wire [1023:0] rotated = {rotate_bytes(lane_in3, {lane3_offset[4:2], 2'b00}), rotate_bytes(lane_in2, {lane2_offset[4:2], 2'b00}), rotate_bytes(lane_in1, {lane1_offset[4:2], 2'b00}), lane_in0};
     wire [19:0]   lane_offset = {lane3_offset, lane2_offset, lane1_offset, lane0_offset};
     wire [19:0]   lane_slot = {lane3_slot, lane2_slot, lane1_slot, lane0_slot};
 
@@ -415,7 +446,7 @@ module ptu_packer (
 
     // MERGE: SLOT WRITE ENABLES
 
-    wire [5:0] lane0_span = (lane_marker ? 6'd3 : 6'd0) + (lane_stored[0] ? {1'b0, lane0_length} : 6'd0);
+    wire [5:0] lane0_span = (lane_marker ? 6'd3 : 6'd0) + (lane_stored[0] ? {1'b0, record0_length} : 6'd0);
     wire [3:0] lane_wraps;
     assign lane_wraps[0] = {1'b0, lane0_offset} + lane0_span > 6'd32;
     assign lane_wraps[1] = {1'b0, lane1_offset} + {1'b0, lane1_length} > 6'd32;
