@@ -28,7 +28,18 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=registers",
+      "+test=checks",
+      "+test=grants",
+      "+test=trigger",
+      "+test=overflow",
+      "+test=sparse",
+      "+test=reset_core +seed=1",
+      "+test=reset_axi +seed=2",
+      "+test=reset_both +seed=3"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/ptu_model.py",

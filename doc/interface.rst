@@ -282,7 +282,7 @@ Whole records have every field present (H1 bits 6:0 all set) and are 22 bytes lo
 
 * it is the engine's first traced record after the core reset, after a restart, or after tracing is enabled;
 * the low eight bits of its timestamp equal 64 x N for its engine N, or such a cycle has passed since the engine's previous record (the request is held until the engine's next record, so an engine that is idle in its own cycle still sends its next record whole);
-* the engine lost a record to an overflow and this is the engine's first record stored after the loss;
+* the packer dropped a record of the engine's transition in cycle m whose previous transition was stored, or dropped a whole record of it, and this is the engine's first traced transition in cycle m+5 or later (the loss report takes five cycles to reach the encoder, so one more whole record can follow the one that ends a loss);
 * its delta encoding would be longer than 22 bytes.
 
 A loss marker is three bytes: H0 = 0x19, H1 = 0x00, then a byte whose bits 3:0 name the engines that lost records. A record with the whole bit set and H1 bits 6:0 clear is a loss marker.
