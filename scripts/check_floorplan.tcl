@@ -1,0 +1,418 @@
+set odb_file build/flow/ptu_placed.odb
+set config_file flow/config.mk
+if {[info exists ::env(PTU_ODB)]} {
+    set odb_file $::env(PTU_ODB)
+}
+if {[info exists ::env(PTU_FLOW_CONFIG)]} {
+    set config_file $::env(PTU_FLOW_CONFIG)
+}
+
+set failures 0
+proc fail {message} {
+    global failures
+    puts "FAIL: $message"
+    incr failures
+}
+proc pass {message} {
+    puts "pass: $message"
+}
+
+read_db $odb_file
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+proc um {value} {
+    ord::dbu_to_microns $value
+}
+
+# FLOW SETTINGS
+
+set settings {}
+set config [open $config_file]
+while {[gets $config line] >= 0} {
+    if {[regexp {^export\s+(\w+)\s*\??:?=\s*(.*?)\s*$} $line -> key value]} {
+        dict set settings $key $value
+    }
+}
+close $config
+foreach {key expected} {
+    CORE_ASPECT_RATIO 1.6
+    CORE_UTILIZATION 54
+    MIN_ROUTING_LAYER M2
+    MAX_ROUTING_LAYER M7
+} {
+    if {![dict exists $settings $key]} {
+        fail "$key is not set in $config_file"
+    } elseif {[dict get $settings $key] ne $expected} {
+        fail "$key is [dict get $settings $key] in $config_file, expected $expected"
+    }
+}
+set halo_x [dict get $settings MACRO_ROWS_HALO_X]
+set halo_y [dict get $settings MACRO_ROWS_HALO_Y]
+
+# OUTLINE AND UTILIZATION
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_left [um [$core xMin]]
+set core_right [um [$core xMax]]
+set core_bottom [um [$core yMin]]
+set core_top [um [$core yMax]]
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+set aspect [expr {$core_height / $core_width}]
+if {abs($aspect / 1.6 - 1.0) > 0.01} {
+    fail [format "core aspect %.3f is not 1.6 within 1%%" $aspect]
+} else {
+    pass [format "core %.2f x %.2f um, aspect %.3f" $core_width $core_height $aspect]
+}
+
+set cell_area 0.0
+set macro_area 0.0
+set unplaced {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {![string match FILL* [$master getName]]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+    if {![$inst isPlaced]} {
+        lappend unplaced [$inst getName]
+    }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+set target [dict get $settings CORE_UTILIZATION]
+if {$utilization > $target + 10.0} {
+    fail [format "utilization %.1f%% is more than 10 points over the floorplan's %s%%" $utilization $target]
+} else {
+    pass [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2)" $utilization $cell_area $macro_area]
+}
+if {[llength $unplaced]} {
+    fail "[llength $unplaced] instances are not placed, first [lindex $unplaced 0]"
+} else {
+    pass "every instance is placed"
+}
+
+# MACROS
+
+set macro_failures $failures
+set rule_macros {}
+set trace_macros {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {[regexp {rule_lane(\d)} $name -> lane]} {
+        dict set rule_macros $lane $inst
+    } elseif {[regexp {bank(\d)_slice(\d)} $name -> bank slice]} {
+        dict set trace_macros $bank,$slice $inst
+    } else {
+        fail "macro $name is neither a rule table nor a trace bank"
+    }
+}
+if {[dict size $rule_macros] != 4 || [dict size $trace_macros] != 16} {
+    fail "found [dict size $rule_macros] rule and [dict size $trace_macros] trace macros, expected 4 and 16"
+}
+
+set m4 [$tech findLayer M4]
+set m4_pitch [um [$m4 getPitch]]
+set m4_offset 0.012
+proc check_macro {inst orientation} {
+    global core_left core_right core_bottom core_top m4_pitch m4_offset
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[um [$box xMin]] < $core_left || [um [$box xMax]] > $core_right ||
+        [um [$box yMin]] < $core_bottom || [um [$box yMax]] > $core_top} {
+        fail "macro $name lies outside the core"
+    }
+    if {[$inst getOrient] ne $orientation} {
+        fail "macro $name is [$inst getOrient], designed $orientation"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        fail "macro $name is [$inst getPlacementStatus], not fixed"
+    }
+    set pin_box [lindex [lindex [[$inst findITerm {addr_in[0]}] getGeometries] 0] 1]
+    set track [expr {([um [$pin_box yMin]] + [um [$pin_box yMax]]) / 2.0 - $m4_offset}]
+    if {abs($track / $m4_pitch - round($track / $m4_pitch)) > 0.001} {
+        fail "macro $name has its pins off the M4 tracks"
+    }
+}
+
+set band [expr {$core_height / 4.0}]
+dict for {lane inst} $rule_macros {
+    check_macro $inst MX
+    set middle [expr {([um [[$inst getBBox] yMin]] + [um [[$inst getBBox] yMax]]) / 2.0}]
+    if {int(($middle - $core_bottom) / $band) != $lane} {
+        fail "rule macro of lane $lane is not in its engine's band"
+    }
+    set inset [expr {[um [[$inst getBBox] xMin]] - $core_left}]
+    if {$inset < 15.0 || $inset > 25.0} {
+        fail [format "rule macro of lane %s is %.1f um in from the west edge, designed about 20" $lane $inset]
+    }
+}
+
+set column_orientation {R180 MX R180 MX}
+set last_column -1
+for {set slice 0} {$slice < 4} {incr slice} {
+    set last_bank -1
+    for {set bank 0} {$bank < 4} {incr bank} {
+        if {![dict exists $trace_macros $bank,$slice]} continue
+        set inst [dict get $trace_macros $bank,$slice]
+        check_macro $inst [lindex $column_orientation $slice]
+        set box [$inst getBBox]
+        if {[$box yMin] <= $last_bank} {
+            fail "trace bank $bank of slice $slice is not north of bank [expr {$bank - 1}]"
+        }
+        set last_bank [$box yMin]
+        if {$bank == 0} {
+            if {[$box xMin] <= $last_column} {
+                fail "trace slice $slice is not east of slice [expr {$slice - 1}]"
+            }
+            set last_column [$box xMin]
+        }
+    }
+}
+
+# Macros overlap neither each other nor a standard cell inside their halos.
+set macros [concat [dict values $rule_macros] [dict values $trace_macros]]
+set halo_boxes {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    lappend halo_boxes [list $inst \
+        [expr {[um [$box xMin]] - $halo_x}] [expr {[um [$box yMin]] - $halo_y}] \
+        [expr {[um [$box xMax]] + $halo_x}] [expr {[um [$box yMax]] + $halo_y}]]
+}
+foreach first $macros {
+    foreach second $macros {
+        if {$first eq $second} continue
+        set a [$first getBBox]
+        set b [$second getBBox]
+        if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+            fail "macros [$first getName] and [$second getName] overlap"
+        }
+    }
+}
+set intruders 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    set x0 [um [$box xMin]]
+    set y0 [um [$box yMin]]
+    set x1 [um [$box xMax]]
+    set y1 [um [$box yMax]]
+    foreach halo $halo_boxes {
+        lassign $halo macro hx0 hy0 hx1 hy1
+        if {$x0 < $hx1 && $hx0 < $x1 && $y0 < $hy1 && $hy0 < $y1} {
+            incr intruders
+            if {$intruders <= 5} {
+                fail "cell [$inst getName] lies inside the halo of [$macro getName]"
+            }
+        }
+    }
+}
+if {$intruders > 5} {
+    fail "$intruders cells in all lie inside macro halos"
+}
+if {$failures == $macro_failures} {
+    pass "20 macros inside the core, on the M4 tracks, oriented as designed, halos of $halo_x x $halo_y um clear"
+}
+
+# RULE-LANE DENSITY
+
+set lane_right 0
+foreach inst [dict values $rule_macros] {
+    set lane_right [expr {max($lane_right, [um [[$inst getBBox] xMax]])}]
+}
+set region_right [expr {$lane_right + 12.0}]
+set region_area [expr {($region_right - $core_left) * $core_height}]
+set lane_cells 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    set overlap [expr {max(0.0, min([um [$box xMax]], $region_right) - max([um [$box xMin]], $core_left))}]
+    set area [expr {$overlap * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set region_area [expr {$region_area - $area}]
+    } elseif {![string match FILL* [$master getName]]} {
+        set lane_cells [expr {$lane_cells + $area}]
+    }
+}
+set lane_density [expr {100.0 * $lane_cells / $region_area}]
+if {$lane_density >= 60.0} {
+    fail [format "rule-lane region is %.1f%% full, limit 60%%" $lane_density]
+} else {
+    pass [format "rule-lane region %.1f%% full" $lane_density]
+}
+
+# PINS
+
+set die_left [$die xMin]
+set die_bottom [$die yMin]
+proc pin_of {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+        fail "port $name is missing"
+        return {}
+    }
+    set bpin [lindex [$bterm getBPins] 0]
+    if {$bpin eq "" || [$bpin getPlacementStatus] eq "NONE"} {
+        fail "port $name has no placed pin"
+        return {}
+    }
+    set box [lindex [$bpin getBoxes] 0]
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$box getTechLayer] getName]]
+}
+
+proc ports_in_order {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        set matched {}
+        foreach bterm [[ord::get_db_block] getBTerms] {
+            if {[string match $pattern [$bterm getName]]} {
+                lappend matched [$bterm getName]
+            }
+        }
+        if {![llength $matched]} {
+            fail "no port matches $pattern"
+        }
+        lappend names {*}[lsort -dictionary $matched]
+    }
+    return $names
+}
+
+# West edge: engine 0's valid first at the south, each engine's data bits
+# going north, engine 3 last.
+set west_order {}
+for {set engine 0} {$engine < 4} {incr engine} {
+    lappend west_order {*}[ports_in_order [list trc${engine}_valid trc${engine}_data*]]
+}
+set last -1
+set west_ok 1
+foreach name $west_order {
+    set pin [pin_of $name]
+    if {![llength $pin]} {
+        set west_ok 0
+        continue
+    }
+    lassign $pin x0 y0 x1 y1 layer
+    if {$x0 != $die_left} {
+        fail "port $name is not on the west edge"
+        set west_ok 0
+    }
+    if {$y0 <= $last} {
+        fail "port $name is out of order on the west edge"
+        set west_ok 0
+    }
+    set last $y0
+}
+if {$west_ok} {
+    pass "[llength $west_order] transition pins on the west edge in engine and bit order"
+}
+
+# South edge: clk at the south-west corner, then the freeze group in the
+# west third, AXI in the middle third and the test group in the east third.
+set south_groups [list \
+    clk {0.0 0.05} {clk} \
+    freeze {0.0 0.34} {freeze freeze_cause* time_sync axi_clk_phase rst_n} \
+    axi {0.33 0.67} {axi_rst_n axi_awaddr* axi_awvalid axi_awready axi_wdata* axi_wstrb* axi_wvalid axi_wready axi_bresp* axi_bvalid axi_bready axi_araddr* axi_arvalid axi_arready axi_rdata* axi_rresp* axi_rvalid axi_rready} \
+    test {0.66 1.0} {scan_en test_mode scan_in* scan_out*}]
+set last -1
+set south_ok 1
+set south_count 0
+foreach {group span patterns} $south_groups {
+    lassign $span from to
+    set from_x [expr {$core_left + $from * $core_width}]
+    set to_x [expr {$core_left + $to * $core_width}]
+    foreach name [ports_in_order $patterns] {
+        incr south_count
+        set pin [pin_of $name]
+        if {![llength $pin]} {
+            set south_ok 0
+            continue
+        }
+        lassign $pin x0 y0 x1 y1 layer
+        if {$y0 != $die_bottom} {
+            fail "port $name is not on the south edge"
+            set south_ok 0
+        } elseif {[um $x0] < $from_x || [um $x1] > $to_x} {
+            fail "port $name is outside the $group part of the south edge"
+            set south_ok 0
+        }
+        if {$x0 <= $last} {
+            fail "port $name is out of order on the south edge"
+            set south_ok 0
+        }
+        set last $x0
+    }
+}
+if {$south_ok} {
+    pass "$south_count pins on the south edge, clock at the corner, groups in order"
+}
+
+set expected [expr {[llength $west_order] + $south_count}]
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        incr signal_ports
+    }
+}
+if {$signal_ports != $expected} {
+    fail "the block has $signal_ports signal ports, the pin plan places $expected"
+}
+
+# LAYERS
+
+set max_signal [[$tech findLayer [dict get $settings MAX_ROUTING_LAYER]] getRoutingLevel]
+set layers_ok 1
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set level [[$box getTechLayer] getRoutingLevel]
+            if {[$bterm getSigType] in {POWER GROUND}} {
+                if {[[$box getTechLayer] getName] ne "M9"} {
+                    fail "supply pin [$bterm getName] is on [[$box getTechLayer] getName], not M9"
+                    set layers_ok 0
+                }
+            } elseif {$level > $max_signal} {
+                fail "signal pin [$bterm getName] is on [[$box getTechLayer] getName], above M7"
+                set layers_ok 0
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] in {M8 M9}} {
+                fail "signal net [$net getName] has a wire on [[$box getTechLayer] getName]"
+                set layers_ok 0
+            }
+        }
+    }
+}
+foreach net {VDD VSS} {
+    set found {}
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                dict set found [[$box getTechLayer] getName] 1
+            }
+        }
+    }
+    foreach layer {M8 M9} {
+        if {![dict exists $found $layer]} {
+            fail "$net has no strap on $layer"
+            set layers_ok 0
+        }
+    }
+}
+if {$layers_ok} {
+    pass "signal routing [dict get $settings MIN_ROUTING_LAYER] to M7, signal pins at or below M7, supply straps on M8 and M9, supply pins on M9"
+}
+
+if {$failures} {
+    puts "check_floorplan: $failures failure(s)"
+    exit 1
+}
+puts "check_floorplan: clean"
