@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. A second set of cases was later worked through the plan by reading. Each finding below was fixed in the plan or the specification, and the table names the bench run or flow run that covers it. A finding whose covering run has not passed yet is marked open.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. A second set of cases was later worked through the plan by reading. Each finding below was fixed in the plan or the specification, and the table names the bench run or flow run that covers it. A finding whose covering run has not been made yet is marked open. The bench results are from the run recorded in the README.
 
 First review
 ------------
@@ -19,32 +19,32 @@ First review
      - ``axi_clk_phase`` driven one cycle early puts every block ``axi_clk`` edge 833 ps after the parent's, leaving 58 to 83 ps on the AXI ports. Timing runs cannot see it, because the SDC times the ports against the block's own clock.
      - serious
      - The pin is high in the ``clk`` cycle that begins at the parent's rising edge, and the registered value passes the parent's next edge.
-     - Bench: the AXI master runs on its own 600 MHz clock built from the phase that the bench drives and checks that AXI outputs change only at its edges, in every run.
+     - Bench: the AXI master runs on its own 600 MHz clock built from the phase that the bench drives and checks that AXI outputs change only at its edges, in every run. Passes.
    * - R2
      - Four 64-bit records fill a line exactly, so one byte of framing a line loses one record in 32. Whole records of all four engines in one cycle bring about 84 bytes against 32 out.
      - serious
      - Lines hold record bytes only. Starts come from header lengths and a 16-entry start table. Whole records are staggered by engine and counted in the average. The packer buffer holds four whole records on top of a partial line.
-     - Bench run ``workload`` (records per cycle, every byte counted, trace decoded after a wrap and compared with the reference model).
+     - Bench run ``workload`` (records per cycle, every byte counted, trace decoded from the start table after a wrap and compared with the reference model). Passes: 4.0 records a cycle at 61.35 bits.
    * - R3
      - A forward of a line to a new owner without a separate release reads as a conflict, and a shared grant against an exclusive owner is never compared.
      - serious
      - Releases of the cycle apply before the compare. Release plus exclusive grant is a transfer. Shared grants are compared and never inserted.
-     - Murphi check-pipeline model; bench run ``window`` (transfer, shared grant against an owner, same-cycle release and grant).
+     - Murphi check-pipeline model; bench run ``grants`` (transfer, shared grant against an owner, same-cycle release and grant). Passes.
    * - R4
      - With one port's checking disabled, a release on it is not seen, and a later legal grant on another engine raises a false freeze.
      - serious
      - While any port is disabled the window neither compares nor inserts, and it starts empty when all are enabled.
-     - Bench run ``window`` (disable, release, enable, grant on another engine, no conflict); Murphi check-pipeline model.
+     - Bench run ``grants`` (disable, release, enable, grant on another engine, no conflict); Murphi check-pipeline model. Passes.
    * - R5
      - With a post-trigger window of 0, or in light traffic, the triggering record stays in the trace path and the store never stops.
      - serious
      - The trigger marks the record. The window counts lines from the line that holds it, and the partial line is padded and written when the window ends.
-     - Bench run ``trigger`` (window 0 and light traffic, triggering record found marked in the stored trace).
+     - Bench run ``trigger`` (window 0 and light traffic, triggering record found marked in the stored trace). Passes.
    * - R6
      - A core reset alone during a pending read leaves RVALID low forever. An AXI reset alone leaves the old read pending, and the next read returns its data.
      - serious
      - Either reset clears the handshake between slave and registers. Accesses outstanding at a core reset get SLVERR.
-     - Bench runs ``reset_core``, ``reset_axi`` and ``reset_both`` (each reset in each cycle of a transfer, and an access in the first cycle after it).
+     - Bench runs ``reset_core``, ``reset_axi`` and ``reset_both`` (each reset in each cycle of a transfer, and an access in the first cycle after it). Pass.
    * - R7
      - The farthest trace macro clock pin is about 394 um from the clock pin, and an RVT trunk reaches about 363 ps of insertion against the 350 ps limit.
      - serious
@@ -59,7 +59,7 @@ First review
      - A line read as eight words while the writer enters its bank returns words from two passes.
      - minor
      - A read of word 0 copies the whole line into a holding register.
-     - Bench run ``axi`` (line read straddling the writer's entry into its bank).
+     - Bench run ``workload`` (line 0 read straddling the writer's entry into bank 0, and a line read while the writer is in its bank). Passes.
 
 Second review
 -------------
@@ -77,29 +77,29 @@ Second review
      - Freeze stops the engines, so after a trigger the post-trigger window never fills. The last records stay in the packer where AXI can't read them, the store never reports stopped, and software polls forever.
      - serious
      - After a trigger the window also ends after a programmable number of idle cycles, or on a software stop. The packer is then drained, the last line padded, and STOPPED set.
-     - Bench run ``trigger`` (traffic stops 20 cycles after freeze, the trace completes and holds the triggering record).
+     - Bench run ``trigger`` (traffic stops 20 cycles after freeze, the window ends by the idle limit and by STOP, the trace holds the triggering record). Passes.
    * - S2
      - The AXI READY signals were dropped from the first, possibly metastable, stage of the core reset synchronizer, so READY and the slave's accept logic could resolve one signal differently and hang the bus.
      - serious
      - The core reset chain has four stages. Only stage 1 sees the pin. Stage 2 drops READY, and stage 4 resets the core one AXI cycle later.
-     - Bench run ``reset_core`` (READY drops at the second edge, an address accepted just before gets SLVERR).
+     - Bench runs ``reset_core`` and ``reset_both`` (READY drops no earlier than the second edge, the core clears at least one AXI cycle later, an address accepted just before gets SLVERR). Pass.
    * - S3
      - Two ownership transfers of one line in one cycle were not flagged, because the same-cycle rule exempted grants with a release.
      - serious
      - The exemption is removed: another port's exclusive grant of the same line in the same cycle is always a conflict.
-     - Bench run ``window``; Murphi check-pipeline model.
+     - Bench run ``grants``; Murphi check-pipeline model. Passes.
    * - S4
      - An overflow could drop the triggering record with its mark, so the post-trigger window never starts and the store overwrites the evidence.
      - serious
      - The mark is applied in the packer's merge stage, and 22 bytes of the buffer are kept free for the triggering record.
-     - Bench run ``overflow`` (trigger on a record while the buffer is full).
+     - Bench run ``overflow`` (trigger on a record while the buffer is full). Passes.
    * - S5
      - After a drop, records already encoded as deltas against the lost record were still stored, and a reader rebuilds wrong values from them.
      - serious
      - The packer discards each losing engine's records until its next whole record, and the loss marker covers them.
-     - Bench run ``overflow`` (first stored record of a losing engine after its marker is whole).
+     - Bench run ``overflow`` (every gap covered by a marker, first stored record of a losing engine after it whole, no in-flight delta stored). Passes.
    * - S6
      - The whole-record interval had no unit. Counted in cycles, an engine never valid in its slot never sends a whole record. Counted in records, a slow engine has none in the buffer.
      - serious
      - The interval is 256 cycles of the time counter, offset 64 cycles by engine. A missed slot is held until the engine's next record. The buffer holds four whole records arriving together.
-     - Bench run ``overflow`` (engine valid in alternate cycles, engine with one record in 20 cycles, both decoded after a wrap).
+     - Bench run ``sparse`` (engine valid in alternate cycles, engine with one record in 20 cycles, both decoded after a wrap and compared with the reference model). Passes.

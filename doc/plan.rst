@@ -13,6 +13,11 @@ Each port feeds two paths from one capture register.
 
 The AXI4-Lite slave runs on ``axi_clk``. Register, rule and trace accesses are carried out by the register unit in the ``clk`` domain.
 
+Grant window depth
+~~~~~~~~~~~~~~~~~~
+
+The window may hold 8 to 32 entries. Trial synthesis at the slow corner gave 52,005 cells at depth 8, 55,515 at 16, 58,807 at 24 and 61,955 at 32 (runs ``synth-d8`` to ``synth-d32``). Depth 8 is nearest the estimate of 50,000 cells, so ``GRANT_WINDOW_DEPTH`` is 8. A conflict is therefore caught when the two grants are at most eight exclusive grants apart.
+
 Throughput
 ~~~~~~~~~~
 
@@ -137,7 +142,7 @@ One module per file under rtl/. Every flop uses synchronous reset, active high i
 Unit interfaces
 ~~~~~~~~~~~~~~~
 
-Signals between units, by producer. Widths in brackets. Every unit also has ``clk`` (or ``axi_clk``), ``reset`` and ``scan_en``.
+Signals between units, by producer. Widths in brackets. Every unit also has ``clk`` (or ``axi_clk``), ``reset`` and ``scan_en``. Where four lanes or encoders feed one unit, their signals are joined into one bus, port N in bits [wN+w-1:wN] (for example ``record_bytes[703:0]``, ``table_request[3:0]``).
 
 .. list-table::
    :header-rows: 1
@@ -170,8 +175,14 @@ Signals between units, by producer. Widths in brackets. Every unit also has ``cl
      - ``ptu_regs``
      - ``loss_count[15:0]``, ``loss_seen``
    * - ``ptu_trace_store``
-     - ``ptu_packer``, encoders
-     - ``accept`` (records may enter the buffer), ``flush`` (write out every buffered byte, padding the last line), ``mark_enable`` (no record marked since restart), ``trace_restart`` (pulse: empty the buffer, every encoder's next record whole, discard records in flight)
+     - ``ptu_packer``
+     - ``accept`` (records may enter the buffer), ``flush`` (write out every buffered byte, padding the last line), ``mark_enable`` (no record marked since restart), ``trace_restart`` (pulse: empty the buffer, discard records in flight)
+   * - ``ptu_trace_store``
+     - encoders
+     - ``trace_active`` (tracing enabled and the store neither stopped nor draining), taken by each encoder's ``accept`` input; ``trace_restart``
+   * - capture registers
+     - ``ptu_trace_store``
+     - ``capture_valid[3:0]``, which with ``trace_active`` counts idle cycles for the idle limit
    * - ``ptu_trace_store``
      - ``ptu_regs``
      - ``write_pointer[9:0]``, ``trigger_line[9:0]``, ``status_running``, ``status_triggered``, ``status_stopped``, ``status_wrapped``, start table read (``start_index[3:0]`` in, ``start_entry[5:0]`` out), line read (``read_request``, ``read_line[9:0]``, ``read_word[2:0]`` in; ``read_done``, ``read_data[31:0]`` out)
@@ -192,7 +203,7 @@ Signals between units, by producer. Widths in brackets. Every unit also has ``cl
      - at edge n+5: ``trigger_fire`` (pulse), ``trigger_port[1:0]``; ``freeze``, ``freeze_cause[7:0]``
    * - ``ptu_trigger``
      - ``ptu_regs``
-     - ``status_port[1:0]``, ``status_class[1:0]``, counter read (``counter_index[3:0]`` in, ``counter_value[15:0]`` out)
+     - ``freeze`` and ``freeze_cause`` for TRIGGER_STATUS, ``status_port[1:0]``, ``status_class[1:0]``, counter read (``counter_index[3:0]`` in, ``counter_value[15:0]`` out)
    * - ``ptu_regs``
      - core units
      - ``check_enable[3:0]``, ``trace_enable``, ``restart`` (pulse), ``stop`` (pulse), ``pre_window[9:0]``, ``post_window[9:0]``, ``idle_limit[15:0]``, ``trigger_arm``, ``class_mask[3:0]``, ``counter_clear`` (pulse), ``freeze_clear`` (pulse), ``sync_value[47:0]``
@@ -249,7 +260,10 @@ The outline is 1.6 times as tall as it is wide, so that the west edge carries th
 * Middle: delta encoders beside their engines, the grant window at mid-height, the packer toward the south.
 * North-east: the trace store, four columns of four macros, one column per 64-bit slice, so that each slice of the line bus runs up one channel. Columns face each other in pairs across a shared pin channel. The line register and read multiplexers sit at the channel mouths on the south side.
 * South: AXI slave and registers in the middle, trigger and freeze logic in the west part beside their pins, scan pins in the east part.
-* Each macro has 139 signal pins at a 0.288 um pitch on the M4 layer of one long edge. Halos and channels are sized from that count.
+* Each macro has 139 signal pins at a 0.288 um pitch on the M4 layer of one long edge. The channels between facing trace columns are 16 um wide: about 680 nets leave each channel mouth, against about 48 tracks a micron on M3, M5 and M7 together, and M5 and M7 over the macros take the excess. Halos of 2.16 um leave 11.7 um of each channel for cells.
+* Macros are flipped so that every clock pin sits at the macro's south end, toward the trunk: rule macros and west-facing trace macros MX, east-facing trace macros R180.
+
+Run ``place-d8`` gave a die of 159.624 by 252.998 um and a core of 155.52 by 248.67 um (aspect 1.599) at 54% utilization.
 
 The first outline comes from CORE_UTILIZATION 54 at the trial netlist. At RTL freeze it is fixed as the die area that 54% gives for the frozen netlist.
 
@@ -259,6 +273,8 @@ Power
 Signals use M1 to M7. M8 and M9 carry only power, and the block's supply pins are its M9 straps. The grid is rails on M1 and M2, straps on M5 and M6 down to the rows, and M7 to M9 straps up to the pins, with macro grids on M5 over the macros' M4 pins.
 
 For IR analysis each trace macro counts at least 2.5 mW and each rule macro at least 1.5 mW. The macro's Liberty (typical only) already charges 1.345 pJ a clock edge, about 3.2 mW at 1.2 GHz plus 0.13 mW of leakage for a macro clocked every cycle. ``power.macro_mw`` would be added on top of that for every instance of the one master, so we add it only where an instance's Liberty power falls short of its stated figure. The limit is 2.5% per rail, 17.5 mV at the typical corner's 0.70 V. IR figures that rest on these macro figures are estimates.
+
+The grid is sized for 6 uA/um2, twice an assumed 50 mW of logic spread over the core. By hand, the drops are 1.3 mV on the M1 and M2 rails fed by M5 every 10.8 um, 0.9 mV on 0.12 um M5 straps fed by M6 every 5.4 um, 0.6 mV on 0.288 um M6 straps fed by M7 every 10.8 um, 0.7 mV on 0.544 um M7 straps fed by M8 every 10.8 um, and 0.8 mV on 1.6 um M8 straps fed by M9 every 21.6 um. With about 2 mV in vias that is about 6 mV against 17.5 mV. No IR analysis has run yet.
 
 Verification
 ------------
