@@ -282,7 +282,7 @@ Whole records have every field present (H1 bits 6:0 all set) and are 22 bytes lo
 
 * it is the engine's first traced record after the core reset, after a restart, or after tracing is enabled;
 * the low eight bits of its timestamp equal 64 x N for its engine N, or such a cycle has passed since the engine's previous record (the request is held until the engine's next record, so an engine that is idle in its own cycle still sends its next record whole);
-* the packer dropped a record of the engine's transition in cycle m whose previous transition was stored, or dropped a whole record of it, and this is the engine's first traced transition in cycle m+5 or later (the loss report takes five cycles to reach the encoder, so one more whole record can follow the one that ends a loss);
+* the packer dropped a record of the engine's transition in cycle m while the engine was not discarding, or dropped a whole record of it, and this is the engine's first traced transition in cycle m+5 or later (the loss report takes five cycles to reach the encoder, so one more whole record can follow the one that ends a loss);
 * its delta encoding would be longer than 22 bytes.
 
 A loss marker is three bytes: H0 = 0x19, H1 = 0x00, then a byte whose bits 3:0 name the engines that lost records. A record with the whole bit set and H1 bits 6:0 clear is a loss marker.
@@ -312,7 +312,9 @@ The packer buffer holds 160 bytes: a partial line, four whole records, and 22 by
 * a loss marker naming every losing engine is placed in the trace after the last record stored before the loss and before the losing engines' next stored records;
 * LOSS_COUNT counts every lost record (saturating), and TRACE_STATUS.LOSS is set.
 
-Which record of a cycle is dropped first is free, but each engine's stored records keep their order, and the first stored record of a losing engine after its loss marker is whole. The triggering record is never dropped.
+An engine is discarding from the drop of one of its records until its next whole record is stored. Which record of a cycle is dropped first is free, but each engine's stored records keep their order, and the first stored record of a losing engine after its loss marker is whole.
+
+The triggering record is never dropped. When it belongs to an engine that is discarding, it is stored as it was encoded, a delta record whose base was lost, so only its header and its raw fields (handler, states, messages, counts) can be read from the trace. The engine keeps discarding after it and is named again in the next loss marker.
 
 Trigger window and stop
 ~~~~~~~~~~~~~~~~~~~~~~~

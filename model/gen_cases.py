@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import itertools
 import random
 import sys
 from pathlib import Path
@@ -52,6 +53,7 @@ PARAM_TRIGGER_PORT = 4
 PARAM_FLAGS = 5
 PARAM_LOSS_MIN = 6
 PARAM_POST_LINES = 7
+PARAM_MARKER_STARTS = 8
 
 FLAG_WRAPPED = 1
 FLAG_TRIGGER = 2
@@ -274,7 +276,7 @@ class Run:
         self.command(OP_LOAD_DEFAULT, data=ports, mask=1 if readback else 0)
 
     def decode(self, first_row, complete_row, none_after_row=NONE_ROW, trigger=None, flags=0, loss_min=0,
-               post_lines=0):
+               post_lines=0, marker_starts=0):
         self.command(OP_DECODE_PARAM, address=PARAM_FIRST_ROW, data=first_row)
         self.command(OP_DECODE_PARAM, address=PARAM_COMPLETE_ROW, data=complete_row)
         self.command(OP_DECODE_PARAM, address=PARAM_NONE_AFTER_ROW, data=none_after_row)
@@ -283,6 +285,7 @@ class Run:
         self.command(OP_DECODE_PARAM, address=PARAM_FLAGS, data=flags | (FLAG_TRIGGER if trigger else 0))
         self.command(OP_DECODE_PARAM, address=PARAM_LOSS_MIN, data=loss_min)
         self.command(OP_DECODE_PARAM, address=PARAM_POST_LINES, data=post_lines)
+        self.command(OP_DECODE_PARAM, address=PARAM_MARKER_STARTS, data=marker_starts)
         self.command(OP_DECODE)
 
     def stored_rows(self):
@@ -492,9 +495,11 @@ def run_workload():
     traffic_last = len(run.rows) - 1
 
     # pointer reads while the traffic runs count the passes of the writer
-    for row in polls[:6]:
+    for number, row in enumerate(polls[:6]):
         run.wait_row(row)
         run.read(REG_WRITE_POINTER, mask=0, quiet=False)
+        if number in (1, 2):
+            scattered_reads(run, 256 * number)
 
     # word 0 of line 0 just before the writer re-enters bank 0, words 1 to 7 after it
     run.command(OP_POLL_RANGE, address=REG_WRITE_POINTER, data=970, mask=1000, parameter=4000)
@@ -536,6 +541,21 @@ def run_workload():
     assert trace.written < 2 * LINES - 256
     run.self_check(traffic_first)
     return run
+
+
+def scattered_reads(run, bank_start):
+    """Lines just behind the writer in its bank, each read from a word other than 0 and then out of order.
+
+    The first word waits for a cycle in which the bank is free and loads the line; the others must come
+    from the holding register, whatever the phase in which that wait ended.
+    """
+    orders = [(5, 2, 7), (3, 6, 1), (7, 4, 2), (1, 5, 3), (6, 3, 4)]
+    run.command(OP_POLL_RANGE, address=REG_WRITE_POINTER, data=bank_start + 8, mask=bank_start + 48, parameter=4000)
+    for number, words in enumerate(orders):
+        line = bank_start + 1 + number
+        for word in words:
+            run.command(OP_READ_WORDS, data=line, mask=1 << word, parameter=0)
+        run.command(OP_CHECK_VERSION, data=line, mask=1, parameter=sum(1 << word for word in words))
 
 
 # CHECKS: classes, priority, gating, counters
@@ -822,6 +842,7 @@ def run_grants(murphi):
             if run.model.frozen:
                 run.clear_freeze()
             empty_window(run)
+        ident = owned_entries(run, depth, ident)
         run.write(REG_TRIGGER_CONTROL, 0xF1)
         for case in murphi:
             if case.depth_dependent:
@@ -833,6 +854,43 @@ def run_grants(murphi):
         run.patch(index, data=len(run.script))
     run.model = saved_model
     return run
+
+
+def owned_entries(run, depth, ident):
+    """Fill the window with grants of four engines, then let every port take a shared grant of every line.
+
+    A port's own line is no conflict and every other line is one, wherever its entry sits. The second
+    fill moves each line's owner on by one engine, so every entry holds a foreign line for every port.
+    """
+    before = [row[3] for row in run.model.counters]
+    expected = [0] * 4
+    for shift in range(2):
+        lines = [0x4_0000_0000 + 64 * (depth * shift + step) for step in range(depth)]
+        for first in range(0, depth, 4):
+            grants = {}
+            for step in range(first, min(first + 4, depth)):
+                owner = (step + shift) % 4
+                grants[owner] = get_m(owner, lines[step], ident)
+                ident += 1
+            run.cycle(grants)
+        for offset in range(depth):
+            shares = {}
+            for port in range(4):
+                step = (offset + port) % depth
+                shares[port] = get_s(port, lines[step], ident)
+                ident += 1
+                if (step + shift) % 4 != port:
+                    expected[port] += 1
+            run.cycle(shares)
+    run.idle(10)
+    got = [row[3] - count for row, count in zip(run.model.counters, before)]
+    if got != expected:
+        raise ValueError("depth %d: model counted conflicts %s, expected %s" % (depth, got, expected))
+    for port in range(4):
+        run.read(violation_address(port, 3))
+    if run.model.frozen:
+        run.clear_freeze()
+    return ident
 
 
 # TRIGGER WINDOWS AND STOP
@@ -1088,7 +1146,347 @@ def run_overflow():
                post_lines=8)
     run.read(REG_TRACE_STATUS, mask=0xF)
     run.clear_freeze()
+
+    idle_engine_starts(run)
+    marker_starts(run)
+    trigger_while_losing(run)
     return run
+
+
+# PLANNED PACKING
+
+FILL_LEVEL = 128    # buffer level that the planned bursts reach, 10 bytes below the 138 kept for records
+
+
+class Packing:
+    """Where planned records land: bytes in order from line 0 after a restart, one line out a cycle.
+
+    Only for traffic whose losses are planned, so that the level stays clear of the drop threshold
+    except where a drop is wanted.
+    """
+
+    def __init__(self):
+        self.position = 0   # bytes placed since the restart
+        self.level = 0      # bytes in the buffer before this cycle's records
+        self.lines = 0      # lines written
+        self.marker_at = []
+
+    def place(self, lengths, kept, marker):
+        heads = []
+        for length in lengths[:kept]:
+            heads.append(self.position)
+            self.position += length
+            self.level += length
+        if marker:
+            self.marker_at.append(self.position)
+            self.position += LOSS_LENGTH
+            self.level += LOSS_LENGTH
+        if self.level >= LINE_BYTES:
+            self.level -= LINE_BYTES
+            self.lines += 1
+        return heads
+
+
+class Planner:
+    """Records of chosen lengths on chosen ports, played as traffic rows and tracked in a Packing."""
+
+    ADDRESS_STEPS = {1: 1, 2: 100, 3: 10000, 4: 1 << 21, 5: 1 << 28, 6: 1 << 35}
+    IDENT_STEPS = {1: 1, 2: 100, 3: 10000, 4: 1 << 21}
+
+    def __init__(self, run, seed):
+        self.run = run
+        self.rng = random.Random(seed)
+        self.packing = Packing()
+        self.current = [Transition(handler=0x5100 + engine, before=1, after=2, incoming=2, outgoing=1,
+                                   address=(0x60 + engine) << 32, ident=engine << 20) for engine in range(4)]
+        self.stamps = [None] * 4    # stamp of each engine's last record, kept or dropped
+        self.based = [False] * 4    # the engine's next record may be a delta record
+        self.held = [0] * 4         # cycles an engine must stay idle after a loss
+
+    def whole(self, engine, stamp):
+        return not self.based[engine] or whole_due(engine, self.stamps[engine], stamp)
+
+    def sized(self, engine, length, stamp):
+        """The engine's next transition, whose delta record is exactly length bytes, or None."""
+        previous = self.current[engine]
+        gap = (stamp - self.stamps[engine]) & TIME_MASK
+        rest = length - 2 - (0 if gap == 1 else len(unsigned_leb(gap)))
+        choices = []
+        for ident in range(1, 5):
+            for handler in (0, 2):
+                for counts in (0, 2):
+                    for states in (0, 1):
+                        for messages in (0, 1):
+                            address = rest - ident - handler - counts - states - messages
+                            if 0 <= address <= 6:
+                                choices.append((ident, handler, counts, states, messages, address))
+        if not choices:
+            return None
+        ident, handler, counts, states, messages, address = self.rng.choice(choices)
+        result = previous.copy(ident=(previous.ident + self.IDENT_STEPS[ident]) & 0xFFFFFF)
+        if handler:
+            result.handler = previous.handler ^ 0x0100
+        if counts:
+            result.sharers = previous.sharers ^ 1
+        if states:
+            result.after = previous.after ^ 1
+        if messages:
+            result.outgoing = previous.outgoing ^ 1
+        if address:
+            result.address = (previous.address + self.ADDRESS_STEPS[address]) & ((1 << 40) - 1)
+        result = Transition.from_word(result.word())
+        data = encode_record(engine, result, stamp, previous, self.stamps[engine], False)
+        assert len(data) == length, (len(data), length)
+        return result
+
+    def changed(self, engine, **fields):
+        """The engine's next transition with the given fields, and the length of its delta record."""
+        stamp = self.run.model.time
+        previous = self.current[engine]
+        record = previous.copy(ident=(previous.ident + 1) & 0xFFFFFF, **fields)
+        return record, len(encode_record(engine, record, stamp, previous, self.stamps[engine], False))
+
+    def lengths(self, engines, total, stamp, clamp=False):
+        """Record lengths of the engines, in port order, summing to total (or the nearest sum), or None."""
+        bounds = []
+        for engine in engines:
+            if self.whole(engine, stamp):
+                bounds.append((WHOLE_LENGTH, WHOLE_LENGTH))
+            else:
+                gap = (stamp - self.stamps[engine]) & TIME_MASK
+                time_bytes = 0 if gap == 1 else len(unsigned_leb(gap))
+                bounds.append((3 + time_bytes, min(21, 18 + time_bytes)))
+        if clamp:
+            total = max(sum(low for low, high in bounds), min(sum(high for low, high in bounds), total))
+        if not sum(low for low, high in bounds) <= total <= sum(high for low, high in bounds):
+            return None
+        result = [low for low, high in bounds]
+        for _ in range(total - sum(result)):
+            options = [index for index, (low, high) in enumerate(bounds) if result[index] < high]
+            result[self.rng.choice(options)] += 1
+        return result
+
+    def send(self, engines, lengths, kept=None, replace=None):
+        """One cycle with a record of each given length; records past kept are the ones the packer drops."""
+        run = self.run
+        stamp = run.model.time
+        ports = {}
+        for engine, length in zip(engines, lengths):
+            if replace and engine in replace:
+                record = replace[engine]
+            elif length == WHOLE_LENGTH and self.whole(engine, stamp):
+                record = self.current[engine].copy(ident=(self.current[engine].ident + 1) & 0xFFFFFF)
+            else:
+                record = self.sized(engine, length, stamp)
+                if record is None:
+                    raise ValueError("%s: no record of %d bytes for engine %d" % (run.name, length, engine))
+            ports[engine] = record
+        kept = len(engines) if kept is None else kept
+        heads = self.packing.place(lengths, kept, kept < len(engines))
+        for number, engine in enumerate(engines):
+            self.current[engine] = ports[engine]
+            self.stamps[engine] = stamp
+            self.based[engine] = number < kept
+            if number >= kept:
+                self.held[engine] = 8
+        for engine in range(4):
+            self.held[engine] = max(0, self.held[engine] - 1)
+        run.cycle(ports)
+        return heads
+
+    def idle(self, cycles=1):
+        for _ in range(cycles):
+            self.packing.place([], 0, False)
+            for engine in range(4):
+                self.held[engine] = max(0, self.held[engine] - 1)
+            self.run.cycle({})
+
+    def steady(self, engines=(0, 1, 2, 3), total=None):
+        """A cycle of the engines that are free to send, near a line of bytes in all."""
+        stamp = self.run.model.time
+        engines = [engine for engine in engines if not self.held[engine]]
+        if total is None:
+            total = self.rng.randrange(4 * len(engines), 7 * len(engines) + 1)
+        return self.send(engines, self.lengths(engines, total, stamp, clamp=True))
+
+    def burst(self, engines, total, kept=None):
+        """A cycle of exactly total bytes over the engines, or an error."""
+        lengths = self.lengths(engines, total, self.run.model.time)
+        if lengths is None:
+            raise ValueError("%s: cannot make %d bytes on engines %s" % (self.run.name, total, engines))
+        return self.send(engines, lengths, kept)
+
+    def fill_to(self, level):
+        """Three cycles of all four engines that leave the buffer at level, with no record dropped."""
+        packing = self.packing
+        self.burst((0, 1, 2, 3), 48)
+        self.burst((0, 1, 2, 3), 72)
+        self.burst((0, 1, 2, 3), level - packing.level)
+        assert packing.level == level - LINE_BYTES, packing.level
+
+
+# START TABLE
+
+def approach(planner, engines, total):
+    """One cycle of exactly total bytes on as few of the engines as can carry them."""
+    stamp = planner.run.model.time
+    for count in range(1, len(engines) + 1):
+        for subset in itertools.combinations(engines, count):
+            lengths = planner.lengths(subset, total, stamp)
+            if lengths:
+                return planner.send(subset, lengths)
+    raise ValueError("%s: no cycle of %d bytes on engines %s" % (planner.run.name, total, engines))
+
+
+def crossing(planner, gap, idle_offset):
+    """An engine and a tail length for a single record that starts gap bytes before a line.
+
+    The tail never equals the idle engine's header offset, so that an entry taken from that header
+    differs from the right one.
+    """
+    stamp = planner.run.model.time
+    for engine in (1, 2, 0):
+        if planner.whole(engine, stamp):
+            tails = [WHOLE_LENGTH - gap]
+        else:
+            tails = [tail for tail in range(1, 11) if 3 <= gap + tail <= 18]
+        for tail in tails:
+            if tail >= 1 and tail != idle_offset:
+                return engine, tail
+    raise ValueError("%s: no record crosses a line %d bytes ahead" % (planner.run.name, gap))
+
+
+def idle_engine_starts(run):
+    """Lines 64 to 320 each begin with the tail of the last record of a cycle, while engine 3 is idle.
+
+    Engine 3 sends once, with its record starting in line 0 to 4 (one pass each), and then stays idle,
+    so that the start table is checked after every position of an idle engine's last record. Nothing
+    is lost, so the start table is predicted exactly.
+    """
+    run.stream_begin()
+    for line in range(5):
+        restart(run)
+        planner = Planner(run, 300 + line)
+        packing = planner.packing
+
+        # engine 3 once, starting in the chosen line
+        while packing.position < LINE_BYTES * line:
+            gap = LINE_BYTES * line - packing.position
+            planner.burst((0,), WHOLE_LENGTH if not planner.based[0] else max(3, min(18, gap)))
+        head = planner.burst((3,), WHOLE_LENGTH)[0]
+        assert head // LINE_BYTES == line, (head, line)
+        idle_offset = head % LINE_BYTES
+
+        # each start line entered by the tail of a cycle's last record
+        tails = []
+        for entry in range(1, 6):
+            boundary = START_SPACING * LINE_BYTES * entry
+            while boundary - packing.position >= 16 + 3 * WHOLE_LENGTH:
+                planner.steady((0, 1, 2), total=planner.rng.randrange(24, 31))
+            while boundary - packing.position > 16:
+                approach(planner, (0, 1, 2), min(48, boundary - packing.position - 8))
+            engine, tail = crossing(planner, boundary - packing.position, idle_offset)
+            planner.burst((engine,), boundary - packing.position + tail)
+            tails.append(tail)
+            planner.steady((0, 1, 2), total=24)
+        planner.steady((0, 1, 2))
+        run.write(REG_TRACE_CONTROL, 5)
+        table = run.model.trace.start_table
+        if table[1:6] != tails:
+            raise ValueError("overflow: start table %s, planned tails %s" % (table[1:6], tails))
+        for index in range(16):
+            run.read(start_address(index))
+        run.read(REG_WRITE_POINTER)
+        run.read(REG_TRACE_STATUS)
+    run.stream_end()
+
+
+def marker_starts(run):
+    """A loss marker is the first header of lines 64 to 320.
+
+    Before each of those lines three bursts fill the buffer to FILL_LEVEL, and in the next cycle
+    engines 2 and 3 cannot fit, so the marker lands at byte 0 of the line. The dropped engines stay
+    idle until their next record is due whole, and the cycle after the loss is idle.
+    """
+    run.stream_begin()
+    restart(run)
+    first = len(run.rows)
+    planner = Planner(run, 400)
+    packing = planner.packing
+    for entry in range(1, 6):
+        start_line = START_SPACING * entry
+        while packing.lines < start_line - 7:
+            planner.steady()
+        if packing.lines != start_line - 7 or packing.level > 60:
+            raise ValueError("overflow: %d lines and level %d before the bursts" % (packing.lines, packing.level))
+        planner.fill_to(FILL_LEVEL)
+        kept = FILL_LEVEL - packing.level
+        lengths = planner.lengths((0, 1), kept, run.model.time) + [18 if planner.based[2] else 22,
+                                                                      18 if planner.based[3] else 22]
+        planner.send((0, 1, 2, 3), lengths, kept=2)
+        assert packing.marker_at[-1] == start_line * LINE_BYTES, (packing.marker_at, start_line)
+        planner.idle()
+        for step in range(6):
+            planner.steady((0, 1), total=16)
+        for step in range(4):
+            planner.steady()
+    for step in range(20):
+        planner.steady()
+    last = len(run.rows) - 1
+    run.idle(20)
+    run.write(REG_TRACE_CONTROL, 5)
+    run.stream_end()
+    trace = run.model.trace
+    table = trace.start_table
+    if table[1:6] != [0] * 5 or any(trace.lines[START_SPACING * entry][:2] != b"\x19\x00" for entry in range(1, 6)):
+        raise ValueError("overflow: the model's start lines do not begin with loss markers: %s" % table)
+    run.decode(first, last, flags=FLAG_STOPPED | FLAG_POINTER_END | FLAG_LOSS_EXACT, loss_min=10, marker_starts=5)
+    run.read(REG_TRACE_STATUS)
+    run.read(REG_LOSS_COUNT)
+
+
+def trigger_while_losing(run):
+    """Engine 3 loses a record and its next one is the triggering record, a delta record that is kept.
+
+    The engine still discards its next two records, so they need a loss marker of their own after the
+    triggering record.
+    """
+    run.write(REG_POST_WINDOW, 64)
+    run.stream_begin()
+    restart(run)
+    first = len(run.rows)
+    planner = Planner(run, 500)
+    packing = planner.packing
+    for step in range(30):
+        planner.steady()
+    planner.fill_to(FILL_LEVEL)
+    kept = FILL_LEVEL - packing.level
+    stamp = run.model.time
+    if planner.whole(3, stamp) or planner.whole(3, stamp + 1):
+        raise ValueError("overflow: engine 3 must send delta records around its loss")
+    planner.send((0, 1, 2, 3), planner.lengths((0, 1, 2), kept, stamp) + [18], kept=3)
+
+    # the triggering record, then two records that the packer discards
+    record, length = planner.changed(3, before=3, incoming=15, after=1)
+    planner.send((3,), [length], replace={3: record})
+    for step in range(2):
+        record, length = planner.changed(3, before=1, incoming=2, after=2)
+        planner.send((0, 3), [8, length], replace={3: record})
+
+    # engine 3 idle past its requests for a whole record, then sending whole
+    for step in range(8):
+        planner.steady((0, 1, 2), total=18)
+    planner.based[3] = False
+    for step in range(8):
+        planner.steady(total=24)
+    trigger = run.trigger_row()
+    last = len(run.rows) - 1
+    run.idle(20)
+    run.write(REG_TRACE_CONTROL, 5)
+    run.stream_end()
+    run.decode(first, last, trigger=trigger, flags=FLAG_STOPPED | FLAG_POINTER_END | FLAG_LOSS_EXACT, loss_min=3)
+    run.read(REG_TRACE_STATUS, mask=0xF)
+    run.clear_freeze()
 
 
 # SPARSE ENGINES AFTER A WRAP

@@ -167,6 +167,7 @@
     axi_result_t result;
     int tries;
     bit done;
+    logic [255:0] compared;
 
     for (int index = 0; index < SCRIPT_WORDS; index++)
       script[index] = {4{32'hDEADBEEF}};
@@ -258,11 +259,16 @@
         end
         OP_CHECK_VERSION: begin
           load_lines();
-          done = image[data % 1024] == expected_lines[data % 1024] && mask[0]
-                 || image[data % 1024] == expected_lines[1024 + data % 1024] && mask[1];
+          compared = '0;
+          for (int word = 0; word < 8; word++)
+            if (parameter_value[7:0] == 0 || parameter_value[word])
+              compared[32 * word +: 32] = '1;
+          done = (image[data % 1024] & compared) == (expected_lines[data % 1024] & compared) && mask[0]
+                 || (image[data % 1024] & compared) == (expected_lines[1024 + data % 1024] & compared) && mask[1];
           if (!done)
-            fail($sformatf("line %0d reads %064x, which is no single pass of the writer (final %064x, earlier %064x)",
-                           data, image[data % 1024], expected_lines[data % 1024], expected_lines[1024 + data % 1024]));
+            fail($sformatf("line %0d reads %064x under %064x, which is no single pass of the writer (final %064x, earlier %064x)",
+                           data, image[data % 1024], compared, expected_lines[data % 1024],
+                           expected_lines[1024 + data % 1024]));
         end
         OP_DECODE_PARAM: begin
           case (address)
@@ -274,6 +280,7 @@
             5: decode_flags = int'(data);
             6: decode_loss_min = int'(data);
             7: decode_post_lines = int'(data);
+            8: decode_marker_starts = int'(data);
             default: fail("unknown decode parameter");
           endcase
         end

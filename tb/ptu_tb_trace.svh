@@ -183,6 +183,7 @@
   int     decode_flags = 0;
   int     decode_loss_min = 0;
   int     decode_post_lines = 0;
+  int     decode_marker_starts = 0;   // start table entries that must point at a loss marker
   bit     trace_dump = 0;
   int     decoded_records = 0;
   int     decoded_bytes = 0;
@@ -220,6 +221,7 @@
     logic [31:0] value;
     logic [5:0]  start_entry [16];
     int          first_head [1024];
+    bit          first_is_marker [1024];
     bit          walked [1024];
     int          pointer;
     int          first_line;
@@ -251,6 +253,8 @@
     bit          required;
     int          cursor;
     bit          cut;
+    bit          trigger_gap;
+    int          marker_starts;
     string       where;
 
     if (log_overflow)
@@ -300,6 +304,7 @@
     end
     for (int line = 0; line < 1024; line++) begin
       first_head[line] = 32;
+      first_is_marker[line] = 0;
       walked[line] = 0;
     end
     for (int step = 0; step < line_count; step++) begin
@@ -340,13 +345,15 @@
         position = (position / 32 + 1) * 32;
         continue;
       end
-      if (position % 32 < first_head[(first_line + position / 32) % 1024])
-        first_head[(first_line + position / 32) % 1024] = position % 32;
       length = int'(head[7:3]);
       engine = int'(head[2:1]);
       whole = head[0];
       cut = position + 2 > total;
       flags = cut ? 8'h00 : walk_byte(position + 1);
+      if (position % 32 < first_head[(first_line + position / 32) % 1024]) begin
+        first_head[(first_line + position / 32) % 1024] = position % 32;
+        first_is_marker[(first_line + position / 32) % 1024] = whole && !cut && flags[6:0] == 0;
+      end
 
       // loss marker
       if (whole && !cut && flags[6:0] == 0) begin
@@ -379,7 +386,13 @@
 
       // the transition this record must carry
       index = last_index[engine] + 1;
-      if (whole && position + 22 <= total) begin
+      trigger_gap = 0;
+      if (!whole && !cut && flags[7] && (decode_flags & FLAG_TRIGGER) != 0 && engine == decode_trigger_port
+          && (based[engine] || !wrapped)) begin
+        while (index < log_count[engine] && log_cycle[engine][index] != decode_trigger_cycle)
+          index = index + 1;
+        trigger_gap = index > last_index[engine] + 1;
+      end else if (whole && position + 22 <= total) begin
         for (int k = 0; k < 6; k++)
           stamp[8 * k +: 8] = walk_byte(position + 16 + k);
         while (index < log_count[engine] && log_stamp[engine][index] != stamp)
@@ -445,12 +458,19 @@
         end
       end
 
-      // whole when required, delta otherwise, and exactly the bytes of that encoding
-      required = forced || marker_since[engine] || index == 0 || log_cycle[engine][index - 1] < decode_first_cycle
+      // whole when required, delta otherwise, and exactly the bytes of that encoding. The triggering record is
+      // never dropped, so it can be a delta record straight after its own engine's loss marker; it is then
+      // encoded against the transition before it, which the packer dropped.
+      required = forced || marker_since[engine] && !trigger_gap || index == 0
+                 || log_cycle[engine][index - 1] < decode_first_cycle
                  || whole_due(engine, log_stamp[engine][index - 1], log_stamp[engine][index]);
-      encode_record(engine, log_word[engine][index], log_stamp[engine][index], based[engine], base_word[engine],
-                    base_stamp[engine], required, engine == decode_trigger_port
-                    && log_cycle[engine][index] == decode_trigger_cycle && (decode_flags & FLAG_TRIGGER) != 0);
+      if (trigger_gap)
+        encode_record(engine, log_word[engine][index], log_stamp[engine][index], 1, log_word[engine][index - 1],
+                      log_stamp[engine][index - 1], required, 1);
+      else
+        encode_record(engine, log_word[engine][index], log_stamp[engine][index], based[engine], base_word[engine],
+                      base_stamp[engine], required, engine == decode_trigger_port
+                      && log_cycle[engine][index] == decode_trigger_cycle && (decode_flags & FLAG_TRIGGER) != 0);
       for (int k = 0; k < record_length && position + k < total; k++)
         if (walk_byte(position + k) != record_byte[k]) begin
           fail($sformatf("engine %0d record of cycle %0d at %s: byte %0d is %02x, expected %02x (%s record)",
@@ -523,6 +543,7 @@
       fail($sformatf("%0d lost records, expected at least %0d", lost, decode_loss_min));
 
     // start table
+    marker_starts = 0;
     for (int entry = 0; entry < 16; entry++) begin
       if (!wrapped && 64 * entry >= pointer) begin
         if (start_entry[entry] != 63)
@@ -531,8 +552,13 @@
         if (int'(start_entry[entry]) != first_head[64 * entry])
           fail($sformatf("TRACE_START %0d is %0d, the first header of line %0d is at %0d", entry,
                          start_entry[entry], 64 * entry, first_head[64 * entry]));
+        if (first_is_marker[64 * entry])
+          marker_starts = marker_starts + 1;
       end
     end
+    if (marker_starts < decode_marker_starts)
+      fail($sformatf("%0d start table entries point at a loss marker, the run needs %0d", marker_starts,
+                     decode_marker_starts));
     $display("decoded %0d records and %0d loss markers in %0d lines from line %0d, %0d lost, from cycle %0d",
              decoded_records, markers, line_count, first_line, lost, decode_first_cycle);
   endtask
