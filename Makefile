@@ -29,7 +29,7 @@ mutants:
 # CONTINUOUS INTEGRATION
 
 ci:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-ci
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
