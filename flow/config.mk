@@ -68,19 +68,42 @@ export POST_DETAIL_PLACE_TCL = $(PTU_FLOW_DIR)/post_detail_place.tcl
 # judged at global routing instead.
 export GPL_ROUTABILITY_DRIVEN = 0
 
-# Eight scan chains are stitched by location, and the spare-gate bank is
-# placed in the rule-lane region, from these two scripts once they exist.
-export SCAN_STITCH_TCL ?=
+# Eight scan chains are stitched by location. The spare-gate bank is placed
+# in the rule-lane region from the second script once it exists.
+export SCAN_STITCH_TCL ?= $(PTU_FLOW_DIR)/scan_stitch.tcl
 export SPARE_GATES_TCL ?=
 
 export SKIP_REPORT_METRICS = 1
 
 # CLOCK TREE
 
+# The tree is built of LVT BUFx12 with sink clusters of up to 30 flops
+# within 60 um, the lowest insertion of the settings tried (463 ps at the
+# slow corner before the macros join the tree, against 512 ps with the
+# builder's default clusters). The builder's own latency balancing is left
+# off, because it put a chain of fifteen delay buffers ahead of the divider
+# and the axi_clk sinks at 900 ps.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+	-buf_list BUFx12_ASAP7_75t_L -sink_clustering_size 30 -sink_clustering_max_diameter 60
+export PRE_CTS_TCL = $(PTU_FLOW_DIR)/clock_tree.tcl
+
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PTU_FLOW_DIR)/post_cts.tcl
+
+# Hold is repaired to 10 ps, to cover the step from estimated to extracted
+# parasitics and the few picoseconds that a block loses when timed flat.
+export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Timing is repaired after the tree only. Global route keeps its antenna
+# repair but skips the repair of design and timing, which would take hours
+# against the present clock skew.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# FINAL REPORT
+
+export PRE_FINAL_REPORT_TCL = $(PTU_FLOW_DIR)/final_report.tcl

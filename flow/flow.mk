@@ -26,11 +26,15 @@ RTL_FILES := $(or $(VERILOG_FILES),$(addprefix $(PTU_ROOT)/,$(shell $(PYTHON_EXE
 SDC_FILES := $(PTU_ROOT)/constraints/ptu.sdc $(PTU_ROOT)/constraints/ptu_scan.sdc
 FLOW_SETTINGS := $(PTU_ROOT)/flow/config.mk $(PTU_ROOT)/flow/flow.mk
 
-.PHONY: synth floorplan place early check-floorplan flow-content
+.PHONY: synth floorplan place cts grt route final early check-floorplan check-clock-tree flow-content
 
 synth: $(FLOW_WORK)/synth.done
 floorplan: $(FLOW_WORK)/floorplan.done
 place: $(FLOW_WORK)/place.done
+cts: $(FLOW_WORK)/cts.done
+grt: $(FLOW_WORK)/grt.done
+route: $(FLOW_WORK)/route.done
+final: $(FLOW_WORK)/final.done
 
 .DELETE_ON_ERROR:
 
@@ -54,10 +58,25 @@ $(FLOW_WORK)/synth.key: $(RTL_FILES) $(PTU_ROOT)/design.json $(SDC_FILES) $(FLOW
 $(FLOW_WORK)/floorplan.key: $(FLOW_WORK)/synth.key $(addprefix $(PTU_ROOT)/flow/,pins.tcl scan_swap.tcl macros.tcl pdn.tcl) flow-content
 	$(content_key)
 
-$(FLOW_WORK)/place.key: $(FLOW_WORK)/floorplan.key $(addprefix $(PTU_ROOT)/flow/,place_regions.tcl post_global_place.tcl post_detail_place.tcl) flow-content
+$(FLOW_WORK)/place.key: $(FLOW_WORK)/floorplan.key $(addprefix $(PTU_ROOT)/flow/,place_regions.tcl post_global_place.tcl scan_stitch.tcl post_detail_place.tcl) flow-content
+	$(content_key)
+
+$(FLOW_WORK)/cts.key: $(FLOW_WORK)/place.key $(addprefix $(PTU_ROOT)/flow/,clock_tree.tcl post_cts.tcl) flow-content
+	$(content_key)
+
+$(FLOW_WORK)/grt.key: $(FLOW_WORK)/cts.key flow-content
+	$(content_key)
+
+$(FLOW_WORK)/route.key: $(FLOW_WORK)/grt.key flow-content
+	$(content_key)
+
+$(FLOW_WORK)/final.key: $(FLOW_WORK)/route.key $(PTU_ROOT)/flow/final_report.tcl flow-content
 	$(content_key)
 
 $(FLOW_WORK)/check.key: $(PTU_ROOT)/flow/check_stage.tcl $(SDC_FILES) flow-content
+	$(content_key)
+
+$(FLOW_WORK)/layout_check.key: $(PTU_ROOT)/flow/check_layout.tcl $(SDC_FILES) flow-content
 	$(content_key)
 
 # SYNTHESIS
@@ -106,6 +125,69 @@ $(FLOW_WORK)/place.done: $(FLOW_WORK)/place.run $(FLOW_WORK)/check.key
 	ln -f $(FLOW_RESULTS)/3_place.odb $(FLOW_WORK)/ptu_placed.odb
 	touch $@
 
+# CLOCK TREE
+
+# The tree and its timing repair at both corners run in the stage's hooks.
+# After every stage from here on, the constraints are checked as before and
+# check_layout.tcl checks the layout of that stage.
+LAYOUT_CHECK = $(ORFS) run RUN_SCRIPT=$(PTU_ROOT)/flow/check_layout.tcl FLOW_WORK_DIR=$(FLOW_WORK)
+
+$(FLOW_WORK)/cts.run: $(FLOW_WORK)/cts.key | $(FLOW_WORK)/place.done
+	rm -f $@ $(FLOW_RESULTS)/4_*
+	$(ORFS) do-4_1_cts do-4_cts
+	touch $@
+
+$(FLOW_WORK)/cts.done: $(FLOW_WORK)/cts.run $(FLOW_WORK)/check.key $(FLOW_WORK)/layout_check.key
+	rm -f $@
+	$(FLOW_CHECK) RUN_LOG_NAME_STEM=check_cts FLOW_STAGE=cts FLOW_ODB=$(FLOW_RESULTS)/4_cts.odb
+	$(LAYOUT_CHECK) RUN_LOG_NAME_STEM=check_layout_cts FLOW_STAGE=cts FLOW_ODB=$(FLOW_RESULTS)/4_cts.odb
+	ln -f $(FLOW_RESULTS)/4_cts.odb $(FLOW_WORK)/ptu_cts.odb
+	touch $@
+
+# GLOBAL ROUTE
+
+# Global routing stops on overflow by itself. Of its repairs only the
+# antenna repair runs (SKIP_INCREMENTAL_REPAIR in config.mk).
+$(FLOW_WORK)/grt.run: $(FLOW_WORK)/grt.key | $(FLOW_WORK)/cts.done
+	rm -f $@ $(FLOW_RESULTS)/5_1_* $(FLOW_RESULTS)/route.guide
+	$(ORFS) do-5_1_grt
+	touch $@
+
+$(FLOW_WORK)/grt.done: $(FLOW_WORK)/grt.run $(FLOW_WORK)/check.key $(FLOW_WORK)/layout_check.key
+	rm -f $@
+	$(FLOW_CHECK) RUN_LOG_NAME_STEM=check_grt FLOW_STAGE=grt FLOW_ODB=$(FLOW_RESULTS)/5_1_grt.odb
+	$(LAYOUT_CHECK) RUN_LOG_NAME_STEM=check_layout_grt FLOW_STAGE=grt FLOW_ODB=$(FLOW_RESULTS)/5_1_grt.odb
+	ln -f $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_WORK)/ptu_grt.odb
+	touch $@
+
+# DETAILED ROUTE AND FILLER CELLS
+
+$(FLOW_WORK)/route.run: $(FLOW_WORK)/route.key | $(FLOW_WORK)/grt.done
+	rm -f $@ $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(FLOW_WORK)/route.done: $(FLOW_WORK)/route.run $(FLOW_WORK)/check.key $(FLOW_WORK)/layout_check.key
+	rm -f $@
+	$(FLOW_CHECK) RUN_LOG_NAME_STEM=check_route FLOW_STAGE=route FLOW_ODB=$(FLOW_RESULTS)/5_route.odb
+	$(LAYOUT_CHECK) RUN_LOG_NAME_STEM=check_layout_route FLOW_STAGE=route FLOW_ODB=$(FLOW_RESULTS)/5_route.odb
+	ln -f $(FLOW_RESULTS)/5_route.odb $(FLOW_WORK)/ptu_routed.odb
+	touch $@
+
+# METAL FILL, FINAL REPORT AND GDS
+
+$(FLOW_WORK)/final.run: $(FLOW_WORK)/final.key | $(FLOW_WORK)/route.done
+	rm -f $@ $(FLOW_RESULTS)/6_*
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	touch $@
+
+$(FLOW_WORK)/final.done: $(FLOW_WORK)/final.run $(FLOW_WORK)/check.key $(FLOW_WORK)/layout_check.key
+	rm -f $@
+	$(FLOW_CHECK) RUN_LOG_NAME_STEM=check_final FLOW_STAGE=final FLOW_ODB=$(FLOW_RESULTS)/6_final.odb
+	$(LAYOUT_CHECK) RUN_LOG_NAME_STEM=check_layout_final FLOW_STAGE=final FLOW_ODB=$(FLOW_RESULTS)/6_final.odb
+	ln -f $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/ptu_final.odb
+	touch $@
+
 # CHECKS ON THE PLACED DESIGN
 
 check-floorplan: $(FLOW_WORK)/place.done
@@ -114,3 +196,15 @@ check-floorplan: $(FLOW_WORK)/place.done
 
 early: $(FLOW_WORK)/place.done
 	cd $(PTU_ROOT) && signoff run signoff/ptu.toml --early $(FLOW_WORK)/ptu_placed.odb --out $(dir $(FLOW_WORK))signoff-early
+
+# CLOCK TREE CHECK
+
+# Insertion and skew per domain at the slow corner, on the latest database
+# that has a tree. CLOCK_CHECK_ARGS can tighten the limits, for example
+# CLOCK_CHECK_ARGS=CLOCK_SKEW_LIMIT=20.
+CLOCK_CHECK_ODB ?= $(lastword $(wildcard $(addprefix $(FLOW_WORK)/,ptu_cts.odb ptu_grt.odb ptu_routed.odb ptu_final.odb)))
+CLOCK_CHECK_ARGS ?=
+
+check-clock-tree: $(FLOW_WORK)/cts.done
+	$(ORFS) run RUN_SCRIPT=$(PTU_ROOT)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree \
+		FLOW_ODB=$(CLOCK_CHECK_ODB) $(CLOCK_CHECK_ARGS)

@@ -43,7 +43,45 @@ One row a run that reached a stage. Timing is func mode at the slow corner (SS, 
      -
      - 21,210 (57.2% of the core)
 
+   * - ``backend-1``
+     - depth 8, from ``place-d8``
+     - clock tree
+     - -115.0
+     - -145,113
+     - -8.9 slow, -54.7 fast
+     -
+     -
+     - 22,728 (59%)
+   * - ``backend-1``
+     - depth 8, from ``place-d8``
+     - global routing
+     - -203.9
+     - -270,972
+     - -7.0 slow, -54.2 fast
+     - 0
+     -
+     - 22,728 (59%)
+   * - ``backend-1``
+     - depth 8, from ``place-d8``
+     - detailed routing, stopped
+     -
+     -
+     -
+     -
+     - 12
+     -
+   * - ``ci-2``
+     - depth 8, scan chains stitched
+     - detailed placement
+     - -5.3
+     - -829.6
+     - not judged
+     -
+     -
+     -
+
 Records:
 
 * window_depth.rst: the grant window depth from trial synthesis.
 * trial_placement.rst: the first placements and the repair that brought them within 5% of the period.
+* first_backend.rst: the first clock tree, global and detailed routing, and why they missed.

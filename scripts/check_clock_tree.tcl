@@ -1,0 +1,165 @@
+set failures {}
+
+proc fail {message} {
+    global failures
+    puts "FAIL: $message"
+    lappend failures $message
+}
+
+proc limit {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# LIMITS
+
+# Picoseconds. The environment can tighten them, which is how the check is
+# shown to fail.
+set insertion_limit [limit CLOCK_INSERTION_LIMIT 350]
+set divided_limit [limit CLOCK_DIVIDED_LIMIT 420]
+set skew_limit [limit CLOCK_SKEW_LIMIT 80]
+
+# DESIGN AT THE SLOW CORNER
+
+# One corner only, as sign-off times it. A generated clock's latency mixes
+# the corners when several are loaded.
+read_db $::env(FLOW_ODB)
+set block [ord::get_db_block]
+foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty $lib
+}
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+foreach sdc $::env(PTU_SDC_FILES) {
+    read_sdc $sdc
+}
+
+# PARASITICS
+
+# A routed database is extracted. Before routing, clock wires are estimated
+# at M5's resistance, as the tree was built.
+source $::env(PLATFORM_DIR)/setRC.tcl
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    puts "parasitics: extracted from the routed layout"
+} else {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    puts "parasitics: estimated from placement, clock wires at M5"
+}
+
+# SINKS BY DOMAIN
+
+# The clock network is walked down from the clk pin through buffers,
+# inverters and clock gates. Past the divider's gate every sink is on
+# axi_clk. Any other cell that a clock net reaches is a sink.
+set divider_gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *u_clock_divider*]
+if {[llength $divider_gate] != 1} {
+    error "expected one clock gate in u_clock_divider, found [llength $divider_gate]"
+}
+set divider_name [get_full_name $divider_gate]
+
+set clock_port [$block findBTerm clk]
+if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} {
+    error "no clk port or clk net"
+}
+set sinks(clk) {}
+set sinks(axi_clk) {}
+set pending [list [list [$clock_port getNet] clk]]
+set visited {}
+while {[llength $pending]} {
+    lassign [lindex $pending 0] net domain
+    set pending [lrange $pending 1 end]
+    if {[dict exists $visited [$net getName]]} continue
+    dict set visited [$net getName] 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        set next_domain $domain
+        if {[regexp {^(BUF|INV|CKINV)} $master] && $pin eq "A"} {
+            set next [[$inst findITerm Y] getNet]
+        } elseif {[string match ICG* $master] && $pin eq "CLK"} {
+            set next [[$inst findITerm GCLK] getNet]
+            if {[$inst getName] eq $divider_name} {
+                if {$domain ne "clk"} {
+                    fail "the divider's gate is reached from $domain"
+                }
+                set next_domain axi_clk
+            }
+        } else {
+            lappend sinks($domain) "[$inst getName]/$pin"
+            continue
+        }
+        if {$next ne "NULL"} {
+            lappend pending [list $next $next_domain]
+        }
+    }
+}
+
+# ARRIVALS
+
+# The latest rising arrival at each sink, with the late derate of the SDC.
+# Skew is the spread of those arrivals within a domain.
+sta::find_timing_cmd 1
+foreach domain {clk axi_clk} {
+    set count [llength $sinks($domain)]
+    if {$count == 0} {
+        fail "no sinks found on $domain"
+        continue
+    }
+    set latest -1e9
+    set earliest 1e9
+    set latest_sink ""
+    set earliest_sink ""
+    foreach name $sinks($domain) {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} {
+            fail "sink $name is not known to the timer"
+            continue
+        }
+        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+        if {$path eq "NULL" || $path eq ""} {
+            fail "sink $name has no clock arrival"
+            continue
+        }
+        set arrival [sta::time_sta_ui [$path arrival]]
+        if {$arrival > $latest} {
+            set latest $arrival
+            set latest_sink $name
+        }
+        if {$arrival < $earliest} {
+            set earliest $arrival
+            set earliest_sink $name
+        }
+    }
+    if {$latest_sink eq ""} continue
+    set skew [expr {$latest - $earliest}]
+    set insertion_bound [expr {$domain eq "clk" ? $insertion_limit : $divided_limit}]
+    puts [format "%-8s sinks %6d  insertion %6.1f ps (limit %s)  skew %6.1f ps (limit %s)" \
+        $domain $count $latest $insertion_bound $skew $skew_limit]
+    puts "         latest at $latest_sink"
+    puts [format "         earliest %6.1f ps at %s" $earliest $earliest_sink]
+    if {$latest > $insertion_bound} {
+        fail [format "%s insertion %.1f ps is over %s ps" $domain $latest $insertion_bound]
+    }
+    if {$skew > $skew_limit} {
+        fail [format "%s skew %.1f ps is over %s ps" $domain $skew $skew_limit]
+    }
+}
+
+if {[llength $failures]} {
+    error "clock tree: [llength $failures] check(s) failed"
+}
+puts "clock tree: within limits"
