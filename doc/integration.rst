@@ -206,7 +206,7 @@ Signals inside the block are routed on M2 to M7, and M8 and M9 carry only power.
      - rails, VDD and VSS alternating
    * - M5
      - 0.12 um
-     - 10.8 um
+     - 5.4 um
      - straps down to the rails, and over each macro at 5.4 um to its M4 supply bars
    * - M6
      - 0.288 um

@@ -325,7 +325,7 @@ Signals use M1 to M7. M8 and M9 carry only power, and the block's supply pins ar
 
 For IR analysis each trace macro counts at least 2.5 mW and each rule macro at least 1.5 mW. The macro's Liberty (typical only) already charges 1.345 pJ a clock edge, about 3.2 mW at 1.2 GHz plus 0.13 mW of leakage for a macro clocked every cycle. ``power.macro_mw`` would be added on top of that for every instance of the one master, so we add it only where an instance's Liberty power falls short of its stated figure. The limit is 2.5% per rail, 17.5 mV at the typical corner's 0.70 V. IR figures that rest on these macro figures are estimates.
 
-The grid is sized for 6 uA/um2, twice an assumed 50 mW of logic spread over the core. By hand, the drops are 1.3 mV on the M1 and M2 rails fed by M5 every 10.8 um, 0.9 mV on 0.12 um M5 straps fed by M6 every 5.4 um, 0.6 mV on 0.288 um M6 straps fed by M7 every 10.8 um, 0.7 mV on 0.544 um M7 straps fed by M8 every 10.8 um, and 0.8 mV on 1.6 um M8 straps fed by M9 every 21.6 um. With about 2 mV in vias that is about 6 mV against 17.5 mV. No IR analysis has run yet.
+The grid is sized for 6 uA/um2, twice an assumed 50 mW of logic spread over the core. By hand, the drops are 0.3 mV on the M1 and M2 rails fed by M5 every 5.4 um, 0.9 mV on 0.12 um M5 straps fed by M6 every 5.4 um, 0.6 mV on 0.288 um M6 straps fed by M7 every 10.8 um, 0.7 mV on 0.544 um M7 straps fed by M8 every 10.8 um, and 0.8 mV on 1.6 um M8 straps fed by M9 every 21.6 um. With about 2 mV in vias that is about 5 mV against 17.5 mV. A rail that ends at a macro's halo is fed from one side only, so its far end sees more. The M5 pitch was 10.8 um until the close-4 sign-off read 17.9 mV on VSS at such a rail end, under a clock branch buffer.
 
 Verification
 ------------
