@@ -123,6 +123,21 @@ if {$stage in {route repair final}} {
             fail "$violations detailed-route violations in $drc_file"
         }
     }
+    set hold_plan $::env(RESULTS_DIR)/5_4_hold_plan.txt
+    if {[file exists $hold_plan]} {
+        set drc_file $::env(REPORTS_DIR)/eco_route_hold_drc.rpt
+        if {![file exists $drc_file]} {
+            fail "no detailed-route violation report $drc_file of the hold buffers"
+        } else {
+            set report [open $drc_file]
+            set violations [regexp -all -line {^\s*violation type:} [read $report]]
+            close $report
+            puts "hold buffer route violations: $violations"
+            if {$violations > 0} {
+                fail "$violations detailed-route violations in $drc_file"
+            }
+        }
+    }
     set antenna_nets [check_antennas]
     if {$antenna_nets > 0} {
         fail "$antenna_nets nets break the antenna rules"

@@ -71,7 +71,7 @@ $(FLOW_WORK)/grt.key: $(FLOW_WORK)/cts.key $(addprefix $(PTU_ROOT)/flow/,pre_glo
 $(FLOW_WORK)/route.key: $(FLOW_WORK)/grt.key $(PTU_ROOT)/flow/post_fillcell.tcl flow-content
 	$(content_key)
 
-$(FLOW_WORK)/repair.key: $(FLOW_WORK)/route.key $(addprefix $(PTU_ROOT)/flow/,repair.tcl extraction.tcl) flow-content
+$(FLOW_WORK)/repair.key: $(FLOW_WORK)/route.key $(addprefix $(PTU_ROOT)/flow/,repair.tcl extraction.tcl hold_eco.tcl reroute.tcl) flow-content
 	$(content_key)
 
 $(FLOW_WORK)/final.key: $(FLOW_WORK)/repair.key $(PTU_ROOT)/flow/final_report.tcl flow-content
@@ -192,21 +192,31 @@ $(FLOW_WORK)/route.done: $(FLOW_WORK)/route.run $(FLOW_WORK)/check.key $(FLOW_WO
 # REPAIR ON THE ROUTED LAYOUT
 
 # Setup at the slow corner against the routed layout's extraction, by SLVT
-# swaps that keep the routing, then a report of hold at the fast corner,
-# each in a session of its own (repair.tcl). The result replaces
-# 5_route.odb, which the fill stage reads.
+# swaps that keep the routing (repair.tcl). Hold is then listed at each
+# corner in a session of its own, and hold_eco.tcl buffers the endpoints
+# below REPAIR_HOLD_TARGET and routes only the nets that it touched. The
+# result replaces 5_route.odb, which the fill stage reads.
 REPAIR_SETUP_MARGIN ?= 5
+REPAIR_HOLD_TARGET ?= 5
+REPAIR_HOLD = REPAIR_HOLD_TARGET=$(REPAIR_HOLD_TARGET) \
+	REPAIR_HOLD_FAST=$(FLOW_RESULTS)/5_4_hold_fast.txt REPAIR_HOLD_SLOW=$(FLOW_RESULTS)/5_4_hold_slow.txt \
+	REPAIR_HOLD_PLAN=$(FLOW_RESULTS)/5_4_hold_plan.txt
 
 $(FLOW_WORK)/repair.run: $(FLOW_WORK)/repair.key | $(FLOW_WORK)/route.done
-	rm -f $@ $(FLOW_RESULTS)/5_4_*
+	rm -f $@ $(FLOW_RESULTS)/5_4_* $(FLOW_WORK)/reports/asap7/ptu/base/eco_route_hold*
 	$(ORFS) run RUN_SCRIPT=$(PTU_ROOT)/flow/repair.tcl RUN_LOG_NAME_STEM=5_4_repair_setup \
 		CORNERS=slow REPAIR_KIND=setup REPAIR_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) \
 		REPAIR_INPUT_ODB=$(FLOW_RESULTS)/5_3_route_unrepaired.odb REPAIR_OUTPUT_ODB=$(FLOW_RESULTS)/5_4_repair_setup.odb \
 		REPAIR_LOG=$(FLOW_WORK)/logs/asap7/ptu/base/5_4_repair_setup.log
-	$(ORFS) run RUN_SCRIPT=$(PTU_ROOT)/flow/repair.tcl RUN_LOG_NAME_STEM=5_4_repair_hold \
-		CORNERS=fast REPAIR_KIND=hold \
-		REPAIR_INPUT_ODB=$(FLOW_RESULTS)/5_4_repair_setup.odb REPAIR_OUTPUT_ODB=$(FLOW_RESULTS)/5_4_repair.odb \
-		REPAIR_LOG=$(FLOW_WORK)/logs/asap7/ptu/base/5_4_repair_hold.log
+	$(ORFS) run RUN_SCRIPT=$(PTU_ROOT)/flow/repair.tcl RUN_LOG_NAME_STEM=5_4_repair_hold_fast \
+		CORNERS=fast REPAIR_KIND=hold_fast $(REPAIR_HOLD) REPAIR_HOLD_LIST=$(FLOW_RESULTS)/5_4_hold_fast.txt \
+		REPAIR_INPUT_ODB=$(FLOW_RESULTS)/5_4_repair_setup.odb
+	$(ORFS) run RUN_SCRIPT=$(PTU_ROOT)/flow/repair.tcl RUN_LOG_NAME_STEM=5_4_repair_hold_slow \
+		CORNERS=slow REPAIR_KIND=hold_slow $(REPAIR_HOLD) REPAIR_HOLD_LIST=$(FLOW_RESULTS)/5_4_hold_slow.txt \
+		REPAIR_INPUT_ODB=$(FLOW_RESULTS)/5_4_repair_setup.odb
+	$(ORFS) run RUN_SCRIPT=$(PTU_ROOT)/flow/hold_eco.tcl RUN_LOG_NAME_STEM=5_4_repair_hold \
+		CORNERS=fast $(REPAIR_HOLD) \
+		REPAIR_INPUT_ODB=$(FLOW_RESULTS)/5_4_repair_setup.odb REPAIR_OUTPUT_ODB=$(FLOW_RESULTS)/5_4_repair.odb
 	cp $(FLOW_RESULTS)/5_4_repair.odb $(FLOW_RESULTS)/5_route.odb
 	touch $@
 

@@ -4,32 +4,69 @@
 # at the slow corner alone, as sign-off times it. Cells on failing paths are
 # swapped to their SLVT twin with swapMaster. The LVT, RVT and SLVT variants
 # of a cell share its footprint and pins, so the routing stands as it is.
-# Sizing and buffering are not used here: on the routed close-2 layout the
-# detailed router, run again after the resizer's edits, broke the
-# connectivity of thousands of untouched nets and crashed.
+# Sizing and buffering by the resizer are not used here: on the routed
+# close-2 layout the detailed router, run again after the resizer's edits,
+# broke the connectivity of thousands of untouched nets and crashed.
 #
-# flow.mk runs it twice, one corner a session: REPAIR_KIND setup at the slow
-# corner makes the swaps, and REPAIR_KIND hold at the fast corner reports
-# hold on the result and changes nothing, since hold buffers after routing
-# would need the same new routing.
+# flow.mk runs it three times, one corner a session: REPAIR_KIND setup at
+# the slow corner makes the swaps, then hold_fast and hold_slow list the
+# hold endpoints below REPAIR_HOLD_TARGET at each corner for hold_eco.tcl,
+# which buffers them and routes only their nets.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(REPAIR_INPUT_ODB)
 set block [ord::get_db_block]
 set kind $::env(REPAIR_KIND)
 set corner $::env(CORNERS)
-if {[list $kind $corner] ni {{setup slow} {hold fast}}} {
+if {[list $kind $corner] ni {{setup slow} {hold_fast fast} {hold_slow slow}}} {
     error "repair: $kind with corners '$corner'"
 }
 
 source $::env(PTU_FLOW_DIR)/extraction.tcl
 extract_routed_parasitics
 
-if {$kind eq "hold"} {
-    set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
-    set failing [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
-    puts [format "repair: hold at the fast corner %.1f ps, %d endpoints below zero, nothing changed" $hold $failing]
-    file copy -force $::env(REPAIR_INPUT_ODB) $::env(REPAIR_OUTPUT_ODB)
+# HOLD LISTS
+
+# Cell names hold brackets, which get_pins would read as a pattern.
+proc pin_named {name} {
+    set slash [string last / $name]
+    set cell [string map {\[ \\[ \] \\]} [string range $name 0 [expr {$slash - 1}]]]
+    get_pins -quiet $cell/[string range $name [expr {$slash + 1}] end]
+}
+
+# One line an endpoint pin: the pin, its hold slack at this corner and, at
+# the slow corner, its worst setup slack. The slow list also takes every pin
+# of the fast one, so that the plan knows each pin's setup slack.
+if {$kind in {hold_fast hold_slow}} {
+    set target $::env(REPAIR_HOLD_TARGET)
+    set pins [dict create]
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 \
+            -endpoint_path_count 1 -slack_max $target] {
+        dict set pins [get_full_name [get_property $path endpoint]] [get_property $path slack]
+    }
+    if {$kind eq "hold_slow"} {
+        set file [open $::env(REPAIR_HOLD_FAST)]
+        while {[gets $file line] >= 0} {
+            set name [lindex $line 0]
+            if {![dict exists $pins $name]} {
+                set path [find_timing_paths -path_delay min -to [pin_named $name]]
+                dict set pins $name [expr {$path eq "" ? 1e6 : [get_property $path slack]}]
+            }
+        }
+        close $file
+    }
+    set file [open $::env(REPAIR_HOLD_LIST) w]
+    dict for {name slack} $pins {
+        set setup -
+        if {$kind eq "hold_slow"} {
+            set path [find_timing_paths -path_delay max -to [pin_named $name]]
+            set setup [expr {$path eq "" ? 1e6 : [get_property $path slack]}]
+        }
+        puts $file [format "%s %.2f %s" $name $slack $setup]
+    }
+    close $file
+    set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]
+    puts [format "repair: hold at the %s corner %.1f ps, %d endpoints below %s ps" $corner $worst [dict size $pins] $target]
     exit
 }
 set rounds [expr {[info exists ::env(REPAIR_ROUNDS)] ? $::env(REPAIR_ROUNDS) : 3}]
