@@ -41,18 +41,22 @@ ci:
 
 # SIGN-OFF
 
-# The whole flow to GDS, every check of the sign-off command in both modes
-# at every corner, then the project's own checks. Layout checks of the flow
-# stages do not stop the flow here: they are listed and fail the target at
-# its end. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# Both levels: the whole flow to GDS and every check of the sign-off
+# command in both modes at every corner, then the ECO on that database and
+# its sign-off, then the project's own checks on each. Layout checks of the
+# flow stages do not stop the flow here: they are listed and fail the
+# target at its end. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
 signoff:
 	$(MAKE) final FLOW_CHECK_STOP=0
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff/ptu || status=1; \
-	scripts/own_checks.sh build/signoff-own || status=1; \
+	scripts/own_checks.sh build/signoff-own ptu || status=1; \
+	$(MAKE) eco && \
+	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/ptu_eco || status=1; \
+	scripts/own_checks.sh build/signoff-own-eco ptu_eco || status=1; \
 	exit $$status
 
 clean:
-	rm -rf build/flow build/signoff-*
+	rm -rf build/flow build/eco build/signoff build/signoff-* build/gatesim

@@ -29,7 +29,7 @@ eco-ci: eco-tree
 
 # The patched RTL is synthesized by the frozen flow into a folder of its
 # own. VERILOG_FILES on the command line replaces the list in design.json.
-ECO_RTL = $(addprefix $(CURDIR)/$(ECO_TREE)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+ECO_RTL = $(addprefix $(abspath $(ECO_TREE))/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
 eco-synth: eco-tree
 	$(MAKE) synth FLOW_BUILD=$(ECO_FLOW) VERILOG_FILES="$(ECO_RTL)"
@@ -51,3 +51,5 @@ eco-check-macros:
 	PTU_ODB=$(ECO_START) PTU_MACRO_LIST=$(ECO_MACROS)/start.txt $(OPENROAD) -no_splash -exit -threads 1 eco/macro_places.tcl
 	PTU_ODB=$(ECO_ODB) PTU_MACRO_LIST=$(ECO_MACROS)/eco.txt $(OPENROAD) -no_splash -exit -threads 1 eco/macro_places.tcl
 	diff $(ECO_MACROS)/start.txt $(ECO_MACROS)/eco.txt
+
+include $(dir $(lastword $(MAKEFILE_LIST)))eco_flow.mk

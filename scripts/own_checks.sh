@@ -6,10 +6,27 @@ set -u
 cd "$(dirname "$0")/.."
 
 OUT=${1:-build/signoff-own}
-FLOW=build/flow
-RESULTS=$FLOW/results/asap7/ptu/base
-SIGNOFF_OUT=${SIGNOFF_OUT:-build/signoff/ptu}
+LEVEL=${2:-ptu}
 PYTHON=${PYTHON_EXE:-python3}
+case $LEVEL in
+    ptu)
+        FLOW=build/flow
+        RESULTS=$FLOW/results/asap7/ptu/base
+        FINAL_ODB=$FLOW/ptu_final.odb
+        CONFIG=signoff/ptu.toml
+        ;;
+    ptu_eco)
+        FLOW=build/eco/flow
+        RESULTS=$FLOW/results/asap7/ptu/base
+        FINAL_ODB=$RESULTS/6_final.odb
+        CONFIG=signoff/ptu_eco.toml
+        ;;
+    *)
+        echo "FAIL: no level $LEVEL"
+        exit 1
+        ;;
+esac
+SIGNOFF_OUT=${SIGNOFF_OUT:-build/signoff/$LEVEL}
 mkdir -p "$OUT"
 : > "$OUT/summary.txt"
 failed=0
@@ -29,12 +46,12 @@ run_check() {
 
 # CLOCK TREE
 
-run_check clock_tree make --no-print-directory clock-tree-report CHECK_ODB="$PWD/$FLOW/ptu_final.odb" \
+run_check clock_tree make --no-print-directory clock-tree-report FLOW_BUILD="$FLOW" CHECK_ODB="$PWD/$FINAL_ODB" \
     CLOCK_SPEF="$PWD/$SIGNOFF_OUT/parasitics/SS.spef"
 
 # FLOORPLAN, PINS AND MACROS ON THE FINAL LAYOUT
 
-run_check floorplan env PTU_ODB="$FLOW/ptu_final.odb" PTU_FLOW_CONFIG=flow/config.mk openroad -no_splash -exit -threads 1 scripts/check_floorplan.tcl
+run_check floorplan env PTU_ODB="$FINAL_ODB" PTU_FLOW_CONFIG=flow/config.mk openroad -no_splash -exit -threads 1 scripts/check_floorplan.tcl
 
 # LAYOUT CHECKS OF THE FLOW STAGES
 
@@ -49,17 +66,23 @@ layout_stages() {
         grep -H -E 'SLVT|utilization|violations|overflow|clean' "$log"
     done
 }
-run_check layout_stages layout_stages
+# The ECO level has no stage checks of its own. Its macros are compared
+# with the start database instead.
+if [ "$LEVEL" = ptu ]; then
+    run_check layout_stages layout_stages
+else
+    run_check eco_macros make --no-print-directory eco-check-macros
+fi
 
 # SCAN SHIFT AND RESET SIMULATIONS OF THE FINAL NETLIST
 
 NETLIST=$RESULTS/6_final.v
 run_check gate_models "$PYTHON" scripts/gate_models.py build/gatesim/models
-run_check scan_shift "$PYTHON" scripts/scan_shift.py "$NETLIST" --models build/gatesim/models --work build/gatesim/scan
-run_check reset_xcheck "$PYTHON" scripts/reset_xcheck.py "$NETLIST" --models build/gatesim/models --work build/gatesim/reset
+run_check scan_shift "$PYTHON" scripts/scan_shift.py "$NETLIST" --models build/gatesim/models --work build/gatesim/$LEVEL/scan
+run_check reset_xcheck "$PYTHON" scripts/reset_xcheck.py "$NETLIST" --models build/gatesim/models --work build/gatesim/$LEVEL/reset
 
 # MACRO POWER FOR IR
 
-run_check macro_power "$PYTHON" scripts/check_macro_power.py "$SIGNOFF_OUT" signoff/ptu.toml
+run_check macro_power "$PYTHON" scripts/check_macro_power.py "$SIGNOFF_OUT" "$CONFIG"
 
 exit $failed

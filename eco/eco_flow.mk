@@ -1,0 +1,72 @@
+# LAYOUT OF THE FUNCTIONAL ECO
+
+ECO_WORK = $(abspath $(ECO_FLOW))
+ECO_RESULTS = $(ECO_WORK)/results/asap7/ptu/base
+ECO_STAGES = $(ECO_WORK)/eco
+ECO_FROZEN_SYNTH ?= $(dir $(ECO_START))1_synth.v
+ECO_START_SDC ?= $(basename $(ECO_START)).sdc
+ECO_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*)
+ECO_REROUTE_NEIGHBOURS ?= 1
+ECO_BUFFER ?= BUFx4_ASAP7_75t_R
+
+ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(PTU_ROOT)/flow/config.mk \
+	PTU_ROOT=$(PTU_ROOT) \
+	WORK_HOME=$(ECO_WORK) \
+	SDC_FILE=$(ECO_WORK)/ptu_flow.sdc \
+	NUM_CORES=$(FLOW_THREADS) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+.PHONY: eco eco-cones eco-route eco-final
+
+eco: eco-synth
+	$(MAKE) --no-print-directory eco-final
+
+eco-cones: $(ECO_RESULTS)/5_eco_cones.odb
+eco-route: $(ECO_RESULTS)/5_route.odb
+eco-final: $(ECO_RESULTS)/6_final.gds
+
+# CONES
+
+# The start database's netlist and places are written out, and cones.py
+# compares the two syntheses and plans the patch, which cones_apply.tcl
+# makes, legalizes and sizes.
+$(ECO_STAGES)/layout.v: $(ECO_START) $(PTU_ROOT)/eco/cones_dump.tcl
+	mkdir -p $(ECO_STAGES)
+	ECO_START_ODB=$(abspath $(ECO_START)) ECO_LAYOUT_NETLIST=$@ ECO_LAYOUT_PLACES=$(ECO_STAGES)/layout.txt \
+		$(OPENROAD) -no_splash -exit -threads 1 $(PTU_ROOT)/eco/cones_dump.tcl
+
+$(ECO_STAGES)/plan.txt: $(ECO_STAGES)/layout.v $(ECO_RESULTS)/1_synth.v $(ECO_FROZEN_SYNTH) $(PTU_ROOT)/eco/cones.py
+	$(PYTHON_EXE) $(PTU_ROOT)/eco/cones.py --frozen $(ECO_FROZEN_SYNTH) --patched $(ECO_RESULTS)/1_synth.v \
+		--layout $(ECO_STAGES)/layout.v --places $(ECO_STAGES)/layout.txt --liberty $(ECO_LIBERTY) \
+		--repeater $(ECO_BUFFER) --plan $@ --report $(ECO_STAGES)/cones.rpt
+
+$(ECO_RESULTS)/5_eco_cones.odb: $(ECO_STAGES)/plan.txt $(addprefix $(PTU_ROOT)/,eco/cones_apply.tcl eco/sizing.tcl flow/reroute.tcl flow/layer_rc.tcl)
+	$(ECO_ORFS) run RUN_SCRIPT=$(PTU_ROOT)/eco/cones_apply.tcl RUN_LOG_NAME_STEM=5_eco_cones \
+		ECO_START_ODB=$(abspath $(ECO_START)) ECO_PLAN=$< ECO_NETS=$(ECO_STAGES)/nets.txt ECO_CONES_ODB=$@ \
+		ECO_ISOLATION_BUFFER=$(ECO_BUFFER)
+
+# ROUTE
+
+# The changed nets are routed again, then the new paths are timed on the
+# routed layout's extraction and the cells on failing ones swapped to a
+# faster threshold voltage.
+$(ECO_RESULTS)/5_eco_route.odb: $(ECO_RESULTS)/5_eco_cones.odb $(addprefix $(PTU_ROOT)/,eco/route.tcl flow/reroute.tcl)
+	$(ECO_ORFS) run RUN_SCRIPT=$(PTU_ROOT)/eco/route.tcl RUN_LOG_NAME_STEM=5_eco_route \
+		ECO_CONES_ODB=$< ECO_PLAN=$(ECO_STAGES)/plan.txt ECO_NETS=$(ECO_STAGES)/nets.txt \
+		ECO_ROUTED_ODB=$@ ECO_REROUTE_NEIGHBOURS=$(ECO_REROUTE_NEIGHBOURS)
+
+$(ECO_STAGES)/swaps.txt: $(ECO_RESULTS)/5_eco_route.odb $(addprefix $(PTU_ROOT)/,eco/route_repair.tcl eco/sizing.tcl flow/extraction.tcl)
+	$(ECO_ORFS) run RUN_SCRIPT=$(PTU_ROOT)/eco/route_repair.tcl RUN_LOG_NAME_STEM=5_eco_repair \
+		ECO_ROUTED_ODB=$< ECO_PLAN=$(ECO_STAGES)/plan.txt ECO_SWAPS=$@
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_eco_route.odb $(ECO_STAGES)/swaps.txt $(PTU_ROOT)/eco/route_finish.tcl
+	$(ECO_ORFS) run RUN_SCRIPT=$(PTU_ROOT)/eco/route_finish.tcl RUN_LOG_NAME_STEM=5_eco_finish \
+		ECO_ROUTED_ODB=$< ECO_SWAPS=$(ECO_STAGES)/swaps.txt ECO_ROUTE_ODB=$@
+	cp $(ECO_START_SDC) $(ECO_RESULTS)/5_route.sdc
+
+# FILL, FINAL REPORT AND GDS
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
+	rm -f $(ECO_RESULTS)/6_*
+	$(ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
