@@ -135,3 +135,54 @@ With the fix (commit b0e589e), the repair stage, fill, final report and GDS of `
 Two trials of the repair stage on the routed ``close-2`` layout preceded this. The resizer (slew and setup repair with sizing and buffers, then detailed routing of the changed nets) read -44.0 ps and 61 slew pins before and +5.2 ps and none after its edits, but detailed routing then reported broken connectivity on about 7,000 nets that the edits had not touched and ended in a segmentation fault. The stage was narrowed to SLVT swaps, which keep footprint, pins and routing; on ``close-2`` they took setup from -44.0 to -28.7 ps with 472 swaps. The DRT-1231 handling of the resizer version was therefore never exercised.
 
 Not checked in ``close-4``: the spare gates' use by the functional ECO, shift-mode hold across the lockup latch at FF by its own report (shift hold is covered by the sign-off's slack check, whose only misses are the two endpoints above), and the hold buffer classes of C1 on this layout.
+
+After close-4
+-------------
+
+Three misses of ``close-4`` were taken up on its own databases before the next whole run.
+
+**IR drop (run grid-1).** The worst VSS point (17.9 mV at ``clkbranch_1_1``, x = 87.6 um, y = 183.1 um) is at the east end of a row that stops at a trace macro's halo, with a drop that falls off along the rail towards the west (16.1 mV at x = 86.1 um). Such a rail is fed from one side only, up to the last M5 strap before the halo, and with straps every 10.8 um that strap can be almost 10.8 um away. The average drop over all VSS pins was 0.56 mV, so the miss is local. We took the close-4 final database, removed its grid (``pdngen -ripup``) and built it again from flow/pdn.tcl, once as it was and once with the core's M5 pitch at 5.4 um, and ran sign-off's IR check alone on each (``signoff run --only ir`` on a copy of the configuration that names the database).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VSS
+     - VDD
+   * - M5 every 10.8 um (as close-4)
+     - 2.55%
+     - 2.17%
+   * - M5 every 5.4 um
+     - 1.07%
+     - 1.14%
+
+The first row reproduces close-4's sign-off, so the rebuilt grid is the flow's. The M5 pitch is now 5.4 um (commit 44358b9). It takes twice the M5 tracks for supply, about 7% of them. Its effect on routing and timing is first seen in the release run.
+
+**Hold (run hold-1).** At the tree the two worst endpoints of close-4 had +13.4 ps at SS and +4.4 ps at FF, and routing took 15 to 25 ps of that, so no repair before routing could have been sure of them. The capture side of the worst path runs through one of the ICGx1 leaves that the clock-pin slew miss came from (71.6 ps of slew, 39.1 ps of delay), which the leaf ladder no longer makes. The repair stage now also buffers hold after routing (commit 78e6489): it lists every endpoint below 5 ps at the fast and at the slow corner, each corner in a session of its own, and puts one to three BUFx2 before each pin, counted with 10 ps a buffer at FF and 25 ps at SS. A pin whose setup slack at SS is below 40 ps a buffer plus 10 ps is left and printed. The new cells are legalized with every other cell locked and all filler taken out, and only their nets and those of the cells beside them in the row are routed again. We ran the stage's hold part on close-4's setup-repaired database (4 threads) and timed the result with the stage's layout checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - close-4 routed, func
+     - before
+     - after hold-1
+   * - setup, SS
+     - +1.7 ps
+     - +1.7 ps
+   * - hold, SS
+     - -12.1 ps
+     - +9.9 ps
+   * - hold, FF
+     - -5.2 ps
+     - +5.0 ps
+   * - endpoints buffered, buffers
+     -
+     - 51, 52
+   * - nets routed again, time, violations
+     -
+     - 269, 23 minutes, 0
+   * - antenna violations, layout checks
+     -
+     - 0, clean
+
+Sign-off was not run on hold-1. An earlier trial stopped in legalization (DPL-0036) on 5 buffers that found no room in the filler cleared beside their pins, which is why all filler is taken out now.
