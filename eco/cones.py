@@ -915,7 +915,7 @@ def main():
                 continue
             spare_place = layout.centre(spare)
             distance = abs(spare_place[0] - places[cell][0]) + abs(spare_place[1] - places[cell][1])
-            if distance <= radius and (best is None or distance < best[0]):
+            if radius > 0 and distance <= radius and (best is None or distance < best[0]):
                 best = (distance, spare)
         if best:
             taken[cell] = best[1]

@@ -9,6 +9,13 @@ ECO_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT
 ECO_REROUTE_NEIGHBOURS ?= 1
 ECO_BUFFER ?= BUFx4_ASAP7_75t_R
 
+# Spare gates are not taken by default. On close-4 the cones took 64 spares
+# in the rule-lane region, and routing their freed tie nets and the new nets
+# there left 215 violations that the router did not clear. Without spares
+# the same patch routed clean. ECO_SPARE_RADIUS (um) lets a spare within that
+# distance of a new cell's place stand in for it.
+ECO_SPARE_RADIUS ?= 0
+
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(PTU_ROOT)/flow/config.mk \
 	PTU_ROOT=$(PTU_ROOT) \
@@ -39,7 +46,7 @@ $(ECO_STAGES)/layout.v: $(ECO_START) $(PTU_ROOT)/eco/cones_dump.tcl
 $(ECO_STAGES)/plan.txt: $(ECO_STAGES)/layout.v $(ECO_RESULTS)/1_synth.v $(ECO_FROZEN_SYNTH) $(PTU_ROOT)/eco/cones.py
 	$(PYTHON_EXE) $(PTU_ROOT)/eco/cones.py --frozen $(ECO_FROZEN_SYNTH) --patched $(ECO_RESULTS)/1_synth.v \
 		--layout $(ECO_STAGES)/layout.v --places $(ECO_STAGES)/layout.txt --liberty $(ECO_LIBERTY) \
-		--repeater $(ECO_BUFFER) --plan $@ --report $(ECO_STAGES)/cones.rpt
+		--repeater $(ECO_BUFFER) --spare-radius $(ECO_SPARE_RADIUS) --plan $@ --report $(ECO_STAGES)/cones.rpt
 
 $(ECO_RESULTS)/5_eco_cones.odb: $(ECO_STAGES)/plan.txt $(addprefix $(PTU_ROOT)/,eco/cones_apply.tcl eco/sizing.tcl flow/reroute.tcl flow/layer_rc.tcl)
 	$(ECO_ORFS) run RUN_SCRIPT=$(PTU_ROOT)/eco/cones_apply.tcl RUN_LOG_NAME_STEM=5_eco_cones \
