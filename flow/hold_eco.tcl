@@ -14,6 +14,12 @@ read_db $::env(REPAIR_INPUT_ODB)
 set block [ord::get_db_block]
 set target $::env(REPAIR_HOLD_TARGET)
 
+proc pin_named {name} {
+    set slash [string last / $name]
+    set cell [string map {\[ \\[ \] \\]} [string range $name 0 [expr {$slash - 1}]]]
+    get_pins -quiet $cell/[string range $name [expr {$slash + 1}] end]
+}
+
 # PLAN
 
 # Delays of one BUFx2 (RVT) at a hold buffer's load, taken low for the count
@@ -45,6 +51,16 @@ while {[gets $file line] >= 0} {
         }
     }
     if {$count == 0} continue
+
+    # A macro's input is left. Its net is long and ends in the macro's pin
+    # channel, and in the release run the router left 347 violations there
+    # after a hold buffer had cut such nets.
+    set pin [pin_named $name]
+    if {[llength $pin] == 1 && [[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        puts [format "hold: %s left, macro input, fast %.1f ps, slow %.1f ps" $name $fast_slack $slow_slack]
+        incr skipped
+        continue
+    }
     if {$count > $max_buffers || $setup_slack < $count * $setup_cost + $setup_margin} {
         puts [format "hold: %s left, fast %.1f ps, slow %.1f ps, setup %.1f ps" $name $fast_slack $slow_slack $setup_slack]
         incr skipped
@@ -61,12 +77,6 @@ if {[llength $plan] == 0} {
 }
 
 # BUFFERS
-
-proc pin_named {name} {
-    set slash [string last / $name]
-    set cell [string map {\[ \\[ \] \\]} [string range $name 0 [expr {$slash - 1}]]]
-    get_pins -quiet $cell/[string range $name [expr {$slash + 1}] end]
-}
 
 set new_cells {}
 set nets {}
@@ -152,12 +162,17 @@ foreach inst [$block getInsts] {
     }
 }
 
+# A route that leaves violations drops the buffers: the input database is
+# written unchanged, so that the flow goes on and sign-off reports the hold
+# endpoints as they were.
 set start [clock seconds]
 reroute_global $nets
 set violations [reroute_detailed hold]
 puts "hold: [llength $nets] nets routed again in [expr {[clock seconds] - $start}] s, $violations violations left"
 if {$violations != 0} {
-    error "hold: detailed route left $violations violations"
+    puts "hold: route left $violations violations, buffers dropped and the input database written"
+    file copy -force $::env(REPAIR_INPUT_ODB) $::env(REPAIR_OUTPUT_ODB)
+    exit
 }
 
 # Rerouted nets can break the antenna rules again.
