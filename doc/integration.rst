@@ -296,8 +296,37 @@ A level takes about 7.5 minutes on two threads: 10 s for the LEF and netlist, 30
 ECO level
 ---------
 
-After sign-off the architects add one invariant: on an exclusive grant, the ack count must equal the sharer count in the same record. It is checked in the rule-check pipeline beside the rule macros and raises a new cause code on ``freeze_cause``. The change is to be built as an ECO on the signed-off ``ptu`` database. It must keep the outline, the pins and the macro placement, move or change fewer than 3% of the placed instances, and meet the same targets.
+``ptu_eco`` is the frozen block with one invariant added: on an exclusive grant the ack count must equal the sharer count of the same record. The check is made in the rule-check pipeline at edge n+3, with the rule entry's other checks, on the same records (those of a port whose CHECK_ENABLE bit was set at capture). A failure is a class 2 violation. It counts and triggers as the other class 2 violations do, and gives the cause code 0xC4 + port unless the record also breaks a class 0 or class 1 rule, in which case the entry's own code is given (interface specification, Ack count check). The port-to-``freeze`` latency is unchanged at 5 cycles.
 
-The pin map, clocks, resets, port budgets and supply pins above are therefore meant to hold for ``ptu_eco`` unchanged, and the new cause code is the only change seen at the ports. Its views are built by the same ``make views`` into build/views/ptu_eco/, with the same checks, once its database exists.
+For the parent the differences are these:
 
-Not done yet: the ECO, its cause code, its database, its views and any figure of this level. Its details will follow with the ECO.
+* ``freeze_cause`` can read 0xC4 to 0xC7, and rule entries must not use 0xC0 to 0xC7.
+* PTU_ID reads 0x50545502 (0x50545501 on ``ptu``).
+* The outline, the pins and their order, the macro places and the supply pins are those of ``ptu``. The ``[frozen]`` table of signoff/ptu_eco.toml holds the ports, pins, pin order and outline to the ``ptu`` database, and ``make eco-check-macros`` compares every macro's place, orientation and status with it.
+* The timing views are written from the ECO database by the same ``make views`` and checks, into build/views/ptu_eco/. Port budgets and modes are those of ``ptu``.
+
+The level is built by ``make eco`` on the final ``ptu`` database, with a database after each stage under build/eco/flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+     - What it does
+   * - synthesis
+     - 1_synth.v
+     - the patched sources (eco/*.patch on a copy of the frozen tree) through the frozen flow's synthesis
+   * - cones
+     - 5_eco_cones.odb
+     - the registers whose next-state logic differs between the frozen and the patched synthesis are found, their fan-in cones are copied into the database from the patched synthesis and proved equal to it by ABC, and the new cells are legalized with every other cell locked and sized
+   * - route
+     - 5_eco_route.odb
+     - the new nets, the nets whose pins changed and those of the cells beside the new ones are routed again, with a retry on DRT-1231
+   * - repair
+     - 5_route.odb
+     - cells on new paths that fail setup at SS against the routed extraction are swapped to SLVT, then filler is placed
+   * - fill, report, GDS
+     - 6_final.odb, 6_final.gds
+     - the frozen flow's last stages
+
+Spare gates are not used by default (``ECO_SPARE_RADIUS``). On the close-4 database the cones took 64 spares in the rule-lane region, and the router left 215 violations around their tie nets. Without spares the same patch routed clean.

@@ -186,3 +186,7 @@ The first row reproduces close-4's sign-off, so the rebuilt grid is the flow's. 
      - 0, clean
 
 Sign-off was not run on hold-1. An earlier trial stopped in legalization (DPL-0036) on 5 buffers that found no room in the filler cleared beside their pins, which is why all filler is taken out now.
+
+**ECO route (runs eco-4a, eco-4b).** The ECO level's stages (make eco) ran on close-4's final database, 4 threads. With spare gates taken within 20 um of a new cell's place (eco-4a), the cones took 64 spares, all in the rule-lane region, and the route of 1,068 nets (547 of the patch, 521 of neighbouring cells) stopped after 64 iterations with 215 violations (Lef58EolKeepOut and shorts on M1 to M3, then V4 to V6 spacing), 68 of them on the spares' freed tie nets. Without spares (eco-4b), the patch had 205 new cells and routed 1,024 nets clean in 26 minutes. Its new paths read +28.6 ps of setup at SS and +62.1 ps of hold at FF after routing, so no cell was swapped. Spares are therefore not taken by default (commit de5c42a). Neither trial went on to fill, GDS or sign-off.
+
+The cones stage also reported 13 of 9,161 register inputs and ports of the layout's netlist that differ from the frozen synthesis in its random simulation: the eight ``scan_out`` ports, whose chains the flow orders by place, and five ``base_low`` bits of the packer's lane 0. The second group was not examined.
