@@ -56,7 +56,11 @@ while {[gets $file line] >= 0} {
     # channel, and in the release run the router left 347 violations there
     # after a hold buffer had cut such nets.
     set pin [pin_named $name]
-    if {[llength $pin] == 1 && [[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    if {[llength $pin] != 1} {
+        error "hold: no pin $name"
+    }
+    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+    if {[$master isBlock]} {
         puts [format "hold: %s left, macro input, fast %.1f ps, slow %.1f ps" $name $fast_slack $slow_slack]
         incr skipped
         continue
