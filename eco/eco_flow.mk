@@ -7,6 +7,7 @@ ECO_FROZEN_SYNTH ?= $(dir $(ECO_START))1_synth.v
 ECO_START_SDC ?= $(basename $(ECO_START)).sdc
 ECO_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*)
 ECO_REROUTE_NEIGHBOURS ?= 1
+ECO_ROUTE_ALL ?= 1
 ECO_BUFFER ?= BUFx4_ASAP7_75t_R
 
 # Spare gates are not taken by default. On close-4 the cones took 64 spares
@@ -61,7 +62,7 @@ $(ECO_RESULTS)/5_eco_cones.odb: $(ECO_STAGES)/plan.txt $(addprefix $(PTU_ROOT)/,
 $(ECO_RESULTS)/5_eco_route.odb: $(ECO_RESULTS)/5_eco_cones.odb $(addprefix $(PTU_ROOT)/,eco/route.tcl flow/reroute.tcl)
 	$(ECO_ORFS) run RUN_SCRIPT=$(PTU_ROOT)/eco/route.tcl RUN_LOG_NAME_STEM=5_eco_route \
 		ECO_CONES_ODB=$< ECO_PLAN=$(ECO_STAGES)/plan.txt ECO_NETS=$(ECO_STAGES)/nets.txt \
-		ECO_ROUTED_ODB=$@ ECO_REROUTE_NEIGHBOURS=$(ECO_REROUTE_NEIGHBOURS)
+		ECO_ROUTED_ODB=$@ ECO_REROUTE_NEIGHBOURS=$(ECO_REROUTE_NEIGHBOURS) ECO_ROUTE_ALL=$(ECO_ROUTE_ALL)
 
 $(ECO_STAGES)/swaps.txt: $(ECO_RESULTS)/5_eco_route.odb $(addprefix $(PTU_ROOT)/,eco/route_repair.tcl eco/sizing.tcl flow/extraction.tcl)
 	$(ECO_ORFS) run RUN_SCRIPT=$(PTU_ROOT)/eco/route_repair.tcl RUN_LOG_NAME_STEM=5_eco_repair \

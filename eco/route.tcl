@@ -33,7 +33,7 @@ puts "eco: [llength $nets] nets and [llength $new_cells] new cells"
 # touch. The nets of the cells that abut a new cell in its row are routed
 # again with the patch's own.
 set neighbours 0
-if {$::env(ECO_REROUTE_NEIGHBOURS)} {
+if {$::env(ECO_REROUTE_NEIGHBOURS) && !$::env(ECO_ROUTE_ALL)} {
     set reach [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
     set rows [dict create]
     foreach inst $new_cells {
@@ -65,6 +65,20 @@ puts "eco: $neighbours nets of neighbouring cells added"
 
 # ROUTE
 
+# By default every signal and clock net is routed again from new guides.
+# Routing only the patch's nets among the wires of the others left hundreds
+# of violations on the release layout (M5 straps every 5.4 um), as did the
+# hold buffers of its repair stage, while a whole route of the same layout
+# was clean. ECO_ROUTE_ALL=0 routes the patch's nets alone.
+if {$::env(ECO_ROUTE_ALL)} {
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial]} {
+            lappend nets $net
+        }
+    }
+    puts "eco: every net routed again, [llength $nets] nets"
+}
 set start [clock seconds]
 reroute_global $nets
 set violations [reroute_detailed route]
@@ -98,6 +112,15 @@ if {$violations != 0} {
 }
 if {$violations != 0} {
     error "eco: detailed route left $violations violations"
+}
+
+# Rerouted nets can break the antenna rules.
+if {[check_antennas] > 0} {
+    repair_antennas
+    set violations [reroute_detailed route_antenna]
+    if {$violations != 0 || [check_antennas] > 0} {
+        error "eco: antenna repair left $violations violations"
+    }
 }
 
 write_db $::env(ECO_ROUTED_ODB)

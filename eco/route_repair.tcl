@@ -36,6 +36,20 @@ foreach inst [$block getInsts] {
 }
 
 extract_routed_parasitics
+
+# Endpoints outside the patch that fail setup after the new routing are
+# taken up with the patch's own.
+set patch_count [llength $endpoints]
+foreach path [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max 0] {
+    set name [get_full_name [get_property $path endpoint]]
+    set slash [string last / $name]
+    if {$slash < 0} continue
+    set pin [string map {\[ \\[ \] \\]} [string range $name 0 [expr {$slash - 1}]]]/[string range $name [expr {$slash + 1}] end]
+    if {$pin ni $endpoints} {
+        lappend endpoints $pin
+    }
+}
+puts "eco: [expr {[llength $endpoints] - $patch_count}] failing endpoints outside the patch"
 report_endpoints routed $endpoints
 
 set hold_floor [expr {min([worst_slack $endpoints min], $::env(HOLD_SLACK_MARGIN))}]
@@ -55,4 +69,4 @@ foreach inst [$block getInsts] {
     }
 }
 close $file
-puts "eco: $swapped threshold voltage swaps after routing, [llength [failing $endpoints]] new paths still failing"
+puts "eco: $swapped threshold voltage swaps after routing, [llength [failing $endpoints]] endpoints still failing"
