@@ -79,7 +79,7 @@ puts "ptu.v: [dict size $netlist_ports] ports, $count instances"
 proc has_load {name} {
     set pin [get_pins -quiet $name]
     set net [expr {$pin eq "" ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $pin]}]
-    if {$net eq ""} {
+    if {$net eq "" || $net eq "NULL"} {
         return 0
     }
     foreach load [get_pins -quiet -of_objects $net] {

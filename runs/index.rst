@@ -304,6 +304,33 @@ One row a run that reached a stage. Timing is func mode at the slow corner (SS, 
      - 0
      - failed: patches dropped by the repair stage (closure.rst)
      - 22,576.9 (8,532.1 cells, 58.3%)
+   * - ``hold-1``
+     - ``close-4`` routed, hold buffers after routing (trial)
+     - detailed routing
+     - +1.7
+     - 0.0
+     - +9.9 slow, +5.0 fast
+     - 0
+     - 0 router violations
+     -
+   * - ``release-1.0``, extracted
+     - 53,863 cells synthesized, M5 straps every 5.4 um
+     - detailed routing
+     - -19.5
+     - -279.8
+     - +17.3 slow, -3.7 fast
+     - 0
+     - 0 router violations
+     -
+   * - ``release-1.0``, sign-off
+     - as above, 40 cells swapped to SLVT after routing, hold buffers dropped
+     - GDS
+     - +0.4
+     - 0.0
+     - +17.3 SS, -3.7 FF
+     - 0
+     - clean
+     - 22,556.6 (8,511.8 cells, 58.8%)
 
 Records:
 
@@ -315,4 +342,5 @@ Records:
 * pass2.rst: the whole ``make signoff`` from a clean checkout, with the own clock tree.
 * eco.rst: three ECO rounds on the routed ``pass-2`` database, since replaced by the flow's repair stage.
 * correlation.rst: why the flow's own timing of ``pass-2`` disagreed with sign-off's, the extraction and estimate settings that followed, and the hold buffers that the timing needs.
-* closure.rst: the closure runs ``close-1`` to ``close-4``, what each decided, and the sign-off of ``close-4``.
+* closure.rst: the closure runs ``close-1`` to ``close-4``, what each decided, the sign-off of ``close-4``, and the trials on its databases (``grid-1``, ``hold-1``, ``eco-4a``, ``eco-4b``).
+* release-1.0.rst: the release run of both levels and its sign-off.
