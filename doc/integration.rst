@@ -3,7 +3,7 @@ Buckbean-PTU integration notes
 
 The PTU is one flat hard block in ASAP7, clocked at 1.2 GHz on ``clk``, with an AXI4-Lite slave on a 600 MHz clock that it makes from ``clk``. It takes the four protocol engines' transition ports on its west edge and everything else on its south edge, and it is powered through its M9 straps. What the block does at its ports is given in the interface specification. This note gives what the chip needs to place, connect, time and test it, and how the hand-off views are built.
 
-Figures marked with a run come from the views of run ``eco-3``, the setup ECO on the routed ``pass-2`` layout. They will be replaced by the release run's.
+Figures marked with a run come from that run. The clock insertion, the clock-to-output of ``freeze``, the supply straps and the IR drop are from the release run ``release-1.0`` (level ``ptu``). The pin positions, the abstract's free strip, the driving cell's share of an arc and the drivers without load are from the views of the earlier run ``eco-3`` and were not measured again.
 
 Outline and pins
 ----------------
@@ -80,16 +80,16 @@ Clocks
      - Shortest (rise, fall)
      - Longest (rise, fall)
    * - slow (SS, 0.63 V)
-     - 265.8, 290.5 ps
-     - 333.6, 353.6 ps
+     - 235.9, 256.4 ps
+     - 305.4, 321.4 ps
    * - typical (TT, 0.70 V)
-     - 221.2, 241.2 ps
-     - 272.4, 294.6 ps
+     - 194.3, 208.8 ps
+     - 247.8, 263.7 ps
    * - fast (FF, 0.77 V)
-     - 197.6, 214.6 ps
-     - 243.8, 266.1 ps
+     - 172.3, 183.4 ps
+     - 217.6, 232.8 ps
 
-Run ``eco-3``, without derate.
+Run ``release-1.0``, level ``ptu``, without derate.
 
 ``axi_clk`` has no pin. The block registers ``axi_clk_phase`` in a flop without reset and uses it as the enable of the clock gate that makes ``axi_clk``. The chip's clock generator drives the pin high in the ``clk`` cycle that begins at each rising edge of its own 600 MHz clock, and low in the other. ``axi_clk`` then rises with every second ``clk`` edge, in phase with the parent's 600 MHz clock, and all AXI inputs are sampled and all AXI outputs change only at those edges (interface specification, Clocks). The SDC defines it as a clock generated from ``clk`` with edges 1, 2 and 5 on the gate's output. It keeps running through either reset. With ``test_mode`` high the gate is open and ``axi_clk`` follows every ``clk`` edge.
 
@@ -186,7 +186,7 @@ For a transition on port N in cycle n, ``freeze`` and ``freeze_cause`` are regis
 
 ``freeze`` and its cause stay until software writes 1 to TRIGGER_STATUS.FROZEN or the core is reset. A trigger while frozen is ignored, and a trigger in the cycle of the clear wins (interface specification, Trigger and freeze).
 
-The output budget leaves the hub 458 ps from the block's pin to its capturing flop. The models give the clock-to-output from the ``clk`` pin, which includes the block's clock insertion. For ``freeze`` at a 10 fF load it is 538.9 ps rising (520.3 ps falling) at the slow corner, 408.2 ps (402.2 ps) at typical and 336.8 ps (336.0 ps) at fast, run ``eco-3``.
+The output budget leaves the hub 458 ps from the block's pin to its capturing flop. The models give the clock-to-output from the ``clk`` pin, which includes the block's clock insertion. For ``freeze`` at a 10 fF load it is 485.2 ps rising (466.5 ps falling) at the slow corner, 365.1 ps (359.2 ps) at typical and 299.6 ps (299.0 ps) at fast, run ``release-1.0``.
 
 Routing layers and power
 ------------------------
@@ -225,7 +225,7 @@ Signals inside the block are routed on M2 to M7, and M8 and M9 carry only power.
      - 21.6 um, offset 4.0 um from the core's west edge
      - straps, the block's supply pins
 
-The supply pins are the M9 straps, which run north and south over the core's height. In the ``eco-3`` build there were 8 VSS straps and 7 VDD straps, alternating, VSS first from the west. The parent joins them from above through V9, or with M9 of its own where it meets them. The block's static IR drop was 1.35% (9.5 mV) with every M9 strap held at the supply (run ``pass-2``, an estimate because the macro power comes from the SRAM's Liberty). The parent's drop to the straps adds to it, and the limit of 2.5% a rail is shared between the two levels.
+The supply pins are the M9 straps, which run north and south over the core's height. In the ``release-1.0`` build there are 7 VSS straps and 7 VDD straps, alternating, VSS first at x = 5.3 um. The parent joins them from above through V9, or with M9 of its own where it meets them. The block's static IR drop is 1.31% (9.1 mV) on VSS and 0.68% on VDD with every M9 strap held at the supply (run ``release-1.0``, an estimate because the macro power comes from the SRAM's Liberty). The parent's drop to the straps adds to it, and the limit of 2.5% a rail is shared between the two levels.
 
 Scan
 ----
