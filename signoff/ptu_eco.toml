@@ -45,11 +45,22 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "both reset pins are asynchronous and pass through flop chains before they reach any register"
 
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "shift leaves scan_en free, so the synchronizers' first stages take the raw pins through their D inputs as in func"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into eight chains after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from axi_clk to clk; it drives only the SI pin of the next scan flop"
 
 # PORTS THAT THE SPECIFICATION LEAVES UNUSED
 
