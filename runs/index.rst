@@ -331,6 +331,15 @@ One row a run that reached a stage. Timing is func mode at the slow corner (SS, 
      - 0
      - clean
      - 22,556.6 (8,511.8 cells, 58.8%)
+   * - ``release-1.0``, ``ptu_eco`` sign-off
+     - 53,745 cells synthesized, the ECO on the ``release-1.0`` database, every net routed again
+     - GDS
+     - -1.2
+     - -1.2
+     - +7.2 SS, -10.6 FF
+     - 0
+     - clean
+     - 22,572.9 (8,528.2 cells)
 
 Records:
 

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is ``make signoff`` on 8 threads in a fresh clone with an empty build folder (run ``release-1.0``), followed by ``signoff run --release`` on each level. The release commit is @RELEASE_COMMIT@.
+Release 1.0 is ``make signoff`` on 8 threads in a fresh clone with an empty build folder (run ``release-1.0``), followed by ``signoff run --release`` on each level. The release commit is 95df5a2, at which the last release run ran. The commits after it add only this record, the run table and the README's figures.
 
 How the run went
 ----------------
@@ -31,9 +31,9 @@ Every file that the ``ptu`` level's stages before repair read is the same at the
    * - views of ``ptu`` and ``ptu_eco``
      - eea109f and d854ec2
    * - ``ptu_eco`` release run
-     - @ECO_RELEASE_COMMIT@
+     - 95df5a2
 
-The commits after 819deab change only the ECO scripts, the ECO level's configuration, signoff/pending, the views check, runs/signoff.csv and documents. So a new run from a clean checkout of the release commit would rebuild ``ptu`` as this run did, but its ECO level and the two configuration entries of ``ptu_eco`` have not been run from one.
+The commits after 819deab change only the ECO scripts (up to 6eafbea), the ECO level's configuration, signoff/pending, the views check, runs/signoff.csv and documents. The flow's inputs at the release commit are therefore those that each ``ptu`` step ran with, and the ECO scripts those that the ECO level ran with, but no run was made from a clean checkout of the release commit itself.
 
 Stages of ptu
 -------------
@@ -140,7 +140,7 @@ Incremental routing of the patch's nets alone was not used: on this layout the h
 Sign-off of ptu_eco
 -------------------
 
-``signoff run signoff/ptu_eco.toml`` read **SIGNOFF FAIL**: 24 checks passed, including frozen (ports, pins, pin order, outline), goals, equiv, rtl, routing, DRC, LVS and IR, and structure, crossings, slack, clocks, electrical and record failed. structure and crossings failed on two entries that the frozen level had gained during the closure and the ECO level's configuration lacked: the lockup latch under ``[[allow]]`` and the shift-mode reset ``[[crossing]]``. They were added afterwards (commit a62b903), so these two checks were not run again with them. record failed because runs/signoff.csv had no row for the level yet.
+``signoff run signoff/ptu_eco.toml`` read **SIGNOFF FAIL**: 24 checks passed, including frozen (ports, pins, pin order, outline), goals, equiv, rtl, routing, DRC, LVS and IR, and structure, crossings, slack, clocks, electrical and record failed. structure and crossings failed on two entries that the frozen level had gained during the closure and the ECO level's configuration lacked: the lockup latch under ``[[allow]]`` and the shift-mode reset ``[[crossing]]``. They were added afterwards (commit a62b903), and both checks passed in the level's release run. record failed because runs/signoff.csv had no row for the level yet.
 
 .. list-table::
    :header-rows: 1
@@ -195,7 +195,25 @@ The ECO's setup miss is on a path outside the patch that the whole route moved. 
 Release runs
 ------------
 
-@RELEASE_RUNS@
+``signoff run --release`` fails every open item. Both levels read SIGNOFF FAIL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Commit
+     - Passed
+     - Failed
+   * - ``ptu``
+     - c0858dd
+     - 26 checks
+     - slack (hold at FF), clocks (clock-pin slew), electrical (signal slew)
+   * - ``ptu_eco``
+     - 95df5a2
+     - 27 checks, structure and crossings among them
+     - slack (setup at SS, hold at TT and FF), clocks (clock-pin slew), electrical (signal slew)
+
+Each failed item has a row in signoff/pending with its figure and cause, under which a plain ``signoff run`` of either level would read OPEN; no such run was made. The design is not signed off.
 
 Open after the release
 ----------------------
@@ -205,4 +223,4 @@ Open after the release
 * ``ptu_eco``: setup at SS (-1.2 ps, one path outside the patch), hold at TT and FF, and the same slew nets. The ECO has no hold repair after its route.
 * The five ``base_low`` register inputs that the cones stage found to differ between the layout's netlist and the frozen synthesis in its random simulation were not examined. Sign-off's equivalence of the final netlists to the synthesized netlist and to the RTL passed on both levels.
 
-Not run or not checked: a new ``make signoff`` from a clean checkout of the release commit; the ``ptu`` sign-off with the pending rows as they now stand (only the release run, which fails every open item); the two configuration entries of ``ptu_eco`` in a plain sign-off run.
+Not run or not checked: a new ``make signoff`` from a clean checkout of the release commit, and a plain sign-off of either level with the pending rows as they now stand (only the release runs, which fail every open item).
