@@ -315,7 +315,7 @@ The level is built by ``make eco`` on the final ``ptu`` database, with a databas
      - What it does
    * - synthesis
      - 1_synth.v
-     - the patched sources (eco/*.patch on a copy of the frozen tree) through the frozen flow's synthesis
+     - the patched sources (the patches of eco/ on a copy of the frozen tree) through the frozen flow's synthesis
    * - cones
      - 5_eco_cones.odb
      - the registers whose next-state logic differs between the frozen and the patched synthesis are found, their fan-in cones are copied into the database from the patched synthesis and proved equal to it by ABC, and the new cells are legalized with every other cell locked and sized
