@@ -275,6 +275,8 @@ The models differ from the block's SDC in four ways:
 * The models carry no derate, since ``write_timing_model`` sets the SDC's derates aside. The parent applies its own OCV to them.
 * Functional mode holds ``scan_en`` and ``test_mode`` at 0, so they have no arcs. Scan shift at the chip is timed on the netlist, its SPEF and ptu_shift.sdc.
 
+Note that the installed OpenSTA loses ``axi_clk``'s rising edge when ptu_shift.sdc is read as it stands. The ASAP7 clock gate carries the rise only on its unconditional CLK to GCLK arc, and with ``test_mode`` held at 1 the timer disables that arc on the divider's gate. ``axi_clk`` then launches with no source latency, and every path from it into ``clk`` reads about 200 ps of false hold miss (-202.9 ps at the slow corner on the ``release-1.0`` views, where the sign-off command reads +17.3 ps). The views check therefore takes the case value off ``test_mode`` again in shift mode, cuts the divider gate's enable checks directly, and fails if a generated clock's rise has no source latency. A parent that times the block flat in shift mode needs the same handling.
+
 The supplies appear in the models as two input pins without arcs, as ``write_timing_model`` writes them.
 
 The platform's extraction rules hold one process corner, so the three SPEF files are one extraction with the same settings as sign-off's, under each corner's name. Each mode's SDC is written at the slow corner on the extracted layout. Its port delays name the register nearest the clock's mean arrival as reference pin, as the committed SDC chooses it.

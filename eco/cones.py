@@ -670,8 +670,31 @@ def main():
     # netlist. Scan outputs are the exception.
     placed_points = placed.endpoints()
     compared = [point for point in frozen_points if point[1] == "D" or point[0] == "port"]
+
+    # The floorplan's eliminate_dead_logic removes registers whose outputs
+    # drive nothing, which synthesis keeps where the RTL marks them keep.
+    # Such a register may be missing from the layout, and any other may not.
+    def unloaded(point):
+        name = frozen.instance_of.get(point[0])
+        if name is None:
+            return False
+        pins = frozen.netlist.instances[name][1]
+        return not any(frozen.loads.get(pins[pin]) for pin in frozen.master(name).outputs if pin in pins)
+
+    missing = [point for point in compared if point not in placed_points]
+    removed_dead = [point for point in missing if unloaded(point)]
+    missing = [point for point in missing if point not in removed_dead]
+    if removed_dead:
+        say("%d registers of the frozen netlist drive nothing and are not in the layout" % len(removed_dead))
+        for point in removed_dead:
+            say("  unloaded %s/%s" % point)
+    if missing:
+        for point in missing[:20]:
+            say("  missing %s/%s" % point)
+        sys.exit("cones: %d register data inputs or output ports of the frozen netlist are missing from the layout" % len(missing))
+    compared = [point for point in compared if point in placed_points]
     mismatched = [point for point in compared
-                  if point not in placed_points or placed.value(placed_points[point]) != frozen.value(frozen_points[point])]
+                  if placed.value(placed_points[point]) != frozen.value(frozen_points[point])]
     say("%d of %d register data inputs and output ports of the layout differ from the frozen netlist in simulation"
         % (len(mismatched), len(compared)))
     for point in mismatched[:20]:

@@ -148,6 +148,32 @@ rename ::sta::sta_warn_plain ::sta::sta_warn
 if {![llength [all_clocks]]} {
     fail "ptu_$mode.sdc defines no clock"
 }
+
+# The conditional CLK to GCLK arcs of the ASAP7 clock gate carry only the
+# fall. Held at 1 in shift, test_mode makes their condition true on the
+# divider gate, and OpenSTA then disables the unconditional arc that alone
+# carries the rise, so axi_clk loses its source latency and every crossing
+# into clk shows a 200 ps hold miss that sign-off does not see. The case
+# value is taken off again here and the gate's enable checks, which it
+# would have cut, are cut directly.
+if {$mode eq "shift"} {
+    set divider_gate [get_cells -filter "ref_name =~ ICG*" *u_clock_divider*]
+    unset_case_analysis [get_ports test_mode]
+    set_disable_timing -from CLK -to ENA $divider_gate
+    set_disable_timing -from CLK -to SE $divider_gate
+}
+
+# A generated clock whose rise has no source latency has lost its path from
+# the master clock.
+foreach clock [all_clocks] {
+    if {![get_property $clock is_generated]} continue
+    set latency [sta::redirect_string_begin; report_clock_latency -clock $clock; sta::redirect_string_end]
+    if {![regexp {rise -> rise\s+min\s+max\s+(\S+)\s+(\S+) source latency} $latency -> early late]} {
+        fail "[get_name $clock]: no source latency in report_clock_latency"
+    } elseif {$early == 0 || $late == 0} {
+        fail "[get_name $clock]: rise has no source latency from its master clock"
+    }
+}
 puts "ptu_$mode.sdc: clocks [lsort [lmap clock [all_clocks] {get_name $clock}]], worst setup slack [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps at the slow corner"
 
 # RESULT
