@@ -68,9 +68,17 @@ $(ECO_STAGES)/swaps.txt: $(ECO_RESULTS)/5_eco_route.odb $(addprefix $(PTU_ROOT)/
 	$(ECO_ORFS) run RUN_SCRIPT=$(PTU_ROOT)/eco/route_repair.tcl RUN_LOG_NAME_STEM=5_eco_repair \
 		ECO_ROUTED_ODB=$< ECO_PLAN=$(ECO_STAGES)/plan.txt ECO_SWAPS=$@
 
-$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_eco_route.odb $(ECO_STAGES)/swaps.txt $(PTU_ROOT)/eco/route_finish.tcl
+$(ECO_RESULTS)/5_eco_finish.odb: $(ECO_RESULTS)/5_eco_route.odb $(ECO_STAGES)/swaps.txt $(PTU_ROOT)/eco/route_finish.tcl
 	$(ECO_ORFS) run RUN_SCRIPT=$(PTU_ROOT)/eco/route_finish.tcl RUN_LOG_NAME_STEM=5_eco_finish \
 		ECO_ROUTED_ODB=$< ECO_SWAPS=$(ECO_STAGES)/swaps.txt ECO_ROUTE_ODB=$@
+
+# REPAIR
+
+# The frozen design's repair steps (flow.mk) on the ECO's route: setup
+# swaps, hold and slew buffers with a new route of the block, and swaps
+# once more.
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_eco_finish.odb $(REPAIR_SCRIPTS)
+	$(call repair_steps,$(ECO_ORFS),$(ECO_RESULTS),$<,$@)
 	cp $(ECO_START_SDC) $(ECO_RESULTS)/5_route.sdc
 
 # FILL, FINAL REPORT AND GDS

@@ -71,45 +71,10 @@ puts "eco: $neighbours nets of neighbouring cells added"
 # hold buffers of its repair stage, while a whole route of the same layout
 # was clean. ECO_ROUTE_ALL=0 routes the patch's nets alone.
 if {$::env(ECO_ROUTE_ALL)} {
-    set nets {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial]} {
-            lappend nets $net
-        }
-    }
+    set nets [routed_nets]
     puts "eco: every net routed again, [llength $nets] nets"
 }
-set start [clock seconds]
-reroute_global $nets
-set violations [reroute_detailed route]
-puts "eco: [llength $nets] nets routed again in [expr {[clock seconds] - $start}] s, $violations violations left"
-
-# Violations that the router leaves are taken up once more: the wires of
-# every signal net that the report names are taken off, and those nets get
-# new guides and a new route.
-if {$violations != 0} {
-    set report [open $::env(REPORTS_DIR)/eco_route_route_drc.rpt]
-    set named [dict create]
-    foreach {all name} [regexp -all -inline {net:(\S+)} [read $report]] {
-        dict set named $name 1
-    }
-    close $report
-    set retry {}
-    foreach name [dict keys $named] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            set net [$block findNet [string map {\\ {}} $name]]
-        }
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            lappend retry $net
-        }
-    }
-    puts "eco: [llength $retry] nets of the violations routed again"
-    set start [clock seconds]
-    reroute_global $retry
-    set violations [reroute_detailed route_retry]
-    puts "eco: second route in [expr {[clock seconds] - $start}] s, $violations violations left"
-}
+set violations [route_with_retry $nets route]
 if {$violations != 0} {
     error "eco: detailed route left $violations violations"
 }

@@ -19,6 +19,7 @@ set ::clock_cells [dict create \
 
 set ::clock_cluster_size 24 ;# flops a leaf
 set ::clock_cluster_span 45 ;# um, half perimeter of a leaf's box
+set ::clock_cluster_reach 90 ;# um, half perimeter that even a small leaf keeps within
 set ::clock_tap_size 12 ;# leaves a tap
 set ::clock_tap_span 30 ;# um
 set ::clock_region_size 6 ;# taps a region buffer
@@ -118,21 +119,24 @@ proc clock_buffer {role name input_net x y} {
 
 # Sinks are split at the median of the longer side of their box until each
 # part is small enough for one leaf. A part of a quarter of the size or less
-# is not split further, however wide, so that no leaf drives one or two
-# flops only. A sink is {iterm x y}.
-proc split_sinks {sinks size span} {
+# is not split further while its box is within the reach, so that few
+# leaves drive one or two flops only. Beyond the reach it is split: in run
+# release-1.0 a gate copy kept five flops and one more 108 um away, whose
+# clock pin then read 93.5 ps of slew at the typical corner against 60 ps.
+# A sink is {iterm x y}.
+proc split_sinks {sinks size span {reach 1e6}} {
     set xs [lmap sink $sinks {lindex $sink 1}]
     set ys [lmap sink $sinks {lindex $sink 2}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set count [llength $sinks]
-    if {$count <= $size && ($width + $height <= $span || $count <= $size / 4)} {
+    if {$count <= $size && ($width + $height <= $span || ($count <= $size / 4 && $width + $height <= $reach))} {
         return [list $sinks]
     }
     set axis [expr {$width >= $height ? 1 : 2}]
     set sorted [lsort -real -index $axis $sinks]
     set half [expr {[llength $sorted] / 2}]
-    concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size $span] [split_sinks [lrange $sorted $half end] $size $span]
+    concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size $span $reach] [split_sinks [lrange $sorted $half end] $size $span $reach]
 }
 
 proc centroid {sinks} {
@@ -156,7 +160,7 @@ proc region_of {x y} {
 # Sinks split into leaves, each with the region of its middle: {region sinks}.
 proc leaves_by_region {sinks} {
     set leaves {}
-    foreach part [split_sinks $sinks $::clock_cluster_size $::clock_cluster_span] {
+    foreach part [split_sinks $sinks $::clock_cluster_size $::clock_cluster_span $::clock_cluster_reach] {
         lappend leaves [list [region_of {*}[centroid $part]] $part]
     }
     return $leaves

@@ -45,9 +45,11 @@ final: $(FLOW_WORK)/final.done
 # before it, has changed. Each key is rewritten only when its hash moves, so
 # make sees a new time stamp only then. The checks after each stage have a
 # key of their own, so that a change to them does not rebuild the stage.
+# File names in a key are relative to the checkout, so that a build folder
+# serves a checkout laid at another path.
 define content_key
 	@mkdir -p $(dir $@)
-	@( echo '$(RTL_FILES) $(FLOW_DONT_USE) $(FLOW_THREADS)'; cat $(filter-out flow-content,$^) ) | sha256sum > $@.new
+	@( echo '$(patsubst $(PTU_ROOT)/%,%,$(RTL_FILES)) $(FLOW_DONT_USE) $(FLOW_THREADS)'; cat $(filter-out flow-content,$^) ) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
@@ -71,7 +73,7 @@ $(FLOW_WORK)/grt.key: $(FLOW_WORK)/cts.key $(addprefix $(PTU_ROOT)/flow/,pre_glo
 $(FLOW_WORK)/route.key: $(FLOW_WORK)/grt.key $(PTU_ROOT)/flow/post_fillcell.tcl flow-content
 	$(content_key)
 
-$(FLOW_WORK)/repair.key: $(FLOW_WORK)/route.key $(addprefix $(PTU_ROOT)/flow/,repair.tcl extraction.tcl hold_eco.tcl reroute.tcl) flow-content
+$(FLOW_WORK)/repair.key: $(FLOW_WORK)/route.key $(REPAIR_SCRIPTS) flow-content
 	$(content_key)
 
 $(FLOW_WORK)/final.key: $(FLOW_WORK)/repair.key $(PTU_ROOT)/flow/final_report.tcl flow-content
@@ -191,32 +193,48 @@ $(FLOW_WORK)/route.done: $(FLOW_WORK)/route.run $(FLOW_WORK)/check.key $(FLOW_WO
 
 # REPAIR ON THE ROUTED LAYOUT
 
-# Setup at the slow corner against the routed layout's extraction, by SLVT
-# swaps that keep the routing (repair.tcl). Hold is then listed at each
-# corner in a session of its own, and hold_eco.tcl buffers the endpoints
-# below REPAIR_HOLD_TARGET and routes only the nets that it touched. The
-# result replaces 5_route.odb, which the fill stage reads.
+# Setup at the slow corner against the routed layout's own extraction, by
+# SLVT swaps that keep the routing (repair.tcl). Hold endpoints below
+# REPAIR_HOLD_TARGET and pins above REPAIR_SLEW_TARGET are then listed at
+# each corner in a session of its own, and hold_eco.tcl buffers them and
+# routes the block again (every net with REPAIR_ROUTE_ALL=1). A last setup
+# session swaps once more on the new route. The result replaces
+# 5_route.odb, which the fill stage reads.
 REPAIR_SETUP_MARGIN ?= 5
-REPAIR_HOLD_TARGET ?= 5
-REPAIR_HOLD = REPAIR_HOLD_TARGET=$(REPAIR_HOLD_TARGET) \
-	REPAIR_HOLD_FAST=$(FLOW_RESULTS)/5_4_hold_fast.txt REPAIR_HOLD_SLOW=$(FLOW_RESULTS)/5_4_hold_slow.txt \
-	REPAIR_HOLD_PLAN=$(FLOW_RESULTS)/5_4_hold_plan.txt
+REPAIR_HOLD_TARGET ?= 10
+REPAIR_SLEW_TARGET ?= 290
+REPAIR_ROUTE_ALL ?= 1
+REPAIR_SCRIPTS = $(addprefix $(PTU_ROOT)/flow/,repair.tcl extraction.tcl hold_eco.tcl reroute.tcl)
+
+# The repair steps, shared with the ECO level: $(1) runs ORFS in the
+# level's work folder, $(2) is its results folder, $(3) the routed input
+# and $(4) the repaired output.
+define repair_steps
+	rm -f $(2)/5_4_* $(2)/../../../../reports/asap7/ptu/base/eco_route_hold*
+	$(1) run RUN_SCRIPT=$(PTU_ROOT)/flow/repair.tcl RUN_LOG_NAME_STEM=5_4_repair_setup \
+		CORNERS=slow REPAIR_KIND=setup REPAIR_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) \
+		REPAIR_INPUT_ODB=$(3) REPAIR_OUTPUT_ODB=$(2)/5_4_repair_setup.odb
+	$(1) run RUN_SCRIPT=$(PTU_ROOT)/flow/repair.tcl RUN_LOG_NAME_STEM=5_4_repair_hold_fast \
+		CORNERS=fast REPAIR_KIND=hold_fast $(call repair_lists,$(2)) REPAIR_HOLD_LIST=$(2)/5_4_hold_fast.txt \
+		REPAIR_SLEW_LIST=$(2)/5_4_slew_fast.txt REPAIR_INPUT_ODB=$(2)/5_4_repair_setup.odb
+	$(1) run RUN_SCRIPT=$(PTU_ROOT)/flow/repair.tcl RUN_LOG_NAME_STEM=5_4_repair_hold_slow \
+		CORNERS=slow REPAIR_KIND=hold_slow $(call repair_lists,$(2)) REPAIR_HOLD_LIST=$(2)/5_4_hold_slow.txt \
+		REPAIR_SLEW_LIST=$(2)/5_4_slew_slow.txt REPAIR_INPUT_ODB=$(2)/5_4_repair_setup.odb
+	$(1) run RUN_SCRIPT=$(PTU_ROOT)/flow/hold_eco.tcl RUN_LOG_NAME_STEM=5_4_repair_hold \
+		CORNERS=fast $(call repair_lists,$(2)) REPAIR_ROUTE_ALL=$(REPAIR_ROUTE_ALL) \
+		REPAIR_INPUT_ODB=$(2)/5_4_repair_setup.odb REPAIR_OUTPUT_ODB=$(2)/5_4_repair_hold.odb
+	$(1) run RUN_SCRIPT=$(PTU_ROOT)/flow/repair.tcl RUN_LOG_NAME_STEM=5_4_repair_setup_after \
+		CORNERS=slow REPAIR_KIND=setup REPAIR_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) \
+		REPAIR_INPUT_ODB=$(2)/5_4_repair_hold.odb REPAIR_OUTPUT_ODB=$(4)
+endef
+repair_lists = REPAIR_HOLD_TARGET=$(REPAIR_HOLD_TARGET) REPAIR_SLEW_TARGET=$(REPAIR_SLEW_TARGET) \
+	REPAIR_HOLD_FAST=$(1)/5_4_hold_fast.txt REPAIR_HOLD_SLOW=$(1)/5_4_hold_slow.txt \
+	REPAIR_SLEW_FAST=$(1)/5_4_slew_fast.txt REPAIR_SLEW_SLOW=$(1)/5_4_slew_slow.txt \
+	REPAIR_HOLD_PLAN=$(1)/5_4_hold_plan.txt
 
 $(FLOW_WORK)/repair.run: $(FLOW_WORK)/repair.key | $(FLOW_WORK)/route.done
-	rm -f $@ $(FLOW_RESULTS)/5_4_* $(FLOW_WORK)/reports/asap7/ptu/base/eco_route_hold*
-	$(ORFS) run RUN_SCRIPT=$(PTU_ROOT)/flow/repair.tcl RUN_LOG_NAME_STEM=5_4_repair_setup \
-		CORNERS=slow REPAIR_KIND=setup REPAIR_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) \
-		REPAIR_INPUT_ODB=$(FLOW_RESULTS)/5_3_route_unrepaired.odb REPAIR_OUTPUT_ODB=$(FLOW_RESULTS)/5_4_repair_setup.odb \
-		REPAIR_LOG=$(FLOW_WORK)/logs/asap7/ptu/base/5_4_repair_setup.log
-	$(ORFS) run RUN_SCRIPT=$(PTU_ROOT)/flow/repair.tcl RUN_LOG_NAME_STEM=5_4_repair_hold_fast \
-		CORNERS=fast REPAIR_KIND=hold_fast $(REPAIR_HOLD) REPAIR_HOLD_LIST=$(FLOW_RESULTS)/5_4_hold_fast.txt \
-		REPAIR_INPUT_ODB=$(FLOW_RESULTS)/5_4_repair_setup.odb
-	$(ORFS) run RUN_SCRIPT=$(PTU_ROOT)/flow/repair.tcl RUN_LOG_NAME_STEM=5_4_repair_hold_slow \
-		CORNERS=slow REPAIR_KIND=hold_slow $(REPAIR_HOLD) REPAIR_HOLD_LIST=$(FLOW_RESULTS)/5_4_hold_slow.txt \
-		REPAIR_INPUT_ODB=$(FLOW_RESULTS)/5_4_repair_setup.odb
-	$(ORFS) run RUN_SCRIPT=$(PTU_ROOT)/flow/hold_eco.tcl RUN_LOG_NAME_STEM=5_4_repair_hold \
-		CORNERS=fast $(REPAIR_HOLD) \
-		REPAIR_INPUT_ODB=$(FLOW_RESULTS)/5_4_repair_setup.odb REPAIR_OUTPUT_ODB=$(FLOW_RESULTS)/5_4_repair.odb
+	rm -f $@
+	$(call repair_steps,$(ORFS),$(FLOW_RESULTS),$(FLOW_RESULTS)/5_3_route_unrepaired.odb,$(FLOW_RESULTS)/5_4_repair.odb)
 	cp $(FLOW_RESULTS)/5_4_repair.odb $(FLOW_RESULTS)/5_route.odb
 	touch $@
 

@@ -1,26 +1,60 @@
-# HOLD BUFFERS ON THE ROUTED DATABASE
+# HOLD AND SLEW BUFFERS ON THE ROUTED DATABASE
 
-# The repair stage's hold lists give each endpoint pin below the target at
-# the fast and slow corners. Each such pin gets a short chain of hold
-# buffers in front of it, placed beside its cell with every other cell
-# locked, and only the nets that the chain touches (and those of the cells
-# beside it) are routed again. The session reads no extraction, since
+# The repair stage's lists give each hold endpoint pin below the target
+# and each pin above the slew target, at the fast and slow corners. Each
+# hold pin gets a short chain of hold buffers in front of it, and each net
+# with a slow pin a buffer at its driver that takes all its loads. The new
+# cells are legalized with every other cell locked, and then every net of
+# the block is routed again from new guides (REPAIR_ROUTE_ALL=1), or only
+# the nets that the buffers touched and those of the cells beside them
+# (REPAIR_ROUTE_ALL=0). The session reads no extraction, since
 # extract_parasitics drops the routing's patches from the database that it
-# reads. The layout checks of the stage then time the result at each corner.
+# reads. The layout checks of the stage then time the result at each
+# corner.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(PTU_FLOW_DIR)/reroute.tcl
 read_db $::env(REPAIR_INPUT_ODB)
 set block [ord::get_db_block]
 set target $::env(REPAIR_HOLD_TARGET)
+set units [$block getDbUnitsPerMicron]
 
 proc pin_named {name} {
     set slash [string last / $name]
+    if {$slash < 0} {
+        return [get_ports -quiet [string map {\[ \\[ \] \\]} $name]]
+    }
     set cell [string map {\[ \\[ \] \\]} [string range $name 0 [expr {$slash - 1}]]]
     get_pins -quiet $cell/[string range $name [expr {$slash + 1}] end]
 }
 
-# PLAN
+proc read_list {file_name} {
+    set entries {}
+    set file [open $file_name]
+    while {[gets $file line] >= 0} {
+        lappend entries $line
+    }
+    close $file
+    return $entries
+}
+
+# The place of a pin's driver, in microns: a cell's origin or a port's pin.
+proc driver_place {net} {
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            return [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        return [list [expr {double([$box xCenter]) / $units}] [expr {double([$box yCenter]) / $units}]]
+    }
+    error "hold: net [$net getName] has no driver"
+}
+
+# HOLD PLAN
 
 # Delays of one BUFx2 (RVT) at a hold buffer's load, taken low for the count
 # and high for the setup cost, from the close-4 sign-off reports.
@@ -32,16 +66,13 @@ set setup_margin 10.0
 set max_buffers 3
 
 set fast [dict create]
-set file [open $::env(REPAIR_HOLD_FAST)]
-while {[gets $file line] >= 0} {
+foreach line [read_list $::env(REPAIR_HOLD_FAST)] {
     dict set fast [lindex $line 0] [lindex $line 1]
 }
-close $file
 
 set plan {}
 set skipped 0
-set file [open $::env(REPAIR_HOLD_SLOW)]
-while {[gets $file line] >= 0} {
+foreach line [read_list $::env(REPAIR_HOLD_SLOW)] {
     lassign $line name slow_slack setup_slack
     set fast_slack [expr {[dict exists $fast $name] ? [dict get $fast $name] : 1e6}]
     set count 0
@@ -51,19 +82,8 @@ while {[gets $file line] >= 0} {
         }
     }
     if {$count == 0} continue
-
-    # A macro's input is left. Its net is long and ends in the macro's pin
-    # channel, and in the release run the router left 347 violations there
-    # after a hold buffer had cut such nets.
-    set pin [pin_named $name]
-    if {[llength $pin] != 1} {
+    if {[llength [pin_named $name]] != 1} {
         error "hold: no pin $name"
-    }
-    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
-    if {[$master isBlock]} {
-        puts [format "hold: %s left, macro input, fast %.1f ps, slow %.1f ps" $name $fast_slack $slow_slack]
-        incr skipped
-        continue
     }
     if {$count > $max_buffers || $setup_slack < $count * $setup_cost + $setup_margin} {
         puts [format "hold: %s left, fast %.1f ps, slow %.1f ps, setup %.1f ps" $name $fast_slack $slow_slack $setup_slack]
@@ -72,35 +92,64 @@ while {[gets $file line] >= 0} {
     }
     lappend plan [list $name $count]
 }
-close $file
 puts "hold: [llength $plan] endpoints to buffer, $skipped left"
 
-if {[llength $plan] == 0} {
+# SLEW PLAN
+
+# Nets with a pin above the slew target at either corner, by name. A clock
+# net's slew belongs to the tree, so one here stops the stage.
+set slew_cell BUFx4f_ASAP7_75t_R
+set slew_nets [dict create]
+foreach file_name [list $::env(REPAIR_SLEW_FAST) $::env(REPAIR_SLEW_SLOW)] {
+    foreach line [read_list $file_name] {
+        lassign $line name slew
+        set pin [pin_named $name]
+        if {[llength $pin] != 1} {
+            error "hold: no pin $name"
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] != 1} {
+            error "hold: pin $name has no net"
+        }
+        set db_net [sta::sta_to_db_net $net]
+        if {[$db_net getSigType] ne "SIGNAL"} {
+            error "hold: $name over the slew target is on [$db_net getSigType] net [$db_net getName]"
+        }
+        dict set slew_nets [$db_net getName] $name
+    }
+}
+puts "hold: [dict size $slew_nets] nets over the slew target"
+
+if {[llength $plan] == 0 && [dict size $slew_nets] == 0} {
     file copy -force $::env(REPAIR_INPUT_ODB) $::env(REPAIR_OUTPUT_ODB)
     exit
 }
 
-# BUFFERS
+# HOLD BUFFERS
 
+# A buffer in front of a cell's pin stands beside the cell. One in front of
+# a macro's input stands at the pin's driver and drives the long net into
+# the macro's pin channel, so that no new cell crowds the channel.
 set new_cells {}
 set nets {}
 set index 0
-set units [$block getDbUnitsPerMicron]
 foreach step $plan {
     lassign $step name count
     set pin [pin_named $name]
-    if {[llength $pin] != 1} {
-        error "hold: no pin $name"
-    }
     set iterm [sta::sta_to_db_pin $pin]
     set inst [$iterm getInst]
     lappend nets [$iterm getNet]
-    lassign [$inst getLocation] x y
+    if {[[$inst getMaster] isBlock]} {
+        lassign [driver_place [$iterm getNet]] x y
+    } else {
+        lassign [$inst getLocation] x y
+        set x [expr {double($x) / $units}]
+        set y [expr {double($y) / $units}]
+    }
     for {set buffer 0} {$buffer < $count} {incr buffer} {
-        set buffer_name holdroute_$index
-        insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
-            -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-            -buffer_name $buffer_name -net_name ${buffer_name}_net
+        set buffer_name holdroute_${index}_
+        insert_buffer -buffer_cell $buffer_cell -load_pins $pin -location [list $x $y] \
+            -buffer_name $buffer_name -net_name ${buffer_name}net
         set cell NULL
         foreach driver [[$iterm getNet] getITerms] {
             if {[$driver isOutputSignal]} {
@@ -115,6 +164,92 @@ foreach step $plan {
     }
     lappend nets [$iterm getNet]
 }
+puts "hold: [llength $new_cells] hold buffers on [llength $plan] endpoints"
+
+# SLEW BUFFERS
+
+# A net with few loads gets one buffer at its driver that takes all of
+# them, so that the driver sees a short wire and the buffer drives the long
+# one. A net with more loads has them split at the median of the longer
+# side of their box into groups of at most slew_group loads within
+# slew_span um (half perimeter), each with a buffer at its middle.
+set slew_group 16
+set slew_span 40.0
+proc split_loads {loads size span} {
+    set xs [lmap load $loads {lindex $load 2}]
+    set ys [lmap load $loads {lindex $load 3}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] <= $size && $width + $height <= $span || [llength $loads] == 1} {
+        return [list $loads]
+    }
+    set sorted [lsort -real -index [expr {$width >= $height ? 2 : 3}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $size $span] [split_loads [lrange $sorted $half end] $size $span]
+}
+
+set slew_buffers 0
+dict for {net_name pin_name} $slew_nets {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        error "hold: net $net_name is gone"
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                lassign [[$iterm getInst] getLocation] x y
+            }
+            set name [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+            set pin [pin_named $name]
+            if {[llength $pin] != 1} {
+                error "hold: no pin $name"
+            }
+            lappend loads [list $pin $iterm \
+                [expr {double($x) / $units}] [expr {double($y) / $units}]]
+        }
+    }
+    if {[llength $loads] == 0} {
+        puts "hold: net $net_name ($pin_name) has no cell load, left"
+        continue
+    }
+    if {[llength $loads] <= 4} {
+        set groups [list $loads]
+        set places [list [driver_place $net]]
+    } else {
+        set groups [split_loads $loads $slew_group $slew_span]
+        set places {}
+        foreach group $groups {
+            set x 0.0
+            set y 0.0
+            foreach load $group {
+                set x [expr {$x + [lindex $load 2]}]
+                set y [expr {$y + [lindex $load 3]}]
+            }
+            lappend places [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+        }
+    }
+    foreach group $groups place $places {
+        set buffer_name slewroute_${slew_buffers}_
+        insert_buffer -buffer_cell $slew_cell -load_pins [lmap load $group {lindex $load 0}] -location $place \
+            -buffer_name $buffer_name -net_name ${buffer_name}net
+        set cell NULL
+        foreach driver [[[lindex $group 0 1] getNet] getITerms] {
+            if {[$driver isOutputSignal]} {
+                set cell [$driver getInst]
+            }
+        }
+        if {$cell eq "NULL" || ![string match ${buffer_name}* [$cell getName]]} {
+            error "hold: $buffer_name was not made"
+        }
+        lappend new_cells $cell
+        incr slew_buffers
+    }
+    puts "hold: net $net_name ($pin_name), [llength $loads] loads, [llength $groups] buffers"
+    lappend nets $net
+}
+puts "hold: $slew_buffers slew buffers"
 foreach cell $new_cells {
     foreach net [signal_nets $cell] {
         if {$net ni $nets} {
@@ -122,12 +257,9 @@ foreach cell $new_cells {
         }
     }
 }
-puts "hold: [llength $new_cells] buffers on [llength $plan] endpoints"
 
-# PLACEMENT AND ROUTE
+# PLACEMENT
 
-# Nets of the cells that abut a new buffer in its row are routed again too,
-# since a new pin beside theirs can take their access points (DRT-1231).
 # Filler is taken out everywhere, so that a buffer can find a gap beyond
 # its neighbours, and placed again after the route.
 set fillers 0
@@ -140,39 +272,51 @@ foreach inst [$block getInsts] {
 puts "hold: $fillers fillers taken out"
 legalize_only $new_cells 0.0
 global_connect
-set reach [expr {round(0.5 * $units)}]
-set rows [dict create]
-foreach cell $new_cells {
-    set box [$cell getBBox]
-    dict lappend rows [$box yMin] [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
-}
-set known [dict create]
-foreach net $nets {
-    dict set known [$net getName] 1
-}
-set is_new [name_set $new_cells]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE" || [dict exists $is_new [$inst getName]]} continue
-    set box [$inst getBBox]
-    if {![dict exists $rows [$box yMin]]} continue
-    foreach span [dict get $rows [$box yMin]] {
-        if {[$box xMax] < [lindex $span 0] || [$box xMin] > [lindex $span 1]} continue
-        foreach net [signal_nets $inst] {
-            if {![dict exists $known [$net getName]]} {
-                dict set known [$net getName] 1
-                lappend nets $net
+
+# ROUTE
+
+# By default every net is routed again from new guides. Routing only the
+# buffers' nets and their neighbours' among the wires of the others left
+# 347 and then 103 violations on the release-1.0 layout (M5 straps every
+# 5.4 um), while a whole route of the same layout was clean. Nets of the
+# cells that abut a new buffer in its row are routed again with a partial
+# route, since a new pin beside theirs can take their access points
+# (DRT-1231).
+if {$::env(REPAIR_ROUTE_ALL)} {
+    set nets [routed_nets]
+    puts "hold: every net routed again, [llength $nets] nets"
+} else {
+    set reach [expr {round(0.5 * $units)}]
+    set rows [dict create]
+    foreach cell $new_cells {
+        set box [$cell getBBox]
+        dict lappend rows [$box yMin] [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
+    }
+    set known [dict create]
+    foreach net $nets {
+        dict set known [$net getName] 1
+    }
+    set is_new [name_set $new_cells]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE" || [dict exists $is_new [$inst getName]]} continue
+        set box [$inst getBBox]
+        if {![dict exists $rows [$box yMin]]} continue
+        foreach span [dict get $rows [$box yMin]] {
+            if {[$box xMax] < [lindex $span 0] || [$box xMin] > [lindex $span 1]} continue
+            foreach net [signal_nets $inst] {
+                if {![dict exists $known [$net getName]]} {
+                    dict set known [$net getName] 1
+                    lappend nets $net
+                }
             }
         }
     }
 }
 
 # A route that leaves violations drops the buffers: the input database is
-# written unchanged, so that the flow goes on and sign-off reports the hold
+# written unchanged, so that the flow goes on and sign-off reports the
 # endpoints as they were.
-set start [clock seconds]
-reroute_global $nets
-set violations [reroute_detailed hold]
-puts "hold: [llength $nets] nets routed again in [expr {[clock seconds] - $start}] s, $violations violations left"
+set violations [route_with_retry $nets hold]
 if {$violations != 0} {
     puts "hold: route left $violations violations, buffers dropped and the input database written"
     file copy -force $::env(REPAIR_INPUT_ODB) $::env(REPAIR_OUTPUT_ODB)
@@ -190,7 +334,10 @@ if {[check_antennas] > 0} {
 
 set file [open $::env(REPAIR_HOLD_PLAN) w]
 foreach step $plan {
-    puts $file $step
+    puts $file "hold $step"
+}
+dict for {net_name pin_name} $slew_nets {
+    puts $file "slew $net_name $pin_name"
 }
 close $file
 

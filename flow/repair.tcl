@@ -8,10 +8,11 @@
 # close-2 layout the detailed router, run again after the resizer's edits,
 # broke the connectivity of thousands of untouched nets and crashed.
 #
-# flow.mk runs it three times, one corner a session: REPAIR_KIND setup at
-# the slow corner makes the swaps, then hold_fast and hold_slow list the
-# hold endpoints below REPAIR_HOLD_TARGET at each corner for hold_eco.tcl,
-# which buffers them and routes only their nets.
+# flow.mk runs it one corner a session: REPAIR_KIND setup at the slow
+# corner makes the swaps, then hold_fast and hold_slow list the hold
+# endpoints below REPAIR_HOLD_TARGET and the pins above REPAIR_SLEW_TARGET
+# at each corner for hold_eco.tcl, which buffers them and routes the block
+# again, and a last setup session swaps once more on that route.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(REPAIR_INPUT_ODB)
@@ -67,9 +68,36 @@ if {$kind in {hold_fast hold_slow}} {
     close $file
     set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]
     puts [format "repair: hold at the %s corner %.1f ps, %d endpoints below %s ps" $corner $worst [dict size $pins] $target]
+
+    # SLEW LIST
+
+    # Every pin whose slew at this corner is above REPAIR_SLEW_TARGET (ps),
+    # which lies below the limit so that the new routing of hold_eco.tcl
+    # keeps within it: one line a pin, the pin and its slew. The limit is
+    # lowered to the target for this report only. Each violator line of
+    # the report must parse.
+    set_max_transition $::env(REPAIR_SLEW_TARGET) [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -no_line_splits
+    set text [sta::redirect_string_end]
+    set slews [dict create]
+    foreach line [split $text "\n"] {
+        if {![string match *VIOLATED* $line]} continue
+        if {![regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> name limit slew slack]} {
+            error "repair: slew report line not read: $line"
+        }
+        dict set slews $name $slew
+    }
+    set file [open $::env(REPAIR_SLEW_LIST) w]
+    dict for {name slew} $slews {
+        puts $file "$name $slew"
+    }
+    close $file
+    puts [format "repair: %d pins over %s ps of slew at the %s corner" [dict size $slews] $::env(REPAIR_SLEW_TARGET) $corner]
     exit
 }
 set rounds [expr {[info exists ::env(REPAIR_ROUNDS)] ? $::env(REPAIR_ROUNDS) : 3}]
+set margin $::env(REPAIR_SETUP_MARGIN)
 
 proc worst_setup {} {
     sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]
@@ -82,8 +110,8 @@ puts [format "repair: before, setup %.1f ps, hold %.1f ps at the slow corner" [w
 
 # SWAPS
 
-# Up to three rounds. Each takes the failing paths, one a failing
-# endpoint, and swaps every LVT or RVT cell on them that is not a flop,
+# Up to three rounds. Each takes the paths below REPAIR_SETUP_MARGIN (ps),
+# one an endpoint, and swaps every LVT or RVT cell on them that is not a flop,
 # clock gate or cell of the clock tree.
 set db [ord::get_db]
 set swapped 0
@@ -91,7 +119,7 @@ set all_swaps {}
 for {set round 1} {$round <= $rounds} {incr round} {
     set candidates {}
     foreach path [find_timing_paths -path_delay max -group_path_count 20000 \
-            -endpoint_path_count 1 -slack_max 0] {
+            -endpoint_path_count 1 -slack_max $margin] {
         foreach point [get_property $path points] {
             set db_pin [sta::sta_to_db_pin [get_property $point pin]]
             if {$db_pin eq "NULL" || $db_pin eq ""} continue

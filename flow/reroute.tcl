@@ -130,3 +130,57 @@ proc legalize_only {insts reach_um} {
         $inst setPlacementStatus PLACED
     }
 }
+
+# Every signal and clock net of the block that is not special.
+proc routed_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial]} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+# ROUTE WITH ONE RETRY
+
+# The given nets get new guides and a new detailed route. Violations that
+# the router leaves are taken up once more: the wires of every signal net
+# that its report names are taken off, and those nets get new guides and a
+# new route. The first report is kept as eco_route_LABEL_first_drc.rpt, and
+# eco_route_LABEL_drc.rpt always holds the last one. Returns the count of
+# violations left.
+proc route_with_retry {nets label} {
+    set block [ord::get_db_block]
+    set start [clock seconds]
+    reroute_global $nets
+    set violations [reroute_detailed $label]
+    puts "reroute: [llength $nets] nets routed again in [expr {[clock seconds] - $start}] s, $violations violations left"
+    if {$violations == 0} {
+        return 0
+    }
+    set report_file $::env(REPORTS_DIR)/eco_route_${label}_drc.rpt
+    set report [open $report_file]
+    set named [dict create]
+    foreach {all name} [regexp -all -inline {net:(\S+)} [read $report]] {
+        dict set named $name 1
+    }
+    close $report
+    file rename -force $report_file $::env(REPORTS_DIR)/eco_route_${label}_first_drc.rpt
+    set retry {}
+    foreach name [dict keys $named] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            lappend retry $net
+        }
+    }
+    puts "reroute: [llength $retry] nets of the violations routed again"
+    set start [clock seconds]
+    reroute_global $retry
+    set violations [reroute_detailed $label]
+    puts "reroute: second route in [expr {[clock seconds] - $start}] s, $violations violations left"
+    return $violations
+}
