@@ -120,7 +120,15 @@ foreach file_name [list $::env(REPAIR_SLEW_FAST) $::env(REPAIR_SLEW_SLOW)] {
 }
 puts "hold: [dict size $slew_nets] nets over the slew target"
 
-if {[llength $plan] == 0 && [dict size $slew_nets] == 0} {
+# SIZING PLAN
+
+set sizes {}
+if {[info exists ::env(REPAIR_SIZE_LIST)] && [file exists $::env(REPAIR_SIZE_LIST)]} {
+    set sizes [read_list $::env(REPAIR_SIZE_LIST)]
+}
+puts "hold: [llength $sizes] cells to a larger drive"
+
+if {[llength $plan] == 0 && [dict size $slew_nets] == 0 && [llength $sizes] == 0} {
     file copy -force $::env(REPAIR_INPUT_ODB) $::env(REPAIR_OUTPUT_ODB)
     exit
 }
@@ -258,6 +266,20 @@ foreach cell $new_cells {
     }
 }
 
+# LARGER DRIVES
+
+# A cell on a path that the swaps left short of setup takes the larger
+# drive that the repair stage listed, and is placed again with the buffers.
+foreach line $sizes {
+    lassign $line name master_name
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL" || ![$inst swapMaster $master]} {
+        error "hold: could not give $name the master $master_name"
+    }
+    lappend new_cells $inst
+}
+
 # PLACEMENT
 
 # Filler is taken out everywhere, so that a buffer can find a gap beyond
@@ -338,6 +360,9 @@ foreach step $plan {
 }
 dict for {net_name pin_name} $slew_nets {
     puts $file "slew $net_name $pin_name"
+}
+foreach line $sizes {
+    puts $file "size $line"
 }
 close $file
 

@@ -171,6 +171,76 @@ foreach inst [$block getInsts] {
 }
 puts [format "repair: %d cells swapped, SLVT %.1f%% of %d cells, setup %.1f ps, hold %.1f ps" \
     $swapped [expr {100.0 * $slvt / $cells}] $cells [worst_setup] $hold_after]
+# SIZING LIST
+
+# Setup that the swaps leave below the margin is handed to hold_eco.tcl,
+# which routes the block again and so can take cells of a new size. On
+# each such path the stage with the longest delay whose cell has a larger
+# drive of the same kind, threshold voltage and footprint height is listed
+# with that drive: one line a cell, its name and the new master.
+proc drive_of {name} {
+    if {![regexp {^(.+?)x(\d+)(p\d+)?(f?)_ASAP7_75t_(L|R|SL)$} $name -> base whole fraction fast vt]} {
+        return {}
+    }
+    set strength [expr {$whole + ($fraction eq "" ? 0.0 : "0.[string range $fraction 1 end]")}]
+    list "$base/$fast/$vt" $strength
+}
+if {[info exists ::env(REPAIR_SIZE_LIST)]} {
+    set family [dict create]
+    foreach lib [$db getLibs] {
+        foreach master [$lib getMasters] {
+            set name [$master getName]
+            if {[string match *x1p* $name] || [string match *xp* $name]} continue
+            set drive [drive_of $name]
+            if {$drive ne ""} {
+                dict lappend family [lindex $drive 0] [list [lindex $drive 1] $name]
+            }
+        }
+    }
+    set sizes [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 \
+            -endpoint_path_count 1 -slack_max $margin] {
+        set previous ""
+        set best ""
+        set best_delay 0.0
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            set db_pin [sta::sta_to_db_pin $pin]
+            if {$previous ne "" && $db_pin ne "NULL" && $db_pin ne "" && [$db_pin isOutputSignal]} {
+                set inst [$db_pin getInst]
+                set master [[$inst getMaster] getName]
+                set drive [drive_of $master]
+                set delay [expr {$arrival - $previous}]
+                if {$drive ne "" && $delay > $best_delay && ![regexp {^(SDF|DFF|DLL|ICG)} $master] &&
+                        ![regexp {^(clk|spare_)} [$inst getName]] && ![dict exists $sizes [$inst getName]]} {
+                    set larger ""
+                    foreach option [lsort -real -index 0 [dict get $family [lindex $drive 0]]] {
+                        if {[lindex $option 0] > [lindex $drive 1]} {
+                            set larger [lindex $option 1]
+                            break
+                        }
+                    }
+                    if {$larger ne "" && [[$db findMaster $larger] getHeight] == [[$inst getMaster] getHeight]} {
+                        set best [list [$inst getName] $larger]
+                        set best_delay $delay
+                    }
+                }
+            }
+            set previous $arrival
+        }
+        if {$best ne ""} {
+            dict set sizes {*}$best
+        }
+    }
+    set file [open $::env(REPAIR_SIZE_LIST) w]
+    dict for {name master} $sizes {
+        puts $file "$name $master"
+    }
+    close $file
+    puts "repair: [dict size $sizes] cells listed for a larger drive"
+}
+
 # OUTPUT
 
 # extract_parasitics drops the routing's patches (minimum-area and via
