@@ -204,6 +204,7 @@ REPAIR_SETUP_MARGIN ?= 5
 REPAIR_HOLD_TARGET ?= 10
 REPAIR_SLEW_TARGET ?= 290
 REPAIR_ROUTE_ALL ?= 1
+REPAIR_SIZE ?= 0
 REPAIR_SCRIPTS = $(addprefix $(PTU_ROOT)/flow/,repair.tcl extraction.tcl hold_eco.tcl reroute.tcl)
 
 # The repair steps, shared with the ECO level: $(1) runs ORFS in the
@@ -212,7 +213,8 @@ REPAIR_SCRIPTS = $(addprefix $(PTU_ROOT)/flow/,repair.tcl extraction.tcl hold_ec
 define repair_steps
 	rm -f $(2)/5_4_* $(2)/../../../../reports/asap7/ptu/base/eco_route_hold*
 	$(1) run RUN_SCRIPT=$(PTU_ROOT)/flow/repair.tcl RUN_LOG_NAME_STEM=5_4_repair_setup \
-		CORNERS=slow REPAIR_KIND=setup REPAIR_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) REPAIR_SIZE_LIST=$(2)/5_4_size.txt \
+		CORNERS=slow REPAIR_KIND=setup REPAIR_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) REPAIR_SKEW_LIST=$(2)/5_4_skew.txt \
+		$(if $(filter 1,$(REPAIR_SIZE)),REPAIR_SIZE_LIST=$(2)/5_4_size.txt) \
 		REPAIR_INPUT_ODB=$(3) REPAIR_OUTPUT_ODB=$(2)/5_4_repair_setup.odb
 	$(1) run RUN_SCRIPT=$(PTU_ROOT)/flow/repair.tcl RUN_LOG_NAME_STEM=5_4_repair_hold_fast \
 		CORNERS=fast REPAIR_KIND=hold_fast $(call repair_lists,$(2)) REPAIR_HOLD_LIST=$(2)/5_4_hold_fast.txt \
@@ -230,7 +232,7 @@ endef
 repair_lists = REPAIR_HOLD_TARGET=$(REPAIR_HOLD_TARGET) REPAIR_SLEW_TARGET=$(REPAIR_SLEW_TARGET) \
 	REPAIR_HOLD_FAST=$(1)/5_4_hold_fast.txt REPAIR_HOLD_SLOW=$(1)/5_4_hold_slow.txt \
 	REPAIR_SLEW_FAST=$(1)/5_4_slew_fast.txt REPAIR_SLEW_SLOW=$(1)/5_4_slew_slow.txt \
-	REPAIR_HOLD_PLAN=$(1)/5_4_hold_plan.txt REPAIR_SIZE_LIST=$(1)/5_4_size.txt
+	REPAIR_HOLD_PLAN=$(1)/5_4_hold_plan.txt REPAIR_SIZE_LIST=$(1)/5_4_size.txt REPAIR_SKEW_LIST=$(1)/5_4_skew.txt
 
 $(FLOW_WORK)/repair.run: $(FLOW_WORK)/repair.key | $(FLOW_WORK)/route.done
 	rm -f $@

@@ -70,12 +70,31 @@ foreach line [read_list $::env(REPAIR_HOLD_FAST)] {
     dict set fast [lindex $line 0] [lindex $line 1]
 }
 
+# Flops whose clock gets one buffer's delay (repair.tcl), and the hold that
+# their data pins lose to it.
+set skew_cell BUFx2_ASAP7_75t_R
+set skews {}
+if {[file exists $::env(REPAIR_SKEW_LIST)]} {
+    set skews [read_list $::env(REPAIR_SKEW_LIST)]
+}
+set ::skewed [dict create]
+foreach line $skews {
+    dict set ::skewed [lindex $line 0] 1
+}
+proc skew_loss {name delay} {
+    set slash [string last / $name]
+    expr {$slash > 0 && [dict exists $::skewed [string range $name 0 [expr {$slash - 1}]]] ? $delay : 0.0}
+}
+
 set plan {}
 set skipped 0
 foreach line [read_list $::env(REPAIR_HOLD_SLOW)] {
     lassign $line name slow_slack setup_slack
     set fast_slack [expr {[dict exists $fast $name] ? [dict get $fast $name] : 1e6}]
     set count 0
+    set fast_slack [expr {$fast_slack - [skew_loss $name $delay_fast]}]
+    set slow_slack [expr {$slow_slack - [skew_loss $name $delay_slow]}]
+    set setup_slack [expr {$setup_slack + [skew_loss $name $delay_fast]}]
     foreach {slack delay} [list $fast_slack $delay_fast $slow_slack $delay_slow] {
         if {$slack < $target} {
             set count [expr {max($count, int(ceil(($target - $slack) / $delay)))}]
@@ -128,7 +147,9 @@ if {[info exists ::env(REPAIR_SIZE_LIST)] && [file exists $::env(REPAIR_SIZE_LIS
 }
 puts "hold: [llength $sizes] cells to a larger drive"
 
-if {[llength $plan] == 0 && [dict size $slew_nets] == 0 && [llength $sizes] == 0} {
+puts "hold: [llength $skews] flops to a later clock"
+
+if {[llength $plan] == 0 && [dict size $slew_nets] == 0 && [llength $sizes] == 0 && [llength $skews] == 0} {
     file copy -force $::env(REPAIR_INPUT_ODB) $::env(REPAIR_OUTPUT_ODB)
     exit
 }
@@ -266,6 +287,37 @@ foreach cell $new_cells {
     }
 }
 
+# CLOCK DELAYS
+
+# One buffer between the leaf and the flop's clock pin, beside the flop.
+set index 0
+foreach line $skews {
+    set name [lindex $line 0]
+    set pin [pin_named $name/CLK]
+    if {[llength $pin] != 1} {
+        error "hold: no clock pin on $name"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [[$iterm getInst] getLocation] x y
+    set buffer_name skewroute_${index}_
+    insert_buffer -buffer_cell $skew_cell -load_pins $pin \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+        -buffer_name $buffer_name -net_name ${buffer_name}net
+    set cell NULL
+    foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal]} {
+            set cell [$driver getInst]
+        }
+    }
+    if {$cell eq "NULL" || ![string match ${buffer_name}* [$cell getName]]} {
+        error "hold: $buffer_name was not made"
+    }
+    [$iterm getNet] setSigType CLOCK
+    lappend new_cells $cell
+    lappend nets [$iterm getNet]
+    incr index
+}
+
 # LARGER DRIVES
 
 # A cell on a path that the swaps left short of setup takes the larger
@@ -363,6 +415,9 @@ dict for {net_name pin_name} $slew_nets {
 }
 foreach line $sizes {
     puts $file "size $line"
+}
+foreach line $skews {
+    puts $file "skew $line"
 }
 close $file
 

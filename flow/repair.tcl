@@ -45,16 +45,33 @@ if {$kind in {hold_fast hold_slow}} {
             -endpoint_path_count 1 -slack_max $target] {
         dict set pins [get_full_name [get_property $path endpoint]] [get_property $path slack]
     }
+    set extra {}
     if {$kind eq "hold_slow"} {
         set file [open $::env(REPAIR_HOLD_FAST)]
         while {[gets $file line] >= 0} {
-            set name [lindex $line 0]
-            if {![dict exists $pins $name]} {
-                set path [find_timing_paths -path_delay min -to [pin_named $name]]
-                dict set pins $name [expr {$path eq "" ? 1e6 : [get_property $path slack]}]
+            lappend extra [lindex $line 0]
+        }
+        close $file
+    }
+
+    # The data pins of a flop whose clock is to be delayed lose that delay
+    # of hold, so their slack is listed whatever it is.
+    if {[info exists ::env(REPAIR_SKEW_LIST)] && [file exists $::env(REPAIR_SKEW_LIST)]} {
+        set file [open $::env(REPAIR_SKEW_LIST)]
+        while {[gets $file line] >= 0} {
+            foreach pin_name {D SI} {
+                if {[llength [pin_named [lindex $line 0]/$pin_name]] == 1} {
+                    lappend extra [lindex $line 0]/$pin_name
+                }
             }
         }
         close $file
+    }
+    foreach name $extra {
+        if {![dict exists $pins $name]} {
+            set path [find_timing_paths -path_delay min -to [pin_named $name]]
+            dict set pins $name [expr {$path eq "" ? 1e6 : [get_property $path slack]}]
+        }
     }
     set file [open $::env(REPAIR_HOLD_LIST) w]
     dict for {name slack} $pins {
@@ -171,6 +188,45 @@ foreach inst [$block getInsts] {
 }
 puts [format "repair: %d cells swapped, SLVT %.1f%% of %d cells, setup %.1f ps, hold %.1f ps" \
     $swapped [expr {100.0 * $slvt / $cells}] $cells [worst_setup] $hold_after]
+# SKEW LIST
+
+# A flop whose data pin the swaps leave below the margin, by less than one
+# buffer's delay, and whose own paths have room for that delay, gets its
+# clock delayed by one buffer in hold_eco.tcl: one line a flop, its name,
+# the setup slack at its data pin and the worst slack of its own paths.
+set skew_delay 25.0
+set skews [dict create]
+if {[info exists ::env(REPAIR_SKEW_LIST)]} {
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 \
+            -endpoint_path_count 1 -slack_max $margin] {
+        set slack [get_property $path slack]
+        set db_pin [sta::sta_to_db_pin [get_property $path endpoint]]
+        if {$db_pin eq "NULL" || $db_pin eq ""} continue
+        set inst [$db_pin getInst]
+        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [$db_pin getMTerm] eq "NULL"} continue
+        if {[[$db_pin getMTerm] getName] ni {D SI} || $margin - $slack > $skew_delay - 5.0} continue
+        set name [string map {\\ {}} [$inst getName]]
+        set launch 1e6
+        foreach output {Q QN} {
+            set pin [pin_named $name/$output]
+            if {[llength $pin] == 1} {
+                set launched [find_timing_paths -path_delay max -through $pin]
+                if {$launched ne ""} {
+                    set launch [expr {min($launch, [get_property $launched slack])}]
+                }
+            }
+        }
+        if {$launch < $skew_delay + $margin} continue
+        dict set skews $name [format "%.2f %.2f" $slack $launch]
+    }
+    set file [open $::env(REPAIR_SKEW_LIST) w]
+    dict for {name figures} $skews {
+        puts $file "$name $figures"
+    }
+    close $file
+    puts "repair: [dict size $skews] flops listed for a later clock"
+}
+
 # SIZING LIST
 
 # Setup that the swaps leave below the margin is handed to hold_eco.tcl,
@@ -229,7 +285,12 @@ if {[info exists ::env(REPAIR_SIZE_LIST)]} {
             }
             set previous $arrival
         }
-        if {$best ne ""} {
+        set end [sta::sta_to_db_pin [get_property $path endpoint]]
+        set end_name ""
+        if {$end ne "NULL" && $end ne ""} {
+            set end_name [string map {\\ {}} [[$end getInst] getName]]
+        }
+        if {$best ne "" && ![dict exists $skews $end_name]} {
             dict set sizes {*}$best
         }
     }
