@@ -190,3 +190,128 @@ Sign-off was not run on hold-1. An earlier trial stopped in legalization (DPL-00
 **ECO route (runs eco-4a, eco-4b).** The ECO level's stages (make eco) ran on close-4's final database, 4 threads. With spare gates taken within 20 um of a new cell's place (eco-4a), the cones took 64 spares, all in the rule-lane region, and the route of 1,068 nets (547 of the patch, 521 of neighbouring cells) stopped after 64 iterations with 215 violations (Lef58EolKeepOut and shorts on M1 to M3, then V4 to V6 spacing), 68 of them on the spares' freed tie nets. Without spares (eco-4b), the patch had 205 new cells and routed 1,024 nets clean in 26 minutes. Its new paths read +28.6 ps of setup at SS and +62.1 ps of hold at FF after routing, so no cell was swapped. Spares are therefore not taken by default (commit de5c42a). Neither trial went on to fill, GDS or sign-off.
 
 The cones stage also reported 13 of 9,161 register inputs and ports of the layout's netlist that differ from the frozen synthesis in its random simulation: the eight ``scan_out`` ports, whose chains the flow orders by place, and five ``base_low`` bits of the packer's lane 0. The second group was not examined.
+
+After release-1.0
+-----------------
+
+The release run left four misses at ``ptu``: hold at FF, clock-pin slew at TT, signal slew at SS, and no setup margin (+0.4 ps). We read each on the release databases and sign-off reports, fixed the flow, and tried the fixes on copies of the release build before the next whole run.
+
+**Clock-pin slew.** The three pins over 60 ps hang on one gate copy, ``u_packer.pack1[3].u_gate.u_icg_copy_1`` (ICGx8DC). Its net spans 108 um from top to bottom: five ``bytes`` flops sit near y = 159 um and the ``whole`` flop at y = 51.8 um, where its logic is. At SS the five near pins read 47.8 ps and ``whole`` 102.8 ps. The leaf splitter kept any part of six flops or fewer together, however wide, so that no leaf drives one or two flops. It now splits such a part when its box is wider than 90 um (half perimeter, commit d198482). In run ``leaf-1`` (the release build from the tree onward with that change, 8 threads) the tree had 488 gate copies against 481, and the own clock check on placement estimates read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree, estimated
+     - release-1.0
+     - leaf-1
+   * - ``clk`` insertion
+     - 350.7 ps
+     - 350.1 ps
+   * - ``clk`` skew
+     - 47.0 ps
+     - 44.0 ps
+   * - latest ``clk`` sink
+     - ``u_packer.pack1[3].whole``
+     - ``u_trace_store.status_triggered``
+   * - ``axi_clk`` insertion, skew
+     - 362.8 ps, 18.0 ps
+     - 362.7 ps, 18.0 ps
+
+Placement estimates read about 35 ps more insertion than sign-off's parasitics (316.4 ps for ``release-1.0``), so the 350 ps bar is judged on the final layout only.
+
+**Signal slew.** The SS miss is one net: ``_48179_`` (INVx1, RVT) drives a single pin, ``_48182_/A2``, 83 um below it (367.0 ps at the load). At FF the repair stage's own list read 66 pins above 290 ps on four nets, two of them wide nets of placement buffers with 100 and 83 loads (``net10909``, ``net12215``, up to 319.1 ps). Hold buffers after routing already change the netlist, so the same step now buffers slew too. A net with a pin above 290 ps at either corner gets a BUFx4f at its driver when it has four loads or fewer, and otherwise one BUFx4f for each group of up to 16 loads within 40 um.
+
+**Hold.** All four FF endpoints under 0 ps were among the 17 below 5 ps that the repair stage had listed, three of them SRAM write-data inputs, which the stage left, and the buffers of the others were dropped when the partial route left 103 violations. The step now buffers SRAM inputs too, with the buffer at the net's driver so that the macro's pin channel gets no new cell, and routes every net again from new guides, as the ECO does. The target is now 10 ps, since the new route moves hold by a few picoseconds.
+
+**Setup margin.** ``REPAIR_SETUP_MARGIN`` was passed to the stage and not used: swaps took only failing paths, so setup ended at +0.4 ps. The swaps now take every path below 5 ps, and run once more on the new route.
+
+**Setup after the new clock leaves.** With the leaf change, detailed routing read -34.2 ps (TNS -592.0 ps) where ``release-1.0`` read -19.5 ps, in ``leaf-1`` (8 threads) and in a whole ``make signoff`` begun at commit 4cd1648 (12 threads) alike: the two builds agreed on every stage figure, so the thread count does not change the result. The swaps took 102 cells to SLVT and stopped at -9.1 ps on one endpoint, with every cell of its path already SLVT:
+
+.. code-block:: text
+
+   u_timebase.stamp[0] -> u_encoder3.time_group_zeros[5]/D   19 stages
+   clock network delay (launch)      298.3
+   data arrival time                1056.4
+   clock network delay (capture)     250.0
+   slack                              -9.1
+
+The path loses 48 ps to skew between the two leaves. The flop's own paths have +274.1 ps of setup, and its data pins +120.1 ps (D) and +43.8 ps (SI) of hold at SS. The setup session now lists a flop whose data pin is below the margin by less than 20 ps and whose own paths are above 30 ps, and hold_eco.tcl puts one BUFx2 between its leaf and its clock pin. The data pins of such a flop are listed in both hold sessions whatever their slack, and the plan charges them with the buffer's delay. Two other ideas were tried and left. A larger drive for the slowest stage of each such path (AO21x1 to AO21x2 here) read -10.9 ps against -9.1 ps in a timing session with the change made in place, so it is off (``REPAIR_SIZE=0``). A 20 ps setup margin for the repair after global routing (run ``leaf-1``, global route again) raised the global route's worst slack only from +0.6 to +1.4 ps, on this same endpoint, and was not kept.
+
+We ran the new step on the release build's routed database (run ``hold-2``, 7 threads, hold target 5 ps) and timed the result with the stage's layout checks and its lists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release-1.0 routed, func, extracted
+     - before
+     - after hold-2
+   * - setup, SS
+     - -19.5 ps (+0.4 after swaps)
+     - +5.1 after swaps, +1.6 after the new route
+   * - hold, SS
+     - +17.3 ps
+     - +12.6 ps
+   * - hold, FF
+     - -3.7 ps
+     - +0.8 ps
+   * - pins above 290 ps, FF
+     - 66
+     - 0
+   * - buffers
+     -
+     - 17 hold (7 at SRAM inputs), 18 slew
+   * - nets routed, time, violations
+     -
+     - 61,439, 40 minutes, 0
+   * - layout checks
+     -
+     - clean
+
+Sign-off was not run on ``hold-2``. The flow's timing after routing has matched sign-off's on every figure compared so far (+0.4 and -3.7 ps on ``release-1.0`` at both).
+
+**Two observations.** The cones stage listed five ``base_low`` flops of the packer's lane 0 as differing from the frozen synthesis. They are not in the layout at all: their outputs drive nothing (the RTL keeps them, but the parts they would select are always zero), and the floorplan's dead-logic sweep removed them ("Removed 5 unused instances"). cones.py counted a missing endpoint as different. It now accepts a missing register only when none of its outputs has a load, and stops on any other (seen to stop when a live register is deleted from a copy of the layout netlist); the release's ECO plan is unchanged by it. The views check read -202.9 ps of shift hold at SS where sign-off reads +17.3 ps. With ``test_mode`` held at 1, the installed OpenSTA disables the ASAP7 clock gate's unconditional CLK to GCLK arc on the divider's gate, and that arc alone carries the rise, so ``axi_clk`` launched with no source latency. The check now takes the case value off again in shift mode, cuts the gate's enable checks directly, and fails on a generated clock without rise latency (seen to fail on the release views when the case value is left on). It then reads +17.3 ps (commit 990dd5d).
+
+Run close-5
+-----------
+
+``close-5`` is the whole flow with these fixes, to GDS and sign-off. A ``make signoff`` began at commit 4cd1648 from a fresh clone and an empty build folder (12 threads). Its stages through detailed routing read the same figures as ``leaf-1`` at 8 threads. When its repair stage stopped at -9.1 ps of setup, the run was stopped, the later clock of commit 7801172 was written and tried, and the build was taken up in a fresh clone of 7801172 from the repair stage on (``make final``, then the sign-off steps of ``make signoff`` with ``--record``). The stages through routing were not run again: their scripts, settings and sources are the same at both commits, except for flow.mk's repair recipe, which make counts as an input of every stage, so it was told (``-o``) to leave them. This run is therefore not one uninterrupted ``make signoff`` from a clean checkout of 7801172.
+
+The repair stage listed 338 hold endpoints below 10 ps (336 buffered with 338 BUFx2, 7.7 ps worst at FF), 13 pins above 290 ps of slew at FF on one net (8 buffers for its 100 loads), and one flop for a later clock (``u_encoder3.time_group_zeros[5]``). It routed all 61,921 nets again in 26 minutes with no violation, and a last round of swaps took 19 cells to SLVT.
+
+Sign-off of ``ptu`` read **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels and faults not applicable, record written), and every own check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off, ``ptu``
+     - release-1.0
+     - close-5
+   * - setup, func, SS / TT / FF
+     - +0.4 / +188.7 / +244.7 ps
+     - +3.6 / +182.4 / +244.9 ps
+   * - hold, SS / TT / FF
+     - +17.3 / +8.3 / -3.7 ps
+     - +20.9 / +14.2 / +7.2 ps
+   * - clock-pin slew, TT
+     - 93.5 ps, 3 pins over 60 ps
+     - 53.1 ps
+   * - signal slew, worst
+     - 367.0 ps at SS, 2 pins over 320 ps
+     - 272.6 ps at SS
+   * - ``clk`` insertion and skew (own check)
+     - 316.4 ps, 48.7 ps
+     - 333.5 ps, 60.7 ps
+   * - clock skew, port skew (sign-off)
+     - 42.3 ps, 24.5 ps
+     - 56.3 ps, 32.1 ps
+   * - IR drop, VDD / VSS
+     - 0.68% / 1.31%
+     - 1.10% / 0.79%
+   * - placed cells, SLVT
+     - 60,264, 8.5%
+     - 60,781, 8.5%
+   * - power, workload at TT
+     - 74.0 mW
+     - 74.2 mW
+
+The worst setup path (+3.6 ps) runs from ``u_timebase.stamp[5]`` to ``u_encoder0.time_group_zeros[5]``, a twin of the path that the later clock took up. The worst hold at FF (+7.2 ps) is a scan input. The later clock costs skew: the own check reads 60.7 ps (C7 aims at 65 ps), and the flop is now the latest shift-mode port register at SS. Insertion rose by 17 ps to 333.5 ps (C7 aims at 335 ps); which sink sets it was not examined.

@@ -340,6 +340,42 @@ One row a run that reached a stage. Timing is func mode at the slow corner (SS, 
      - 0
      - clean
      - 22,572.9 (8,528.2 cells)
+   * - ``hold-2``
+     - ``release-1.0`` routed, hold and slew buffers, every net routed again (trial)
+     - detailed routing
+     - +1.6
+     - 0.0
+     - +12.6 slow, +0.8 fast
+     - 0
+     - 0 router violations
+     -
+   * - ``leaf-1``, extracted
+     - ``release-1.0`` placement, clock leaves within 90 um
+     - detailed routing
+     - -34.2
+     - -592.0
+     - +13.7 slow, -7.7 fast
+     - 0
+     - 0 router violations
+     -
+   * - ``close-5``, extracted
+     - as ``leaf-1``, repair stage with hold, slew and clock buffers and a whole reroute
+     - repair
+     - +3.6
+     - 0.0
+     - +20.9 slow, +7.2 fast
+     - 0
+     - 0 router violations
+     -
+   * - ``close-5``, sign-off
+     - 53,863 cells synthesized, 60,781 placed
+     - GDS
+     - +3.6
+     - 0.0
+     - +20.9 SS, +7.2 FF
+     - 0
+     - clean
+     - 22,606.9 (8,562.1 cells, 58.9%)
 
 Records:
 
@@ -351,5 +387,5 @@ Records:
 * pass2.rst: the whole ``make signoff`` from a clean checkout, with the own clock tree.
 * eco.rst: three ECO rounds on the routed ``pass-2`` database, since replaced by the flow's repair stage.
 * correlation.rst: why the flow's own timing of ``pass-2`` disagreed with sign-off's, the extraction and estimate settings that followed, and the hold buffers that the timing needs.
-* closure.rst: the closure runs ``close-1`` to ``close-4``, what each decided, the sign-off of ``close-4``, and the trials on its databases (``grid-1``, ``hold-1``, ``eco-4a``, ``eco-4b``).
+* closure.rst: the closure runs ``close-1`` to ``close-5``, what each decided, the sign-off of ``close-4`` and ``close-5``, and the trials on their databases (``grid-1``, ``hold-1``, ``eco-4a``, ``eco-4b``, ``hold-2``, ``leaf-1``).
 * release-1.0.rst: the release run of both levels and its sign-off.
