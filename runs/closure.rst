@@ -315,3 +315,5 @@ Sign-off of ``ptu`` read **SIGNOFF PASS** (28 checks passed; frozen, antenna, re
      - 74.2 mW
 
 The worst setup path (+3.6 ps) runs from ``u_timebase.stamp[5]`` to ``u_encoder0.time_group_zeros[5]``, a twin of the path that the later clock took up. The worst hold at FF (+7.2 ps) is a scan input. The later clock costs skew: the own check reads 60.7 ps (C7 aims at 65 ps), and the flop is now the latest shift-mode port register at SS. Insertion rose by 17 ps to 333.5 ps (C7 aims at 335 ps); which sink sets it was not examined.
+
+The ECO level ran on the ``close-5`` database in the same build: 206 new cells, every net routed again (62,060 nets, 27 minutes, clean), 7 swaps, then the repair steps. Its route read +7.4 ps of setup and +5.2 ps of hold at FF before them. They buffered 98 endpoints below 10 ps and routed every net again (62,158 nets, 27 minutes, clean), and 46 swaps took setup from +0.3 to +5.3 ps. Sign-off of ``ptu_eco`` read SIGNOFF FAIL on slack alone (28 checks passed): hold at FF is -0.4 ps on one endpoint, the write-data input ``wd_in[4]`` of ``u_trace_store.u_bank1_slice3.u_ram``. That pin was not in the stage's hold lists, so it read 10 ps or more before the last route, which took more than that from it. SRAM inputs end in the macros' pin channels, and their hold moves more with a new route than the 10 ps target allows for. A larger target for SRAM inputs, or a second hold pass after the route, is the next step; neither was tried. The ECO changed 0.80% of the placed instances (goal under 3%), clock-pin slew is 51.0 ps, the worst signal slew 297.4 ps at SS, and all its own checks passed.

@@ -376,6 +376,15 @@ One row a run that reached a stage. Timing is func mode at the slow corner (SS, 
      - 0
      - clean
      - 22,606.9 (8,562.1 cells, 58.9%)
+   * - ``close-5``, ``ptu_eco`` sign-off
+     - 53,745 cells synthesized, the ECO on the ``close-5`` database, repair steps after its route
+     - GDS
+     - +5.3
+     - 0.0
+     - +22.0 SS, -0.4 FF
+     - 0
+     - clean
+     - 22,630.3 (8,585.5 cells, 58.9%)
 
 Records:
 
