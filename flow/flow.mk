@@ -198,10 +198,15 @@ $(FLOW_WORK)/route.done: $(FLOW_WORK)/route.run $(FLOW_WORK)/check.key $(FLOW_WO
 # REPAIR_HOLD_TARGET and pins above REPAIR_SLEW_TARGET are then listed at
 # each corner in a session of its own, and hold_eco.tcl buffers them and
 # routes the block again (every net with REPAIR_ROUTE_ALL=1). A last setup
-# session swaps once more on the new route. The result replaces
-# 5_route.odb, which the fill stage reads.
+# session swaps once more on the new route. The whole route moves hold at
+# the SRAM inputs by more than the target (close-5 ECO level: a write-data
+# pin at 10 ps or more before it read -0.4 ps after it), so a last pass
+# lists each corner again and buffers the pins below
+# REPAIR_HOLD_TARGET_AFTER, routing only the nets that it touches. The
+# result replaces 5_route.odb, which the fill stage reads.
 REPAIR_SETUP_MARGIN ?= 5
 REPAIR_HOLD_TARGET ?= 10
+REPAIR_HOLD_TARGET_AFTER ?= 5
 REPAIR_SLEW_TARGET ?= 290
 REPAIR_ROUTE_ALL ?= 1
 REPAIR_SIZE ?= 0
@@ -227,12 +232,30 @@ define repair_steps
 		REPAIR_INPUT_ODB=$(2)/5_4_repair_setup.odb REPAIR_OUTPUT_ODB=$(2)/5_4_repair_hold.odb
 	$(1) run RUN_SCRIPT=$(PTU_ROOT)/flow/repair.tcl RUN_LOG_NAME_STEM=5_4_repair_setup_after \
 		CORNERS=slow REPAIR_KIND=setup REPAIR_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) \
-		REPAIR_INPUT_ODB=$(2)/5_4_repair_hold.odb REPAIR_OUTPUT_ODB=$(4)
+		REPAIR_INPUT_ODB=$(2)/5_4_repair_hold.odb REPAIR_OUTPUT_ODB=$(2)/5_4_repair_setup_after.odb
+	$(1) run RUN_SCRIPT=$(PTU_ROOT)/flow/repair.tcl RUN_LOG_NAME_STEM=5_4_repair_hold_fast_after \
+		CORNERS=fast REPAIR_KIND=hold_fast $(call repair_lists_after,$(2)) REPAIR_HOLD_LIST=$(2)/5_4_after_hold_fast.txt \
+		REPAIR_SLEW_LIST=$(2)/5_4_after_slew_fast.txt REPAIR_INPUT_ODB=$(2)/5_4_repair_setup_after.odb
+	$(1) run RUN_SCRIPT=$(PTU_ROOT)/flow/repair.tcl RUN_LOG_NAME_STEM=5_4_repair_hold_slow_after \
+		CORNERS=slow REPAIR_KIND=hold_slow $(call repair_lists_after,$(2)) REPAIR_HOLD_LIST=$(2)/5_4_after_hold_slow.txt \
+		REPAIR_SLEW_LIST=$(2)/5_4_after_slew_slow.txt REPAIR_INPUT_ODB=$(2)/5_4_repair_setup_after.odb
+	$(1) run RUN_SCRIPT=$(PTU_ROOT)/flow/hold_eco.tcl RUN_LOG_NAME_STEM=5_4_repair_hold_after \
+		CORNERS=fast $(call repair_lists_after,$(2)) REPAIR_ROUTE_ALL=0 \
+		REPAIR_INPUT_ODB=$(2)/5_4_repair_setup_after.odb REPAIR_OUTPUT_ODB=$(4)
 endef
 repair_lists = REPAIR_HOLD_TARGET=$(REPAIR_HOLD_TARGET) REPAIR_SLEW_TARGET=$(REPAIR_SLEW_TARGET) \
 	REPAIR_HOLD_FAST=$(1)/5_4_hold_fast.txt REPAIR_HOLD_SLOW=$(1)/5_4_hold_slow.txt \
 	REPAIR_SLEW_FAST=$(1)/5_4_slew_fast.txt REPAIR_SLEW_SLOW=$(1)/5_4_slew_slow.txt \
 	REPAIR_HOLD_PLAN=$(1)/5_4_hold_plan.txt REPAIR_SIZE_LIST=$(1)/5_4_size.txt REPAIR_SKEW_LIST=$(1)/5_4_skew.txt
+# The pass after the whole route buffers only what that route left below
+# REPAIR_HOLD_TARGET_AFTER or above the slew target, and routes only the
+# nets that it touches. It takes no size or skew list (those files are
+# never written), so a layout that needs nothing is passed on unchanged.
+repair_lists_after = REPAIR_HOLD_TARGET=$(REPAIR_HOLD_TARGET_AFTER) REPAIR_SLEW_TARGET=$(REPAIR_SLEW_TARGET) \
+	REPAIR_HOLD_FAST=$(1)/5_4_after_hold_fast.txt REPAIR_HOLD_SLOW=$(1)/5_4_after_hold_slow.txt \
+	REPAIR_SLEW_FAST=$(1)/5_4_after_slew_fast.txt REPAIR_SLEW_SLOW=$(1)/5_4_after_slew_slow.txt \
+	REPAIR_HOLD_PLAN=$(1)/5_4_after_hold_plan.txt REPAIR_SIZE_LIST=$(1)/5_4_after_size.txt \
+	REPAIR_SKEW_LIST=$(1)/5_4_after_skew.txt
 
 $(FLOW_WORK)/repair.run: $(FLOW_WORK)/repair.key | $(FLOW_WORK)/route.done
 	rm -f $@
