@@ -201,9 +201,9 @@ $(FLOW_WORK)/route.done: $(FLOW_WORK)/route.run $(FLOW_WORK)/check.key $(FLOW_WO
 # session swaps once more on the new route. The whole route moves hold at
 # the SRAM inputs by more than the target (close-5 ECO level: a write-data
 # pin at 10 ps or more before it read -0.4 ps after it), so a last pass
-# lists each corner again and buffers the pins below
-# REPAIR_HOLD_TARGET_AFTER, routing only the nets that it touches. The
-# result replaces 5_route.odb, which the fill stage reads.
+# lists each corner again and swaps the cells on the paths to pins below
+# REPAIR_HOLD_TARGET_AFTER to RVT. The result replaces 5_route.odb, which
+# the fill stage reads.
 REPAIR_SETUP_MARGIN ?= 5
 REPAIR_HOLD_TARGET ?= 10
 REPAIR_HOLD_TARGET_AFTER ?= 5
@@ -239,18 +239,21 @@ define repair_steps
 	$(1) run RUN_SCRIPT=$(PTU_ROOT)/flow/repair.tcl RUN_LOG_NAME_STEM=5_4_repair_hold_slow_after \
 		CORNERS=slow REPAIR_KIND=hold_slow $(call repair_lists_after,$(2)) REPAIR_HOLD_LIST=$(2)/5_4_after_hold_slow.txt \
 		REPAIR_SLEW_LIST=$(2)/5_4_after_slew_slow.txt REPAIR_INPUT_ODB=$(2)/5_4_repair_setup_after.odb
-	$(1) run RUN_SCRIPT=$(PTU_ROOT)/flow/hold_eco.tcl RUN_LOG_NAME_STEM=5_4_repair_hold_after \
-		CORNERS=fast $(call repair_lists_after,$(2)) REPAIR_ROUTE_ALL=0 \
+	$(1) run RUN_SCRIPT=$(PTU_ROOT)/flow/repair.tcl RUN_LOG_NAME_STEM=5_4_repair_hold_swap \
+		CORNERS=slow REPAIR_KIND=hold_swap REPAIR_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) $(call repair_lists_after,$(2)) \
 		REPAIR_INPUT_ODB=$(2)/5_4_repair_setup_after.odb REPAIR_OUTPUT_ODB=$(4)
 endef
 repair_lists = REPAIR_HOLD_TARGET=$(REPAIR_HOLD_TARGET) REPAIR_SLEW_TARGET=$(REPAIR_SLEW_TARGET) \
 	REPAIR_HOLD_FAST=$(1)/5_4_hold_fast.txt REPAIR_HOLD_SLOW=$(1)/5_4_hold_slow.txt \
 	REPAIR_SLEW_FAST=$(1)/5_4_slew_fast.txt REPAIR_SLEW_SLOW=$(1)/5_4_slew_slow.txt \
 	REPAIR_HOLD_PLAN=$(1)/5_4_hold_plan.txt REPAIR_SIZE_LIST=$(1)/5_4_size.txt REPAIR_SKEW_LIST=$(1)/5_4_skew.txt
-# The pass after the whole route buffers only what that route left below
-# REPAIR_HOLD_TARGET_AFTER or above the slew target, and routes only the
-# nets that it touches. It takes no size or skew list (those files are
-# never written), so a layout that needs nothing is passed on unchanged.
+# The pass after the whole route lists the hold endpoints that it left
+# below REPAIR_HOLD_TARGET_AFTER at either corner, and slows the cells on
+# their paths to RVT where setup has room (repair.tcl, hold_swap). It moves
+# no wire, so the route stands; a layout that needs nothing is passed on
+# unchanged. Its slew lists are written but not used: a slew buffer would
+# need a route (a partial route of 17 nets for 2 hold buffers and 1 slew
+# buffer on the close-5 ECO layout left 18 violations after 28 minutes).
 repair_lists_after = REPAIR_HOLD_TARGET=$(REPAIR_HOLD_TARGET_AFTER) REPAIR_SLEW_TARGET=$(REPAIR_SLEW_TARGET) \
 	REPAIR_HOLD_FAST=$(1)/5_4_after_hold_fast.txt REPAIR_HOLD_SLOW=$(1)/5_4_after_hold_slow.txt \
 	REPAIR_SLEW_FAST=$(1)/5_4_after_slew_fast.txt REPAIR_SLEW_SLOW=$(1)/5_4_after_slew_slow.txt \

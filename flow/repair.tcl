@@ -19,7 +19,7 @@ read_db $::env(REPAIR_INPUT_ODB)
 set block [ord::get_db_block]
 set kind $::env(REPAIR_KIND)
 set corner $::env(CORNERS)
-if {[list $kind $corner] ni {{setup slow} {hold_fast fast} {hold_slow slow}}} {
+if {[list $kind $corner] ni {{setup slow} {hold_fast fast} {hold_slow slow} {hold_swap slow}}} {
     error "repair: $kind with corners '$corner'"
 }
 
@@ -113,6 +113,108 @@ if {$kind in {hold_fast hold_slow}} {
     puts [format "repair: %d pins over %s ps of slew at the %s corner" [dict size $slews] $::env(REPAIR_SLEW_TARGET) $corner]
     exit
 }
+
+# HOLD BY SLOWER CELLS
+
+# REPAIR_KIND hold_swap takes the endpoints of the two hold lists (pins
+# below the target at the fast or the slow corner) and swaps the SLVT and
+# LVT cells on each one's shortest path to their RVT twin, with the same
+# footprint and pins, so that no wire moves. A cell is swapped only where
+# every setup path through it keeps HOLD_SWAP_ROOM (ps) at the slow corner
+# before the swap and REPAIR_SETUP_MARGIN after it; otherwise it is put
+# back. Flops, clock gates, latches, tree and spare cells are left. On the
+# close-5 ECO layout the one pin at -0.4 ps (FF) had 179 ps of setup and
+# four SLVT cells on its path.
+if {$kind eq "hold_swap"} {
+    set room 40.0
+    set margin $::env(REPAIR_SETUP_MARGIN)
+    set db [ord::get_db]
+    set names {}
+    foreach file_name [list $::env(REPAIR_HOLD_FAST) $::env(REPAIR_HOLD_SLOW)] {
+        set file [open $file_name]
+        while {[gets $file line] >= 0} {
+            if {[lindex $line 0] ni $names} {
+                lappend names [lindex $line 0]
+            }
+        }
+        close $file
+    }
+    proc setup_through {pin} {
+        set path [find_timing_paths -path_delay max -through $pin]
+        expr {$path eq "" ? 1e6 : [get_property $path slack]}
+    }
+    set swaps [dict create]
+    set kept 0
+    foreach name $names {
+        set end [pin_named $name]
+        if {[llength $end] != 1} {
+            error "repair: no pin $name"
+        }
+        set path [find_timing_paths -path_delay min -to $end]
+        if {$path eq ""} {
+            error "repair: no hold path to $name"
+        }
+        # From the endpoint back, each cell's output pin once.
+        set outputs {}
+        foreach point [lreverse [get_property $path points]] {
+            set pin [get_property $point pin]
+            set db_pin [sta::sta_to_db_pin $pin]
+            if {$db_pin eq "NULL" || $db_pin eq "" || ![$db_pin isOutputSignal]} continue
+            lappend outputs [list $pin $db_pin]
+        }
+        foreach output $outputs {
+            lassign $output pin db_pin
+            set inst [$db_pin getInst]
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base]} continue
+            if {[regexp {^(SDF|DFF|DLL|ICG|CKINV)} $master]} continue
+            if {[regexp {^(clk|spare_)} [$inst getName]] || [dict exists $swaps [$inst getName]]} continue
+            set twin [$db findMaster ${base}_ASAP7_75t_R]
+            if {$twin eq "NULL"} continue
+            set old [$inst getMaster]
+            if {[$twin getWidth] != [$old getWidth] || [$twin getHeight] != [$old getHeight]} {
+                error "repair: [$twin getName] is not the footprint of $master"
+            }
+            set before [setup_through $pin]
+            if {$before < $room} {
+                incr kept
+                continue
+            }
+            if {![$inst swapMaster $twin]} {
+                error "repair: swapMaster failed on [$inst getName]"
+            }
+            set after [setup_through $pin]
+            if {$after < $margin} {
+                $inst swapMaster $old
+                incr kept
+                continue
+            }
+            dict set swaps [$inst getName] [list [$twin getName] $master $before $after $name]
+        }
+    }
+    set file [open $::env(REPAIR_HOLD_PLAN) w]
+    dict for {name swap} $swaps {
+        puts $file "swap $name $swap"
+    }
+    close $file
+    puts [format "repair: %d cells to RVT on %d hold endpoints, %d left for setup, setup %.1f ps at the slow corner" \
+        [dict size $swaps] [llength $names] $kept [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]]
+
+    # The swaps are made again on a fresh copy of the input (see OUTPUT).
+    set clean_db [odb::dbDatabase_create]
+    odb::read_db $clean_db $::env(REPAIR_INPUT_ODB)
+    set clean_block [[$clean_db getChip] getBlock]
+    dict for {name swap} $swaps {
+        set inst [$clean_block findInst $name]
+        set twin [$clean_db findMaster [lindex $swap 0]]
+        if {$inst eq "NULL" || $twin eq "NULL" || ![$inst swapMaster $twin]} {
+            error "repair: could not swap $name to [lindex $swap 0] in the output"
+        }
+    }
+    odb::write_db $clean_db $::env(REPAIR_OUTPUT_ODB)
+    exit
+}
+
 set rounds [expr {[info exists ::env(REPAIR_ROUNDS)] ? $::env(REPAIR_ROUNDS) : 3}]
 set margin $::env(REPAIR_SETUP_MARGIN)
 
