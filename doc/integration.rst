@@ -291,7 +291,7 @@ The checks fail the target on any of these:
 * a SPEF leaves a net with a load unannotated;
 * an SDC gives a warning when it is read back onto the netlist.
 
-We saw them fail on a fast model written with both corners loaded (112 output edges not falling) and on a Liberty file cut short (STA-0164, syntax error). Drivers without a load are listed, not failed. In the ``eco-3`` build they were the four unread address bits and 22 buffers of placement repair that drive nothing.
+The checks were seen to fail on a fast model written with both corners loaded (112 output edges not falling) and on a Liberty file cut short (STA-0164, syntax error). Drivers without a load are listed, not failed. In the ``eco-3`` build they were the four unread address bits and 22 buffers of placement repair that drive nothing.
 
 A level takes about 7.5 minutes on two threads: 10 s for the LEF and netlist, 30 s for the extraction, 55 to 65 s for each model, 45 to 55 s for each SDC, and 2 minutes for the checks.
 

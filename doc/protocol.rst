@@ -5,7 +5,7 @@ The default rule tables encode a directory protocol with three stable states and
 
 Any of the four engines can run the handler of any line. The hub holds the handlers of one line in order and dispatches at most one of them in a cycle. Each handler is one transition record at the PTU, on the port of the engine that ran it.
 
-We assume the following of the node:
+The design assumes the following of the node:
 
 * Messages between one pair of nodes (the home or a cache) arrive in the order in which they were sent. Messages of different pairs are unordered.
 * A message that its receiver stalls stays queued and holds back only the later messages of its own pair.
@@ -363,7 +363,7 @@ Results
      - 65 s
      - no error
 
-We also saw each check fail on a bad input. A table without the release mark on (M, GetM) fails both models, a stale table image stops ``make model`` before Rumur runs, and a bound of 3 s makes the pipeline model fail on time. Pipeline variants with the compare ahead of the releases, with a window that moves by every exclusive grant, and with the cause taken from the highest port each failed against the reference.
+Each check was also seen to fail on a bad input. A table without the release mark on (M, GetM) fails both models, a stale table image stops ``make model`` before Rumur runs, and a bound of 3 s makes the pipeline model fail on time. Pipeline variants with the compare ahead of the releases, with a window that moves by every exclusive grant, and with the cause taken from the highest port each failed against the reference.
 
 Findings
 --------
