@@ -317,3 +317,46 @@ Sign-off of ``ptu`` read **SIGNOFF PASS** (28 checks passed; frozen, antenna, re
 The worst setup path (+3.6 ps) runs from ``u_timebase.stamp[5]`` to ``u_encoder0.time_group_zeros[5]``, a twin of the path that the later clock took up. The worst hold at FF (+7.2 ps) is a scan input. The later clock costs skew: the own check reads 60.7 ps (C7 aims at 65 ps), and the flop is now the latest shift-mode port register at SS. Insertion rose by 17 ps to 333.5 ps (C7 aims at 335 ps); which sink sets it was not examined.
 
 The ECO level ran on the ``close-5`` database in the same build: 206 new cells, every net routed again (62,060 nets, 27 minutes, clean), 7 swaps, then the repair steps. Its route read +7.4 ps of setup and +5.2 ps of hold at FF before them. They buffered 98 endpoints below 10 ps and routed every net again (62,158 nets, 27 minutes, clean), and 46 swaps took setup from +0.3 to +5.3 ps. Sign-off of ``ptu_eco`` read SIGNOFF FAIL on slack alone (28 checks passed): hold at FF is -0.4 ps on one endpoint, the write-data input ``wd_in[4]`` of ``u_trace_store.u_bank1_slice3.u_ram``. That pin was not in the stage's hold lists, so it read 10 ps or more before the last route, which took more than that from it. SRAM inputs end in the macros' pin channels, and their hold moves more with a new route than the 10 ps target allows for. A larger target for SRAM inputs, or a second hold pass after the route, is the next step; neither was tried. The ECO changed 0.80% of the placed instances (goal under 3%), clock-pin slew is 51.0 ps, the worst signal slew 297.4 ps at SS, and all its own checks passed.
+
+Trials after close-5: last-1 and hold-3
+---------------------------------------
+
+Both trials start from the ``close-5`` ECO database after its repair steps (the one that signed off at -0.4 ps of hold at FF) and from the ``close-5`` ``ptu`` database, at 8 threads for the ECO and 4 for ``ptu``.
+
+**Reading the miss.** The flow's own timing of the ECO database, one corner a session on the routed layout's extraction, reads -0.4 ps at FF on ``wd_in[4]`` of ``u_trace_store.u_bank1_slice3.u_ram``, the same as sign-off; on ``ptu`` it reads +7.2 ps, again the same. Two ECO endpoints are below 5 ps (the other is ``wd_in[4]`` of ``u_bank0_slice3`` at +4.0 ps), none of ``ptu``. Sign-off's path is ``u_packer.ring[1].data[196]`` (QN) through ``_68637_`` (OA222x2), ``_68639_`` (NAND2x1), the hold buffer ``hold15800`` (BUFx2) and ``place10708`` (BUFx6f, three SRAM pins), all four SLVT, into the macro, with 179 ps of setup at SS at the pin. The path needs no SLVT cell for setup and loses hold to them.
+
+**last-1: buffers and a partial route after the whole route.** A last pass listed each corner again below 5 ps of hold and above 290 ps of slew, and hold_eco.tcl put 2 hold buffers and 1 slew buffer (``_89897_/A``, 297.4 ps at SS) in place and routed only the 17 nets that they and their neighbours touch. The detailed router stopped once on DRT-1231 (an SE pin without an access point), took the wires of 4 more nets off and ran again, and after 1,672 s still left 18 violations (14 shorts on M5, 3 on M2 and M3, one V4 cut spacing). The trial was stopped during the second attempt on the 11 nets of those violations. A partial route among the macros' pin channels was already the cause of the 103 violations of ``release-1.0``; it is not used.
+
+**hold-3: RVT swaps.** The last pass now swaps the SLVT and LVT cells on the shortest path to each listed endpoint to their RVT twins, from the endpoint back, where every setup path through the cell keeps 40 ps at SS before the swap and 5 ps after it (flow/repair.tcl, ``hold_swap``). The twins share the footprint and the pins, so no wire moves. On the ECO database it swapped the four cells above (setup through them went from 74.0 to 27.4 ps at SS) and left none for setup. The flow then read +5.9 ps of hold at FF and 61 endpoints below 10 ps; both ``wd_in[4]`` pins left the list. On ``ptu`` the lists are empty and the database passes unchanged. The database went through fill, final report and GDS (``make eco-final``, with the repaired database kept) and the ECO level's whole sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off, ``ptu_eco``
+     - close-5
+     - hold-3
+   * - setup, func, SS / TT / FF
+     - +5.3 / +179.4 / +248.6 ps
+     - +5.3 / +179.4 / +248.6 ps
+   * - hold, SS / TT / FF
+     - +22.0 / +14.6 / -0.4 ps
+     - +22.0 / +14.6 / +5.9 ps
+   * - worst hold at FF
+     - ``u_bank1_slice3.u_ram/wd_in[4]``
+     - ``u_packer.ring[0].data[205]`` to ``u_bank0_slice3.u_ram/wd_in[13]``
+   * - clock-pin slew, TT; worst signal slew
+     - 51.0 ps; 297.4 ps at SS
+     - 51.0 ps; 297.4 ps at SS
+   * - IR drop, VDD / VSS; power
+     - 1.10% / 0.79%; 74.2 mW
+     - 1.10% / 0.79%; 74.2 mW
+   * - instances changed by the ECO
+     - 0.80%
+     - 0.80%
+   * - verdict
+     - SIGNOFF FAIL: slack (hold at FF)
+     - SIGNOFF FAIL: slack, only the pending row that nothing fails under any more
+
+The hold-3 sign-off passed 29 checks and failed only on the stale row ``ptu_eco:slack:hold/*`` in signoff/pending, which was then removed (commit 450abbd). The own checks on the hold-3 layout all passed (clock tree with ``clk`` at 334.3 ps and 62.5 ps, floorplan, macros against the start database, gate models, scan shift through 8 chains, reset X-check, macro power). hold-3 is a trial: its database was made by hand from the ``close-5`` build with the scripts of commit b9c9475, not by one ``make signoff``.
+
+**A figure explained.** The ``clk`` insertion of 333.5 ps in ``close-5`` (17 ps above ``release-1.0``) is set by ``u_encoder3.time_group_zeros[5]``, the flop that the repair stage gave a later clock: the own check names it as the latest sink, and sign-off's shift-mode port skew names it too.

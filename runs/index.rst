@@ -385,6 +385,24 @@ One row a run that reached a stage. Timing is func mode at the slow corner (SS, 
      - 0
      - clean
      - 22,630.3 (8,585.5 cells, 58.9%)
+   * - ``last-1``
+     - ``close-5`` ECO repaired, 2 hold and 1 slew buffer, 17 nets routed again (trial, stopped)
+     - detailed routing
+     -
+     -
+     -
+     - 0
+     - 18 router violations
+     -
+   * - ``hold-3``, ``ptu_eco`` sign-off
+     - ``close-5`` ECO repaired, 4 cells to RVT on one hold path (trial)
+     - GDS
+     - +5.3
+     - 0.0
+     - +22.0 SS, +5.9 FF
+     - 0
+     - clean
+     - 22,630.3 (8,585.5 cells, 58.9%)
 
 Records:
 
@@ -396,5 +414,5 @@ Records:
 * pass2.rst: the whole ``make signoff`` from a clean checkout, with the own clock tree.
 * eco.rst: three ECO rounds on the routed ``pass-2`` database, since replaced by the flow's repair stage.
 * correlation.rst: why the flow's own timing of ``pass-2`` disagreed with sign-off's, the extraction and estimate settings that followed, and the hold buffers that the timing needs.
-* closure.rst: the closure runs ``close-1`` to ``close-5``, what each decided, the sign-off of ``close-4`` and ``close-5``, and the trials on their databases (``grid-1``, ``hold-1``, ``eco-4a``, ``eco-4b``, ``hold-2``, ``leaf-1``).
+* closure.rst: the closure runs ``close-1`` to ``close-5``, what each decided, the sign-off of ``close-4`` and ``close-5``, and the trials on their databases (``grid-1``, ``hold-1``, ``eco-4a``, ``eco-4b``, ``hold-2``, ``leaf-1``, ``last-1``, ``hold-3``).
 * release-1.0.rst: the release run of both levels and its sign-off.
