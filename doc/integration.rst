@@ -3,7 +3,7 @@ Buckbean-PTU integration notes
 
 The PTU is one flat hard block in ASAP7, clocked at 1.2 GHz on ``clk``, with an AXI4-Lite slave on a 600 MHz clock that it makes from ``clk``. It takes the four protocol engines' transition ports on its west edge and everything else on its south edge, and it is powered through its M9 straps. What the block does at its ports is given in the interface specification. This note gives what the chip needs to place, connect, time and test it, and how the hand-off views are built.
 
-Figures marked with a run come from that run. The clock insertion, the clock-to-output of ``freeze``, the supply straps and the IR drop are from the release run ``release-1.0`` (level ``ptu``). The pin positions, the abstract's free strip, the driving cell's share of an arc and the drivers without load are from the views of the earlier run ``eco-3`` and were not measured again.
+Figures marked with a run come from that run. The clock insertion and the clock-to-output of ``freeze`` in the timing models, the pin positions, the abstract's free strip, the drivers without load, the IR drop and the power are from the release run ``release-1.1`` (level ``ptu``). The supply straps are from ``release-1.0``, whose power grid is the same. The driving cell's share of an arc and the fast model written beside the slow corner are from trials on the views of the earlier run ``eco-3`` and were not repeated.
 
 Outline and pins
 ----------------
@@ -64,7 +64,7 @@ South edge, M5, pins 0.024 by 0.24 um, from west to east:
      - ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``
      - 1.008 um
 
-In the ``eco-3`` build the AXI group ran from x = 58.0 to 101.8 um and the scan group from 136.5 to 153.7 um. The pins are placed by the floorplan's pin script, and the flow's floorplan check holds them to these edges and this order.
+In the ``release-1.1`` views the AXI group's pin centres run from x = 57.6 to 101.4 um and the scan group's from 135.8 to 152.9 um. The pins are placed by the floorplan's pin script, and the flow's floorplan check holds them to these edges and this order.
 
 ``axi_awaddr[1:0]`` and ``axi_araddr[1:0]`` are not read, and ``axi_bresp[0]`` and ``axi_rresp[0]`` are always 0 (interface specification, AXI4-Lite).
 
@@ -80,16 +80,16 @@ Clocks
      - Shortest (rise, fall)
      - Longest (rise, fall)
    * - slow (SS, 0.63 V)
-     - 235.9, 256.4 ps
-     - 305.4, 321.4 ps
+     - 239.4, 258.5 ps
+     - 308.1, 327.9 ps
    * - typical (TT, 0.70 V)
-     - 194.3, 208.8 ps
-     - 247.8, 263.7 ps
+     - 196.7, 211.0 ps
+     - 249.3, 266.3 ps
    * - fast (FF, 0.77 V)
-     - 172.3, 183.4 ps
-     - 217.6, 232.8 ps
+     - 174.0, 185.7 ps
+     - 220.2, 238.2 ps
 
-Run ``release-1.0``, level ``ptu``, without derate.
+Run ``release-1.1``, level ``ptu``, without derate.
 
 ``axi_clk`` has no pin. The block registers ``axi_clk_phase`` in a flop without reset and uses it as the enable of the clock gate that makes ``axi_clk``. The chip's clock generator drives the pin high in the ``clk`` cycle that begins at each rising edge of its own 600 MHz clock, and low in the other. ``axi_clk`` then rises with every second ``clk`` edge, in phase with the parent's 600 MHz clock, and all AXI inputs are sampled and all AXI outputs change only at those edges (interface specification, Clocks). The SDC defines it as a clock generated from ``clk`` with edges 1, 2 and 5 on the gate's output. It keeps running through either reset. With ``test_mode`` high the gate is open and ``axi_clk`` follows every ``clk`` edge.
 
@@ -186,12 +186,12 @@ For a transition on port N in cycle n, ``freeze`` and ``freeze_cause`` are regis
 
 ``freeze`` and its cause stay until software writes 1 to TRIGGER_STATUS.FROZEN or the core is reset. A trigger while frozen is ignored, and a trigger in the cycle of the clear wins (interface specification, Trigger and freeze).
 
-The output budget leaves the hub 458 ps from the block's pin to its capturing flop. The models give the clock-to-output from the ``clk`` pin, which includes the block's clock insertion. For ``freeze`` at a 10 fF load it is 485.2 ps rising (466.5 ps falling) at the slow corner, 365.1 ps (359.2 ps) at typical and 299.6 ps (299.0 ps) at fast, run ``release-1.0``.
+The output budget leaves the hub 458 ps from the block's pin to its capturing flop. The models give the clock-to-output from the ``clk`` pin, which includes the block's clock insertion. For ``freeze`` at a 10 fF load it is 478.9 ps rising (461.3 ps falling) at the slow corner, 359.6 ps (353.9 ps) at typical and 294.4 ps (293.8 ps) at fast, run ``release-1.1``.
 
 Routing layers and power
 ------------------------
 
-Signals inside the block are routed on M2 to M7, and M8 and M9 carry only power. The abstract blocks M1 to M9 from the block's south-west corner to the north-east corner of its metal, which left a strip of about 2 um free along the north and east edges in the ``eco-3`` build. The parent routes no signal across the block.
+Signals inside the block are routed on M2 to M7, and M8 and M9 carry only power. The abstract blocks M1 to M9 from the block's south-west corner to the north-east corner of its metal, which leaves a strip free along the east edge (2.05 um) and the north edge (1.69 um) in the ``release-1.1`` views. The parent routes no signal across the block.
 
 .. list-table::
    :header-rows: 1
@@ -225,7 +225,7 @@ Signals inside the block are routed on M2 to M7, and M8 and M9 carry only power.
      - 21.6 um, offset 4.0 um from the core's west edge
      - straps, the block's supply pins
 
-The supply pins are the M9 straps, which run north and south over the core's height. In the ``release-1.0`` build there are 7 VSS straps and 7 VDD straps, alternating, VSS first at x = 5.3 um. The parent joins them from above through V9, or with M9 of its own where it meets them. The block's static IR drop is 1.31% (9.1 mV) on VSS and 0.68% on VDD with every M9 strap held at the supply (run ``release-1.0``, an estimate because the macro power comes from the SRAM's Liberty). The parent's drop to the straps adds to it, and the limit of 2.5% a rail is shared between the two levels.
+The supply pins are the M9 straps, which run north and south over the core's height. In the ``release-1.0`` build there are 7 VSS straps and 7 VDD straps, alternating, VSS first at x = 5.3 um. The parent joins them from above through V9, or with M9 of its own where it meets them. The block's static IR drop is 1.10% (7.7 mV) on VDD and 0.79% on VSS with every M9 strap held at the supply (run ``release-1.1``, an estimate because the macro power comes from the SRAM's Liberty). The parent's drop to the straps adds to it, and the limit of 2.5% a rail is shared between the two levels.
 
 Scan
 ----
@@ -241,7 +241,7 @@ SRAM model and macro power
 
 ``fakeram_256x64`` has a typical Liberty only, and every corner reads it, in sign-off and in the views. The SDC gives its cells twice the OCV derate of the standard cells (0.90 early, 1.10 late). Timing figures of paths through a macro rest on this model and are estimates.
 
-For IR and power each macro counts what its Liberty charges, 1.345 pJ a clock edge and 0.13 mW of leakage, 3.358 mW for a macro clocked every cycle (run ``pass-2``). The plan counts at least 2.5 mW for a trace macro and 1.5 mW for a rule macro (plan, Power), and the Liberty figure is above both. The block's power of 73.8 mW (run ``pass-2``, typical corner, with the testbench's activity) counts the twenty macros in the same way and is an estimate.
+For IR and power each macro counts what its Liberty charges, 1.345 pJ a clock edge and 0.13 mW of leakage, 3.358 mW for a macro clocked every cycle (run ``pass-2``). The plan counts at least 2.5 mW for a trace macro and 1.5 mW for a rule macro (plan, Power), and the Liberty figure is above both. The block's power of 74.2 mW (run ``release-1.1``, typical corner, with the testbench's activity) counts the twenty macros in the same way and is an estimate.
 
 Views
 -----
@@ -291,7 +291,7 @@ The checks fail the target on any of these:
 * a SPEF leaves a net with a load unannotated;
 * an SDC gives a warning when it is read back onto the netlist.
 
-The checks were seen to fail on a fast model written with both corners loaded (112 output edges not falling) and on a Liberty file cut short (STA-0164, syntax error). Drivers without a load are listed, not failed. In the ``eco-3`` build they were the four unread address bits and 22 buffers of placement repair that drive nothing.
+The checks were seen to fail on a fast model written with both corners loaded (112 output edges not falling) and on a Liberty file cut short (STA-0164, syntax error). Drivers without a load are listed, not failed. The ``release-1.1`` views have 686 at each corner; the check prints the first six, which are the four unread address bits and two buffers of placement repair (``place12467``, ``place12481``) that drive nothing. The rest were not examined one by one; the flow's extraction of the same layout counts 686 nets without parasitics, 120 of them at the spare gates' ties.
 
 A level takes about 7.5 minutes on two threads: 10 s for the LEF and netlist, 30 s for the extraction, 55 to 65 s for each model, 45 to 55 s for each SDC, and 2 minutes for the checks.
 

@@ -403,6 +403,24 @@ One row a run that reached a stage. Timing is func mode at the slow corner (SS, 
      - 0
      - clean
      - 22,630.3 (8,585.5 cells, 58.9%)
+   * - ``release-1.1``, sign-off
+     - 53,863 cells synthesized, 60,781 placed; one ``make signoff`` from a fresh clone
+     - GDS
+     - +3.6
+     - 0.0
+     - +20.9 SS, +7.2 FF
+     - 0
+     - clean
+     - 22,606.9 (8,562.1 cells, 58.9%)
+   * - ``release-1.1``, ``ptu_eco`` sign-off
+     - 53,745 cells synthesized, the ECO on the ``release-1.1`` database, repair steps after its route
+     - GDS
+     - +1.8
+     - 0.0
+     - +17.9 SS, +5.6 FF
+     - 0
+     - clean
+     - 22,630.4 (8,585.6 cells, 58.9%)
 
 Records:
 
@@ -416,3 +434,4 @@ Records:
 * correlation.rst: why the flow's own timing of ``pass-2`` disagreed with sign-off's, the extraction and estimate settings that followed, and the hold buffers that the timing needs.
 * closure.rst: the closure runs ``close-1`` to ``close-5``, what each decided, the sign-off of ``close-4`` and ``close-5``, and the trials on their databases (``grid-1``, ``hold-1``, ``eco-4a``, ``eco-4b``, ``hold-2``, ``leaf-1``, ``last-1``, ``hold-3``).
 * release-1.0.rst: the release run of both levels and its sign-off.
+* release-1.1.rst: the release run of both levels from one ``make signoff``, its sign-off and release runs.
