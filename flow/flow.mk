@@ -3,7 +3,10 @@ PTU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_BUILD ?= build/flow
 FLOW_WORK := $(abspath $(FLOW_BUILD))
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/ptu/base
-FLOW_THREADS ?= 8
+# The release's thread count. Routing and repair results depend on it, so
+# it is part of every stage's content key, and a build folder keeps the
+# count that it was made with (see flow-content).
+FLOW_THREADS ?= 12
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 
@@ -53,7 +56,20 @@ define content_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
+# Every stage's key depends on this target. A build folder records the
+# thread count of its first stage; a call with another count stops here,
+# before any key is rewritten, instead of building again from synthesis.
+FLOW_THREADS_FILE = $(FLOW_WORK)/flow_threads
+
 flow-content:
+	@mkdir -p $(FLOW_WORK)
+	@if [ -f $(FLOW_THREADS_FILE) ] && [ "$$(cat $(FLOW_THREADS_FILE))" != "$(FLOW_THREADS)" ]; then \
+		echo "FAIL: $(FLOW_BUILD) was built with FLOW_THREADS=$$(cat $(FLOW_THREADS_FILE)), and this call gives FLOW_THREADS=$(FLOW_THREADS)."; \
+		echo "      The count is part of every stage's key, so this call would build again from synthesis."; \
+		echo "      Give FLOW_THREADS=$$(cat $(FLOW_THREADS_FILE)), or remove $(FLOW_BUILD) to build at $(FLOW_THREADS)."; \
+		exit 1; \
+	fi
+	@[ -f $(FLOW_THREADS_FILE) ] || echo $(FLOW_THREADS) > $(FLOW_THREADS_FILE)
 
 $(FLOW_WORK)/synth.key: $(RTL_FILES) $(PTU_ROOT)/design.json $(SDC_FILES) $(FLOW_SETTINGS) flow-content
 	$(content_key)

@@ -8,9 +8,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 
-# Pitches come from the current. We size for 6 uA/um2, twice the average of
-# an assumed 50 mW of logic over 26,000 um2 at 0.70 V, and above a trace
-# macro's 2.5 mW over its 702 um2. A strap fed at both ends drops
+# Pitches come from the current. The grid is sized for 6 uA/um2, twice the
+# average of an assumed 50 mW of logic over 26,000 um2 at 0.70 V, and above
+# a trace macro's 2.5 mW over its 702 um2. A strap fed at both ends drops
 # J x pitch x R x L^2 / 8:
 #   M1 and M2 rails (28 ohm/um together) fed by M5 every 5.4 um     0.3 mV
 #   M5, 0.12 um (3.9 ohm/um), fed by M6 every 5.4 um                 0.9 mV
