@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. A second set of cases was later worked through the plan by reading. Each finding below was fixed in the plan or the specification, and the table names the bench run or flow run that covers it. A finding whose covering run has not been made yet is marked open. The bench results are from the run recorded in the README.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. A second set of cases was later worked through the plan by reading. Each finding below was fixed in the plan or the specification, and the table names the bench run or flow run that covers it. A finding whose covering run has not been made yet is marked open. The bench results are from run ``release-1.1``.
 
 First review
 ------------
@@ -48,13 +48,13 @@ First review
    * - R7
      - The farthest trace macro clock pin is about 394 um from the clock pin, and an RVT trunk reaches about 363 ps of insertion against the 350 ps limit.
      - serious
-     - LVT flops, clock wires timed at M5 resistance, the project's own tree from the corner with an SLVT trunk and one clock gate copy for each cluster of gated flops, macros oriented toward the tree.
-     - Open, just. Run ``pass-2`` with the project's own tree (SLVT trunk, LVT leaves and flops): ``scripts/check_clock_tree.tcl`` on sign-off's slow-corner parasitics reads 350.0 ps of insertion on ``clk`` (over by less than 0.1 ps) and 51.3 ps of skew, and 360.3 ps and 14.2 ps on ``axi_clk``. The tree builder's tree had read 483.1 ps and 276.8 ps (run ``pass-1``).
+     - LVT flops, clock wires timed at M5 resistance, the project's own tree from the corner with an SLVT trunk and one clock gate copy for each cluster of gated flops, macros oriented toward the tree. After run ``pass-2`` read 350.0 ps, leaf clusters were held within 45 um of half perimeter and the trunk, branch and region nets routed at double spacing (closure finding C7).
+     - Met in run ``release-1.1``: ``scripts/check_clock_tree.tcl`` on sign-off's slow-corner parasitics reads 333.5 ps of insertion and 60.7 ps of skew on ``clk`` and 333.0 ps and 16.7 ps on ``axi_clk`` at ``ptu``, and 336.0, 63.4, 334.7 and 15.9 ps at ``ptu_eco``. Run ``pass-2`` had read 350.0 ps and 51.3 ps on ``clk``, and the tree builder's tree 483.1 ps and 276.8 ps (run ``pass-1``).
    * - R8
      - The macro Liberty already charges about 3.3 mW a macro clocked every cycle. ``power.macro_mw`` on top counts about 5.9 mW each, and the grid would be checked at twice its power.
      - minor
      - ``power.macro_mw`` only where an instance's Liberty power falls short of its stated figure.
-     - Run ``pass-1``: every macro counts 3.358 mW from its Liberty at the workload (``scripts/check_macro_power.py``), so ``power.macro_mw`` is left out, and the sign-off IR check reads 1.92% on VDD and 1.84% on VSS against 2.5%. The IR figures are estimates, since the macros' power comes from their Liberty only.
+     - Run ``pass-1``: every macro counts 3.358 mW from its Liberty at the workload (``scripts/check_macro_power.py``), so ``power.macro_mw`` is left out. In run ``release-1.1`` the same check passes at both levels, and the sign-off IR check reads 1.10% on VDD and 0.79% on VSS against 2.5%. The IR figures are estimates, since the macros' power comes from their Liberty only.
    * - R9
      - A line read as eight words while the writer enters its bank returns words from two passes.
      - minor
@@ -127,12 +127,12 @@ Three findings from the sign-off of run ``pass-2`` and the ``eco-3`` layout chan
      - Scan chains crossed clock domains without lockup latches. Six of the eight chains mixed ``clk`` and ``axi_clk`` flops, with 75 changes of domain, so shift-mode hold at each change rested on the two clock trees staying matched.
      - serious
      - The 108 ``axi_clk`` flops head one chain, and a lockup latch (``DLLx1``, open while its clock is low, on the clock net of the last ``axi_clk`` flop) passes their bit to that chain's ``clk`` flops with half a shift cycle of hold. The other chains hold ``clk`` flops only, and lengths differ by one flop at most. The chain trace fails a chain that changes domain twice, or without such a latch.
-     - ``make check-chains`` and the scan shift simulation on a placed netlist of the closure flow: eight chains of 1,118 or 1,119 flops, one latch, every compared bit matched. The trace fails on the earlier stitching (75 changes) and on the ``skip-lockup`` and ``lockup-clock`` faults. In run ``close-4`` sign-off's shift-mode hold had no miss at the latch at any corner (its only misses were two register-to-register endpoints elsewhere), and the scan shift simulation of the final netlist matched every bit through the latch.
+     - ``make check-chains`` and the scan shift simulation on a placed netlist of the closure flow: eight chains of 1,118 or 1,119 flops, one latch, every compared bit matched. The trace fails on the earlier stitching (75 changes) and on the ``skip-lockup`` and ``lockup-clock`` faults. In run ``close-4`` sign-off's shift-mode hold had no miss at the latch at any corner (its only misses were two register-to-register endpoints elsewhere), and the scan shift simulation of the final netlist matched every bit through the latch. In run ``release-1.1`` the same simulation passed on the final netlist of both levels (9,097 flops in chains of 1,137 or 1,138, one latch).
    * - C9
      - No spare gates for the ECO. The ack-equals-sharers check would be built beside the rule macros from new cells only, with nothing placed in the rule-lane region for it.
      - minor
      - 680 spare gates of 17 types, 170 in each port band of the rule-lane region (1.7 times a trial synthesis of one port's check), with 120 TIELO cells. Inputs are tied, outputs open, gates and tie nets dont_touch, and there are no spare flops.
-     - ``make check-floorplan`` on a placed database of the closure flow: bank count, region, port band, ties and dont_touch pass, and the region is 25.3% full against 60%. The check fails on the bank moved out of the region, on 8,000 added cells (62.6% full) and on a spare with a loose input or without dont_touch.
+     - ``make check-floorplan`` on a placed database of the closure flow: bank count, region, port band, ties and dont_touch pass, and the region is 25.3% full against 60%. The check fails on the bank moved out of the region, on 8,000 added cells (62.6% full) and on a spare with a loose input or without dont_touch. It passed on the final layout of both levels in run ``release-1.1``, where the ECO took no spare (E9).
 
 Functional ECO review
 ---------------------
@@ -172,7 +172,7 @@ Findings against the specification and plan changes of the functional ECO (the a
      - The start database could not be rebuilt by make.
      - serious
      - The ECO starts from ``make final``'s database.
-     - Open: the ECO layout flow.
+     - Met in run ``release-1.1``: one ``make signoff`` from a fresh clone built the ``ptu`` final database (build/flow/results/asap7/ptu/base/6_final.odb) and then ``ptu_eco`` on it with ``make eco``. Sign-off's frozen check read 0 changes to ports, pins, pin order and outline, and ``make eco-check-macros`` passed.
    * - E6
      - Macro placement was checked by nothing.
      - serious
@@ -182,17 +182,17 @@ Findings against the specification and plan changes of the functional ECO (the a
      - Slack figures of the new path had no run record.
      - minor
      - Figures cited to the ``pass-2`` SS report; the ECO's timing report must list these endpoints before and after.
-     - Open until the ECO layout runs.
+     - Partly met in run ``release-1.1``. The ECO's cones and route-repair steps list every changed endpoint on the placement estimate and on the routed extraction at SS. After the route, ``check_violation[2]`` reads +102.6 to +122.1 ps in lanes 0 to 2 and +48.2 ps at the buffer ``place9419`` in front of lane 3's, and ``check_cause`` +17.2 ps at worst (``u_rule_lane3.check_cause[3]``), against the plan's estimates of +45 ps and +60 ps. These are the figures of the ECO's own route. The repair's second whole route moves them again. Sign-off's worst setup path (+1.8 ps at SS) lies outside the patch, so every one of them has at least that much there. The lists do not time these endpoints on the start database, so the figures before the change are still those of ``pass-2``.
    * - E8
      - The frozen level is not signed off.
      - note
      - The ECO goes on from the best routed database, carries the frozen misses as its own pending rows and makes none worse.
-     - Open until the ECO layout runs.
+     - No longer arises. In run ``release-1.1`` ``ptu`` reads SIGNOFF PASS with signoff/pending empty, so the ECO starts from a signed-off database with no misses to carry, and ``ptu_eco`` reads SIGNOFF PASS in its sign-off and its release run.
    * - E9
      - The spare gate bank was not mentioned.
      - note
-     - Spares are used first.
-     - Open until the ECO layout runs.
+     - Spares are not taken (``ECO_SPARE_RADIUS`` = 0). In run ``eco-4a`` on the close-4 database the cones took 64 spares in the rule-lane region and the route left 215 violations, 68 of them on the spares' freed tie nets, while without spares (``eco-4b``) the same patch routed clean.
+     - Run ``release-1.1``: the cones took none of the 680 spares, and ``scripts/unloaded_drivers.tcl`` counts all 680 spare gate outputs still without load at both levels. The bank stays in place for a later change.
    * - E10
      - No case for a rule rewrite while the port is disabled, or a failure while frozen.
      - minor

@@ -1,16 +1,16 @@
 Gate-level simulation
 =====================
 
-The final netlist of ``ptu`` is flat. In run ``pass-1`` it contained 67,692 standard cells, 8,927 of them scan flops, and twenty ``fakeram_256x64`` macros, with the clock tree, the repair and hold buffers and the eight scan chains that the flow adds. Tap and filler cells are left out of it by the flow. We run two short simulations on it in Icarus Verilog (``iverilog -g2012``, zero delay, four-state): a scan shift through every chain, and a reset from an unknown state after which no control output may be unknown. Both scripts take the netlist as their argument, and both fail on anything that they cannot run or read.
+The final netlist of ``ptu`` is flat. In run ``pass-1`` it contained 67,692 standard cells, 8,927 of them scan flops, and twenty ``fakeram_256x64`` macros, with the clock tree, the repair and hold buffers and the eight scan chains that the flow adds. Tap and filler cells are left out of it by the flow. Two short simulations run on it in Icarus Verilog (``iverilog -g2012``, zero delay, four-state): a scan shift through every chain, and a reset from an unknown state after which no control output may be unknown. Both scripts take the netlist as their argument, and both fail on anything that they cannot run or read.
 
 Models
 ------
 
 The PDK has Verilog models for RVT cells only, and the netlist uses LVT, RVT and SLVT cells. ``scripts/gate_models.py`` writes ``build/gatesim/models/asap7_cells.v`` from the platform's RVT models, with each cell copied under its ``_R``, ``_L`` and ``_SL`` names, since the function is the same at every threshold voltage. Specify blocks and timing-check gates are removed, and the nets that the timing checks delay are tied to their pins. The file is generated at run time and is not kept in the repository.
 
-Flop and latch outputs have a delay of 10 ps. In a zero-delay netlist a flop behind clock buffers sees its edge some delta cycles after a flop nearer the root, and the primitive flop models update at once, so without the delay the later flop can take the new value of a flop launched at the same edge. We saw this on an earlier clock-tree database whose chains were stitched after the tree and so carried no buffers: with the delay set to 0 (``--output-delay 0``), chain 5 had 570 of its 1,628 compared bits wrong, and with 10 ps it passed. The final netlist passes with either setting, because the buffers on its scan paths put the data some delta cycles behind the clock.
+Flop and latch outputs have a delay of 10 ps. In a zero-delay netlist a flop behind clock buffers sees its edge some delta cycles after a flop nearer the root, and the primitive flop models update at once, so without the delay the later flop can take the new value of a flop launched at the same edge. This was seen on an earlier clock-tree database whose chains were stitched after the tree and so carried no buffers: with the delay set to 0 (``--output-delay 0``), chain 5 had 570 of its 1,628 compared bits wrong, and with 10 ps it passed. The final netlist passes with either setting, because the buffers on its scan paths put the data some delta cycles behind the clock.
 
-The clock gates (``ICGx2_ASAP7_75t_L`` from the RTL, and the ``ICGx5`` and ``ICGx8DC`` copies and sizes that the clock tree makes of them) use the PDK's model, a latch that is open while ``CLK`` is low followed by an AND gate. The SRAM macro has its own model in ``tb/gate/ptu_gate_models.v``, because the platform's model ORs the write data into the word. In ours:
+The clock gates (``ICGx2_ASAP7_75t_L`` from the RTL, and the ``ICGx5`` and ``ICGx8DC`` copies and sizes that the clock tree makes of them) use the PDK's model, a latch that is open while ``CLK`` is low followed by an AND gate. The SRAM macro has its own model in ``tb/gate/ptu_gate_models.v``, because the platform's model ORs the write data into the word. In the project's model:
 
 * a write replaces the addressed word, and a read in a write cycle returns the old word;
 * ``rd_out`` is unknown after a cycle without ``ce_in``, since the macro does not hold its output;
@@ -168,7 +168,7 @@ Results on the same final netlist. The compile took 5 s and the simulation 4 s, 
 Showing that the checks fail
 ----------------------------
 
-Each script takes ``--fault``, which writes a broken copy of the netlist into its work folder and runs the check on that copy. We ran the first four faults below on the final netlist of run ``pass-1``, and the two lockup faults on the placed netlist of run ``scan-lockup``. Every run exited with status 1.
+Each script takes ``--fault``, which writes a broken copy of the netlist into its work folder and runs the check on that copy. The first four faults below were run on the final netlist of run ``pass-1``, and the two lockup faults on the placed netlist of run ``scan-lockup``. Every run exited with status 1.
 
 .. list-table::
    :header-rows: 1

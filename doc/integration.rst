@@ -291,7 +291,44 @@ The checks fail the target on any of these:
 * a SPEF leaves a net with a load unannotated;
 * an SDC gives a warning when it is read back onto the netlist.
 
-The checks were seen to fail on a fast model written with both corners loaded (112 output edges not falling) and on a Liberty file cut short (STA-0164, syntax error). Drivers without a load are listed, not failed. The ``release-1.1`` views have 686 at each corner; the check prints the first six, which are the four unread address bits and two buffers of placement repair (``place12467``, ``place12481``) that drive nothing. The rest were not examined one by one; the flow's extraction of the same layout counts 686 nets without parasitics, 120 of them at the spare gates' ties.
+The checks were seen to fail on a fast model written with both corners loaded (112 output edges not falling) and on a Liberty file cut short (STA-0164, syntax error). Drivers without a load are listed by the views check, not failed, and it prints only the first six. The ``release-1.1`` views have 686 at each corner.
+
+Drivers without load
+~~~~~~~~~~~~~~~~~~~~
+
+A driver without load is an output pin or an input port whose net has no load, or which has no net. scripts/unloaded_drivers.tcl sorts each one on a final database into a class by query and fails on any that fits no class. It is one of the own checks of scripts/own_checks.sh, which ``make signoff`` runs on both levels. The check was added after run ``release-1.1`` and run on that run's final databases (build/flow/results/asap7/ptu/base/6_final.odb and build/eco/flow/results/asap7/ptu/base/6_final.odb), where it finds the same 686 drivers at both levels as the views check finds in their SPEF (runs/unloaded_drivers.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - ``ptu``
+     - ``ptu_eco``
+     - Why it has no load
+   * - spare gate outputs (``spare_port*``)
+     - 680
+     - 680
+     - The ECO's spare bank in the rule-lane region has its inputs tied low and its outputs open. The ECO took no spare.
+   * - spare tie outputs (``spare_tie_port*``)
+     - 0
+     - 0
+     - Each of the 120 TIELO cells drives the inputs of its spares. A tie loses its load only when a change takes every spare on it.
+   * - unread address ports
+     - 4
+     - 4
+     - ``axi_awaddr[1:0]`` and ``axi_araddr[1:0]`` are not read (see Outline and pins).
+   * - placement buffers cut off by the scan stitch
+     - 2
+     - 2
+     - ``place12467`` and ``place12481``, each a BUFx2 on the QN net of a packer flop (``u_packer.lane3_data[29]`` and ``[21]``) and placed beside it.
+   * - any other
+     - 0
+     - 0
+     - none
+
+The two placement buffers are left over from global placement. Until the chains are stitched, each scan flop's SI pin is on the flop's own QN net. Timing-driven global placement buffers those nets, and for these two flops, whose functional loads lie about 150 um to the south, it put a BUFx3 towards the loads and a BUFx2 beside the flop whose only load was the flop's own SI pin. The stitch then moved each SI pin to its chain, so the BUFx2 drives nothing. Run ``stitch-1``, the global placement step again from the ``release-1.1`` floorplan database and stopped before the stitch, made the same two buffers with each driving only that SI pin, and no other placement buffer with SI pins as its only loads. The buffers load the QN nets by one input pin each and are kept, because the frozen layouts are not changed. The script puts a buffer in this class only when it is a ``place*`` buffer on a scan flop's QN net and within 5 um of that flop.
+
+The flow's extraction prints the same 686 as nets without parasitics. The 120 that its message counts "at spare gates" are the tie cells' outputs, which are routed and annotated, not drivers without load.
 
 A level takes about 7.5 minutes on two threads: 10 s for the LEF and netlist, 30 s for the extraction, 55 to 65 s for each model, 45 to 55 s for each SDC, and 2 minutes for the checks.
 
@@ -322,13 +359,38 @@ The level is built by ``make eco`` on the final ``ptu`` database, with a databas
      - 5_eco_cones.odb
      - the registers whose next-state logic differs between the frozen and the patched synthesis are found, their fan-in cones are copied into the database from the patched synthesis and proved equal to it by ABC, and the new cells are legalized with every other cell locked and sized
    * - route
-     - 5_eco_route.odb
-     - the new nets, the nets whose pins changed and those of the cells beside the new ones are routed again, with a retry on DRT-1231
+     - 5_eco_route.odb, 5_eco_finish.odb
+     - every signal and clock net is routed again from new guides, with a retry on DRT-1231. Cells on the paths to new endpoints, and to any other endpoint that fails after the route, are swapped to SLVT where they fail setup at SS against the routed extraction, and filler is placed
    * - repair
      - 5_route.odb
-     - cells on new paths that fail setup at SS against the routed extraction are swapped to SLVT, then filler is placed
+     - the frozen flow's repair steps: SLVT swaps, hold, slew and clock buffers with a second route of every net, swaps once more, and a last hold pass that swaps cells to RVT
    * - fill, report, GDS
      - 6_final.odb, 6_final.gds
      - the frozen flow's last stages
 
-Spare gates are not used by default (``ECO_SPARE_RADIUS``). On the close-4 database the cones took 64 spares in the rule-lane region, and the router left 215 violations around their tie nets. Without spares the same patch routed clean.
+Spare gates are not used by default (``ECO_SPARE_RADIUS``). On the close-4 database the cones took 64 spares in the rule-lane region, and the router left 215 violations around their tie nets (run ``eco-4a``). Without spares the same patch routed clean (run ``eco-4b``). In run ``release-1.1`` the cones took none.
+
+In run ``release-1.1`` the ECO changed 473 placed instances (312 added, 74 removed, 76 resized and 11 moved), 0.78% of the 61,019 placed instances against the goal of under 3%. Its wiring change is far larger. The route stage and the repair's hold step each route every net of the block again, and sign-off's frozen check counts 40,583 nets as rerouted (``nets_rerouted``) of the 62,159 signal nets that its routing check counts, 65%. Paths that the patch does not touch therefore have new parasitics too, so the parent must time ``ptu_eco`` with its own views and not with those of ``ptu``.
+
+The route is whole because routes of a few nets among the wires of the others left violations that the router did not clear (most of those of ``release-1.0`` in the macros' pin channels), while every whole route of the block in the runs since ``release-1.0`` was clean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Partial route
+     - Result
+   * - ``eco-1`` (setup ECO on ``pass-2``)
+     - 3,335 nets changed by the resizer
+     - stopped on DRT-1231, a pin without an access point beside a moved cell
+   * - ``eco-4a`` (functional ECO on close-4, spares taken)
+     - 1,068 nets
+     - 215 violations after 64 iterations, 68 of them on the spares' freed tie nets
+   * - ``release-1.0`` (hold buffers of the ``ptu`` repair stage)
+     - 92 nets, then 64 nets
+     - 347 violations, then 103
+   * - ``last-1`` (2 hold and 1 slew buffer on the close-5 ECO layout)
+     - 17 nets
+     - 18 violations (14 shorts on M5) after 1,672 s
+
+Two partial routes were clean, both on close-4, whose M5 straps were every 10.8 um: the patch without spares (``eco-4b``, 1,024 nets) and the hold buffers of ``hold-1`` (269 nets). None has been clean since the straps went to 5.4 um, and a partial route of the functional ECO has not been tried on such a layout. ``ECO_ROUTE_ALL=0`` and ``REPAIR_ROUTE_ALL=0`` keep the partial routes. The whole routes took 45 and 32 minutes in run ``release-1.1`` (62,060 and 62,159 nets, no violations).

@@ -82,7 +82,7 @@ Trace path:
    
 The record reaches pack 2 in the cycle in which the trigger decision for its transition is on the trigger's output register (edge n+5). The trigger mark is therefore applied exactly to the triggering record, and the drop decision can keep it.
 
-The encoder's record stage was changed under the RTL freeze, for the sign-off report of run ``pass-2``. Its worst setup path at the slow corner ran in ``u_encoder2`` from ``field_time_used`` through the length of the time field, the record length and the test against 22 bytes to the whole-record select of all 176 bits of ``record_bytes``, with 841 ps of data path against the 833 ps period. The record length and the whole-record decision need only the outputs of encode 1, so we now compute and register them in encode 2. Encode 3 is left a register to a select, with four copies of the select register, one for each 44 bits of the record, which synthesis keeps apart. No stage was added, and every latency of the trace path is as before. The same change shortens three other groups of register-to-register paths that had more than 700 ps of data path after global routing in that run:
+The encoder's record stage was changed under the RTL freeze, for the sign-off report of run ``pass-2``. Its worst setup path at the slow corner ran in ``u_encoder2`` from ``field_time_used`` through the length of the time field, the record length and the test against 22 bytes to the whole-record select of all 176 bits of ``record_bytes``, with 841 ps of data path against the 833 ps period. The record length and the whole-record decision need only the outputs of encode 1, so encode 2 now computes and registers them. Encode 3 is left a register to a select, with four copies of the select register, one for each 44 bits of the record, which synthesis keeps apart. No stage was added, and every latency of the trace path is as before. The same change shortens three other groups of register-to-register paths that had more than 700 ps of data path after global routing in that run:
 
 * The packer makes its room tests in pack 1, for both rooms of pack 2, and sums the kept records with one select of the length sums.
 * The time counter counts in three 16-bit parts, each with a registered carry from the part below.
@@ -242,7 +242,7 @@ Clocks, resets and test
 
 ``clk`` enters at the south-west corner. ``axi_clk`` is the output of the divider's clock gate, a generated clock with edges {1 2 5} of ``clk``, and paths between the two clocks are timed as synchronous.
 
-The targets are 350 ps of insertion delay to every sink (420 ps through the divider) and 80 ps of skew. The farthest trace macro clock pin is about 394 um (Manhattan) from the clock pin. An RVT BUFx12 trunk on M5 at the slow corner costs about 0.68 ps/um, which with the gate and leaf stages reaches about 363 ps with derate. We therefore use LVT for flops, time clock wires at M5's resistance (19 ohm/um rather than the platform's 51), build our own tree from the corner, and orient the trace macros with their pins, clock included, toward it.
+The targets are 350 ps of insertion delay to every sink (420 ps through the divider) and 80 ps of skew. The farthest trace macro clock pin is about 394 um (Manhattan) from the clock pin. An RVT BUFx12 trunk on M5 at the slow corner costs about 0.68 ps/um, which with the gate and leaf stages reaches about 363 ps with derate. Flops are therefore LVT, clock wires are timed at M5's resistance (19 ohm/um rather than the platform's 51), the tree is built by the project's own script from the corner, and the trace macros are oriented with their pins, clock included, toward it.
 
 The tree is built by flow/clock_tree.tcl rather than by the tree builder, whose tree balanced the clock gates' inputs against the flops, so that every gated flop came a gate and a second tree late (502 ps of insertion and 260 ps of skew in run ``backend-1``):
 
@@ -252,7 +252,7 @@ The tree is built by flow/clock_tree.tcl rather than by the tree builder, whose 
 * The divider's gate (ICGx8DC) hangs on a region buffer, one stage ahead of the leaves, and ``axi_clk`` has leaves of its own behind it.
 * After the tree, early leaves and taps are stepped down to weaker cells and late ones up to stronger ones, toward a band of 40 ps.
 
-An LVT trunk reached 400 ps at the slow corner, so the trunk, the quadrant, region and tap buffers (146 cells) are SLVT. Leaves, gates and flops stay LVT. The nets from the clock pin down to the region buffers are routed at double spacing on M4 to M7. Double width would have halved their resistance, but every routing layer of the platform is RECTONLY, and in run ``close-3`` detailed routing could not clear about 110 such violations on the wide nets. Run ``pass-2`` measured 350.0 ps of ``clk`` insertion on sign-off's SS parasitics, at the limit. We aim at 335 ps, 65 ps of skew and 55 ps of clock-pin slew at the typical corner, so that the repair stage and the functional ECO stay within the limits.
+An LVT trunk reached 400 ps at the slow corner, so the trunk, the quadrant, region and tap buffers (146 cells) are SLVT. Leaves, gates and flops stay LVT. The nets from the clock pin down to the region buffers are routed at double spacing on M4 to M7. Double width would have halved their resistance, but every routing layer of the platform is RECTONLY, and in run ``close-3`` detailed routing could not clear about 110 such violations on the wide nets. Run ``pass-2`` measured 350.0 ps of ``clk`` insertion on sign-off's SS parasitics, at the limit. The tree is built for 335 ps, 65 ps of skew and 55 ps of clock-pin slew at the typical corner, so that the repair stage and the functional ECO stay within the limits.
 
 Reset lengths:
 
@@ -323,7 +323,7 @@ Power
 
 Signals use M1 to M7. M8 and M9 carry only power, and the block's supply pins are its M9 straps. The grid is rails on M1 and M2, straps on M5 and M6 down to the rows, and M7 to M9 straps up to the pins, with macro grids on M5 over the macros' M4 pins.
 
-For IR analysis each trace macro counts at least 2.5 mW and each rule macro at least 1.5 mW. The macro's Liberty (typical only) already charges 1.345 pJ a clock edge, about 3.2 mW at 1.2 GHz plus 0.13 mW of leakage for a macro clocked every cycle. ``power.macro_mw`` would be added on top of that for every instance of the one master, so we add it only where an instance's Liberty power falls short of its stated figure. The limit is 2.5% per rail, 17.5 mV at the typical corner's 0.70 V. IR figures that rest on these macro figures are estimates.
+For IR analysis each trace macro counts at least 2.5 mW and each rule macro at least 1.5 mW. The macro's Liberty (typical only) already charges 1.345 pJ a clock edge, about 3.2 mW at 1.2 GHz plus 0.13 mW of leakage for a macro clocked every cycle. ``power.macro_mw`` would be added on top of that for every instance of the one master, so it is added only where an instance's Liberty power falls short of its stated figure. The limit is 2.5% per rail, 17.5 mV at the typical corner's 0.70 V. IR figures that rest on these macro figures are estimates.
 
 The grid is sized for 6 uA/um2, twice an assumed 50 mW of logic spread over the core. By hand, the drops are 0.3 mV on the M1 and M2 rails fed by M5 every 5.4 um, 0.9 mV on 0.12 um M5 straps fed by M6 every 5.4 um, 0.6 mV on 0.288 um M6 straps fed by M7 every 10.8 um, 0.7 mV on 0.544 um M7 straps fed by M8 every 10.8 um, and 0.8 mV on 1.6 um M8 straps fed by M9 every 21.6 um. With about 2 mV in vias that is about 5 mV against 17.5 mV. A rail that ends at a macro's halo is fed from one side only, so its far end sees more. The M5 pitch was 10.8 um until the close-4 sign-off read 17.9 mV on VSS at such a rail end, under a clock branch buffer.
 

@@ -1,7 +1,7 @@
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -330,3 +330,55 @@
- * The sign-off command judges the locked limits. The project's own scripts measure clock insertion delay and skew per domain at the slow corner, the SLVT share, utilization, pin sides and order, macro orientation, the scan chains, and the power that each macro counts for IR. Two short Icarus simulations of the final netlist shift a pattern through every scan chain and check that no control output is unknown after reset (Gate-level simulation notes). ``make signoff`` runs them all after the sign-off command.
+@@ -336,3 +336,55 @@
+ * The sign-off command judges the locked limits. The project's own scripts measure clock insertion delay and skew per domain at the slow corner, the SLVT share, utilization, pin sides and order, macro orientation, the scan chains and their lockup latch, the spare bank, and the power that each macro counts for IR. Two short Icarus simulations of the final netlist shift a pattern through every scan chain and check that no control output is unknown after reset (Gate-level simulation notes). ``make signoff`` runs them all after the sign-off command.
  
  The design is flat, so flat timing across a hierarchy does not apply.
 +
@@ -23,7 +23,7 @@
 +
 +No flop, port or unit interface is added, and the trigger, counters and grant window are unchanged. ``freeze`` therefore still rises five cycles after the transition. Because no flop is added, the scan chains and the clock tree need no change.
 +
-+The compare runs from flops and meets the macro output only at its last two gates. The longest path of the stage is the count compare from the macro output to the class 2 bit, which had +59.2 ps of setup slack at SS in the sign-off timing report of run ``pass-2`` (``u_rule_lane3.check_violation[2]``). The new bit should join that path at its end, in the OR ahead of the flop, for about 15 ps. The cause select is taken from the state and message checks, which had +128.5 ps and +200.2 ps on the same run, and not from the count compare. The cause flops, which were loaded straight from the macro, then sit behind the state select, a NOR, an AND and a select with a fanout of eight, about three gates or 60 ps more. We therefore expect about +45 ps at ``check_violation[2]`` and +60 ps at ``check_cause``. These are estimates, since a new synthesis may restructure the count compare. The ECO's timing report lists ``check_violation[2]`` and ``check_cause`` of every lane before and after the change.
++The compare runs from flops and meets the macro output only at its last two gates. The longest path of the stage is the count compare from the macro output to the class 2 bit, which had +59.2 ps of setup slack at SS in the sign-off timing report of run ``pass-2`` (``u_rule_lane3.check_violation[2]``). The new bit should join that path at its end, in the OR ahead of the flop, for about 15 ps. The cause select is taken from the state and message checks, which had +128.5 ps and +200.2 ps on the same run, and not from the count compare. The cause flops, which were loaded straight from the macro, then sit behind the state select, a NOR, an AND and a select with a fanout of eight, about three gates or 60 ps more. That leaves about +45 ps at ``check_violation[2]`` and +60 ps at ``check_cause``. These are estimates, since a new synthesis may restructure the count compare. The ECO's timing report lists ``check_violation[2]`` and ``check_cause`` of every lane before and after the change.
 +
 +Delivery
 +~~~~~~~~

@@ -1,7 +1,7 @@
 Clock tree built by the project's own hooks
 ===========================================
 
-The first backend run left the stock tree at 502 ps of insertion and 260 ps of skew on ``clk``. Its gates sat at the level of the flops, so every gated flop paid for a second tree behind its gate. We replaced the tree builder's work with our own tree in ``flow/clock_tree.tcl`` (tree) and ``flow/post_cts.tcl`` (balance and repair). The ``w`` runs started from an earlier placement of the same netlist, the ``n``, ``full`` and ``final2`` runs from the current placed database with scan chains. Each run's database is ``build/clocktree/RUN/results/asap7/ptu/base/4_1_cts.odb``. Every clock figure comes from ``scripts/check_clock_tree.tcl`` at the slow corner, with placement parasitics and clock wires at M5.
+The first backend run left the stock tree at 502 ps of insertion and 260 ps of skew on ``clk``. Its gates sat at the level of the flops, so every gated flop paid for a second tree behind its gate. The tree builder's work was replaced by the project's own tree in ``flow/clock_tree.tcl`` (tree) and ``flow/post_cts.tcl`` (balance and repair). The ``w`` runs started from an earlier placement of the same netlist, the ``n``, ``full`` and ``final2`` runs from the current placed database with scan chains. Each run's database is ``build/clocktree/RUN/results/asap7/ptu/base/4_1_cts.odb``. Every clock figure comes from ``scripts/check_clock_tree.tcl`` at the slow corner, with placement parasitics and clock wires at M5.
 
 Before and after
 ----------------
@@ -113,8 +113,8 @@ Cause and fix, step by step
 * A buffer at the slow corner costs 30 to 45 ps, and a net across a quadrant another 20 to 50 ps of wire at M5's resistance. A repeated ``BUFx16f`` line measured 0.53 ps/um. ``w1`` had eight stages from the pin, and ``w2`` had one net across each quadrant (its taps were reached between 242 and 313 ps).
 * LVT buffers alone stopped at 400 ps (``w4``). In SLVT the same tree lost 48 ps. The tree has 146 SLVT cells, and the block stays at 6.0% SLVT.
 * Leaves of one or two flops came 30 ps early and could not be slowed enough. Clusters of a quarter of the size or less are no longer split.
-* Nets that our hooks create must be marked as clock nets. The estimate applies the clock wire resistance only to those, and our first measurement of a buffered line ran at the signal resistance.
-* A narrower balance band (25 ps) and a second round after legalization did not converge (``n5`` to ``n7``). Stronger leaf gates load their taps and delay their neighbours, and legalization moved resized cells enough to add up to 15 ps. We kept the single round with a band of 40 ps.
+* Nets that the flow's hooks create must be marked as clock nets. The estimate applies the clock wire resistance only to those, and the first measurement of a buffered line ran at the signal resistance.
+* A narrower balance band (25 ps) and a second round after legalization did not converge (``n5`` to ``n7``). Stronger leaf gates load their taps and delay their neighbours, and legalization moved resized cells enough to add up to 15 ps. The single round with a band of 40 ps was kept.
 
 Repair after the tree
 ---------------------

@@ -141,7 +141,7 @@ After close-4
 
 Three misses of ``close-4`` were taken up on its own databases before the next whole run.
 
-**IR drop (run grid-1).** The worst VSS point (17.9 mV at ``clkbranch_1_1``, x = 87.6 um, y = 183.1 um) is at the east end of a row that stops at a trace macro's halo, with a drop that falls off along the rail towards the west (16.1 mV at x = 86.1 um). Such a rail is fed from one side only, up to the last M5 strap before the halo, and with straps every 10.8 um that strap can be almost 10.8 um away. The average drop over all VSS pins was 0.56 mV, so the miss is local. We took the close-4 final database, removed its grid (``pdngen -ripup``) and built it again from flow/pdn.tcl, once as it was and once with the core's M5 pitch at 5.4 um, and ran sign-off's IR check alone on each (``signoff run --only ir`` on a copy of the configuration that names the database).
+**IR drop (run grid-1).** The worst VSS point (17.9 mV at ``clkbranch_1_1``, x = 87.6 um, y = 183.1 um) is at the east end of a row that stops at a trace macro's halo, with a drop that falls off along the rail towards the west (16.1 mV at x = 86.1 um). Such a rail is fed from one side only, up to the last M5 strap before the halo, and with straps every 10.8 um that strap can be almost 10.8 um away. The average drop over all VSS pins was 0.56 mV, so the miss is local. The grid of the close-4 final database was removed (``pdngen -ripup``) and built again from flow/pdn.tcl, once as it was and once with the core's M5 pitch at 5.4 um, and sign-off's IR check ran alone on each (``signoff run --only ir`` on a copy of the configuration that names the database).
 
 .. list-table::
    :header-rows: 1
@@ -158,7 +158,7 @@ Three misses of ``close-4`` were taken up on its own databases before the next w
 
 The first row reproduces close-4's sign-off, so the rebuilt grid is the flow's. The M5 pitch is now 5.4 um (commit 44358b9). It takes twice the M5 tracks for supply, about 7% of them. Its effect on routing and timing is first seen in the release run.
 
-**Hold (run hold-1).** At the tree the two worst endpoints of close-4 had +13.4 ps at SS and +4.4 ps at FF, and routing took 15 to 25 ps of that, so no repair before routing could have been sure of them. The capture side of the worst path runs through one of the ICGx1 leaves that the clock-pin slew miss came from (71.6 ps of slew, 39.1 ps of delay), which the leaf ladder no longer makes. The repair stage now also buffers hold after routing (commit 78e6489): it lists every endpoint below 5 ps at the fast and at the slow corner, each corner in a session of its own, and puts one to three BUFx2 before each pin, counted with 10 ps a buffer at FF and 25 ps at SS. A pin whose setup slack at SS is below 40 ps a buffer plus 10 ps is left and printed. The new cells are legalized with every other cell locked and all filler taken out, and only their nets and those of the cells beside them in the row are routed again. We ran the stage's hold part on close-4's setup-repaired database (4 threads) and timed the result with the stage's layout checks.
+**Hold (run hold-1).** At the tree the two worst endpoints of close-4 had +13.4 ps at SS and +4.4 ps at FF, and routing took 15 to 25 ps of that, so no repair before routing could have been sure of them. The capture side of the worst path runs through one of the ICGx1 leaves that the clock-pin slew miss came from (71.6 ps of slew, 39.1 ps of delay), which the leaf ladder no longer makes. The repair stage now also buffers hold after routing (commit 78e6489): it lists every endpoint below 5 ps at the fast and at the slow corner, each corner in a session of its own, and puts one to three BUFx2 before each pin, counted with 10 ps a buffer at FF and 25 ps at SS. A pin whose setup slack at SS is below 40 ps a buffer plus 10 ps is left and printed. The new cells are legalized with every other cell locked and all filler taken out, and only their nets and those of the cells beside them in the row are routed again. The stage's hold part ran on close-4's setup-repaired database (4 threads), and the stage's layout checks timed the result.
 
 .. list-table::
    :header-rows: 1
@@ -194,7 +194,7 @@ The cones stage also reported 13 of 9,161 register inputs and ports of the layou
 After release-1.0
 -----------------
 
-The release run left four misses at ``ptu``: hold at FF, clock-pin slew at TT, signal slew at SS, and no setup margin (+0.4 ps). We read each on the release databases and sign-off reports, fixed the flow, and tried the fixes on copies of the release build before the next whole run.
+The release run left four misses at ``ptu``: hold at FF, clock-pin slew at TT, signal slew at SS, and no setup margin (+0.4 ps). Each was read on the release databases and sign-off reports, the flow was fixed, and the fixes were tried on copies of the release build before the next whole run.
 
 **Clock-pin slew.** The three pins over 60 ps hang on one gate copy, ``u_packer.pack1[3].u_gate.u_icg_copy_1`` (ICGx8DC). Its net spans 108 um from top to bottom: five ``bytes`` flops sit near y = 159 um and the ``whole`` flop at y = 51.8 um, where its logic is. At SS the five near pins read 47.8 ps and ``whole`` 102.8 ps. The leaf splitter kept any part of six flops or fewer together, however wide, so that no leaf drives one or two flops. It now splits such a part when its box is wider than 90 um (half perimeter, commit d198482). In run ``leaf-1`` (the release build from the tree onward with that change, 8 threads) the tree had 488 gate copies against 481, and the own clock check on placement estimates read:
 
@@ -237,7 +237,7 @@ Placement estimates read about 35 ps more insertion than sign-off's parasitics (
 
 The path loses 48 ps to skew between the two leaves. The flop's own paths have +274.1 ps of setup, and its data pins +120.1 ps (D) and +43.8 ps (SI) of hold at SS. The setup session now lists a flop whose data pin is below the margin by less than 20 ps and whose own paths are above 30 ps, and hold_eco.tcl puts one BUFx2 between its leaf and its clock pin. The data pins of such a flop are listed in both hold sessions whatever their slack, and the plan charges them with the buffer's delay. Two other ideas were tried and left. A larger drive for the slowest stage of each such path (AO21x1 to AO21x2 here) read -10.9 ps against -9.1 ps in a timing session with the change made in place, so it is off (``REPAIR_SIZE=0``). A 20 ps setup margin for the repair after global routing (run ``leaf-1``, global route again) raised the global route's worst slack only from +0.6 to +1.4 ps, on this same endpoint, and was not kept.
 
-We ran the new step on the release build's routed database (run ``hold-2``, 7 threads, hold target 5 ps) and timed the result with the stage's layout checks and its lists.
+The new step ran on the release build's routed database (run ``hold-2``, 7 threads, hold target 5 ps), and the stage's layout checks and its lists timed the result.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Flow timing against sign-off on pass-2
 ======================================
 
-The flow times its own layout after every stage (``flow/check_layout.tcl``) and repairs setup and hold once, after the clock tree (``flow/post_cts.tcl``), in sessions that load the slow and the fast corner together. On ``pass-2`` its check after detailed routing read +25.0 ps of setup slack at SS where sign-off read -88.2 ps on the same layout, and its hold repair left ``scan_in[0]`` to the SI pin of ``u_capture0.data[7]`` at -18.1 ps (FF). We timed sign-off's 20 worst setup endpoints (func, SS) and its 20 worst hold endpoints (func, FF and SS) in the flow's own session, on pass-2's final database (the one sign-off read) with the constraints of the same commit, and compared every path with sign-off's reports.
+The flow times its own layout after every stage (``flow/check_layout.tcl``) and repairs setup and hold once, after the clock tree (``flow/post_cts.tcl``), in sessions that load the slow and the fast corner together. On ``pass-2`` its check after detailed routing read +25.0 ps of setup slack at SS where sign-off read -88.2 ps on the same layout, and its hold repair left ``scan_in[0]`` to the SI pin of ``u_capture0.data[7]`` at -18.1 ps (FF). Sign-off's 20 worst setup endpoints (func, SS) and its 20 worst hold endpoints (func, FF and SS) were timed in the flow's own session, on pass-2's final database (the one sign-off read) with the constraints of the same commit, and every path was compared with sign-off's reports.
 
 Cause
 -----
@@ -99,7 +99,7 @@ Fix
      - 0.1
      -
 
-The arrivals in the sign-off column come from our one-corner sessions, which equal sign-off's slacks on every endpoint compared. One call of ``extract_routed_parasitics`` takes about 90 s with one corner and 130 s with two, on 4 threads.
+The arrivals in the sign-off column come from the flow's sessions with sign-off's parasitics, one corner a session, which equal sign-off's slacks on every endpoint compared. One call of ``extract_routed_parasitics`` takes about 90 s with one corner and 130 s with two, on 4 threads.
 
 Estimates before routing
 ------------------------
@@ -208,7 +208,7 @@ The repair after the tree saw ``scan_in[0]`` to ``u_capture0.data[7]/SI`` at +12
 
 With one corner loaded the tree stage reads +10.5 ps, so the choice of reference register accounts for 2.4 ps of this. Neither the buffer nor its net is ``dont_touch``, and the repair does buffer port nets (three hold buffers sit ahead of ``scan_in_buffer_5``). No repair runs after the tree on pass-2, so the estimate's 31 ps error reached sign-off unchanged. Only a repair on extracted parasitics can see such a net. ``u_reset_sync_core.stages[0]/SI`` (``scan_in[1]``, -1.7 ps) is the same case.
 
-We sorted the 4,540 hold buffers of pass-2 by the endpoint of the worst hold path through each, timed one corner a session with sign-off's parasitics. A path needs its buffers when removing all of them would leave it below 0 ps at FF or SS. The estimate divides each path's shortfall by the mean delay of its buffers.
+The 4,540 hold buffers of pass-2 were sorted by the endpoint of the worst hold path through each, timed one corner a session with sign-off's parasitics. A path needs its buffers when removing all of them would leave it below 0 ps at FF or SS. The estimate divides each path's shortfall by the mean delay of its buffers.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Setup ECO on the routed database
 ================================
 
-The flow's own extraction read +25.0 ps of setup slack on the routed ``pass-2`` layout where sign-off read -88.2 ps, so the flow's last repair had stopped short. We tried three ECO rounds on the routed database of ``pass-2`` (``5_route.odb``), each with sign-off's slow and fast extractions of that layout read by ``read_spef -corner``. Each ran on 8 threads in a separate work folder, and the final steps (fill, final report, GDS) then ran again on its result.
+The flow's own extraction read +25.0 ps of setup slack on the routed ``pass-2`` layout where sign-off read -88.2 ps, so the flow's last repair had stopped short. Three ECO rounds were tried on the routed database of ``pass-2`` (``5_route.odb``), each with sign-off's slow and fast extractions of that layout read by ``read_spef -corner``. Each ran on 8 threads in a separate work folder, and the final steps (fill, final report, GDS) then ran again on its result.
 
 .. list-table::
    :header-rows: 1
@@ -48,6 +48,6 @@ The whole sign-off run on the ``eco-3`` layout, with signoff/pending in place, r
 
 The swaps bought 10 ps on the worst path and took 40% off the failing endpoints. What is left is led by ``scan_en``, which functional mode times from its port with a 417 ps budget, through the scan-enable buffer tree to the test-enable pins of the clock gate copies and to every SE pin. Swapping does not shorten that tree, and the encoder paths behind it need restructuring or a pipeline stage rather than faster cells.
 
-The hand-run ECO described here (flow/eco.tcl, then run by ``make eco``) has since been replaced by the flow's own repair stage after detailed routing (flow/repair.tcl), which repairs slew, setup and hold against the flow's extraction, one corner a session, and routes the changed nets again. ``make eco`` now names the functional ECO.
+The hand-run ECO described here (flow/eco.tcl, then run by ``make eco``) has since been replaced by the flow's own repair stage after detailed routing (flow/repair.tcl), which repairs slew, setup and hold against the flow's extraction, one corner a session, and routes every net of the block again (since run ``close-5``). ``make eco`` now names the functional ECO.
 
 Not run: an ECO that adds buffers for hold and slew with a routed result (``eco-1`` stopped in detailed routing), and any repair of the ``scan_en`` tree.

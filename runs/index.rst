@@ -435,3 +435,4 @@ Records:
 * closure.rst: the closure runs ``close-1`` to ``close-5``, what each decided, the sign-off of ``close-4`` and ``close-5``, and the trials on their databases (``grid-1``, ``hold-1``, ``eco-4a``, ``eco-4b``, ``hold-2``, ``leaf-1``, ``last-1``, ``hold-3``).
 * release-1.0.rst: the release run of both levels and its sign-off.
 * release-1.1.rst: the release run of both levels from one ``make signoff``, its sign-off and release runs.
+* unloaded_drivers.rst: the 686 drivers without load of the ``release-1.1`` layouts by class, and run ``stitch-1``, which found why two placement buffers drive nothing.

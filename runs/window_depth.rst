@@ -1,7 +1,7 @@
 Grant window depth from trial synthesis
 =======================================
 
-The statement of work asks for the grant window depth that brings the block nearest 50,000 standard cells, within 8 to 32. We synthesized the whole design at the slow corner with the flow's own settings (``make synth``, LVT, RVT and SLVT, no adder map, ``VERILOG_TOP_PARAMS`` setting ``GRANT_WINDOW_DEPTH``), once for each depth, each into its own build folder.
+The statement of work asks for the grant window depth that brings the block nearest 50,000 standard cells, within 8 to 32. The whole design was synthesized at the slow corner with the flow's own settings (``make synth``, LVT, RVT and SLVT, no adder map, ``VERILOG_TOP_PARAMS`` setting ``GRANT_WINDOW_DEPTH``), once for each depth, each into its own build folder.
 
 .. list-table::
    :header-rows: 1
