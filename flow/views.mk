@@ -7,26 +7,28 @@ VIEWS_THREADS ?= 2
 
 .DELETE_ON_ERROR:
 
-.PHONY: views $(foreach level,ptu ptu_eco,views-$(level) views-check-$(level) views-database-$(level))
+.PHONY: views $(foreach level,ptu ptu_eco ptu_meco,views-$(level) views-check-$(level) views-database-$(level))
 
 # DATABASES BY LEVEL
 
 # ptu is the frozen design as the flow leaves it, ptu_eco the same block
-# after the ECO.
+# after the ECO, and ptu_meco after the metal-only revision.
 VIEWS_ODB_ptu ?= $(abspath $(FLOW_BUILD))/results/asap7/ptu/base/6_final.odb
 VIEWS_GDS_ptu ?= $(abspath $(FLOW_BUILD))/results/asap7/ptu/base/6_final.gds
 VIEWS_ODB_ptu_eco ?= $(abspath build/eco/flow)/results/asap7/ptu/base/6_final.odb
 VIEWS_GDS_ptu_eco ?= $(abspath build/eco/flow)/results/asap7/ptu/base/6_final.gds
+VIEWS_ODB_ptu_meco ?= $(abspath build/meco/flow)/results/asap7/ptu/base/6_final.odb
+VIEWS_GDS_ptu_meco ?= $(abspath build/meco/flow)/results/asap7/ptu/base/6_final.gds
 
 # With its default database, the ptu level first brings the flow up to date.
 ifeq ($(origin VIEWS_ODB_ptu),file)
 views_flow_ptu := $(abspath $(FLOW_BUILD))/final.done
 endif
 
-# make views builds the ECO level as well once its database exists. A level
-# that is asked for by name (views-ptu_eco, or VIEWS_LEVELS=ptu_eco) and
-# has no database stops make with an error.
-VIEWS_LEVELS ?= ptu $(if $(wildcard $(VIEWS_ODB_ptu_eco)),ptu_eco)
+# make views builds the revisions as well once their databases exist. A
+# level that is asked for by name (views-ptu_eco, or VIEWS_LEVELS=ptu_eco)
+# and has no database stops make with an error.
+VIEWS_LEVELS ?= ptu $(if $(wildcard $(VIEWS_ODB_ptu_eco)),ptu_eco) $(if $(wildcard $(VIEWS_ODB_ptu_meco)),ptu_meco)
 
 views: $(addprefix views-,$(VIEWS_LEVELS))
 
@@ -96,4 +98,4 @@ views-check-$(1): | views-database-$(1)
 	$$(views_check_$(1))
 endef
 
-$(foreach level,ptu ptu_eco,$(eval $(call views_level,$(level))))
+$(foreach level,ptu ptu_eco ptu_meco,$(eval $(call views_level,$(level))))

@@ -21,6 +21,12 @@ case $LEVEL in
         FINAL_ODB=$RESULTS/6_final.odb
         CONFIG=signoff/ptu_eco.toml
         ;;
+    ptu_meco)
+        FLOW=build/meco/flow
+        RESULTS=$FLOW/results/asap7/ptu/base
+        FINAL_ODB=$RESULTS/6_final.odb
+        CONFIG=signoff/ptu_meco.toml
+        ;;
     *)
         echo "FAIL: no level $LEVEL"
         exit 1
@@ -53,6 +59,10 @@ run_check clock_tree make --no-print-directory clock-tree-report FLOW_BUILD="$FL
 
 run_check floorplan env PTU_ODB="$FINAL_ODB" PTU_FLOW_CONFIG=flow/config.mk openroad -no_splash -exit -threads 1 scripts/check_floorplan.tcl
 
+# DRIVERS WITHOUT LOAD
+
+run_check unloaded_drivers env PTU_ODB="$FINAL_ODB" openroad -no_splash -exit -threads 1 scripts/unloaded_drivers.tcl
+
 # LAYOUT CHECKS OF THE FLOW STAGES
 
 layout_stages() {
@@ -66,13 +76,13 @@ layout_stages() {
         grep -H -E 'SLVT|utilization|violations|overflow|clean' "$log"
     done
 }
-# The ECO level has no stage checks of its own. Its macros are compared
-# with the start database instead.
-if [ "$LEVEL" = ptu ]; then
-    run_check layout_stages layout_stages
-else
-    run_check eco_macros make --no-print-directory eco-check-macros
-fi
+# The revisions have no stage checks of their own. Their macros are
+# compared with their start databases instead.
+case $LEVEL in
+    ptu) run_check layout_stages layout_stages ;;
+    ptu_eco) run_check eco_macros make --no-print-directory eco-check-macros ;;
+    ptu_meco) run_check meco_macros make --no-print-directory meco-check-macros ;;
+esac
 
 # SCAN SHIFT AND RESET SIMULATIONS OF THE FINAL NETLIST
 

@@ -1,0 +1,80 @@
+# The layout is read back from the spliced DEF, which holds every cell and
+# wire of the start database with the changed nets' new wires.
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    read_lef $lef
+}
+read_def $::env(MECO_FINAL_DEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# CHECK AROUND THE NEW WIRES
+
+# The route session sees the held wires as special wiring, and the router
+# does not hold its wires to every rule against those. The rules are
+# checked here on the layout as it will be, in a box around each rerouted
+# net. A violation that involves a rerouted net becomes a keep-out for the
+# next attempt, and no database is written.
+set routed [dict create]
+set file [open $::env(MECO_NETS)]
+while {[gets $file line] >= 0} {
+    if {[lindex [split $line " "] 0] eq "route"} {
+        dict set routed [string map {\\ {}} [lindex [split $line " "] 1]] 1
+    }
+}
+close $file
+
+set margin [expr {$dbu}]
+set markers 0
+set keep_outs {}
+set checked 0
+foreach net [$block getNets] {
+    set name [string map {\\ {}} [$net getName]]
+    if {![dict exists $routed $name] || [$net getWire] eq "NULL"} continue
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set region {}
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            set corners [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            if {$region eq {}} {
+                set region $corners
+            }
+            lassign $region x1 y1 x2 y2
+            set region [list [expr {min($x1, [$shape xMin])}] [expr {min($y1, [$shape yMin])}] \
+                [expr {max($x2, [$shape xMax])}] [expr {max($y2, [$shape yMax])}]]
+        }
+    }
+    lassign $region x1 y1 x2 y2
+    set region [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+    set report $::env(REPORTS_DIR)/meco_check_[incr checked].rpt
+    drt::check_drc -box $region -output_file $report -marker_name meco_check_$checked
+    set text [read [set handle [open $report]]]
+    close $handle
+    foreach {all sources x1 y1 x2 y2 layer} [regexp -all -inline \
+            {srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+        set mine 0
+        foreach source $sources {
+            if {[string match net:* $source] && [dict exists $routed [string map {\\ {}} [string range $source 4 end]]]} {
+                set mine 1
+            }
+        }
+        if {!$mine} continue
+        incr markers
+        puts "meco check: $layer ($x1 $y1) ($x2 $y2) $sources"
+        set grow 0.06
+        lappend keep_outs [format "%s %d %d %d %d" $layer [expr {round(($x1 - $grow) * $dbu)}] [expr {round(($y1 - $grow) * $dbu)}] \
+            [expr {round(($x2 + $grow) * $dbu)}] [expr {round(($y2 + $grow) * $dbu)}]]
+    }
+}
+puts "meco check: $checked nets checked, $markers violations that involve them"
+if {$markers} {
+    set out [open $::env(MECO_KEEP_OUTS) a]
+    puts $out [join [lsort -unique $keep_outs] \n]
+    close $out
+    exit 3
+}
+write_db $::env(MECO_FILL_ODB)

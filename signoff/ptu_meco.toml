@@ -1,0 +1,78 @@
+include = "signoff/ptu.limits.toml"
+design = "$meco_tree/design.json"
+patience = 4
+
+[vars]
+meco_tree = "build/meco/tree"
+frozen_start = "build/eco/flow/results/asap7/ptu/base/6_final.odb"
+meco_results = "build/meco/flow/results/asap7/ptu/base"
+
+[files]
+synth = "$meco_results/1_synth.v"
+odb = "$meco_results/6_final.odb"
+gds = "$meco_results/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# METAL-ONLY REVISION OF THE ECO DATABASE
+
+[frozen]
+start = "$frozen_start"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["V7", "M8", "V8", "M9"]    # the supply layers; M1 to M7 and their vias may change
+reason = "revision 3 is made with spare gates already placed, so only the signal layers and their vias change"
+
+[[goal]]
+figure = "meco_cells_changed"    # a metal-only change adds, removes, resizes and moves no cell
+value = "cells_added + cells_removed + cells_resized + cells_moved"
+max = 0
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ptu.sdc", "constraints/ptu_scan.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ptu.sdc", "constraints/ptu_scan.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# RESETS AND SCAN
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "both reset pins are asynchronous and pass through flop chains before they reach any register"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "shift leaves scan_en free, so the synchronizers' first stages take the raw pins through their D inputs as in func"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into eight chains after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from axi_clk to clk; it drives only the SI pin of the next scan flop"
+
+# PORTS THAT THE SPECIFICATION LEAVES UNUSED
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "registers are 32-bit words and the slave ignores address bits 1:0"
