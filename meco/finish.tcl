@@ -25,6 +25,7 @@ while {[gets $file line] >= 0} {
 close $file
 
 set margin [expr {$dbu}]
+set failed [dict create]
 set markers 0
 set keep_outs {}
 set checked 0
@@ -63,6 +64,11 @@ foreach net [$block getNets] {
             }
         }
         if {!$mine} continue
+        foreach source $sources {
+            if {[string match net:* $source] && [dict exists $routed [string map {\\ {}} [string range $source 4 end]]]} {
+                dict set failed [string range $source 4 end] 1
+            }
+        }
         incr markers
         puts "meco check: $layer ($x1 $y1) ($x2 $y2) $sources"
         set grow 0.06
@@ -74,6 +80,11 @@ puts "meco check: $checked nets checked, $markers violations that involve them"
 if {$markers} {
     set out [open $::env(MECO_KEEP_OUTS) a]
     puts $out [join [lsort -unique $keep_outs] \n]
+    close $out
+    set out [open $::env(MECO_FAILED_NETS) w]
+    foreach name [dict keys $failed] {
+        puts $out "route $name"
+    }
     close $out
     exit 3
 }

@@ -53,32 +53,38 @@ $(MECO_STAGES)/edit.def: $(MECO_STAGES)/plan.txt $(PTU_ROOT)/meco/apply.tcl
 	mv $@.new $@
 
 $(MECO_STAGES)/cut.def: $(MECO_STAGES)/edit.def $(PTU_ROOT)/meco/wires.py
-	$(PYTHON_EXE) $(PTU_ROOT)/meco/wires.py cut --def $< --nets $(MECO_STAGES)/nets.txt --lef $(MECO_TECH_LEF) \
-		--patches $(MECO_STAGES)/patches.txt --out $@.new
+	$(PYTHON_EXE) $(PTU_ROOT)/meco/wires.py cut --def $< --nets $(MECO_STAGES)/nets.txt --lef $(MECO_TECH_LEF) --out $@.new
 	mv $@.new $@
 
 # The route session holds every other net as special wiring, and the
 # detailed router does not hold its new wires to every rule against those
-# (corner spacing on M3 in the first trial). finish.tcl checks the rules
-# around the new wires on the layout read back; a violation there becomes
-# a keep-out, and the changed nets are routed again, three times at most.
-# The start database already holds its fill, so the stock fill step is left
-# out and the database read back is the fill stage's result.
+# (corner spacing on M3 in trial meco-1). finish.tcl checks the rules
+# around the new wires on the layout read back. A violation there becomes a
+# keep-out, and the nets that broke a rule are routed again while the
+# others keep their wires, three routes at most. The start database already
+# holds its fill, so the stock fill step is left out and the database read
+# back is the fill stage's result.
 $(MECO_RESULTS)/6_1_fill.odb: $(MECO_STAGES)/cut.def $(addprefix $(PTU_ROOT)/meco/,route.tcl wires.py finish.tcl)
-	rm -f $@ $@.new $(MECO_STAGES)/keep_outs.txt
+	rm -f $@ $@.new $(MECO_STAGES)/keep_outs.txt $(MECO_STAGES)/route_*.txt
 	touch $(MECO_STAGES)/keep_outs.txt
+	cp $< $(MECO_STAGES)/current.def
+	grep '^route ' $(MECO_STAGES)/nets.txt > $(MECO_STAGES)/route_1.txt
 	for attempt in 1 2 3; do \
+	  $(PYTHON_EXE) $(PTU_ROOT)/meco/wires.py patches --def $(MECO_STAGES)/current.def --nets $(MECO_STAGES)/route_$$attempt.txt \
+	    --lef $(MECO_TECH_LEF) --out $(MECO_STAGES)/patches.txt || exit 1; \
 	  $(MECO_ORFS) run RUN_SCRIPT=$(PTU_ROOT)/meco/route.tcl RUN_LOG_NAME_STEM=5_meco_route_$$attempt \
-	    MECO_CUT_DEF=$< MECO_NETS=$(MECO_STAGES)/nets.txt MECO_PATCHES=$(MECO_STAGES)/patches.txt \
-	    MECO_KEEP_OUTS=$(MECO_STAGES)/keep_outs.txt MECO_ROUTED_DEF=$(MECO_STAGES)/routed.def || exit 1; \
-	  $(PYTHON_EXE) $(PTU_ROOT)/meco/wires.py splice --def $< --nets $(MECO_STAGES)/nets.txt \
+	    MECO_CUT_DEF=$(MECO_STAGES)/current.def MECO_NETS=$(MECO_STAGES)/route_$$attempt.txt \
+	    MECO_PATCHES=$(MECO_STAGES)/patches.txt MECO_KEEP_OUTS=$(MECO_STAGES)/keep_outs.txt \
+	    MECO_ROUTED_DEF=$(MECO_STAGES)/routed.def || exit 1; \
+	  $(PYTHON_EXE) $(PTU_ROOT)/meco/wires.py splice --def $(MECO_STAGES)/current.def --nets $(MECO_STAGES)/route_$$attempt.txt \
 	    --lef $(MECO_TECH_LEF) --routed $(MECO_STAGES)/routed.def --out $(MECO_STAGES)/final.def || exit 1; \
-	  before=$$(wc -l < $(MECO_STAGES)/keep_outs.txt); \
 	  $(MECO_ORFS) run RUN_SCRIPT=$(PTU_ROOT)/meco/finish.tcl RUN_LOG_NAME_STEM=5_meco_finish_$$attempt \
 	    MECO_FINAL_DEF=$(MECO_STAGES)/final.def MECO_NETS=$(MECO_STAGES)/nets.txt \
-	    MECO_KEEP_OUTS=$(MECO_STAGES)/keep_outs.txt MECO_FILL_ODB=$@.new; \
+	    MECO_KEEP_OUTS=$(MECO_STAGES)/keep_outs.txt MECO_FAILED_NETS=$(MECO_STAGES)/route_$$((attempt + 1)).txt \
+	    MECO_FILL_ODB=$@.new; \
 	  if [ -f $@.new ]; then mv $@.new $@; echo "meco: route clean in attempt $$attempt"; exit 0; fi; \
-	  if [ $$(wc -l < $(MECO_STAGES)/keep_outs.txt) -le $$before ]; then echo "FAIL: meco finish stopped without a violation list"; exit 1; fi; \
+	  if [ ! -s $(MECO_STAGES)/route_$$((attempt + 1)).txt ]; then echo "FAIL: meco finish stopped without a violation list"; exit 1; fi; \
+	  cp $(MECO_STAGES)/final.def $(MECO_STAGES)/current.def; \
 	done; \
 	echo "FAIL: the changed nets still break a rule after three routes (see $(MECO_STAGES)/keep_outs.txt)"; exit 1
 

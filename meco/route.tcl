@@ -2,8 +2,10 @@ source $::env(SCRIPTS_DIR)/util.tcl
 
 # SCRATCH LAYOUT
 
-# Every net but the changed ones is special wiring here, so the routers
-# take its shapes as fixed and route the changed nets alone.
+# Every net but the ones to route is special wiring here, so the routers
+# take its shapes as fixed and route those nets alone. After the first
+# attempt, only the nets that broke a rule are routed again, and the others
+# keep the wires of the attempt before.
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
     read_lef $lef
@@ -29,6 +31,9 @@ set held 0
 set shapes 0
 foreach net [$block getNets] {
     if {[dict exists $route_names [string map {\\ {}} [$net getName]]]} {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
         lappend nets $net
         continue
     }

@@ -102,18 +102,6 @@ def parse_shape(line, widths):
     sys.exit("wires: cannot read routing line: %s" % line.strip())
 
 
-def segment_box(shape, widths):
-    kind, layer, (x1, y1), (x2, y2), first, second = shape
-    half = widths[layer] // 2
-    if y1 == y2:
-        low, high = sorted([(x1, first), (x2, second)])
-        return (low[0] - low[1], y1 - half, high[0] + high[1], y1 + half)
-    if x1 == x2:
-        low, high = sorted([(y1, first), (y2, second)])
-        return (x1 - half, low[0] - low[1], x1 + half, high[0] + high[1])
-    sys.exit("wires: diagonal segment on %s" % layer)
-
-
 # CUT
 
 def inside(point, box):
@@ -160,12 +148,8 @@ def cut_branches(shapes, freed, kept):
             for layer, point in ends(shape):
                 if any(layer == pin_layer and inside(point, box) for pin_layer, box in kept):
                     continue
-                if shape[0] == "rect":
-                    met = any(alive[other] and touches(shapes[other], layer, point)
-                              for other in range(len(shapes)) if other != index)
-                else:
-                    met = any(alive[other] and touches(shapes[other], layer, point)
-                              for other in range(len(shapes)) if other != index)
+                met = any(alive[other] and touches(shapes[other], layer, point)
+                          for other in range(len(shapes)) if other != index)
                 if not met:
                     alive[index] = False
                     changed = True
@@ -214,62 +198,13 @@ def write_block(head, shapes_text):
     return head + body
 
 
-# HOLD
-
-def box_paths(layer, box):
-    """Special paths that cover a box exactly. A path is as wide as its
-    width on both sides of its centre line, so a box of odd size is made
-    of two paths."""
-    x1, y1, x2, y2 = box
-    flip = x2 - x1 < y2 - y1
-    if flip:
-        x1, y1, x2, y2 = y1, x1, y2, x2
-    pieces = [(y1, y2)] if (y2 - y1) % 2 == 0 else [(y1, y2 - 1), (y2 - 2, y2)]
-    paths = []
-    for low, high in pieces:
-        centre = (low + high) // 2
-        points = ((x1, centre), (x2, centre)) if not flip else ((centre, x1), (centre, x2))
-        paths.append("%s %d ( %d %d ) ( %d %d )" % (layer, high - low, points[0][0], points[0][1], points[1][0], points[1][1]))
-    return paths
-
-
-def special_block(name, head, shapes, widths):
-    """A held net as special wiring: each shape as a path of its own width,
-    which special wiring does not extend past its ends."""
-    pins = " ".join(head)
-    connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", pins)
-    use = re.search(r"\+ USE (\S+)", pins)
-    lines = ["    - %s %s" % (name, " ".join("( %s %s )" % item for item in connections))]
-    paths = []
-    for shape in shapes:
-        if shape[0] == "segment":
-            box = segment_box(shape, widths)
-        elif shape[0] == "rect":
-            box = shape[3]
-        else:
-            paths.append("%s 0 ( %d %d ) %s" % (shape[1], shape[2][0], shape[2][1], shape[3]))
-            continue
-        paths += box_paths(shape[1], box)
-    for index, path in enumerate(paths):
-        lines.append("      %s %s" % ("+ ROUTED" if index == 0 else "NEW", path))
-    if use:
-        lines.append("      + USE %s" % use.group(1))
-    lines[-1] += " ;"
-    return lines
-
-
-def replace_section(tail_and_head, section, count, body):
-    return ["%s %d ;" % (section, count)] + body + ["END %s" % section]
-
-
 def main():
     parser = argparse.ArgumentParser(description="Wire surgery on DEF for a metal-only change.")
-    parser.add_argument("mode", choices=("cut", "hold", "splice"))
+    parser.add_argument("mode", choices=("cut", "patches", "splice"))
     parser.add_argument("--def", dest="def_file", required=True, help="the edited layout")
     parser.add_argument("--nets", required=True, help="nets to route and pins to cut, from apply.tcl")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF and cell LEFs, for via layers and widths")
     parser.add_argument("--routed", help="DEF of the route session (splice)")
-    parser.add_argument("--patches", help="list of the held nets' patches (cut)")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -286,11 +221,13 @@ def main():
 
     head, nets, order, tail = read_def(arguments.def_file)
     VIA_LAYERS.update(via_layers(head, arguments.lef))
+    # Names as the DEF writes them, with escaped brackets
+    written = {name.replace("\\", ""): name for name in order}
     route, freed, kept = set(), {}, {}
     for line in open(arguments.nets):
         words = line.split()
         if words[0] == "route":
-            route.add(words[1])
+            route.add(written.get(words[1].replace("\\", ""), words[1]))
         elif words[0] in ("cut", "pin"):
             box = tuple(int(value) for value in words[3:7])
             (freed if words[0] == "cut" else kept).setdefault(words[1], []).append((words[2], box))
@@ -312,45 +249,24 @@ def main():
         body = [line for name in order for line in nets[name]]
         out = head + ["NETS %d ;" % len(order)] + body + ["END NETS"] + tail
         open(arguments.out, "w").write("\n".join(out))
+        return
+
+    if arguments.mode == "patches":
         # The route session takes each held net's wire into special wiring
         # shape by shape, and the wire's shape iterator leaves the patches
         # out, so they are listed here.
-        if arguments.patches:
-            count = 0
-            with open(arguments.patches, "w") as patches:
-                for name in order:
-                    if name in route:
+        count = 0
+        with open(arguments.out, "w") as patches:
+            for name in order:
+                if name in route:
+                    continue
+                for line in split_block(nets[name])[1]:
+                    if "RECT" not in line:
                         continue
-                    for line in split_block(nets[name])[1]:
-                        if "RECT" not in line:
-                            continue
-                        shape = parse_shape(line, widths)
-                        patches.write("%s %s %d %d %d %d\n" % ((name, shape[1]) + shape[3]))
-                        count += 1
-            print("wires: %d patches of held nets listed" % count)
-        return
-
-    if arguments.mode == "hold":
-        # Every net but those to route becomes special, with its shapes as
-        # special wiring, so that the router keeps them as they are.
-        start = next(index for index, line in enumerate(head) if line.startswith("SPECIALNETS "))
-        end = next(index for index, line in enumerate(head) if line.startswith("END SPECIALNETS"))
-        count = int(head[start].split()[1])
-        special = []
-        regular = []
-        held = 0
-        for name in order:
-            if name in route:
-                regular += nets[name]
-                continue
-            block_head, text = split_block(nets[name])
-            shapes = [parse_shape(line, widths) for line in text]
-            special += special_block(name, block_head, shapes, widths)
-            held += 1
-        print("wires: %d nets held as special wiring, %d to route" % (held, len(route)))
-        out = head[:start] + ["SPECIALNETS %d ;" % (count + held)] + head[start + 1:end] + special + head[end:]
-        out += ["NETS %d ;" % len(route)] + regular + ["END NETS"] + tail
-        open(arguments.out, "w").write("\n".join(out))
+                    shape = parse_shape(line, widths)
+                    patches.write("%s %s %d %d %d %d\n" % ((name, shape[1]) + shape[3]))
+                    count += 1
+        print("wires: %d patches of held nets listed" % count)
         return
 
     # SPLICE
