@@ -203,3 +203,53 @@ Findings against the specification and plan changes of the functional ECO (the a
      - minor
      - Fixed in the RTL patch.
      - Not applicable.
+
+Review of revision 3
+--------------------
+
+Revision 3 (ACK_EXEMPT in rule-entry bit 8, PTU_ID 0x50545503, made as the metal-only level ``ptu_meco``) was reviewed by a reviewer who had only the requirements and the changed sections of the specification, the protocol notes and the plan. The review worked about 25 cases through the Python model, a lane simulation that switched between exempt and held entries every cycle, and the two Murphi models, and found no fault in the logic. Its findings are in the text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The specification said that the counters and the trigger treat an exempt record as they would without the bit. Taken literally, a record with 3 sharers and 2 acks on an exempt entry (port 1) would count a class 2 violation and freeze with 0xC5, where the outcome table, the RTL and the model give no count and no freeze.
+     - medium
+     - The sentence now keeps only the marks and the window insert; the counters and the trigger act on the violations that remain.
+     - ``ack_check`` (exempt grants on every port, then the counters and the status).
+   * - M2
+     - An entry of port N whose own cause is 0xC4 + N gives a ``freeze_cause`` that nothing tells apart from the ack count check, also on an exempt entry that breaks a maximum count. The specification said that TRIGGER_STATUS.CLASS tells them apart and that an exempt record never gets 0xC4 + port.
+     - medium
+     - The specification now says that an entry's cause is passed on unchanged, that 0xC4 + N cannot be told from the ack count check, and that entries must not use 0xC0 to 0xC7.
+     - ``ack_check``: an exempt entry of port N with cause 0xC4 + N and a count above its maximum gives 0xC4 + N and class 2.
+   * - M3
+     - The revisions table said a revision 2 unit flags an exempt entry's grants with 0xC4 + port, which is so only where classes 0 and 1 pass.
+     - low
+     - Worded as in the ack count check.
+     - Not applicable (text).
+   * - M4
+     - The plan listed a bench patch among the revision's patches.
+     - low
+     - The plan names the patches that exist.
+     - Not applicable (text).
+   * - M5
+     - The protocol notes quoted a depth-3 run of the pipeline model that takes 346 s, beyond the five-minute bound of ``make model``, without saying how it was made.
+     - low
+     - The depth-3 run was made again within the bound (``make -f model/murphi/model.mk model MODEL_NAMES=pipeline MODEL_THREADS=4`` on a copy with depth 3: 18,370,790 states in 172 s, every cover point reached), and the notes quote that run and its command.
+     - The depth-3 run itself.
+   * - M6
+     - The patched copy's integration notes do not mention revision 3.
+     - low
+     - The repository's integration notes carry the revision (Metal-only revision); the patched copy is the build's, not a hand-off document.
+     - Not applicable (text).
+   * - M7
+     - "170 spare gates ..., six of them OR2x2" could be read as six clusters.
+     - low
+     - Six OR2x2 gates a port band.
+     - Not applicable (text).

@@ -394,3 +394,41 @@ The route is whole because routes of a few nets among the wires of the others le
      - 18 violations (14 shorts on M5) after 1,672 s
 
 Two partial routes were clean, both on close-4, whose M5 straps were every 10.8 um: the patch without spares (``eco-4b``, 1,024 nets) and the hold buffers of ``hold-1`` (269 nets). None has been clean since the straps went to 5.4 um, and a partial route of the functional ECO has not been tried on such a layout. ``ECO_ROUTE_ALL=0`` and ``REPAIR_ROUTE_ALL=0`` keep the partial routes. The whole routes took 45 and 32 minutes in run ``release-1.1`` (62,060 and 62,159 nets, no violations).
+
+Metal-only revision
+-------------------
+
+``ptu_meco`` is the ECO level with revision 3 of the interface specification: rule-entry bit 8 becomes ACK_EXEMPT, and a checked record whose entry has it set is not held to the ack count check. Every other check of the record (classes 0 to 3), the latency to ``freeze`` and the port budgets are those of ``ptu_eco``. The revision is made on the final ``ptu_eco`` database with spare gates that were placed with the frozen design, so only the signal metal changes.
+
+For the parent the differences are these:
+
+* PTU_ID reads 0x50545503. Software tells the three revisions apart by PTU_ID alone (0x50545501 ``ptu``, 0x50545502 ``ptu_eco``, 0x50545503 ``ptu_meco``): every revision stores bits 10:8 of a rule entry and reads them back as written, so a write and read-back of bit 8 does not show which revision it is. On ``ptu_eco`` an exempt entry's grants are still held to the check, and on ``ptu`` there is no ack count check.
+* No cell is added, removed, resized or moved. The base layers (wells, diffusion, poly, contacts), the placement, the clock tree and the supply layers V7, M8, V8 and M9 are those of ``ptu_eco``. The masks that change are M1 to M7 and the vias V1 to V6. The ``[frozen]`` table of signoff/ptu_meco.toml holds all of this to the ``ptu_eco`` database, and a goal holds the changed cells at 0.
+* The outline, the pins, their order and the supply pins are unchanged. The timing views are written from the revision's database by ``make views`` into build/views/ptu_meco/.
+
+``make meco`` builds the level on the final ``ptu_eco`` database under build/meco/flow (meco/meco_flow.mk):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+     - What it does
+   * - synthesis
+     - 1_synth.v
+     - the revised sources through the frozen flow's synthesis, as the reference of the equivalence check only
+   * - plan
+     - meco/plan.txt
+     - meco/plan.py finds the endpoints whose logic differs between the ECO's and the revised synthesis, picks spare gates that make the layout compute the revised logic, and proves the rewired netlist equal to the revised synthesis at every endpoint that the spares reach (ABC)
+   * - rewiring
+     - meco/edit.odb, meco/edit.def
+     - each taken spare's inputs are lifted from their tie nets and connected, and its output is connected to the loads it takes over. The nets that gained a pin, and the new nets, lose their wires
+   * - route
+     - 6_1_fill.odb
+     - the branch of each tie net that led to a taken input is cut from the DEF and the rest of that net kept. The changed nets alone are routed in a scratch session where every other net is held as special wiring, their wires are spliced into the DEF, the layout is read back, and the rules are checked in a box around each new wire. A violation there becomes a keep-out, and the changed nets are routed again (three routes at most)
+   * - report, GDS
+     - 6_final.odb, 6_final.gds
+     - the frozen flow's final report and GDS, without the fill step, since the start database holds its fill
+   * - timing
+     - meco/timing.txt
+     - the worst setup and hold slack of the endpoints behind each taken spare, on the start database, on the rewired one before its route (placement estimate) and on the final layout, one corner a session

@@ -316,6 +316,8 @@ def main():
                 if len(chosen) == 1:
                     gates = [("OR2x2", {"A": x_net, "B": chosen[0]})]
                 elif len(chosen) == 2:
+                    # One AO21x1 with the old, late signal on B. An AND2x2
+                    # ahead of an OR2x2 came out 9 ps slower (trial meco-3).
                     gates = [("AO21x1", {"B": x_net, "A1": chosen[0], "A2": chosen[1]})]
                 else:
                     cell = "AND%dx1" % len(chosen)
@@ -338,19 +340,26 @@ def main():
         gates, x_net, moved = found
         band = band_of(points[0])
         number = len(patches) + 1
-        taken = []
-        for index, (cell, pins) in enumerate(gates):
-            nets = [net for net in pins.values() if not net.startswith("@")]
-            spare, distance = take_spare(cell, band, [location(net) for net in nets])
-            output = "meco_net_%d" % number if index == len(gates) - 1 else "meco_net_%d_%d" % (number, index)
-            taken.append((spare, cell, {pin: ("meco_net_%d_%s" % (number, net[1:]) if net.startswith("@") else net)
-                                        for pin, net in pins.items()}, output))
-            say("  %s (%s) = %s(%s) -> %s, %.1f um from its signals' mean"
-                % (spare, cell, cell, ", ".join("%s=%s" % item for item in taken[-1][2].items()), output, distance))
         loads = [(name, pin) for name, pin in placed.loads.get(x_net, [])]
         # The endpoint patch moves only the endpoint's own pin
         if not new_leaves:
             loads = [(placed.instance_of[point[0]], point[1]) for point in moved]
+
+        # The last gate drives the loads, so it goes nearest the mean of its
+        # inputs' drivers and its loads. A gate ahead of it goes nearest its
+        # own inputs.
+        taken = []
+        for index, (cell, pins) in enumerate(gates):
+            nets = [net for net in pins.values() if not net.startswith("@")]
+            places = [location(net) for net in nets]
+            if index == len(gates) - 1:
+                places += [layout.centre(name) for name, pin in loads if name in layout.cells]
+            spare, distance = take_spare(cell, band, places)
+            output = "meco_net_%d" % number if index == len(gates) - 1 else "meco_net_%d_%d" % (number, index)
+            taken.append((spare, cell, {pin: ("meco_net_%d_%s" % (number, net[1:]) if net.startswith("@") else net)
+                                        for pin, net in pins.items()}, output))
+            say("  %s (%s) = %s(%s) -> %s, %.1f um from the mean of its pins"
+                % (spare, cell, cell, ", ".join("%s=%s" % item for item in taken[-1][2].items()), output, distance))
         patches.append((taken, x_net, loads))
         say("  takes %d loads of %s, reaches %d endpoints" % (len(loads), x_net, len(moved)))
 
