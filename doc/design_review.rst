@@ -234,10 +234,10 @@ Revision 3 (ACK_EXEMPT in rule-entry bit 8, PTU_ID 0x50545503, made as the metal
      - Worded as in the ack count check.
      - Not applicable (text).
    * - M4
-     - The plan listed a bench patch among the revision's patches.
+     - The plan listed a bench patch among the revision's patches when meco/ held none.
      - low
-     - The plan names the patches that exist.
-     - Not applicable (text).
+     - The bench patch was written after the review (meco/tb.patch: PTU_ID 0x50545503 in the reset runs and a run of its own for the exempt cases), so the plan's list stands.
+     - ``ls meco/*.patch``.
    * - M5
      - The protocol notes quoted a depth-3 run of the pipeline model that takes 346 s, beyond the five-minute bound of ``make model``, without saying how it was made.
      - low

@@ -97,6 +97,22 @@ foreach name [dict keys $routed_nets] {
     }
 }
 set out [open $::env(MECO_NETS) w]
+
+# dont_touch is not carried by DEF, so the start database's marks are
+# listed for finish.tcl, taken spares and their ties included.
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] || [lsearch -exact $taken $inst] >= 0} {
+        puts $out "touch inst [$inst getName]"
+    }
+}
+foreach item $cut_pins {
+    dict set touched_ties [lindex $item 0] 1
+}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch] || [info exists touched_ties] && [dict exists $touched_ties [$net getName]]} {
+        puts $out "touch net [$net getName]"
+    }
+}
 foreach name [dict keys $routed_nets] {
     puts $out "route $name"
 }

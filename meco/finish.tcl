@@ -16,10 +16,17 @@ set dbu [$block getDbUnitsPerMicron]
 # net. A violation that involves a rerouted net becomes a keep-out for the
 # next attempt, and no database is written.
 set routed [dict create]
+set touch_insts {}
+set touch_nets {}
 set file [open $::env(MECO_NETS)]
 while {[gets $file line] >= 0} {
-    if {[lindex [split $line " "] 0] eq "route"} {
-        dict set routed [string map {\\ {}} [lindex [split $line " "] 1]] 1
+    set fields [split $line " "]
+    if {[lindex $fields 0] eq "route"} {
+        dict set routed [string map {\\ {}} [lindex $fields 1]] 1
+    } elseif {[lrange $fields 0 1] eq "touch inst"} {
+        lappend touch_insts [lindex $fields 2]
+    } elseif {[lrange $fields 0 1] eq "touch net"} {
+        lappend touch_nets [lindex $fields 2]
     }
 }
 close $file
@@ -88,4 +95,27 @@ if {$markers} {
     close $out
     exit 3
 }
+# DONT_TOUCH AS IN THE START DATABASE
+
+foreach name $touch_insts {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+        error "meco finish: no cell $name to mark dont_touch"
+    }
+    $inst setDoNotTouch 1
+}
+foreach name $touch_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+        error "meco finish: no net $name to mark dont_touch"
+    }
+    $net setDoNotTouch 1
+}
+puts "meco finish: [llength $touch_insts] cells and [llength $touch_nets] nets marked dont_touch as in the start database"
 write_db $::env(MECO_FILL_ODB)

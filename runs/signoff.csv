@@ -34,3 +34,21 @@ ptu_eco,setup_slack_ns,0.001841
 ptu_eco,synth_cells,53745
 ptu_eco,timed_endpoints,50282
 ptu_eco,wire_length_um,677042
+ptu_meco,bench_freeze_latency_cycles,5
+ptu_meco,bench_lines_per_cycle,0.9602
+ptu_meco,bench_record_bits,61.34
+ptu_meco,bench_records_per_cycle,4
+ptu_meco,cell_area_um2,8585.61
+ptu_meco,core_area_um2,38721.1
+ptu_meco,die_area_um2,40434
+ptu_meco,excepted_endpoints,8
+ptu_meco,exceptions,5
+ptu_meco,hold_slack_ns,0.005563
+ptu_meco,max_delays_ns,0.833
+ptu_meco,meco_cells_changed,0
+ptu_meco,period_ns,0.833
+ptu_meco,power_mw,74.1597
+ptu_meco,setup_slack_ns,0.000533
+ptu_meco,synth_cells,53908
+ptu_meco,timed_endpoints,50282
+ptu_meco,wire_length_um,677434

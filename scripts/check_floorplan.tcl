@@ -268,6 +268,24 @@ proc spare_fault {kind message} {
         fail $message
     }
 }
+# A revision that takes spares names them in its plan (PTU_SPARES_TAKEN):
+# each pin of a taken spare must then be on the net that the plan gives it.
+set taken [dict create]
+if {[info exists ::env(PTU_SPARES_TAKEN)] && $::env(PTU_SPARES_TAKEN) ne ""} {
+    set file [open $::env(PTU_SPARES_TAKEN)]
+    while {[gets $file line] >= 0} {
+        set fields [split $line " "]
+        if {[lindex $fields 0] ne "spare"} continue
+        set pins [dict create [lindex $fields 2] [lindex $fields 3]]
+        foreach assignment [lrange $fields 4 end] {
+            lassign [split $assignment =] pin net
+            dict set pins $pin $net
+        }
+        dict set taken [lindex $fields 1] $pins
+    }
+    close $file
+}
+set taken_count 0
 set spare_masters [dict create]
 set spare_count 0
 set tie_count 0
@@ -296,6 +314,17 @@ foreach inst [$block getInsts] {
     dict lappend spare_masters $port [$master getName]
     if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]]} {
         spare_fault flop "spare $name is a [$master getName]"
+    }
+    if {[dict exists $taken $name]} {
+        incr taken_count
+        dict for {pin wanted} [dict get $taken $name] {
+            set iterm [$inst findITerm $pin]
+            set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+            if {$net eq "NULL" || [string map {\\ {}} [$net getName]] ne [string map {\\ {}} $wanted]} {
+                spare_fault taken "taken spare pin $name/$pin is not on net $wanted"
+            }
+        }
+        continue
     }
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
@@ -345,8 +374,11 @@ for {set port 0} {$port < 4} {incr port} {
 }
 if {$failures == $spare_failures} {
     set types [llength [lsort -unique $mix]]
-    pass [format "spare bank: %d gates of %d types and %d tie cells, %d a port band, inside the rule-lane region, inputs tied, dont_touch" \
-        $spare_count $types $tie_count $spare_per_band]
+    pass [format "spare bank: %d gates of %d types and %d tie cells, %d a port band, inside the rule-lane region, dont_touch, inputs tied but on the %d spares taken as planned" \
+        $spare_count $types $tie_count $spare_per_band $taken_count]
+}
+if {$taken_count != [dict size $taken]} {
+    fail "[dict size $taken] spares in the plan, $taken_count of them found"
 }
 
 # PINS

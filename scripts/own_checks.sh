@@ -26,6 +26,7 @@ case $LEVEL in
         RESULTS=$FLOW/results/asap7/ptu/base
         FINAL_ODB=$RESULTS/6_final.odb
         CONFIG=signoff/ptu_meco.toml
+        SPARES_TAKEN=$FLOW/meco/plan.txt
         ;;
     *)
         echo "FAIL: no level $LEVEL"
@@ -57,7 +58,8 @@ run_check clock_tree make --no-print-directory clock-tree-report FLOW_BUILD="$FL
 
 # FLOORPLAN, PINS AND MACROS ON THE FINAL LAYOUT
 
-run_check floorplan env PTU_ODB="$FINAL_ODB" PTU_FLOW_CONFIG=flow/config.mk openroad -no_splash -exit -threads 1 scripts/check_floorplan.tcl
+run_check floorplan env PTU_ODB="$FINAL_ODB" PTU_FLOW_CONFIG=flow/config.mk PTU_SPARES_TAKEN="${SPARES_TAKEN:-}" \
+    openroad -no_splash -exit -threads 1 scripts/check_floorplan.tcl
 
 # DRIVERS WITHOUT LOAD
 
