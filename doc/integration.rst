@@ -432,3 +432,46 @@ For the parent the differences are these:
    * - timing
      - meco/timing.txt
      - the worst setup and hold slack of the endpoints behind each taken spare, on the start database, on the rewired one before its route (placement estimate) and on the final layout, one corner a session
+
+In run ``release-1.2`` the revision took five spares of the rule-lane banks: one OR2x2 in each port band, which ORs the active-low ack check net of its lane with the macro's bit 8, and one AO21x1 of the port 0 band, which adds to bit 0 of the register read data the term that is 1 while PTU_ID is read (an AND of two existing decode nets). Eleven of their inputs left five tie nets, whose branches to those pins were cut. Sign-off's frozen check counts 21 nets as rerouted: the sixteen that were routed (499.9 um of wire in the first route, and four of them again, 157.2 um, around four keep-outs), and the five tie nets. No cell changed. Worst slack of the endpoints behind each spare, in the level's own timing (meco/timing.tcl):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare (endpoints)
+     - Setup SS, ``ptu_eco``
+     - Setup SS, ``ptu_meco``
+     - Hold FF, ``ptu_eco``
+     - Hold FF, ``ptu_meco``
+   * - AO21x1 spare_port0_131 (PTU_ID bit 0)
+     - +60.2 ps
+     - +4.9 ps
+     - +81.1 ps
+     - +78.1 ps
+   * - OR2x2 spare_port0_111 (lane 0, 9 endpoints)
+     - +106.9 ps
+     - +106.8 ps
+     - +69.6 ps
+     - +69.6 ps
+   * - OR2x2 spare_port1_10 (lane 1, 9 endpoints)
+     - +118.7 ps
+     - +118.7 ps
+     - +80.3 ps
+     - +80.3 ps
+   * - OR2x2 spare_port2_10 (lane 2, 9 endpoints)
+     - +32.7 ps
+     - +32.4 ps
+     - +74.4 ps
+     - +74.4 ps
+   * - OR2x2 spare_port3_10 (lane 3, 9 endpoints)
+     - +21.2 ps
+     - +17.8 ps
+     - +89.8 ps
+     - +89.7 ps
+
+The PTU_ID bit's path gives up about 55 ps, since every spare bank lies west of x = 49 um and its flop at x = 70.7 um (runs/meco.rst). The picture shows the four port bands of run ``release-1.2`` with the taken spares ringed in red and the rerouted nets in green:
+
+.. image:: ../runs/meco_bands.png
+   :width: 640
+
+Because only these nets changed, every other path of the block keeps the parasitics of ``ptu_eco``, but the parent should still time ``ptu_meco`` with its own views.

@@ -421,6 +421,60 @@ One row a run that reached a stage. Timing is func mode at the slow corner (SS, 
      - 0
      - clean
      - 22,630.4 (8,585.6 cells, 58.9%)
+   * - ``release-1.2``, sign-off (``--release``)
+     - 53,863 cells synthesized, 60,781 placed; ``make signoff`` from an empty folder at 12 threads, across 101d662 and fbd80de
+     - GDS
+     - +3.6
+     - 0.0
+     - +20.9 SS, +7.2 FF
+     - 0
+     - clean
+     - 22,606.9 (8,562.1 cells, 58.9%)
+   * - ``release-1.2``, ``ptu_eco`` sign-off (``--release``)
+     - 53,745 cells synthesized, the ECO on the ``release-1.2`` database; 1 pin at 320.2 ps of slew
+     - GDS
+     - +5.5
+     - 0.0
+     - +25.0 SS, +6.0 FF
+     - 0
+     - clean
+     - 22,630.2 (8,585.4 cells, 58.9%)
+   * - ``release-1.2``, ``ptu_meco`` sign-off (``--release``)
+     - the metal-only revision on the ``release-1.2`` ECO database, 5 spares, 21 nets rerouted; the ECO's slew pin at 320.3 ps
+     - GDS
+     - +4.9
+     - 0.0
+     - +25.0 SS, +6.0 FF
+     - 0
+     - clean
+     - 22,630.2 (8,585.4 cells, 58.9%)
+   * - ``meco-1``, ``ptu_meco`` sign-off
+     - 53,908 cells synthesized (reference only), the metal-only revision on the ``release-1.1`` ECO database, 5 spares, 16 nets routed, all again in the second route
+     - GDS
+     - +0.5
+     - 0.0
+     - +18.4 SS, +5.6 FF
+     - 0
+     - clean
+     - 22,630.4 (8,585.6 cells, 58.9%)
+   * - ``meco-2``, ``ptu_meco`` sign-off (``--record``)
+     - as ``meco-1``, the second route on the two nets with violations only
+     - GDS
+     - +0.5
+     - 0.0
+     - +18.4 SS, +5.6 FF
+     - 0
+     - clean
+     - 22,630.4 (8,585.6 cells, 58.9%)
+   * - ``meco-3``
+     - as ``meco-2``, an AND2x2 and an OR2x2 for the PTU_ID bit
+     - GDS, timing stage only
+     - -8.7 (ID path)
+     -
+     -
+     - 0
+     - 
+     - the same cells
 
 Records:
 
@@ -435,4 +489,6 @@ Records:
 * closure.rst: the closure runs ``close-1`` to ``close-5``, what each decided, the sign-off of ``close-4`` and ``close-5``, and the trials on their databases (``grid-1``, ``hold-1``, ``eco-4a``, ``eco-4b``, ``hold-2``, ``leaf-1``, ``last-1``, ``hold-3``).
 * release-1.0.rst: the release run of both levels and its sign-off.
 * release-1.1.rst: the release run of both levels from one ``make signoff``, its sign-off and release runs.
+* meco.rst: the metal-only revision's trials ``meco-1`` to ``meco-3`` on the ``release-1.1`` ECO database, and ``meco-nocut``, which found why the functional ECO's spares left violations at their tie nets.
+* release-1.2.rst: the release run of all three levels, its sign-off and release runs, and the findings on release 1.1.
 * unloaded_drivers.rst: the 686 drivers without load of the ``release-1.1`` layouts by class, and run ``stitch-1``, which found why two placement buffers drive nothing.

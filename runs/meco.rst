@@ -53,7 +53,7 @@ The layout read back passed sign-off's frozen check against the ``ptu_eco`` data
 .. image:: meco_bands.png
    :width: 640
 
-Port bands 0 to 3 of meco-2, left to right: rule macro, cells in grey, free spares in blue, the five taken spares ringed in red, the sixteen rerouted nets in green.
+Port bands 0 to 3 of run ``release-1.2`` (the same five spares as meco-2), left to right: rule macro, cells in grey, free spares in blue, the five taken spares ringed in red, the sixteen rerouted nets in green.
 
 Timing of the changed paths
 ---------------------------
