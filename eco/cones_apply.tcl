@@ -214,8 +214,12 @@ foreach step $plan {
     incr removed
 }
 
+# Nets go in name order. Sorted handles follow their memory addresses, and
+# the order of destruction decides which table slots the new nets take,
+# hence the order in which the router takes the nets.
 set destroyed 0
-foreach net [lsort -unique $emptied] {
+foreach name [lsort -unique [lmap net $emptied {$net getName}]] {
+    set net [$block findNet $name]
     if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
         dict unset touched [$net getName]
         odb::dbNet_destroy $net

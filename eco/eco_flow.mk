@@ -77,8 +77,29 @@ $(ECO_RESULTS)/5_eco_finish.odb: $(ECO_RESULTS)/5_eco_route.odb $(ECO_STAGES)/sw
 # The frozen design's repair steps (flow.mk) on the ECO's route: setup
 # swaps, hold and slew buffers with a new route of the block, and swaps
 # once more.
-$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_eco_finish.odb $(REPAIR_SCRIPTS)
+$(ECO_RESULTS)/5_eco_repair.odb: $(ECO_RESULTS)/5_eco_finish.odb $(REPAIR_SCRIPTS)
 	$(call repair_steps,$(ECO_ORFS),$(ECO_RESULTS),$<,$@)
+
+# SLEW
+
+# The repair's last route can leave pins over its slew target, and its
+# last pass only lists them. Their drivers step to a faster threshold
+# voltage, picked at the slow corner, checked for hold at the fast one in
+# a session of its own, and swapped on the routed database. In release
+# 1.2 one flop output, left at 320.2 ps on a 78 um net, failed sign-off.
+ECO_SLEW_TARGET ?= $(REPAIR_SLEW_TARGET)
+ECO_SLEW = $(ECO_ORFS) run RUN_SCRIPT=$(PTU_ROOT)/eco/slew.tcl ECO_SLEW_INPUT_ODB=$(ECO_RESULTS)/5_eco_repair.odb \
+	ECO_SLEW_TARGET=$(ECO_SLEW_TARGET) REPAIR_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) \
+	REPAIR_HOLD_TARGET_AFTER=$(REPAIR_HOLD_TARGET_AFTER)
+
+$(ECO_STAGES)/slew_picked.txt: $(ECO_RESULTS)/5_eco_repair.odb $(addprefix $(PTU_ROOT)/,eco/slew.tcl flow/extraction.tcl)
+	$(ECO_SLEW) RUN_LOG_NAME_STEM=5_eco_slew_pick CORNERS=slow ECO_SLEW_STEP=pick ECO_SLEW_PICKED=$@
+
+$(ECO_STAGES)/slew_swaps.txt: $(ECO_STAGES)/slew_picked.txt $(PTU_ROOT)/eco/slew.tcl
+	$(ECO_SLEW) RUN_LOG_NAME_STEM=5_eco_slew_hold CORNERS=fast ECO_SLEW_STEP=hold ECO_SLEW_PICKED=$< ECO_SLEW_SWAPS=$@
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_STAGES)/slew_swaps.txt $(PTU_ROOT)/eco/slew.tcl
+	$(ECO_SLEW) RUN_LOG_NAME_STEM=5_eco_slew_apply CORNERS=slow ECO_SLEW_STEP=apply ECO_SLEW_SWAPS=$< ECO_SLEW_OUTPUT_ODB=$@
 	cp $(ECO_START_SDC) $(ECO_RESULTS)/5_route.sdc
 
 # FILL, FINAL REPORT AND GDS
