@@ -206,6 +206,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF and cell LEFs, for via layers and widths")
     parser.add_argument("--routed", help="DEF of the route session (splice)")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--route-out", help="the nets file with the tie nets that must be routed again (cut)")
     arguments = parser.parse_args()
 
     widths = {}
@@ -236,6 +237,9 @@ def main():
             sys.exit("wires: net %s to route is not in the DEF" % name)
 
     if arguments.mode == "cut":
+        if not arguments.route_out:
+            sys.exit("wires: cut needs --route-out")
+        rerouted = []
         for name in sorted(freed):
             if name not in nets:
                 sys.exit("wires: tie net %s is not in the DEF" % name)
@@ -243,12 +247,24 @@ def main():
             shapes = [parse_shape(line, widths) for line in text]
             alive = cut_branches(shapes, freed[name], kept.get(name, []))
             if not connected(shapes, alive, kept.get(name, [])):
-                sys.exit("wires: %s falls apart once its branches to the taken pins are cut" % name)
+                # The whole route passed through a taken pin, so the rest
+                # would be left in pieces. The tie net loses every wire and
+                # is routed with the changed nets.
+                nets[name] = write_block(block_head, [])
+                rerouted.append(name)
+                print("wires: %s falls apart once its branches to the taken pins are cut, and is routed again (%d pins)"
+                      % (name, len(kept.get(name, []))))
+                continue
             nets[name] = write_block(block_head, [line for line, live in zip(text, alive) if live])
             print("wires: %s keeps %d of its %d shapes, %d pins" % (name, sum(alive), len(shapes), len(kept.get(name, []))))
         body = [line for name in order for line in nets[name]]
         out = head + ["NETS %d ;" % len(order)] + body + ["END NETS"] + tail
         open(arguments.out, "w").write("\n".join(out))
+        with open(arguments.route_out, "w") as listing:
+            for line in open(arguments.nets):
+                listing.write(line)
+            for name in rerouted:
+                listing.write("route %s\n" % name.replace("\\", ""))
         return
 
     if arguments.mode == "patches":
