@@ -54,11 +54,11 @@ $(MECO_STAGES)/edit.def: $(MECO_STAGES)/plan.txt $(PTU_ROOT)/meco/apply.tcl
 
 # A tie net whose wire passes through a taken pin would fall apart once
 # that branch is cut. It loses its whole wire instead and joins the nets
-# to route (route_nets.txt), as the start database of run release-1.3
+# to route (nets_to_route.txt), as the start database of run release-1.3
 # required for one tie net.
 $(MECO_STAGES)/cut.def: $(MECO_STAGES)/edit.def $(PTU_ROOT)/meco/wires.py
 	$(PYTHON_EXE) $(PTU_ROOT)/meco/wires.py cut --def $< --nets $(MECO_STAGES)/nets.txt --lef $(MECO_TECH_LEF) \
-		--out $@.new --route-out $(MECO_STAGES)/route_nets.txt
+		--out $@.new --route-out $(MECO_STAGES)/nets_to_route.txt
 	mv $@.new $@
 
 # The route session holds every other net as special wiring, and the
@@ -73,7 +73,7 @@ $(MECO_RESULTS)/6_1_fill.odb: $(MECO_STAGES)/cut.def $(addprefix $(PTU_ROOT)/mec
 	rm -f $@ $@.new $(MECO_STAGES)/keep_outs.txt $(MECO_STAGES)/route_*.txt
 	touch $(MECO_STAGES)/keep_outs.txt
 	cp $< $(MECO_STAGES)/current.def
-	grep '^route ' $(MECO_STAGES)/route_nets.txt > $(MECO_STAGES)/route_1.txt
+	grep '^route ' $(MECO_STAGES)/nets_to_route.txt > $(MECO_STAGES)/route_1.txt
 	for attempt in 1 2 3; do \
 	  $(PYTHON_EXE) $(PTU_ROOT)/meco/wires.py patches --def $(MECO_STAGES)/current.def --nets $(MECO_STAGES)/route_$$attempt.txt \
 	    --lef $(MECO_TECH_LEF) --out $(MECO_STAGES)/patches.txt || exit 1; \
@@ -84,7 +84,7 @@ $(MECO_RESULTS)/6_1_fill.odb: $(MECO_STAGES)/cut.def $(addprefix $(PTU_ROOT)/mec
 	  $(PYTHON_EXE) $(PTU_ROOT)/meco/wires.py splice --def $(MECO_STAGES)/current.def --nets $(MECO_STAGES)/route_$$attempt.txt \
 	    --lef $(MECO_TECH_LEF) --routed $(MECO_STAGES)/routed.def --out $(MECO_STAGES)/final.def || exit 1; \
 	  $(MECO_ORFS) run RUN_SCRIPT=$(PTU_ROOT)/meco/finish.tcl RUN_LOG_NAME_STEM=5_meco_finish_$$attempt \
-	    MECO_FINAL_DEF=$(MECO_STAGES)/final.def MECO_NETS=$(MECO_STAGES)/route_nets.txt \
+	    MECO_FINAL_DEF=$(MECO_STAGES)/final.def MECO_NETS=$(MECO_STAGES)/nets_to_route.txt \
 	    MECO_KEEP_OUTS=$(MECO_STAGES)/keep_outs.txt MECO_FAILED_NETS=$(MECO_STAGES)/route_$$((attempt + 1)).txt \
 	    MECO_FILL_ODB=$@.new; \
 	  if [ -f $@.new ]; then mv $@.new $@; echo "meco: route clean in attempt $$attempt"; exit 0; fi; \
