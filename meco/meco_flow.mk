@@ -56,10 +56,10 @@ $(MECO_STAGES)/edit.def: $(MECO_STAGES)/plan.txt $(PTU_ROOT)/meco/apply.tcl
 # that branch is cut. It loses its whole wire instead and joins the nets
 # to route (nets_to_route.txt), as the start database of run release-1.3
 # required for one tie net.
-$(MECO_STAGES)/cut.def: $(MECO_STAGES)/edit.def $(PTU_ROOT)/meco/wires.py
+$(MECO_STAGES)/cut.def $(MECO_STAGES)/nets_to_route.txt &: $(MECO_STAGES)/edit.def $(PTU_ROOT)/meco/wires.py
 	$(PYTHON_EXE) $(PTU_ROOT)/meco/wires.py cut --def $< --nets $(MECO_STAGES)/nets.txt --lef $(MECO_TECH_LEF) \
-		--out $@.new --route-out $(MECO_STAGES)/nets_to_route.txt
-	mv $@.new $@
+		--out $(MECO_STAGES)/cut.def.new --route-out $(MECO_STAGES)/nets_to_route.txt
+	mv $(MECO_STAGES)/cut.def.new $(MECO_STAGES)/cut.def
 
 # The route session holds every other net as special wiring, and the
 # detailed router does not hold its new wires to every rule against those
@@ -69,7 +69,7 @@ $(MECO_STAGES)/cut.def: $(MECO_STAGES)/edit.def $(PTU_ROOT)/meco/wires.py
 # others keep their wires, three routes at most. The start database already
 # holds its fill, so the stock fill step is left out and the database read
 # back is the fill stage's result.
-$(MECO_RESULTS)/6_1_fill.odb: $(MECO_STAGES)/cut.def $(addprefix $(PTU_ROOT)/meco/,route.tcl wires.py finish.tcl)
+$(MECO_RESULTS)/6_1_fill.odb: $(MECO_STAGES)/cut.def $(MECO_STAGES)/nets_to_route.txt $(addprefix $(PTU_ROOT)/meco/,route.tcl wires.py finish.tcl)
 	rm -f $@ $@.new $(MECO_STAGES)/keep_outs.txt $(MECO_STAGES)/route_*.txt
 	touch $(MECO_STAGES)/keep_outs.txt
 	cp $< $(MECO_STAGES)/current.def
