@@ -31,6 +31,43 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
+# Held nets that an earlier attempt took into the route (see below) are
+# checked as rerouted nets too.
+set added [dict create]
+if {[file exists $::env(MECO_ADDED_NETS)]} {
+    set file [open $::env(MECO_ADDED_NETS)]
+    while {[gets $file line] >= 0} {
+        set name [string map {\\ {}} [lindex [split $line " "] 1]]
+        dict set routed $name 1
+        dict set added $name 1
+    }
+    close $file
+}
+
+# Pin boxes of the rerouted nets, in microns. A keep-out over one of them
+# would stop the router reaching that pin.
+set pin_boxes {}
+foreach net [$block getNets] {
+    if {![dict exists $routed [string map {\\ {}} [$net getName]]]} continue
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend pin_boxes [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+            [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+    }
+}
+
+proc overlaps_pin {box} {
+    global pin_boxes
+    lassign $box x1 y1 x2 y2
+    foreach pin $pin_boxes {
+        lassign $pin px1 py1 px2 py2
+        if {$x1 < $px2 && $px1 < $x2 && $y1 < $py2 && $py1 < $y2} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set margin [expr {$dbu}]
 set failed [dict create]
 set markers 0
@@ -79,14 +116,49 @@ foreach net [$block getNets] {
         incr markers
         puts "meco check: $layer ($x1 $y1) ($x2 $y2) $sources"
         set grow 0.06
-        lappend keep_outs [format "%s %d %d %d %d" $layer [expr {round(($x1 - $grow) * $dbu)}] [expr {round(($y1 - $grow) * $dbu)}] \
-            [expr {round(($x2 + $grow) * $dbu)}] [expr {round(($y2 + $grow) * $dbu)}]]
+        set box [list [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] [expr {$y2 + $grow}]]
+
+        # Where the keep-out would cover a pin of a rerouted net, the held
+        # signal net of the violation is routed again with the others
+        # instead (release-1.3: a tie net's only pin access beside a held
+        # M2 wire).
+        set partners {}
+        foreach source $sources {
+            if {![string match net:* $source]} continue
+            set name [string range $source 4 end]
+            if {[dict exists $routed [string map {\\ {}} $name]]} continue
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+            }
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+                set partners {}
+                break
+            }
+            lappend partners $name
+        }
+        if {[overlaps_pin $box] && [llength $partners]} {
+            foreach name $partners {
+                dict set failed $name 1
+                dict set added [string map {\\ {}} $name] 1
+                puts "meco check: $name joins the route, since a keep-out there would cover a rerouted net's pin"
+            }
+            continue
+        }
+        lappend keep_outs [format "%s %d %d %d %d" $layer {*}[lmap value $box {expr {round($value * $dbu)}}]]
     }
 }
 puts "meco check: $checked nets checked, $markers violations that involve them"
 if {$markers} {
     set out [open $::env(MECO_KEEP_OUTS) a]
-    puts $out [join [lsort -unique $keep_outs] \n]
+    if {[llength $keep_outs]} {
+        puts $out [join [lsort -unique $keep_outs] \n]
+    }
+    close $out
+    set out [open $::env(MECO_ADDED_NETS) w]
+    foreach name [dict keys $added] {
+        puts $out "route $name"
+    }
     close $out
     set out [open $::env(MECO_FAILED_NETS) w]
     foreach name [dict keys $failed] {

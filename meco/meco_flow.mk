@@ -65,12 +65,13 @@ $(MECO_STAGES)/cut.def $(MECO_STAGES)/nets_to_route.txt &: $(MECO_STAGES)/edit.d
 # detailed router does not hold its new wires to every rule against those
 # (corner spacing on M3 in trial meco-1). finish.tcl checks the rules
 # around the new wires on the layout read back. A violation there becomes a
-# keep-out, and the nets that broke a rule are routed again while the
-# others keep their wires, three routes at most. The start database already
+# keep-out, or, where a keep-out would cover a rerouted net's pin, its held
+# signal net joins the route (added_nets.txt). The nets that broke a rule
+# are routed again while the others keep their wires, three routes at most. The start database already
 # holds its fill, so the stock fill step is left out and the database read
 # back is the fill stage's result.
 $(MECO_RESULTS)/6_1_fill.odb: $(MECO_STAGES)/cut.def $(MECO_STAGES)/nets_to_route.txt $(addprefix $(PTU_ROOT)/meco/,route.tcl wires.py finish.tcl)
-	rm -f $@ $@.new $(MECO_STAGES)/keep_outs.txt $(MECO_STAGES)/route_*.txt
+	rm -f $@ $@.new $(MECO_STAGES)/keep_outs.txt $(MECO_STAGES)/added_nets.txt $(MECO_STAGES)/route_*.txt
 	touch $(MECO_STAGES)/keep_outs.txt
 	cp $< $(MECO_STAGES)/current.def
 	grep '^route ' $(MECO_STAGES)/nets_to_route.txt > $(MECO_STAGES)/route_1.txt
@@ -85,7 +86,7 @@ $(MECO_RESULTS)/6_1_fill.odb: $(MECO_STAGES)/cut.def $(MECO_STAGES)/nets_to_rout
 	    --lef $(MECO_TECH_LEF) --routed $(MECO_STAGES)/routed.def --out $(MECO_STAGES)/final.def || exit 1; \
 	  $(MECO_ORFS) run RUN_SCRIPT=$(PTU_ROOT)/meco/finish.tcl RUN_LOG_NAME_STEM=5_meco_finish_$$attempt \
 	    MECO_FINAL_DEF=$(MECO_STAGES)/final.def MECO_NETS=$(MECO_STAGES)/nets_to_route.txt \
-	    MECO_KEEP_OUTS=$(MECO_STAGES)/keep_outs.txt MECO_FAILED_NETS=$(MECO_STAGES)/route_$$((attempt + 1)).txt \
+	    MECO_KEEP_OUTS=$(MECO_STAGES)/keep_outs.txt MECO_ADDED_NETS=$(MECO_STAGES)/added_nets.txt MECO_FAILED_NETS=$(MECO_STAGES)/route_$$((attempt + 1)).txt \
 	    MECO_FILL_ODB=$@.new; \
 	  if [ -f $@.new ]; then mv $@.new $@; echo "meco: route clean in attempt $$attempt"; exit 0; fi; \
 	  if [ ! -s $(MECO_STAGES)/route_$$((attempt + 1)).txt ]; then echo "FAIL: meco finish stopped without a violation list"; exit 1; fi; \
