@@ -8,7 +8,7 @@
    int    max_latency = -1;
  
    task automatic finish_bench();
-@@ -360,13 +361,14 @@
+@@ -368,13 +369,14 @@
        image_valid[line] = 0;
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";

@@ -181,6 +181,7 @@ module ptu_tb;
   logic [3:0]   random_ports = 4'hF;
   logic [3:0]   inject_valid = 0;
   logic [111:0] inject_word [4];
+  bit           inject_sync = 0;
   longint       freeze_rise_cycle = -1;
   logic [7:0]   freeze_rise_cause = 0;
 
@@ -273,6 +274,12 @@ module ptu_tb;
           trc_data[port] = inject_word[port];
         end
       inject_valid = 0;
+      if (inject_sync) begin
+        time_sync = 1;
+        sync_pending = 1;
+        sync_pending_value = sync_register;
+      end
+      inject_sync = 0;
       exp_freeze = held_freeze;
       exp_cause = held_cause;
       freeze_dc = held_freeze_dc;
@@ -335,6 +342,7 @@ module ptu_tb;
 
   `include "ptu_tb_script.svh"
   `include "ptu_tb_reset.svh"
+  `include "ptu_tb_directed.svh"
 
   // WATCHDOG
 
@@ -377,6 +385,10 @@ module ptu_tb;
       default:
         fail({"unknown test ", test_name});
     endcase
+    if (test_name == "registers")
+      check_time_now_hold();
+    if (test_name == "overflow")
+      check_trigger_alone();
     finish_bench();
   end
 

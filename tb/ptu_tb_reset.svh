@@ -538,6 +538,7 @@
     reset_sweep(1);
     for (int delay = 0; delay <= 14; delay = delay + 2)
       pending_trace_read(1, delay);
+    held_reads_across_axi_reset();
     known_state();
     expect_register(16'h001C, 32'h123);
   endtask
