@@ -362,15 +362,18 @@ The level is built by ``make eco`` on the final ``ptu`` database, with a databas
      - 5_eco_route.odb, 5_eco_finish.odb
      - every signal and clock net is routed again from new guides, with a retry on DRT-1231. Cells on the paths to new endpoints, and to any other endpoint that fails after the route, are swapped to SLVT where they fail setup at SS against the routed extraction, and filler is placed
    * - repair
-     - 5_route.odb
+     - 5_eco_repair.odb
      - the frozen flow's repair steps: SLVT swaps, hold, slew and clock buffers with a second route of every net, swaps once more, and a last hold pass that swaps cells to RVT
+   * - slew
+     - 5_route.odb
+     - the driver of each pin still above 290 ps at SS steps to its next faster threshold voltage where setup and hold through it keep their margins, checked for hold at FF in a session of its own (eco/slew.tcl). No wire moves. In run ``release-1.3`` one flop went to SLVT for two pins at 295 ps
    * - fill, report, GDS
      - 6_final.odb, 6_final.gds
      - the frozen flow's last stages
 
-Spare gates are not used by default (``ECO_SPARE_RADIUS``). On the close-4 database the cones took 64 spares in the rule-lane region, and the router left 215 violations around their tie nets (run ``eco-4a``). Without spares the same patch routed clean (run ``eco-4b``). In run ``release-1.1`` the cones took none.
+Spare gates are not used by default (``ECO_SPARE_RADIUS``). On the close-4 database the cones took 64 spares in the rule-lane region, and the router left 215 violations around their tie nets (run ``eco-4a``). Without spares the same patch routed clean (run ``eco-4b``). In runs ``release-1.1`` to ``release-1.3`` the cones took none. The cones stage destroys the nets that the patch empties in name order, so that it writes the same database from the same inputs (three runs at release 1.3).
 
-In run ``release-1.1`` the ECO changed 473 placed instances (312 added, 74 removed, 76 resized and 11 moved), 0.78% of the 61,019 placed instances against the goal of under 3%. Its wiring change is far larger. The route stage and the repair's hold step each route every net of the block again, and sign-off's frozen check counts 40,583 nets as rerouted (``nets_rerouted``) of the 62,159 signal nets that its routing check counts, 65%. Paths that the patch does not touch therefore have new parasitics too, so the parent must time ``ptu_eco`` with its own views and not with those of ``ptu``.
+In run ``release-1.3`` the ECO changed 493 placed instances (330 added, 74 removed, 78 resized and 11 moved), 0.81% of the 61,037 placed instances against the goal of under 3%. Its wiring change is far larger. The route stage and the repair's hold step each route every net of the block again, and sign-off's frozen check counts 40,836 nets as rerouted (``nets_rerouted``) of the 62,177 signal nets that its routing check counts, 66%. Paths that the patch does not touch therefore have new parasitics too, so the parent must time ``ptu_eco`` with its own views and not with those of ``ptu``.
 
 The route is whole because routes of a few nets among the wires of the others left violations that the router did not clear (most of those of ``release-1.0`` in the macros' pin channels), while every whole route of the block in the runs since ``release-1.0`` was clean:
 
@@ -433,7 +436,7 @@ For the parent the differences are these:
      - meco/timing.txt
      - the worst setup and hold slack of the endpoints behind each taken spare, on the start database, on the rewired one before its route (placement estimate) and on the final layout, one corner a session
 
-In run ``release-1.2`` the revision took five spares of the rule-lane banks: one OR2x2 in each port band, which ORs the active-low ack check net of its lane with the macro's bit 8, and one AO21x1 of the port 0 band, which adds to bit 0 of the register read data the term that is 1 while PTU_ID is read (an AND of two existing decode nets). Eleven of their inputs left five tie nets, whose branches to those pins were cut. Sign-off's frozen check counts 21 nets as rerouted: the sixteen that were routed (499.9 um of wire in the first route, and four of them again, 157.2 um, around four keep-outs), and the five tie nets. No cell changed. Worst slack of the endpoints behind each spare, in the level's own timing (meco/timing.tcl):
+In run ``release-1.3`` the revision took five spares of the rule-lane banks: one OR2x2 in each port band, which ORs the active-low ack check net of its lane with the macro's bit 8, and one AO21x1 of the port 0 band, which adds to bit 0 of the register read data the term that is 1 while PTU_ID is read (an AND of two existing decode nets). Eleven of their inputs left five tie nets. Four kept their wires with the branches to those pins cut, and one, whose wire ran through a taken pin, was routed again whole. Sign-off's frozen check counts 25 nets as rerouted: the sixteen changed nets and that tie net (511.2 um of wire in the first route), four held nets that the check after the first and second routes took into the route where a keep-out would have covered a rerouted net's pin, and the four cut tie nets. No cell changed. Worst slack of the endpoints behind each spare, in the level's own timing (meco/timing.tcl):
 
 .. list-table::
    :header-rows: 1
@@ -444,32 +447,32 @@ In run ``release-1.2`` the revision took five spares of the rule-lane banks: one
      - Hold FF, ``ptu_eco``
      - Hold FF, ``ptu_meco``
    * - AO21x1 spare_port0_131 (PTU_ID bit 0)
-     - +60.2 ps
-     - +4.9 ps
-     - +81.1 ps
-     - +78.1 ps
+     - +55.7 ps
+     - **-1.1 ps**
+     - +79.2 ps
+     - +77.7 ps
    * - OR2x2 spare_port0_111 (lane 0, 9 endpoints)
-     - +106.9 ps
-     - +106.8 ps
-     - +69.6 ps
-     - +69.6 ps
+     - +101.2 ps
+     - +101.2 ps
+     - +71.6 ps
+     - +71.6 ps
    * - OR2x2 spare_port1_10 (lane 1, 9 endpoints)
-     - +118.7 ps
-     - +118.7 ps
-     - +80.3 ps
-     - +80.3 ps
+     - +113.8 ps
+     - +113.9 ps
+     - +80.2 ps
+     - +81.0 ps
    * - OR2x2 spare_port2_10 (lane 2, 9 endpoints)
-     - +32.7 ps
-     - +32.4 ps
-     - +74.4 ps
-     - +74.4 ps
+     - +45.2 ps
+     - +44.4 ps
+     - +72.9 ps
+     - +72.9 ps
    * - OR2x2 spare_port3_10 (lane 3, 9 endpoints)
-     - +21.2 ps
-     - +17.8 ps
-     - +89.8 ps
-     - +89.7 ps
+     - +20.2 ps
+     - +19.7 ps
+     - +67.4 ps
+     - +67.3 ps
 
-The PTU_ID bit's path gives up about 55 ps, since every spare bank lies west of x = 49 um and its flop at x = 70.7 um (runs/meco.rst). The picture shows the four port bands of run ``release-1.2`` with the taken spares ringed in red and the rerouted nets in green:
+The PTU_ID bit's path gives up about 57 ps, since every spare bank lies west of x = 49 um and its flop at x = 70.7 um, and on the release 1.3 ECO database that leaves it 1.1 ps short at SS, which sign-off reads too (runs/meco.rst). ``ptu_meco`` is therefore not signed off in release 1.3. The picture shows the four port bands of run ``release-1.3`` with the taken spares ringed in red and the changed nets in green:
 
 .. image:: ../runs/meco_bands.png
    :width: 640

@@ -448,6 +448,33 @@ One row a run that reached a stage. Timing is func mode at the slow corner (SS, 
      - 0
      - clean
      - 22,630.2 (8,585.4 cells, 58.9%)
+   * - ``release-1.3``, sign-off (``--release``)
+     - release 1.2's ``ptu`` stages, found current by make at 56177db
+     - GDS
+     - +3.6
+     - 0.0
+     - +20.9 SS, +7.2 FF
+     - 0
+     - clean
+     - 22,606.9 (8,562.1 cells, 58.9%)
+   * - ``release-1.3``, ``ptu_eco`` sign-off (``--release``)
+     - 53,745 cells synthesized, the ECO rebuilt with the name-ordered cones stage and the slew stage (one flop to SLVT)
+     - GDS
+     - +5.2
+     - 0.0
+     - +19.0 SS, +7.0 FF
+     - 0
+     - clean
+     - 22,631.7 (8,586.9 cells, 58.9%)
+   * - ``release-1.3``, ``ptu_meco`` sign-off (``--release``)
+     - the metal-only revision on the ``release-1.3`` ECO database, 5 spares, 25 nets rerouted; setup on the PTU_ID path 1.1 ps short
+     - GDS
+     - -1.1
+     - -1.1
+     - +19.3 SS, +7.0 FF
+     - 0
+     - clean
+     - 22,631.7 (8,586.9 cells, 58.9%)
    * - ``meco-1``, ``ptu_meco`` sign-off
      - 53,908 cells synthesized (reference only), the metal-only revision on the ``release-1.1`` ECO database, 5 spares, 16 nets routed, all again in the second route
      - GDS
@@ -491,4 +518,5 @@ Records:
 * release-1.1.rst: the release run of both levels from one ``make signoff``, its sign-off and release runs.
 * meco.rst: the metal-only revision's trials ``meco-1`` to ``meco-3`` on the ``release-1.1`` ECO database, and ``meco-nocut``, which found why the functional ECO's spares left violations at their tie nets.
 * release-1.2.rst: the release run of all three levels, its sign-off and release runs, and the findings on release 1.1.
+* release-1.3.rst: the ECO's slew stage and repeatable cones stage, the metal-only flow's two fixes, and the release run of all three levels.
 * unloaded_drivers.rst: the 686 drivers without load of the ``release-1.1`` layouts by class, and run ``stitch-1``, which found why two placement buffers drive nothing.

@@ -53,7 +53,7 @@ The layout read back passed sign-off's frozen check against the ``ptu_eco`` data
 .. image:: meco_bands.png
    :width: 640
 
-Port bands 0 to 3 of run ``release-1.2`` (the same five spares as meco-2), left to right: rule macro, cells in grey, free spares in blue, the five taken spares ringed in red, the sixteen rerouted nets in green.
+Port bands 0 to 3 of run ``release-1.3`` (the same five spares as meco-2), left to right: rule macro, cells in grey, free spares in blue, the five taken spares ringed in red, the sixteen changed nets in green. The picture is drawn by meco/bands.py from the run's final database.
 
 Timing of the changed paths
 ---------------------------
@@ -108,8 +108,59 @@ meco-3 replaced the AO21x1 with an AND2x2 of the two decode nets ahead of an OR2
 
 The placement estimate of the rewired database before its route read -42.9 ps for the ID bit and -7.2 ps for lane 3. It estimates every net of the block, not only the new ones.
 
+Release 1.3
+-----------
+
+The ECO of run ``release-1.3`` is another layout (runs/release-1.3.rst), and the flow took the same five spares on it. Two things differed from the trials.
+
+* The wire of ``spare_tie_port0_22_net`` ran through the three pins of the AO21x1 taken for the PTU_ID bit. With those branches cut, the rest fell apart, and wires.py stopped. The flow now strips such a tie net and routes it with the changed nets (14 pins, 4.8 um).
+* The first route (17 nets, 511.2 um) left 17 violations against held wires in the read-back check. The keep-out for the one beside the tie net's M2 landing covered that pin's only access, and the second route stopped on a short with it (DRT). The flow now lets the held signal net of such a violation join the route instead of the keep-out: ``_41780_``, ``eco_net_120`` and ``_07620_`` after the first route (7 nets, 135.6 um) and ``eco_net_142`` after the second (2 nets, 15.2 um). The third check found none, with one keep-out on M3 in use.
+
+Sign-off's frozen check counts 25 nets as rerouted: the 16 changed nets and the stripped tie net, the four held nets that joined the route, and the four tie nets whose branches were cut. No cell changed. The level's own timing (meco/timing.tcl) of the endpoints behind each spare, ``start`` on the ``ptu_eco`` database and ``final`` on the revision's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare (endpoints)
+     - Setup SS, start
+     - Setup SS, final
+     - Hold FF, start
+     - Hold FF, final
+   * - spare_port0_131 (PTU_ID bit 0)
+     - +55.7 ps
+     - -1.1 ps
+     - +79.2 ps
+     - +77.7 ps
+   * - spare_port0_111 (lane 0, 9)
+     - +101.2 ps
+     - +101.2 ps
+     - +71.6 ps
+     - +71.6 ps
+   * - spare_port1_10 (lane 1, 9)
+     - +113.8 ps
+     - +113.9 ps
+     - +80.2 ps
+     - +81.0 ps
+   * - spare_port2_10 (lane 2, 9)
+     - +45.2 ps
+     - +44.4 ps
+     - +72.9 ps
+     - +72.9 ps
+   * - spare_port3_10 (lane 3, 9)
+     - +20.2 ps
+     - +19.7 ps
+     - +67.4 ps
+     - +67.3 ps
+
+The ID bit's path lost 56.8 ps, as in the trials, but started 4.5 ps lower than on release 1.2's ECO database, and sign-off reads the same -1.1 ps (``u_regs.word[4]`` to ``response_read_data[0]``). Two routes of the two new nets of that path were tried on a copy of the final DEF, outside the flow, each timed on the database read back against the flow's own read-back database (+6.7 ps on that basis, which leaves out the final report's step):
+
+* The global router's capacity on M2 and M3 cut to 5%, so that it would rather take the upper layers: the router kept ``meco_net_1`` on the same layers and moved ``eco_net_0``, and the path read +4.7 ps, 2.0 ps worse.
+* Routing layers M4 to M7 for those nets: the detailed router found no path to the pins (DRT-0255), so this gave no layout.
+
+With the AND2x2 and OR2x2 of meco-3 also worse, the miss is listed in signoff/pending. Any further gain needs a spare nearer the register unit, that is a new placement of the spare banks in the frozen design, or more slack on the ECO's read path.
+
 What was not tried
 ------------------
 
 * A partial route on the database itself (incremental global and detailed route): the help of the sign-off command records that the router then moves neighbours and clock trunks, which the level does not allow.
-* Sign-off's bench on meco-1 ran before the revision's bench patch and is not counted. The level's sign-off is in runs/release-1.2.rst.
+* Sign-off's bench on meco-1 ran before the revision's bench patch and is not counted. The level's sign-offs are in runs/release-1.2.rst and runs/release-1.3.rst.
