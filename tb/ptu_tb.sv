@@ -389,6 +389,10 @@ module ptu_tb;
       check_time_now_hold();
     if (test_name == "overflow")
       check_trigger_alone();
+    if (test_name == "grants")
+      check_window_line_bits();
+    if (test_name == "trigger")
+      check_start_offsets();
     finish_bench();
   end
 

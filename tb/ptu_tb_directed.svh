@@ -140,3 +140,96 @@
     if (outlasted == 0)
       fail("no line read was still waiting when the AXI reset ended");
   endtask
+
+  // START TABLE OFFSETS
+
+  // The store is filled to just short of a lap with random traffic, and every start table entry is
+  // compared with the decoded trace. The fill repeats with new traffic until each entry past 0 has read
+  // back an odd offset, because the scripted traces can leave bit 0 of an entry clear in every run.
+  task automatic check_start_offsets();
+    logic [31:0] pointer;
+    longint first;
+    bit odd_seen [16];
+    bit all_seen;
+    int fills;
+
+    for (int entry = 0; entry < 16; entry++)
+      odd_seen[entry] = 0;
+    all_seen = 0;
+    fills = 0;
+    while (!all_seen && fills < 12) begin
+      known_state();
+      write_register(16'h000C, 3);
+      hold_cycles(12);
+      @(sample_event);
+      first = cycle + 1;
+      random_ports = 4'hF;
+      random_percent = 25 + 5 * (fills % 3);
+      random_long = fills % 2;
+      random_traffic = 1;
+      do
+        read_register(16'h0014, pointer);
+      while (pointer[9:0] < 10'd965);
+      stop_and_decode(first, -1, 0);
+
+      all_seen = 1;
+      for (int entry = 1; entry < 16; entry++) begin
+        if (!start_compared[entry])
+          fail($sformatf("TRACE_START %0d was not compared after a fill to line %0d", entry, pointer[9:0]));
+        else if (start_checked[entry][0])
+          odd_seen[entry] = 1;
+        all_seen = all_seen & odd_seen[entry];
+      end
+      fills = fills + 1;
+    end
+    if (!all_seen)
+      fail($sformatf("%0d fills left a start table entry with no odd offset", fills));
+    known_state();
+  endtask
+
+  // GRANT WINDOW LINE BITS
+
+  // Another engine holds line X in the window. A grant by the port under test of X with bit b flipped is
+  // no conflict, and its grant of X then is one. Each port and each bit of the line address is taken in
+  // turn, from an empty window.
+  task automatic check_window_line_bits();
+    logic [39:0] line;
+    logic [39:0] flipped;
+    longint at;
+    int other;
+
+    known_state();
+    write_register(16'h0028, 8'h81);
+    for (int port = 0; port < 4; port++) begin
+      other = (port + 1 + port / 2) % 4;
+      for (int bit_index = 0; bit_index < 40; bit_index++) begin
+        line = (40'h5A_3C96_0F5A ^ (40'h01_0101_0101 << (port + bit_index % 8))) | (40'd1 << bit_index);
+        flipped = line ^ (40'd1 << bit_index);
+        write_register(16'h0008, 0);
+        write_register(16'h0008, 4'hF);
+        hold_cycles(4);
+        grant(other, line, at);
+        hold_cycles(2);
+        grant(port, flipped, at);
+        hold_cycles(2);
+        grant(port, line, at);
+        trigger_cycle = at;
+        freeze_rise_cycle = at + 5;
+        freeze_rise_cause = 8'hC0 + 8'(port);
+        hold_cycles(8);
+        expect_register(16'h002C, {12'd0, 2'd3, 2'(port), 8'hC0 + 8'(port), 8'd1});
+
+        @(sample_event);
+        held_freeze_dc = 1;
+        held_cause_dc = 1;
+        write_register(16'h002C, 1);
+        hold_cycles(6);
+        @(sample_event);
+        held_freeze = 0;
+        held_cause = 0;
+        held_freeze_dc = 0;
+        held_cause_dc = 0;
+      end
+    end
+    known_state();
+  endtask

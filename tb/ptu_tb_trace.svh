@@ -187,6 +187,8 @@
   bit     trace_dump = 0;
   int     decoded_records = 0;
   int     decoded_bytes = 0;
+  logic [5:0] start_checked [16];     // start table as the last decode read it
+  bit     start_compared [16];        // entries that it compared with the trace
 
   function automatic int first_index(input int engine, input longint from_cycle);
     for (int index = 0; index < log_count[engine]; index++)
@@ -545,6 +547,8 @@
     // start table
     marker_starts = 0;
     for (int entry = 0; entry < 16; entry++) begin
+      start_checked[entry] = start_entry[entry];
+      start_compared[entry] = 0;
       if (!wrapped && 64 * entry >= pointer) begin
         if (start_entry[entry] != 63)
           fail($sformatf("TRACE_START %0d is %0d for an unwritten line", entry, start_entry[entry]));
@@ -552,6 +556,7 @@
         if (int'(start_entry[entry]) != first_head[64 * entry])
           fail($sformatf("TRACE_START %0d is %0d, the first header of line %0d is at %0d", entry,
                          start_entry[entry], 64 * entry, first_head[64 * entry]));
+        start_compared[entry] = 1;
         if (first_is_marker[64 * entry])
           marker_starts = marker_starts + 1;
       end
