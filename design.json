@@ -13,6 +13,7 @@
     "rtl/ptu_rule_lane.v",
     "rtl/ptu_grant_window.v",
     "rtl/ptu_trigger.v",
+    "rtl/ptu_revision_id.v",
     "rtl/ptu_regs.v",
     "rtl/ptu_axi_slave.v",
     "rtl/ptu.v"

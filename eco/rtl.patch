@@ -37,15 +37,15 @@
  
 --- a/rtl/ptu_regs.v
 +++ b/rtl/ptu_regs.v
-@@ -134,7 +134,7 @@
-     always @(*) begin
-         register_named = 1'b1;
-         case (register_number)
--            5'h00: register_value = 32'h50545501;
-+            5'h00: register_value = 32'h50545502;
-             5'h01: register_value = {16'd1024, 10'd0, DEPTH_FIELD};
-             5'h02: register_value = {28'd0, check_enable};
-             5'h03: register_value = {31'd0, trace_enable};
+@@ -123,7 +123,7 @@
+     wire [7:0] revision;
+ 
+     ptu_revision_id #(
+-        .REVISION (8'h01)
++        .REVISION (8'h02)
+     ) u_revision_id (
+         .clk      (clk),
+         .revision (revision)
 --- a/rtl/ptu_trigger.v
 +++ b/rtl/ptu_trigger.v
 @@ -123,7 +123,8 @@

@@ -58,6 +58,8 @@ export DIE_AREA = 0 0 158.976 254.340
 export CORE_AREA = 2.052 2.160 156.924 252.180
 
 export FOOTPRINT_TCL = $(PTU_FLOW_DIR)/pins.tcl
+# The revision ties are made dont_touch before dead-logic removal.
+export PRE_FLOORPLAN_TCL = $(PTU_FLOW_DIR)/revision_ties.tcl
 export POST_FLOORPLAN_TCL = $(PTU_FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PTU_FLOW_DIR)/macros.tcl
 

@@ -74,7 +74,7 @@ flow-content:
 $(FLOW_WORK)/synth.key: $(RTL_FILES) $(PTU_ROOT)/design.json $(SDC_FILES) $(FLOW_SETTINGS) flow-content
 	$(content_key)
 
-$(FLOW_WORK)/floorplan.key: $(FLOW_WORK)/synth.key $(addprefix $(PTU_ROOT)/flow/,pins.tcl scan_swap.tcl macros.tcl pdn.tcl) flow-content
+$(FLOW_WORK)/floorplan.key: $(FLOW_WORK)/synth.key $(addprefix $(PTU_ROOT)/flow/,revision_ties.tcl pins.tcl scan_swap.tcl macros.tcl pdn.tcl) flow-content
 	$(content_key)
 
 $(FLOW_WORK)/place.key: $(FLOW_WORK)/floorplan.key $(addprefix $(PTU_ROOT)/flow/,layer_rc.tcl place_regions.tcl post_global_place.tcl scan_stitch.tcl spare_gates.tcl post_detail_place.tcl) flow-content

@@ -118,6 +118,17 @@ module ptu_regs #(
     assign table_write = access_write;
     assign table_index = word[10:3];
 
+    // REVISION
+
+    wire [7:0] revision;
+
+    ptu_revision_id #(
+        .REVISION (8'h01)
+    ) u_revision_id (
+        .clk      (clk),
+        .revision (revision)
+    );
+
     // REGISTER READ
 
     reg        register_named;
@@ -134,7 +145,7 @@ module ptu_regs #(
     always @(*) begin
         register_named = 1'b1;
         case (register_number)
-            5'h00: register_value = 32'h50545501;
+            5'h00: register_value = {24'h505455, revision};
             5'h01: register_value = {16'd1024, 10'd0, DEPTH_FIELD};
             5'h02: register_value = {28'd0, check_enable};
             5'h03: register_value = {31'd0, trace_enable};
