@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/ptu.toml
 
-.PHONY: all ci cases bench mutants early check-floorplan check-chains clock-tree-report signoff clean
+.PHONY: all ci cases bench mutants early check-floorplan check-chains clock-tree-report signoff release clean
 
 all: place
 
@@ -92,6 +92,21 @@ signoff:
 	else \
 	  echo "FAIL: make meco"; status=1; \
 	fi; \
+	exit $$status
+
+# RELEASE RUNS
+
+# The release bars on each level, one level at a time. In release 1.3 three
+# sign-offs, the own checks and a bench run side by side took more than
+# the machine's 47 GB, and the kernel stopped the ECO level's DRC. Each
+# level has its own output folder, and the target fails if any level fails.
+release:
+	mkdir -p build/release
+	status=0; \
+	for level in ptu ptu_eco ptu_meco; do \
+	  $(SIGNOFF) run signoff/$$level.toml --release --out build/release/$$level > build/release/$$level.log 2>&1 || status=1; \
+	  tail -1 build/release/$$level.log; \
+	done; \
 	exit $$status
 
 clean:

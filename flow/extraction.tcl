@@ -31,29 +31,37 @@ proc extract_routed_parasitics {} {
     read_extracted $spef_file
     file delete $spef_file
 
-    # A driver without parasitics is timed as an ideal wire. On pass-2, 26
-    # remain, and none has a load: the four unread address bits and buffers
-    # that repair left without a load.
+    # A driver without parasitics is timed as an ideal wire. Nets without a
+    # load have no wire to extract: the unused revision ties, the four
+    # unread address bits and buffers that repair left without a load. The
+    # spare gates' outputs are open and have no net, and their tie nets are
+    # routed and annotated like any other.
     sta::redirect_string_begin
     report_parasitic_annotation
     set annotation [sta::redirect_string_end]
     if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
         error "extraction: no annotation summary"
     }
-    # The spare gates' outputs are open, so their nets have no wire.
-    set spare_nets 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match spare_* [$inst getName]]} continue
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                incr spare_nets
+    set loadless 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set loads 0
+        set drivers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            } elseif {[$iterm isOutputSignal]} {
+                incr drivers
             }
+        }
+        if {$drivers > 0 && $loads == 0 && [llength [$net getBTerms]] == 0} {
+            incr loadless
         }
     }
     set nets [llength [get_nets -hierarchical *]]
-    puts "extraction: $unannotated of $nets nets without parasitics, $spare_nets of them at spare gates"
-    if {$unannotated - $spare_nets > 0.01 * $nets} {
-        error "extraction: [expr {$unannotated - $spare_nets}] nets besides the spare gates' have no parasitics"
+    puts "extraction: $unannotated of $nets nets without parasitics, $loadless nets without a load"
+    if {$unannotated - $loadless > 0.01 * $nets} {
+        error "extraction: [expr {$unannotated - $loadless}] nets with a load have no parasitics"
     }
 }
 

@@ -9,6 +9,8 @@ repair_timing_helper -setup
 detailed_placement
 optimize_mirroring
 
+source $::env(PTU_FLOW_DIR)/revision_place.tcl
+
 # SUPPLIES
 
 # Buffers from repair are new instances and have no supply connection yet.

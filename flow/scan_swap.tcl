@@ -33,6 +33,15 @@ foreach inst [$block getInsts] {
     foreach pin {CLK D QN} {
         dict set nets $pin [[$inst findITerm $pin] getNet]
     }
+    # A revision flop's D net is dont_touch, and odb refuses to disconnect
+    # it, so the flag is lifted for the swap and set again.
+    set touch_kept {}
+    dict for {pin net} $nets {
+        if {$net ne "NULL" && [$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            dict set touch_kept $pin $net
+        }
+    }
     set origin [$inst getOrigin]
     set orientation [$inst getOrient]
     set status [$inst getPlacementStatus]
@@ -44,6 +53,9 @@ foreach inst [$block getInsts] {
     $scan_inst setPlacementStatus $status
     dict for {pin net} $nets {
         [$scan_inst findITerm $pin] connect $net
+    }
+    dict for {pin net} $touch_kept {
+        $net setDoNotTouch 1
     }
     [$scan_inst findITerm SE] connect $scan_enable
     [$scan_inst findITerm SI] connect [dict get $nets QN]

@@ -181,3 +181,219 @@ foreach net $tie_nets {
     $net setDoNotTouch 1
 }
 puts "spare gates: $spare_count gates and $tie_count tie cells in the four port bands of the rule-lane region"
+
+# SPARE GRID
+
+# Clusters of spare gates over the rest of the block, so that a metal-only
+# revision finds a gate within 25 um of every placed logic cell. Points go
+# first down the middle of the two trace-store pin channels at 25 um steps,
+# whatever the density there, because the channels hold the line and read
+# registers and are walled in by macros. The rest lie on a 25 um grid over
+# the open standard-cell area outside the rule-lane region, which has its
+# bank, and are moved off any spot above 70% local density.
+set grid_pitch [expr {round(25.0 * $dbu)}]
+set grid_mix {INVx2 BUFx2 NAND2x2 NOR2x2 AND2x2 OR2x2 AO21x2 OA21x2 AOI22x1 XOR2x2}
+set grid_masters {}
+set grid_inputs 0
+foreach cell $grid_mix {
+    set master [$db findMaster ${cell}_ASAP7_75t_L]
+    if {$master eq "NULL"} {
+        error "spare grid: no cell ${cell}_ASAP7_75t_L"
+    }
+    lappend grid_masters $master
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND} && [$mterm getIoType] eq "INPUT"} {
+            incr grid_inputs
+        }
+    }
+}
+set grid_tie_fanout [expr {($grid_inputs + 1) / 2}] ;# two ties a cluster
+
+# Macro keep-outs
+set ::spare_keepouts {}
+set halo [expr {round(2.16 * $dbu)}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend ::spare_keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+proc in_box {x y box} {
+    lassign $box x0 y0 x1 y1
+    expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}
+}
+proc in_keepout {x y} {
+    foreach box $::spare_keepouts {
+        if {[in_box $x $y $box]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Pin channels
+set columns {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![regexp {bank\d_slice(\d)} [$inst getName] -> slice]} continue
+    set box [$inst getBBox]
+    dict lappend columns $slice [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+if {[dict size $columns] != 4} {
+    error "spare grid: found [dict size $columns] trace-store columns, expected 4"
+}
+proc column_extent {boxes} {
+    set x0 [lindex $boxes 0 0]; set y0 [lindex $boxes 0 1]
+    set x1 [lindex $boxes 0 2]; set y1 [lindex $boxes 0 3]
+    foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        set x0 [expr {min($x0, $bx0)}]; set y0 [expr {min($y0, $by0)}]
+        set x1 [expr {max($x1, $bx1)}]; set y1 [expr {max($y1, $by1)}]
+    }
+    list $x0 $y0 $x1 $y1
+}
+set extents [lsort -integer -index 0 [lmap slice [dict keys $columns] {column_extent [dict get $columns $slice]}]]
+set channels {}
+foreach {west east} {0 1 2 3} {
+    lassign [lindex $extents $west] -> west_bottom x0 west_top
+    lassign [lindex $extents $east] x1 east_bottom -> east_top
+    set y0 [expr {min($west_bottom, $east_bottom)}]
+    set y1 [expr {max($west_top, $east_top)}]
+    if {$x1 - $x0 < round(8.0 * $dbu)} {
+        error "spare grid: columns $west and $east leave no pin channel"
+    }
+    lappend channels [list $x0 $y0 $x1 $y1]
+}
+
+set points {}
+foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2}]
+    for {set y [expr {$y1 - $grid_pitch / 2}]} {$y > $y0} {incr y -$grid_pitch} {
+        lappend points [list $x $y channel]
+    }
+}
+
+# Local density on the global placement, in 2 um bins
+set ::spare_bin [expr {round(2.0 * $dbu)}]
+array set ::spare_bin_area {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    set key [expr {[$box xCenter] / $::spare_bin}],[expr {[$box yCenter] / $::spare_bin}]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    if {[info exists ::spare_bin_area($key)]} {
+        set ::spare_bin_area($key) [expr {$::spare_bin_area($key) + $area}]
+    } else {
+        set ::spare_bin_area($key) $area
+    }
+}
+proc local_density {x y} {
+    global spare_bin spare_bin_area
+    set bin $spare_bin
+    set area 0.0
+    set bins 0
+    set column [expr {$x / $bin}]
+    set row [expr {$y / $bin}]
+    for {set i -2} {$i <= 2} {incr i} {
+        for {set j -2} {$j <= 2} {incr j} {
+            set cx [expr {($column + $i) * $bin + $bin / 2}]
+            set cy [expr {($row + $j) * $bin + $bin / 2}]
+            if {[in_keepout $cx $cy]} continue
+            incr bins
+            set key [expr {$column + $i}],[expr {$row + $j}]
+            if {[info exists spare_bin_area($key)]} {
+                set area [expr {$area + $spare_bin_area($key)}]
+            }
+        }
+    }
+    if {$bins == 0} {
+        return 1.0
+    }
+    expr {$area / ($bins * double($bin) * $bin)}
+}
+
+# Open-area grid
+set grid_moved 0
+for {set x [expr {[$core xMin] + $grid_pitch / 2}]} {$x < [$core xMax]} {incr x $grid_pitch} {
+    for {set y [expr {[$core yMin] + $grid_pitch / 2}]} {$y < [$core yMax]} {incr y $grid_pitch} {
+        if {$x < $region_right || [in_keepout $x $y]} continue
+        set in_channel 0
+        foreach channel $channels {
+            if {[in_box $x $y $channel]} {
+                set in_channel 1
+            }
+        }
+        if {$in_channel} continue
+        if {[local_density $x $y] > 0.70} {
+            set best ""
+            set best_density 0.70
+            set step [expr {round(1.0 * $dbu)}]
+            for {set dx -6} {$dx <= 6} {incr dx} {
+                for {set dy -6} {$dy <= 6} {incr dy} {
+                    set px [expr {$x + $dx * $step}]
+                    set py [expr {$y + $dy * $step}]
+                    if {[in_keepout $px $py] || $px < $region_right} continue
+                    set density [local_density $px $py]
+                    if {$density < $best_density} {
+                        set best [list $px $py]
+                        set best_density $density
+                    }
+                }
+            }
+            if {$best ne ""} {
+                lassign $best x_moved y_moved
+                lappend points [list $x_moved $y_moved moved]
+                incr grid_moved
+                continue
+            }
+        }
+        lappend points [list $x $y grid]
+    }
+}
+
+# Clusters
+set grid_count 0
+set grid_tie_count 0
+set core_bottom [$core yMin]
+set cluster 0
+foreach point $points {
+    lassign $point x y
+    set offset 0
+    set tie_load $grid_tie_fanout
+    set tie_index 0
+    set gate_index 0
+    foreach master $grid_masters {
+        set inst [odb::dbInst_create $block $master spare_grid${cluster}_$gate_index]
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} continue
+            if {$tie_load >= $grid_tie_fanout} {
+                set tie [odb::dbInst_create $block $tie_master spare_tie_grid${cluster}_$tie_index]
+                set tie_net [odb::dbNet_create $block spare_tie_grid${cluster}_${tie_index}_net]
+                [$tie findITerm L] connect $tie_net
+                connect_supplies $tie $supply_nets
+                $tie setDoNotTouch 1
+                lappend tie_nets $tie_net
+                place_in_cluster $tie [list $x $y] $offset $core_bottom
+                incr offset [$tie_master getWidth]
+                incr tie_index
+                incr grid_tie_count
+                set tie_load 0
+            }
+            [$inst findITerm [$mterm getName]] connect $tie_net
+            incr tie_load
+        }
+        connect_supplies $inst $supply_nets
+        $inst setDoNotTouch 1
+        place_in_cluster $inst [list $x $y] $offset $core_bottom
+        incr offset [$master getWidth]
+        incr gate_index
+        incr grid_count
+    }
+    incr cluster
+}
+foreach net $tie_nets {
+    $net setDoNotTouch 1
+}
+set channel_count [llength [lsearch -all -index 2 $points channel]]
+puts "spare grid: $cluster clusters ($channel_count in the pin channels, $grid_moved moved off dense spots), $grid_count gates and $grid_tie_count tie cells"
