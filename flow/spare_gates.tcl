@@ -189,8 +189,8 @@ puts "spare gates: $spare_count gates and $tie_count tie cells in the four port 
 # first down the middle of the two trace-store pin channels at 25 um steps,
 # whatever the density there, because the channels hold the line and read
 # registers and are walled in by macros. The rest lie on a 25 um grid over
-# the open standard-cell area outside the rule-lane region, which has its
-# bank, and are moved off any spot above 70% local density.
+# the open standard-cell area, the rule-lane region included, and are moved
+# off any spot above 70% local density.
 set grid_pitch [expr {round(25.0 * $dbu)}]
 set grid_mix {INVx2 BUFx2 NAND2x2 NOR2x2 AND2x2 OR2x2 AO21x2 OA21x2 AOI22x1 XOR2x2}
 set grid_masters {}
@@ -280,7 +280,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || ![$inst isPlaced]} continue
     set box [$inst getBBox]
-    set key [expr {[$box xCenter] / $::spare_bin}],[expr {[$box yCenter] / $::spare_bin}]
+    set key [expr {([$box xMin] + [$box xMax]) / 2 / $::spare_bin}],[expr {([$box yMin] + [$box yMax]) / 2 / $::spare_bin}]
     set area [expr {double([$master getWidth]) * [$master getHeight]}]
     if {[info exists ::spare_bin_area($key)]} {
         set ::spare_bin_area($key) [expr {$::spare_bin_area($key) + $area}]
@@ -317,7 +317,7 @@ proc local_density {x y} {
 set grid_moved 0
 for {set x [expr {[$core xMin] + $grid_pitch / 2}]} {$x < [$core xMax]} {incr x $grid_pitch} {
     for {set y [expr {[$core yMin] + $grid_pitch / 2}]} {$y < [$core yMax]} {incr y $grid_pitch} {
-        if {$x < $region_right || [in_keepout $x $y]} continue
+        if {[in_keepout $x $y]} continue
         set in_channel 0
         foreach channel $channels {
             if {[in_box $x $y $channel]} {
@@ -333,7 +333,7 @@ for {set x [expr {[$core xMin] + $grid_pitch / 2}]} {$x < [$core xMax]} {incr x 
                 for {set dy -6} {$dy <= 6} {incr dy} {
                     set px [expr {$x + $dx * $step}]
                     set py [expr {$y + $dy * $step}]
-                    if {[in_keepout $px $py] || $px < $region_right} continue
+                    if {[in_keepout $px $py]} continue
                     set density [local_density $px $py]
                     if {$density < $best_density} {
                         set best [list $px $py]
