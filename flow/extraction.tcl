@@ -18,6 +18,31 @@ proc read_extracted {spef_file} {
 # more, because a load set after the SDC's first arrival reaches the timer
 # only through a new read. The caller sets SIGNOFF_MODE.
 proc extract_routed_parasitics {} {
+    # Via resistance in ohms a cut, as sign-off sets it before extracting.
+    # The extraction takes it from the database's cut layers, and the
+    # technology LEF gives none. A database read back from DEF holds zero
+    # (the metal-only revision's 6_1_fill.odb read +6.7 ps on the PTU_ID
+    # path against sign-off's -1.1 ps), and a stage database holds these
+    # values only because set_layer_rc -via in layer_rc.tcl stores them.
+    # A stored value other than zero or the kit's stops the run.
+    set cut_ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+    set tech [ord::get_db_tech]
+    set empty {}
+    dict for {name ohms} $cut_ohms {
+        set layer [$tech findLayer $name]
+        if {$layer eq "NULL"} {
+            error "extraction: no cut layer $name"
+        }
+        set stored [$layer getResistance]
+        if {$stored == 0} {
+            lappend empty $name
+        } elseif {abs($stored - $ohms) > 0.001 * $ohms} {
+            error "extraction: the database gives $name [format %.2f $stored] ohm a cut, and the kit $ohms"
+        }
+        $layer setResistance $ohms
+    }
+    puts "extraction: the kit's via resistance set on V1 to V9, [llength $empty] of them stored as zero ([join $empty ,])"
+
     set spef_file $::env(OBJECTS_DIR)/extracted_[pid].spef
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
