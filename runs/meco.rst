@@ -159,6 +159,46 @@ The ID bit's path lost 56.8 ps, as in the trials, but started 4.5 ps lower than 
 
 With the AND2x2 and OR2x2 of meco-3 also worse, the miss is listed in signoff/pending. Any further gain needs a spare nearer the register unit, that is a new placement of the spare banks in the frozen design, or more slack on the ECO's read path.
 
+Via resistance of the read-back database
+----------------------------------------
+
+The PTU_ID path read +6.7 ps at SS on ``6_1_fill.odb`` of run ``release-1.3`` and -1.1 ps on its ``6_final.odb``, with the flow's own extraction. The cause is via resistance. OpenRCX takes the resistance of wires from its rules but that of each via from the database's cut layer, and the technology LEF gives none. ``6_1_fill.odb`` is read back from the spliced DEF with the LEFs alone, so every cut layer holds zero. Every other database of the flow holds 17.2, 11.8, 8.2 and 6.3 ohm a cut, only because ``set_layer_rc -via`` in ``flow/layer_rc.tcl`` also writes its values into the database's technology, and the final report sources that file before it writes ``6_final.odb``. Sign-off sets the kit's values on the database before it extracts. The -1.1 ps is therefore right, and the +6.7 ps leaves out the vias, which carry 40% of the summed resistance of the block's nets.
+
+Run ``meco-vias`` compared copies of the two databases at commit 794959f, one small OpenROAD session at a time, with the flow's extraction and ``meco/timing.tcl`` at one corner a session. A dump of both found the same cells (95,661 fillers among them), special wires, non-default rules and vias, no extraction corner and no stored parasitics. Only the layers' resistance and capacitance differ:
+
+.. code-block:: text
+
+   6_1_fill.odb  layer V1  CUT      R 0.0    M2 ROUTING R 0.0
+   6_final.odb   layer V1  CUT      R 17.2   M2 ROUTING R 0.5598
+   6_1_fill.odb  [INFO RCX-0045] Extract 62182 nets, 475547 rsegs, 475547 caps, 939974 ccs
+   6_final.odb   [INFO RCX-0045] Extract 62182 nets, 667236 rsegs, 667236 caps, 964896 ccs
+   meco timing: readback slow   spare_port0_131        1 endpoints  setup     6.7 ps  hold   181.4 ps
+   meco timing: final    slow   spare_port0_131        1 endpoints  setup    -1.1 ps  hold   179.5 ps
+
+With sign-off's cut values set, ``6_1_fill.odb`` read -1.12 ps, and its SPEF was byte for byte that of ``6_final.odb`` and the release run's sign-off ``SS.spef`` apart from the header. So the read-back lost nothing else (wire widths, non-default rules, via types). With the cut layers set to zero, ``6_final.odb`` read +6.72 ps. Zeroing or tripling the routing layers' stored resistance and capacitance left -1.12 ps, so those values play no part. The net ``meco_net_1`` has 6.62 fF either way, and 1,089 ohm without the vias against 1,684 ohm with them. Over all nets the resistance adds up to 17.4 Mohm against 29.2 Mohm.
+
+``extract_routed_parasitics`` (``flow/extraction.tcl``) now sets the kit's cut resistance itself before it extracts. It serves the setup and hold sessions of the ECO repair (``flow/repair.tcl``, ``eco/route_repair.tcl``), the slew stage (``eco/slew.tcl``), ``meco/timing.tcl`` and the layout checks. A stored value other than zero or the kit's stops the run. A copy of ``6_final.odb`` with 10 ohm on V2 stopped it (``extraction: the database gives V2 10.00 ohm a cut, and the kit 17.2``). Every database that these sessions read in release 1.3 already held the kit's values (a dump of the frozen design's and the ECO's repair inputs and outputs, the slew stage's input and both final databases), so none of their figures moves. ``meco/timing.tcl`` in run ``meco-vias``, before and after the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - PTU_ID bit 0 (spare_port0_131)
+     - Setup SS
+     - Hold FF
+   * - ``6_1_fill.odb``, before
+     - +6.7 ps
+     - +79.6 ps
+   * - ``6_1_fill.odb``, after
+     - -1.1 ps
+     - +77.7 ps
+   * - ``6_final.odb``, before and after
+     - -1.1 ps
+     - +77.7 ps
+
+The other four spares' figures agree in the same way (lane 3: +25.4 ps before and +19.7 ps after on ``6_1_fill.odb``). The two route trials of release 1.3 were timed on the read-back basis, so their +4.7 ps compares with the +6.7 ps there, not with sign-off's -1.1 ps. They were not timed again. The record "Flow timing against sign-off on pass-2" (section Cause) says that the cut resistances come from the technology LEF. That is wrong, since they come from ``set_layer_rc``, and so is the comment to the same effect in ``flow/layer_rc.tcl``. That file is left as it is because it is part of the placement stage's key.
+
+Not checked: no stage or sign-off was run again. The change moves the repair stage's key, so the next ``make signoff`` rebuilds ``ptu`` from its repair on, then the ECO and the revision. Their databases should come out the same, since the values set are those already stored, but this has not been run. ``eco/route_repair.tcl`` still times with both corners loaded, unlike sign-off's one corner a session. It made no swap in release 1.3. The hand-off SPEF (``flow/views_extract.tcl``) still takes the cut values that ``6_final.odb`` holds.
+
 What was not tried
 ------------------
 
