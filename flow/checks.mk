@@ -27,6 +27,15 @@ clock-tree-report:
 	$(ORFS) run RUN_SCRIPT=$(PTU_ROOT)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree_report \
 		FLOW_ODB=$(CHECK_ODB) $(CLOCK_CHECK_ARGS)
 
+# Setup and hold of the register 0 read of PTU_ID bits 7:0 at one corner,
+# on the given parasitics (sign-off's, in the own checks).
+REVISION_CORNER ?= slow
+REVISION_SPEF ?=
+
+revision-read-report:
+	$(ORFS) run RUN_SCRIPT=$(PTU_ROOT)/scripts/revision_read.tcl RUN_LOG_NAME_STEM=revision_read_$(REVISION_CORNER) \
+		FLOW_ODB=$(CHECK_ODB) REVISION_CORNER=$(REVISION_CORNER) REVISION_SPEF=$(REVISION_SPEF)
+
 # SCAN CHAINS OF THE PLACED DESIGN
 
 # The chains are traced in a netlist written from the placed database: eight

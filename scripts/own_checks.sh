@@ -56,6 +56,15 @@ run_check() {
 run_check clock_tree make --no-print-directory clock-tree-report FLOW_BUILD="$FLOW" CHECK_ODB="$PWD/$FINAL_ODB" \
     CLOCK_SPEF="$PWD/$SIGNOFF_OUT/parasitics/SS.spef"
 
+# REGISTER 0 READ OF THE REVISION BITS
+
+for corner in slow fast; do
+    spef=SS
+    [ $corner = fast ] && spef=FF
+    run_check revision_read_$corner make --no-print-directory revision-read-report FLOW_BUILD="$FLOW" \
+        CHECK_ODB="$PWD/$FINAL_ODB" REVISION_CORNER=$corner REVISION_SPEF="$PWD/$SIGNOFF_OUT/parasitics/$spef.spef"
+done
+
 # FLOORPLAN, PINS AND MACROS ON THE FINAL LAYOUT
 
 run_check floorplan env PTU_ODB="$FINAL_ODB" PTU_FLOW_CONFIG=flow/config.mk PTU_SPARES_TAKEN="${SPARES_TAKEN:-}" \
