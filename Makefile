@@ -10,6 +10,7 @@ all: place
 # MODELS AND TEST CASES
 
 -include model/murphi/model.mk
+-include formal/formal.mk
 
 cases:
 	$(PYTHON) model/gen_cases.py
