@@ -520,3 +520,4 @@ Records:
 * release-1.2.rst: the release run of all three levels, its sign-off and release runs, and the findings on release 1.1.
 * release-1.3.rst: the ECO's slew stage and repeatable cones stage, the metal-only flow's two fixes, and the release run of all three levels.
 * unloaded_drivers.rst: the 686 drivers without load of the ``release-1.1`` layouts by class, and run ``stitch-1``, which found why two placement buffers drive nothing.
+* mutants_base.rst: three mutant draws of the base level with the revision field, the proof that answers the one survivor, and the two bench guards seen failing.

@@ -97,5 +97,5 @@ What stays open
 * ``ptu_meco`` is not signed off in release 1.3: setup at SS misses by 1.1 ps on the PTU_ID bit's path through the AO21x1 spare, listed in signoff/pending with the attempts made on it (runs/meco.rst). A spare nearer the register unit needs the spare banks placed again in the frozen design, which a metal-only revision cannot do.
 * A timing probe outside the flow (the flow's extraction, one corner) read +6.7 ps for the path on the database read back from the DEF, before the final report, and -1.1 ps on the final database, as sign-off and meco/timing.tcl do. The two databases hold the same cells and wires. The difference was not examined.
 * Thin margins: ``ptu`` setup +3.6 ps at SS, ``ptu_eco`` +5.2 ps, and hold +7.0 to +7.2 ps at FF.
-* Mutants: a further draw of the revised RTL outside sign-off (``--seed 2``) had left four survivors in logic older than revision 3. Bench cases for three of them (``ptu_packer.v`` line 197, ``ptu_regs.v`` lines 204 and 413) were written after the release commit and catch them in that draw. The fourth (``ptu_regs.v`` line 401) shows only when the AXI reset lasts one ``clk`` cycle, which the specification's clocking and reset lengths do not allow, and it still survives. Those bench changes are not part of release 1.3. The same ``--seed 2`` draw on the base level ``ptu`` with the new cases leaves three survivors: the one of ``ptu_regs.v`` line 401, bit 0 of the packer's first-record offset stuck at 0 where the trace store's start table is written, and bit 5 of lane 1's ``check_line`` register stuck at 0 (``ptu_rule_lane.v`` line 146). Bench cases for those two followed, also after the release commit: the trigger run compares every TRACE_START entry with the first header of its line until entries 1 to 15 have each read back an odd offset, and the grants run flips each of the 40 line-address bits of every port against a held line. The draw then leaves only the survivor of line 401. The trigger run takes about 5 s against 0.5 s before. With these cases, sign-off's bench and gate simulations of ``ptu`` passed on the release layout (gatesim 20 of 20, 691 s); those of the two revisions were not run, and their bench, coverage and mutants passed.
+* Mutants: a further draw of the revised RTL outside sign-off (``--seed 2``) had left four survivors in logic older than revision 3. Bench cases for three of them (``ptu_packer.v`` line 197, ``ptu_regs.v`` lines 204 and 413) were written after the release commit and catch them in that draw. The fourth (``ptu_regs.v`` line 401) shows only when the AXI reset lasts one ``clk`` cycle, which the specification's clocking and reset lengths do not allow, and it still survives. Those bench changes are not part of release 1.3. The same ``--seed 2`` draw on the base level ``ptu`` with the new cases leaves three survivors: the one of ``ptu_regs.v`` line 401, bit 0 of the packer's first-record offset stuck at 0 where the trace store's start table is written, and bit 5 of lane 1's ``check_line`` register stuck at 0 (``ptu_rule_lane.v`` line 146). Bench cases for those two followed, also after the release commit: the trigger run compares every TRACE_START entry with the first header of its line until entries 1 to 15 have each read back an odd offset, and the grants run flips each of the 40 line-address bits of every port against a held line. The draw then leaves only the survivor of line 401. That survivor, at line 412 after the revision field was added, is answered by a proof that it cannot be seen at the register unit's outputs in functional mode (runs/mutants_base.rst). The trigger run takes about 5 s against 0.5 s before. With these cases, sign-off's bench and gate simulations of ``ptu`` passed on the release layout (gatesim 20 of 20, 691 s); those of the two revisions were not run, and their bench, coverage and mutants passed.
 * The release's build reused release 1.2's ``ptu`` stages from a copy of that build folder, as make's content keys allow, and did not rebuild ``ptu`` from synthesis. The metal-only level was built five times in the clone, once in ``make signoff`` and four times by ``make meco``, at the five commits from a781f89 to b39bc77, while the flow's two fixes were made, and the release commit's ``make signoff`` found it current.
