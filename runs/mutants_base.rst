@@ -90,7 +90,7 @@ The second probe also gives the worst case of the ``trigger`` run, which the 12-
 Bench time
 ----------
 
-The bench was not changed. ``signoff run signoff/ptu.toml --only lock,design,bench -j 4`` passed 13 of 13 items, and its ten runs took 17.1 s of simulation together, four at a time (``trigger`` 7.7 s, ``overflow`` 2.8 s, ``workload`` 2.0 s, ``sparse`` 1.6 s, the rest under 1 s each). The same runs took 11.0 s in the ``--seed 2`` draw's bench. The limit is 40 s.
+The bench was not changed. ``signoff run signoff/ptu.toml --only lock,design,bench -j 4`` passed 13 of 13 items, and sign-off's ``rtl_simulation_s`` for its ten runs was 17.1 s (``trigger`` 7.7 s, ``overflow`` 2.8 s, ``workload`` 2.0 s, ``sparse`` 1.6 s, the rest under 1 s each). The benches of the three draws read 12.8, 16.4 and 11.0 s. The limit is 40 s.
 
 Not run
 -------
