@@ -20,13 +20,13 @@ Draws
      - none
      - ``revision[2]`` stuck at 1, caught (``reset_both``)
    * - ``--seed 1``
-     - 28 caught, 2 hung, 2 proved equivalent and 1 set aside, redrawn
+     - 28 caught, 2 hung, 2 proved equivalent and redrawn, and set aside by rule and redrawn 8 times by sign-off's note (mutants.csv lists one)
      - 18 caught, 2 hung
      - none
      - ``revision[4]`` inverted, caught (``reset_both``)
    * - ``--seed 2``
      - 29 caught, 1 hung
-     - 16 caught, 3 hung, 1 proved equivalent, 1 survivor
+     - 16 caught, 3 hung, 1 survivor, 1 proved equivalent and redrawn
      - 94, ``ptu_regs.v`` line 412
      - ``revision[4]`` stuck at 1, caught (``reset_both``)
 
