@@ -1,4 +1,4 @@
-# Draws a placed or routed database as a small PNG: cell density, macros, pins.
+# Draws a placed or routed database as a small PNG: cell density, macros, spare gates, pins.
 # openroad -python -exit scripts/layout_picture.py DATABASE.odb PICTURE.png
 import struct
 import sys
@@ -44,6 +44,21 @@ for instance in block.getInsts():
         middle_y = (top + bottom) // 2
         middle_x = (left + right) // 2
         density[middle_y - middle_y % 4][middle_x - middle_x % 4] += share
+
+# SPARE GATES AND REVISION TIES
+for instance in block.getInsts():
+    name = instance.getName()
+    if name.startswith("spare_"):
+        shade = (230, 140, 20)
+    elif "u_revision_id" in name and ".u_tie_" in name:
+        shade = (20, 160, 60)
+    else:
+        continue
+    left, right, top, bottom = pixels(instance.getBBox())
+    for y in range(max(top - 1, 0), min(bottom + 2, height)):
+        for x in range(max(left - 1, 0), min(right + 2, width)):
+            if colour[y][x] is None:
+                colour[y][x] = shade
 
 # PINS
 for terminal in block.getBTerms():
