@@ -2,6 +2,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(PTU_FLOW_DIR)/reroute.tcl
 source $::env(PTU_ROOT)/eco/sizing.tcl
+source $::env(PTU_ROOT)/eco/revision_field.tcl
 read_db $::env(ECO_START_ODB)
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -196,6 +197,35 @@ foreach step $plan {
     }
 }
 
+# REVISION FIELD
+
+# A revision bit moves its flop's D pin to the other tie of its pair. Both
+# tie nets are dont_touch and stay so, and no cell changes.
+set moved 0
+foreach step $plan {
+    if {[lindex $step 0] ne "move"} continue
+    lassign $step - flop_name pin tie_name tie_pin
+    set iterm [find_iterm [find_inst $flop_name] $pin]
+    set tie_iterm [find_iterm [find_inst $tie_name] $tie_pin]
+    set net [$tie_iterm getNet]
+    if {$net eq "NULL"} {
+        if {![regexp {g_bit\\?\[(\d+)\\?\]\.u_tie_(high|low)$} $tie_name -> bit kind]} {
+            error "cones: $tie_name is not a revision tie"
+        }
+        set net [odb::dbNet_create $block revision_tie_${kind}_$bit]
+        $tie_iterm connect $net
+        $net setDoNotTouch 1
+    }
+    set old [$iterm getNet]
+    touch $old
+    set was_dont_touch [$old isDoNotTouch]
+    $old setDoNotTouch 0
+    $iterm disconnect
+    $old setDoNotTouch $was_dont_touch
+    join_pin $iterm $net
+    incr moved
+}
+
 # DEAD CELLS
 
 set removed 0
@@ -227,6 +257,9 @@ foreach name [lsort -unique [lmap net $emptied {$net getName}]] {
     }
 }
 puts "cones: $cleared fillers cleared, [llength $new_cells] cells added, [llength $spares] spares taken, $rewired endpoints rewired, $removed cells and $destroyed nets removed"
+puts "cones: $moved revision D pins moved to the other tie of their pair"
+
+check_revision_field $block [lindex [lsearch -inline -index 0 $plan revision] 1] cones
 
 global_connect
 

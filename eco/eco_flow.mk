@@ -44,12 +44,19 @@ $(ECO_STAGES)/layout.v: $(ECO_START) $(PTU_ROOT)/eco/cones_dump.tcl
 	ECO_START_ODB=$(abspath $(ECO_START)) ECO_LAYOUT_NETLIST=$@ ECO_LAYOUT_PLACES=$(ECO_STAGES)/layout.txt \
 		$(OPENROAD) -no_splash -exit -threads 1 $(PTU_ROOT)/eco/cones_dump.tcl
 
-$(ECO_STAGES)/plan.txt: $(ECO_STAGES)/layout.v $(ECO_RESULTS)/1_synth.v $(ECO_FROZEN_SYNTH) $(PTU_ROOT)/eco/cones.py
+# The revision field changes as the RTL patch asks (REVISION of ptu_regs.v,
+# old and new), and the rewire of its D nets is proved against the patched
+# synthesis.
+revision_change = $(shell sed -n "s/^[-+] *\.REVISION *(8'h\([0-9a-fA-F]*\)).*/\1/p" $(1) | paste -sd: -)
+ECO_REVISION ?= $(call revision_change,$(PTU_ROOT)/eco/rtl.patch)
+
+$(ECO_STAGES)/plan.txt: $(ECO_STAGES)/layout.v $(ECO_RESULTS)/1_synth.v $(ECO_FROZEN_SYNTH) $(addprefix $(PTU_ROOT)/eco/,cones.py rtl.patch)
 	$(PYTHON_EXE) $(PTU_ROOT)/eco/cones.py --frozen $(ECO_FROZEN_SYNTH) --patched $(ECO_RESULTS)/1_synth.v \
 		--layout $(ECO_STAGES)/layout.v --places $(ECO_STAGES)/layout.txt --liberty $(ECO_LIBERTY) \
-		--repeater $(ECO_BUFFER) --spare-radius $(ECO_SPARE_RADIUS) --plan $@ --report $(ECO_STAGES)/cones.rpt
+		--repeater $(ECO_BUFFER) --spare-radius $(ECO_SPARE_RADIUS) --revision "$(ECO_REVISION)" \
+		--plan $@ --report $(ECO_STAGES)/cones.rpt
 
-$(ECO_RESULTS)/5_eco_cones.odb: $(ECO_STAGES)/plan.txt $(addprefix $(PTU_ROOT)/,eco/cones_apply.tcl eco/sizing.tcl flow/reroute.tcl flow/layer_rc.tcl)
+$(ECO_RESULTS)/5_eco_cones.odb: $(ECO_STAGES)/plan.txt $(addprefix $(PTU_ROOT)/,eco/cones_apply.tcl eco/sizing.tcl eco/revision_field.tcl flow/reroute.tcl flow/layer_rc.tcl)
 	$(ECO_ORFS) run RUN_SCRIPT=$(PTU_ROOT)/eco/cones_apply.tcl RUN_LOG_NAME_STEM=5_eco_cones \
 		ECO_START_ODB=$(abspath $(ECO_START)) ECO_PLAN=$< ECO_NETS=$(ECO_STAGES)/nets.txt ECO_CONES_ODB=$@ \
 		ECO_ISOLATION_BUFFER=$(ECO_BUFFER)
