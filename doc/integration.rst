@@ -357,7 +357,7 @@ The level is built by ``make eco`` on the final ``ptu`` database, with a databas
      - the patched sources (the patches of eco/ on a copy of the frozen tree) through the frozen flow's synthesis
    * - cones
      - 5_eco_cones.odb
-     - the registers whose next-state logic differs between the frozen and the patched synthesis are found, their fan-in cones are copied into the database from the patched synthesis and proved equal to it by ABC, and the new cells are legalized with every other cell locked and sized
+     - the registers whose next-state logic differs between the frozen and the patched synthesis are found, their fan-in cones are copied into the database from the patched synthesis and proved equal to it by ABC, and the new cells are legalized with every other cell locked and sized. The revision ties of PTU_ID are read as inputs named by bit and kind, not as constants, so the revision flops and the read path keep their cells. Each bit that the RTL patch's REVISION changes (bits 0 and 1 for 0x02) has its flop's D pin moved to the other tie of its pair, and ABC proves the eight D pins and the read endpoints behind the flops equal to the patched synthesis. build/eco/flow/eco/cones.rpt lists the moved nets
    * - route
      - 5_eco_route.odb, 5_eco_finish.odb
      - every signal and clock net is routed again from new guides, with a retry on DRT-1231. Cells on the paths to new endpoints, and to any other endpoint that fails after the route, are swapped to SLVT where they fail setup at SS against the routed extraction, and filler is placed
@@ -422,13 +422,13 @@ For the parent the differences are these:
      - the revised sources through the frozen flow's synthesis, as the reference of the equivalence check only
    * - plan
      - meco/plan.txt
-     - meco/plan.py finds the endpoints whose logic differs between the ECO's and the revised synthesis, picks spare gates that make the layout compute the revised logic, and proves the rewired netlist equal to the revised synthesis at every endpoint that the spares reach (ABC)
+     - meco/plan.py finds the endpoints whose logic differs between the ECO's and the revised synthesis, picks spare gates of the rule-lane bank that make the layout compute the revised logic, moves the D pin of each revision bit that changes (bit 0 for 0x03) to the other tie of its pair, and proves the rewired netlist equal to the revised synthesis at every endpoint that the spares or the moves reach and at the register read endpoints (ABC). A spare on the register read path stops the plan
    * - rewiring
      - meco/edit.odb, meco/edit.def
-     - each taken spare's inputs are lifted from their tie nets and connected, and its output is connected to the loads it takes over. The nets that gained a pin, and the new nets, lose their wires
+     - each taken spare's inputs are lifted from their tie nets and connected, and its output is connected to the loads it takes over. A moved revision D pin leaves one tie net of its pair for the other. The nets that gained a pin, and the new nets, lose their wires
    * - route
      - 6_1_fill.odb
-     - the branch of each tie net that led to a taken input is cut from the DEF and the rest of that net kept. The changed nets alone are routed in a scratch session where every other net is held as special wiring, their wires are spliced into the DEF, the layout is read back, and the rules are checked in a box around each new wire. A violation there becomes a keep-out, and the changed nets are routed again (three routes at most)
+     - the branch of each tie net that led to a taken input or to a moved revision D pin is cut from the DEF and the rest of that net kept. The changed nets alone are routed in a scratch session where every other net is held as special wiring, their wires are spliced into the DEF, the layout is read back, and the rules are checked in a box around each new wire. A violation there becomes a keep-out, and the changed nets are routed again (three routes at most)
    * - report, GDS
      - 6_final.odb, 6_final.gds
      - the frozen flow's final report and GDS, without the fill step, since the start database holds its fill

@@ -1,3 +1,4 @@
+source $::env(PTU_ROOT)/eco/revision_field.tcl
 read_db $::env(MECO_START_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -27,6 +28,8 @@ proc find_inst {name} {
 set routed_nets [dict create]
 set cut_pins {}
 set taken {}
+set moved 0
+set revision ""
 set file [open $::env(MECO_PLAN)]
 while {[gets $file line] >= 0} {
     set fields [split $line " "]
@@ -75,6 +78,51 @@ while {[gets $file line] >= 0} {
             $iterm connect [find_net $signal]
             dict set routed_nets [$old getName] 1
         }
+        revision {
+            set revision [lindex $fields 1]
+        }
+        move {
+            # A revision flop's D pin leaves the tie of its pair that drives
+            # it for the other one. The old tie net's branch to the pin is
+            # cut like a spare tie's, and the new tie net is routed.
+            lassign $fields - flop_name pin tie_name tie_pin
+            set flop [find_inst $flop_name]
+            set tie [find_inst $tie_name]
+            if {![regexp {u_revision_id\.revision\\?\[(\d+)\\?\]} [$flop getName] -> bit]
+                    || ![regexp {u_revision_id\.g_bit\\?\[(\d+)\\?\]\.u_tie_(high|low)$} [$tie getName] -> tie_bit kind]
+                    || $bit != $tie_bit} {
+                error "meco: $flop_name/$pin cannot move to $tie_name"
+            }
+            set iterm [$flop findITerm $pin]
+            set old [$iterm getNet]
+            set other [expr {$kind eq "high" ? "low" : "high"}]
+            set old_driver NULL
+            if {$old ne "NULL"} {
+                foreach item [$old getITerms] {
+                    if {[$item isOutputSignal]} {
+                        set old_driver [$item getInst]
+                    }
+                }
+            }
+            if {$old_driver eq "NULL" || ![string match *u_tie_$other [$old_driver getName]]} {
+                error "meco: $flop_name/$pin is not on the $other tie of bit $bit"
+            }
+            set tie_iterm [$tie findITerm $tie_pin]
+            set net [$tie_iterm getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block revision_tie_${kind}_$bit]
+                $tie_iterm connect $net
+            }
+            $old setDoNotTouch 0
+            $iterm disconnect
+            $old setDoNotTouch 1
+            lappend cut_pins [list [$old getName] $iterm]
+            $net setDoNotTouch 0
+            $iterm connect $net
+            $net setDoNotTouch 1
+            dict set routed_nets [$net getName] 1
+            incr moved
+        }
         endpoint {}
         default {
             error "meco: cannot read plan line: $line"
@@ -82,7 +130,8 @@ while {[gets $file line] >= 0} {
     }
 }
 close $file
-puts "meco: [llength $taken] spares taken, [llength $cut_pins] inputs taken off their ties, [dict size $routed_nets] nets to route"
+puts "meco: [llength $taken] spares taken, $moved revision D pins moved, [llength $cut_pins] inputs taken off their ties, [dict size $routed_nets] nets to route"
+check_revision_field $block $revision meco
 
 # The nets to route lose their wires here. A tie net keeps its wire, and
 # the cut list gives the pin shapes whose branch is removed from it.
@@ -116,28 +165,64 @@ foreach net [$block getNets] {
 foreach name [dict keys $routed_nets] {
     puts $out "route $name"
 }
-# ASAP7 cell pins lie on M1 alone, so a pin's bounding box is its shape.
-foreach item $cut_pins {
-    lassign $item tie iterm
-    set layers {}
+# Pin shapes by metal layer, one box a layer. ASAP7 gate pins lie on M1
+# alone, and the scan flop's D pin has an M2 bar over its M1 shape, where
+# the router may land instead.
+proc pin_boxes {iterm} {
+    set transform [[$iterm getInst] getTransform]
+    lassign [$transform getOffset] dx dy
+    set orient [$transform getOrient]
+    set boxes [dict create]
     foreach mpin [[$iterm getMTerm] getMPins] {
         foreach box [$mpin getGeometry] {
-            if {[$box getTechLayer] ne "NULL"} {
-                lappend layers [[$box getTechLayer] getName]
+            set layer [$box getTechLayer]
+            if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+            switch $orient {
+                R0 {set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]}
+                MX {set corners [list [$box xMin] [expr {-[$box yMax]}] [$box xMax] [expr {-[$box yMin]}]]}
+                MY {set corners [list [expr {-[$box xMax]}] [$box yMin] [expr {-[$box xMin]}] [$box yMax]]}
+                R180 {set corners [list [expr {-[$box xMax]}] [expr {-[$box yMax]}] [expr {-[$box xMin]}] [expr {-[$box yMin]}]]}
+                default {error "meco: [[$iterm getInst] getName] has orientation $orient"}
             }
+            lassign $corners x1 y1 x2 y2
+            set corners [list [expr {$x1 + $dx}] [expr {$y1 + $dy}] [expr {$x2 + $dx}] [expr {$y2 + $dy}]]
+            set name [$layer getName]
+            if {[dict exists $boxes $name]} {
+                lassign [dict get $boxes $name] a1 b1 a2 b2
+                lassign $corners x1 y1 x2 y2
+                set corners [list [expr {min($a1, $x1)}] [expr {min($b1, $y1)}] [expr {max($a2, $x2)}] [expr {max($b2, $y2)}]]
+            }
+            dict set boxes $name $corners
         }
     }
-    if {[lsort -unique $layers] ne "M1"} {
-        error "meco: pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has shapes on [lsort -unique $layers]"
+    set bbox [$iterm getBBox]
+    set all {}
+    dict for {name corners} $boxes {
+        lassign $corners x1 y1 x2 y2
+        if {$all eq ""} {
+            set all $corners
+        }
+        lassign $all a1 b1 a2 b2
+        set all [list [expr {min($a1, $x1)}] [expr {min($b1, $y1)}] [expr {max($a2, $x2)}] [expr {max($b2, $y2)}]]
     }
-    set box [$iterm getBBox]
-    puts $out "cut $tie M1 [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    if {$all ne [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]} {
+        error "meco: shapes of [[$iterm getInst] getName]/[[$iterm getMTerm] getName] do not fill its box"
+    }
+    return $boxes
+}
+
+foreach item $cut_pins {
+    lassign $item tie iterm
+    dict for {layer corners} [pin_boxes $iterm] {
+        puts $out "cut $tie $layer [join $corners { }]"
+    }
 }
 set cut_nets [lsort -unique [lmap item $cut_pins {lindex $item 0}]]
 foreach name $cut_nets {
     foreach iterm [[find_net $name] getITerms] {
-        set box [$iterm getBBox]
-        puts $out "pin $name M1 [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+        dict for {layer corners} [pin_boxes $iterm] {
+            puts $out "pin $name $layer [join $corners { }]"
+        }
     }
 }
 foreach inst $taken {

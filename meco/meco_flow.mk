@@ -33,21 +33,27 @@ $(MECO_STAGES)/layout.v: $(MECO_START) $(PTU_ROOT)/eco/cones_dump.tcl
 	ECO_START_ODB=$(abspath $(MECO_START)) ECO_LAYOUT_NETLIST=$@ ECO_LAYOUT_PLACES=$(MECO_STAGES)/layout.txt \
 		$(OPENROAD) -no_splash -exit -threads 1 $(PTU_ROOT)/eco/cones_dump.tcl
 
-$(MECO_STAGES)/plan.txt: $(MECO_STAGES)/layout.v $(MECO_RESULTS)/1_synth.v $(MECO_START_SYNTH) $(addprefix $(PTU_ROOT)/,meco/plan.py eco/cones.py)
+# The revision bits that change are those of the REVISION hunk of the
+# revision's RTL patch. plan.py moves their flops' D nets to the other tie
+# of each pair and proves them with the rest.
+MECO_REVISION ?= $(call revision_change,$(PTU_ROOT)/meco/rtl.patch)
+
+$(MECO_STAGES)/plan.txt: $(MECO_STAGES)/layout.v $(MECO_RESULTS)/1_synth.v $(MECO_START_SYNTH) $(addprefix $(PTU_ROOT)/,meco/plan.py meco/rtl.patch eco/cones.py)
 	$(PYTHON_EXE) $(PTU_ROOT)/meco/plan.py --frozen $(MECO_START_SYNTH) --patched $(MECO_RESULTS)/1_synth.v \
 		--layout $(MECO_STAGES)/layout.v --places $(MECO_STAGES)/layout.txt --liberty $(ECO_LIBERTY) \
-		--plan $@.new --report $(MECO_STAGES)/plan.rpt
+		--revision "$(MECO_REVISION)" --plan $@.new --report $(MECO_STAGES)/plan.rpt
 	mv $@.new $@
 
 # REWIRING AND ROUTE
 
-# The spares' pins are rewired in the database, and the nets that changed
-# lose their wires. The branches of the tie nets that led to the taken
-# inputs are cut from the DEF, every other net is held as it is, and the
-# changed nets alone are routed in a scratch session. Their wires are then
-# spliced into the DEF, which is read back as the new database.
-$(MECO_STAGES)/edit.def: $(MECO_STAGES)/plan.txt $(PTU_ROOT)/meco/apply.tcl
-	MECO_START_ODB=$(abspath $(MECO_START)) MECO_PLAN=$< MECO_NETS=$(MECO_STAGES)/nets.txt \
+# The spares' pins and the moved revision D pins are rewired in the
+# database, and the nets that changed lose their wires. The branches of the
+# tie nets that led to the taken inputs or to a moved D pin are cut from
+# the DEF, every other net is held as it is, and the changed nets alone are
+# routed in a scratch session. Their wires are then spliced into the DEF,
+# which is read back as the new database.
+$(MECO_STAGES)/edit.def: $(MECO_STAGES)/plan.txt $(addprefix $(PTU_ROOT)/,meco/apply.tcl eco/revision_field.tcl)
+	PTU_ROOT=$(PTU_ROOT) MECO_START_ODB=$(abspath $(MECO_START)) MECO_PLAN=$< MECO_NETS=$(MECO_STAGES)/nets.txt \
 		MECO_EDIT_ODB=$(MECO_STAGES)/edit.odb MECO_EDIT_DEF=$@.new \
 		$(OPENROAD) -no_splash -exit -threads 1 $(PTU_ROOT)/meco/apply.tcl
 	mv $@.new $@

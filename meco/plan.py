@@ -12,6 +12,7 @@ cones = {"__name__": "cones"}
 exec(compile(re.sub(r"\nmain\(\)\s*$", "\n", open(CONES).read()), CONES, "exec"), cones)
 Graph, Layout, Netlist, Stimulus = cones["Graph"], cones["Layout"], cones["Netlist"], cones["Stimulus"]
 differing, prove, read_functions = cones["differing"], cones["prove"], cones["read_functions"]
+revision_rewire, revision_values = cones["revision_rewire"], cones["revision_values"]
 
 
 # STIMULUS
@@ -130,7 +131,9 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--vectors", type=int, default=8192)
     parser.add_argument("--radius", type=float, default=80.0, help="um around an endpoint searched for existing signals")
+    parser.add_argument("--revision", required=True, help="PTU_ID revision of the start and the revised RTL, OLD:NEW in hex")
     arguments = parser.parse_args()
+    revision = revision_values(arguments.revision)
 
     layout = Layout(arguments.places)
     functions = read_functions(arguments.liberty)
@@ -162,7 +165,15 @@ def main():
     rest = sorted(set(patched_points) - set(simulated))
     changed = sorted(simulated + differing((frozen, frozen_points), (patched, patched_points), rest, work))
     say("%d endpoints, %d with changed logic" % (len(patched_points), len(changed)))
-    if not changed:
+
+    # REVISION FIELD
+
+    # A revision bit moves its flop's D net to the other tie of its pair. No
+    # spare takes part, and the read path behind the flops stays as it is.
+    moves, revision_points, read_all, read_points = revision_rewire(
+        frozen, patched, placed, layout, functions, stimulus, revision, changed, work, say)
+    changed = [point for point in changed if point not in revision_points]
+    if not changed and not moves:
         fail("no endpoint changed")
     placed_points = placed.endpoints()
     for point in changed:
@@ -191,9 +202,13 @@ def main():
         new_leaves = cone(patched, patched_points[point])[1] - cone(placed, placed_points[point])[1]
         groups.setdefault(tuple(sorted(new_leaves)), []).append(point)
 
+    # Spares come from the rule-lane bank alone, as in release 1.3. The
+    # grid clusters (spare_grid*) are left to later revisions, and the
+    # nearest one of each taken master is only reported.
     patches = []
     free = {name for name, (cell, status, touch, box) in layout.cells.items()
             if name.startswith("spare_port") and not name.startswith("spare_tie")}
+    grid = [name for name in layout.cells if name.startswith("spare_grid")]
     for name in free:
         cell, pins = placed.netlist.instances[name]
         master = layout.masters[cell]
@@ -229,6 +244,10 @@ def main():
         if best is None:
             fail("no free %s spare in band %s" % (cell, band))
         free.discard(best[1])
+        nearest = min(((abs(layout.centre(name)[0] - centre[0]) + abs(layout.centre(name)[1] - centre[1]), name)
+                       for name in grid if layout.cells[name][0].startswith(cell + "_ASAP7")), default=None)
+        if nearest:
+            say("  nearest grid %s, not taken: %s, %.1f um" % (cell, nearest[1], nearest[0] / units))
         return best[1], best[0] / units
 
     def band_of(point):
@@ -338,6 +357,9 @@ def main():
             fail("no patch found for the group of %s/%s" % points[0])
 
         gates, x_net, moved = found
+        on_read = sorted(set(fanout.get(x_net, [])) & read_all)
+        if on_read:
+            fail("the patch of %s/%s would put a spare on the register read path at %s/%s" % (points[0] + on_read[0]))
         band = band_of(points[0])
         number = len(patches) + 1
         loads = [(name, pin) for name, pin in placed.loads.get(x_net, [])]
@@ -385,6 +407,13 @@ def main():
             load_pins[pin] = taken[-1][3]
             instances[name] = (cell_name, load_pins)
         touched |= set(fanout.get(x_net, []))
+    for bit, flop, pin, tie, tie_pin, before, net, created in moves:
+        for name, name_pin in ((flop, pin), (tie, tie_pin)):
+            cell_name, pins = instances[name]
+            pins = dict(pins)
+            pins[name_pin] = net
+            instances[name] = (cell_name, pins)
+    touched |= set(revision_points) | set(read_points)
     placed.netlist.instances = instances
     realized = Graph(placed.netlist, layout.masters, functions, stimulus, "realized")
     realized_points = realized.endpoints()
@@ -398,6 +427,9 @@ def main():
     say("proved: %d endpoints reached by the patch equal the revised synthesis (ABC cec)" % len(proved))
 
     with open(arguments.plan, "w") as plan:
+        plan.write("revision %02X\n" % revision[1])
+        for bit, flop, pin, tie, tie_pin, before, net, created in moves:
+            plan.write("move %s %s %s %s\n" % (layout.raw[flop], pin, layout.raw[tie], tie_pin))
         count = 0
         for taken, x_net, loads in patches:
             for spare, cell, pins, output in taken:
@@ -411,7 +443,7 @@ def main():
                 if point in changed:
                     name = placed.instance_of[point[0]]
                     plan.write("endpoint %s %s %s\n" % (layout.raw[taken[-1][0]], layout.raw.get(name, name), point[1]))
-    say("%d spares taken" % count)
+    say("%d spares taken, revision D nets moved: %d" % (count, len(moves)))
 
 
 if __name__ == "__main__":
