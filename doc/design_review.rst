@@ -253,3 +253,43 @@ Revision 3 (ACK_EXEMPT in rule-entry bit 8, PTU_ID 0x50545503, made as the metal
      - low
      - Six OR2x2 gates a port band.
      - Not applicable (text).
+
+Base revision B
+---------------
+
+Base revision B gives the frozen design a revision field that a metal-only revision can change and spare gates within reach of every unit (plan, Revision ID and Spare grid). The change was reviewed before design work, against the requirements, the plan and the run record of the metal-only revision of release 1.3, with cases worked through the revision ID cells and the spare grid. Each finding was fixed in the plan. The three levels are built on the new base for the first time in release 2.0, so no covering run has been made yet, and each row says which run will cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The ECO changes the revision from 0x01 to 0x02. Its cone rebuild reads every tie output as a constant, finds bits 1:0 of the read path changed, builds those cones again with ties of its own and deletes the old revision logic, so that the tie pair of bit 0 no longer feeds anything. The metal-only revision's move of bit 0 to its other tie then changes no endpoint, and PTU_ID still reads 0x50545502.
+     - serious
+     - The cone rebuild and the metal-only plan read each revision tie as a leaf named by its bit, not as a constant. A rewire step moves the D net of every bit whose tie differs between the two syntheses, and the rewired netlist is proved against the patched synthesis.
+     - Open, planned for release 2.0: the ECO and metal-only runs, in which the revision ties and flops must be the same instances as in ``ptu`` and only the D nets of bits 0 and 1 (``ptu_eco``) and of bit 0 (``ptu_meco``) may move. The bench on RTL and on each level's final netlist must read 0x50545502 and 0x50545503.
+   * - B2
+     - The timer propagates a tie's constant, so a bit read straight from a TIELO has no timed read path. Bit 0 would be untimed in ``ptu_eco``, whose route and repair touch most of the block, and timed for the first time in ``ptu_meco``, where no cell can change.
+     - serious
+     - Each revision bit is registered by a scan flop whose D is on its tie, so that the register 0 read of every bit is a timed path in every level.
+     - Open, planned for release 2.0: sign-off timing of the register 0 read of bits 7:0, from each revision flop to ``response_read_data``, at each level, listed in the run record.
+   * - B3
+     - The unused tie of each pair has an open output. Synthesis's clean-up and the floorplan stage's dead-logic removal delete it before the dont_touch that the flow sets after global placement, so no bit keeps a second tie to move to.
+     - serious
+     - The ties carry keep in the RTL, and a hook ahead of the floorplan stage makes them and their nets dont_touch. The unloaded-driver check gets a class for the eight open ties.
+     - Open, planned for release 2.0: ``make check-floorplan`` on the placed database, which requires sixteen revision ties, each pair side by side and each flop's D on the tie of its bit.
+   * - B4
+     - The trace store's two pin channels, about 11.7 um wide and walled in by macros, meet a 25 um grid only for some x phases. A point dropped for density leaves channel cells 31 to 37 um from any spare, and with a bad phase over 60 um.
+     - serious
+     - Cluster points go down the middle of each pin channel at 25 um steps whatever the density there, and then on the grid over the open area. The 25 um reach is measured on the placed database.
+     - Open, planned for release 2.0: ``make check-floorplan``, which prints the largest distance from a placed logic cell to a spare gate with the worst cell and fails above 25 um. It must also be seen to fail once on a grid with one channel point removed.
+   * - B5
+     - A cluster of the listed families has 22 inputs against the bank's 16 inputs a tie. A longer tie net is more likely to run through a taken spare's pin, the cut failure of release 1.3.
+     - minor
+     - Two TIELO a cluster, at most 11 inputs each.
+     - Open, planned for release 2.0: ``make check-floorplan`` on the placed database, which fails a spare tie with more than 16 inputs.

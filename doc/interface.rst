@@ -554,6 +554,23 @@ Register map
      -
      - word w (bits 32w+31:32w) of trace line L
 
+PTU_ID names the unit and its revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value
+   * - 31:8
+     - unit
+     - 0x505455, the same on every revision
+   * - 7:0
+     - revision
+     - 0x01 on ``ptu``, 0x02 on the ECO level ``ptu_eco``, 0x03 on the metal-only level ``ptu_meco``
+
+PTU_ID therefore reads 0x50545501, 0x50545502 and 0x50545503 on the three levels. Neither reset acts on it. Its revision bits are loaded at every ``clk`` edge, so PTU_ID holds its value from the first ``clk`` cycle of either reset, and the first access after either reset ends returns it. After a scan test it holds its value again once the resets that must follow the test (see Test mode) have been applied.
+
 A write of RULE_LOW is kept in a staging register. A write of RULE_HIGH writes the whole entry, {written word, staging register}, to the table. A read of either word reads the entry from the table.
 
 A read of word 0 of a trace line copies the whole line into a holding register and returns word 0. A read of another word of the line in the holding register is served from it. A read of any word of another line loads that line first. A line is therefore never torn between two passes of the buffer when it is read in word order from word 0.
