@@ -436,7 +436,7 @@ For the parent the differences are these:
      - meco/timing.txt
      - the worst setup and hold slack of the endpoints behind each taken spare, on the start database, on the rewired one before its route (placement estimate) and on the final layout, one corner a session
 
-In run ``release-1.3`` the revision took five spares of the rule-lane banks: one OR2x2 in each port band, which ORs the active-low ack check net of its lane with the macro's bit 8, and one AO21x1 of the port 0 band, which adds to bit 0 of the register read data the term that is 1 while PTU_ID is read (an AND of two existing decode nets). Eleven of their inputs left five tie nets. Four kept their wires with the branches to those pins cut, and one, whose wire ran through a taken pin, was routed again whole. Sign-off's frozen check counts 25 nets as rerouted: the sixteen changed nets and that tie net (511.2 um of wire in the first route), four held nets that the check after the first and second routes took into the route where a keep-out would have covered a rerouted net's pin, and the four cut tie nets. No cell changed. Worst slack of the endpoints behind each spare, in the level's own timing (meco/timing.tcl):
+In run ``release-1.3``, on the base before revision B (see Revision field and spare grid), the revision took five spares of the rule-lane banks: one OR2x2 in each port band, which ORs the active-low ack check net of its lane with the macro's bit 8, and one AO21x1 of the port 0 band, which adds to bit 0 of the register read data the term that is 1 while PTU_ID is read (an AND of two existing decode nets). Eleven of their inputs left five tie nets. Four kept their wires with the branches to those pins cut, and one, whose wire ran through a taken pin, was routed again whole. Sign-off's frozen check counts 25 nets as rerouted: the sixteen changed nets and that tie net (511.2 um of wire in the first route), four held nets that the check after the first and second routes took into the route where a keep-out would have covered a rerouted net's pin, and the four cut tie nets. No cell changed. Worst slack of the endpoints behind each spare, in the level's own timing (meco/timing.tcl):
 
 .. list-table::
    :header-rows: 1
@@ -478,3 +478,14 @@ The PTU_ID bit's path gives up about 57 ps, since every spare bank lies west of 
    :width: 640
 
 Because only these nets changed, every other path of the block keeps the parasitics of ``ptu_eco``, but the parent should still time ``ptu_meco`` with its own views.
+
+Revision field and spare grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 2.0 the three levels are built on base revision B. It keeps the function, ports, outline, macro placement and limits of release 1.3, and adds two provisions for metal-only revisions (plan, Revision ID and Spare grid).
+
+PTU_ID bits 7:0, the revision, come from eight flops ``u_regs.u_revision_id.revision[k]``, each with a TIEHIx1 and a TIELOx1 fixed side by side in the free sites nearest it. The flop's D input is on the tie of the bit's value. A later revision changes the ID by metal alone: for each bit that changes, it moves the D net of ``revision[k]`` from one tie of its pair to the other. The flop, both ties and the read path from the flop to ``response_read_data`` stay as they are, so the path keeps the cells and placement that sign-off timed on the level below. In release 2.0 the ECO is to move bits 0 and 1 in this way (0x50545501 to 0x50545502), and revision 3 the D net of ``revision[0]`` to its TIEHI (0x50545503). Revision 3 then takes only the four OR2x2 spares of the rule-lane bank for ACK_EXEMPT, one in each port band, and no spare or new wire lies on the register read path. The flops have no reset and load their ties at every ``clk`` edge, so software reads the right PTU_ID in the first access after either reset (interface specification, Register map).
+
+Besides the rule-lane bank, clusters of ten spare gates with two TIELO cells are placed after global placement, down the middle of the trace store's two pin channels and on a 25 um grid over the rest of the open standard-cell area. Every placed logic cell must lie within 25 um (Manhattan) of a spare gate, so that a later revision finds a gate near any unit. ``make check-floorplan`` measures this on the placed database and prints the worst cell. The same check requires sixteen revision ties, each pair side by side and each flop's D on the tie of its bit, and at most 16 inputs on any spare tie. The grid's gates (``spare_grid<c>_<n>``) have open outputs, and the unused tie of each revision bit drives nothing, so both are drivers without load by design. The check of drivers without load (scripts/unloaded_drivers.tcl) has no class for either yet, so it fails on a database of base revision B until it gets them.
+
+The plan derives the grid's size from the outline (plan, Spare grid). The measured cluster count, the worst distance to a spare gate and the slack of the register 0 read at each level are to be taken from the release 2.0 run record, since no level has been built to the end on base revision B yet.

@@ -135,6 +135,9 @@ One module per file under rtl/. Every flop uses synchronous reset, active high i
    * - ``ptu_regs``
      - ``u_regs``
      - control and status registers, request and response handshake, rule and trace access sequencing
+   * - ``ptu_revision_id``
+     - ``u_regs.u_revision_id``
+     - revision field of PTU_ID: a tie pair and a flop for each bit
    * - ``ptu_axi_slave``
      - ``u_axi_slave``
      - AXI4-Lite slave on ``axi_clk``
@@ -219,6 +222,9 @@ Signals between units, by producer. Widths in brackets. Every unit also has ``cl
    * - ``ptu_regs``
      - core units
      - ``check_enable[3:0]``, ``trace_enable``, ``restart`` (pulse), ``stop`` (pulse), ``pre_window[9:0]``, ``post_window[9:0]``, ``idle_limit[15:0]``, ``trigger_arm``, ``class_mask[3:0]``, ``counter_clear`` (pulse), ``freeze_clear`` (pulse), ``sync_value[47:0]``
+   * - ``ptu_revision_id``
+     - ``ptu_regs``
+     - ``revision[7:0]``: PTU_ID bits 7:0, from the revision flops
    * - ``ptu_axi_slave``
      - ``ptu_regs``
      - ``request_valid`` (held until the response is taken), ``request_write``, ``request_address[15:0]``, ``request_write_data[31:0]``, ``request_strobe_error``
@@ -227,6 +233,21 @@ Signals between units, by producer. Widths in brackets. Every unit also has ``cl
      - ``response_valid`` (held until ``request_valid`` falls), ``response_read_data[31:0]``, ``response_error``
 
 The request and response form a four-phase handshake between the two synchronous clocks: the slave raises ``request_valid``, the register unit answers with ``response_valid``, the slave drops ``request_valid`` when it takes the response, and the register unit then drops ``response_valid``. The slave starts no new request while ``response_valid`` is high. Either synchronized reset clears both sides. Both clocks come from one source, so the handshake signals are timed as single-cycle synchronous paths and need no synchronizer.
+
+Revision ID
+~~~~~~~~~~~
+
+PTU_ID bits 31:8 are the constant 0x505455. Bits 7:0, the revision, come from ``ptu_revision_id``, which holds for each bit k a TIEHIx1 (``g_bit[k].u_tie_high``), a TIELOx1 (``g_bit[k].u_tie_low``) and a flop ``revision[k]`` whose D is on the tie of the bit's value. ``ptu_regs`` sets its REVISION parameter: 8'h01 in the frozen design, 8'h02 in the ECO's RTL patch and 8'h03 in the metal-only revision's.
+
+The flop is there for timing. The timer propagates a tie's constant, so a bit read straight from a tie has no timed read path, and a revision that turned it on would time it for the first time in the level where no cell can change. With the flop, the register 0 read of every bit runs from ``revision[k]`` through the read select to ``response_read_data[k]``. It is a timed path in every level, closed and repaired by the same stages as every other register read, and the run record of each level lists its slack. A later revision flips bit k by moving the D net of ``revision[k]`` from one tie of its pair to the other, a wire of a few microns, and nothing on the read path changes.
+
+These paths, the new cells and the spare grid change the placement of a design that closed at +3.6 ps of setup at SS and +7.2 ps of hold at FF in release 1.3, so every level must be closed again by the stages that closed it before.
+
+The flops have no reset and no clock gate, and load their ties at every ``clk`` edge. PTU_ID is therefore valid from the first ``clk`` cycle of either reset, before any register can be read. The scan swap makes them scan flops like the others, so a scan test leaves shifted data in them until the next functional edge.
+
+The unused tie of each pair has an open output, which synthesis's clean-up and the floorplan stage's dead-logic removal would delete. The ties carry keep in the RTL, and a hook ahead of the floorplan stage (flow/revision_ties.tcl) makes all sixteen ties and their nets dont_touch before dead-logic removal and tie-fanout repair. It stops the flow if a tie is missing. After detailed placement each pair is fixed (FIRM) side by side in the free sites nearest its flop (flow/revision_place.tcl). The check of drivers without load must put the eight open tie outputs in a class of their own.
+
+The ECO and the metal-only revision must change no revision cell. Their cone rebuild and plan must read each revision tie as a leaf named by its bit, not as a constant, since a cone rebuild that reads it as a constant builds the changed bits again with ties of its own and leaves the pair feeding nothing (design review, Base revision B). A rewire step then moves the D net of every bit whose tie differs between the two syntheses, and the rewired netlist is proved against the patched synthesis. The ECO moves bits 0 and 1 (0x01 to 0x02), and revision 3 moves bit 0 to its TIEHI (0x02 to 0x03).
 
 Memories
 --------
@@ -285,6 +306,7 @@ The outline is 1.6 times as tall as it is wide, so that the west edge carries th
 * West strip: transition pins, capture registers and rule lanes. The rule macros form a column about 20 um in from the west edge, one in each engine's band, with their pins facing west toward the capture registers.
 * Rule-lane region: from the west edge to 12 um past the rule macros, full height. Global placement holds it at 50% density, so that it stays below 60% and the ECO's check fits beside the rule macros (25.3% after detailed placement in run ``scan-lockup``).
 * Spare gates for the ECO: 170 in each port band of the rule-lane region, in ten clusters on either side of the band's rule macro, 680 in all with 120 TIELO cells. A trial synthesis of one port's ack-equals-sharers check (8-bit compare, gating by the exclusive-grant mark and the check enable, cause code, 16-bit saturating counter increment) gave about 100 cells, so the bank holds 1.7 times that, in the same families. Inputs are tied low, outputs are open, and gates and tie nets are dont_touch. There are no spare flops, because a dont_touch flop stops the clock tree, so the ECO adds the few flops that it needs.
+* Spare grid for metal-only revisions: clusters of ten gates over the rest of the block, so that every placed logic cell lies within 25 um of a spare gate (see Spare grid).
 * Middle: delta encoders beside their engines, the grant window at mid-height, the packer toward the south.
 * North-east: the trace store, four columns of four macros, one column per 64-bit slice, so that each slice of the line bus runs up one channel. Columns face each other in pairs across a shared pin channel. The line register and read multiplexers sit at the channel mouths on the south side.
 * South: AXI slave and registers in the middle, trigger and freeze logic in the west part beside their pins, scan pins in the east part.
@@ -292,6 +314,48 @@ The outline is 1.6 times as tall as it is wide, so that the west edge carries th
 * Macros are flipped so that every clock pin sits at the macro's south end, toward the trunk: rule macros and west-facing trace macros MX, east-facing trace macros R180.
 
 Stacked trace macros stand 2.16 um apart. Placed edge to edge, the last read-data pin of one macro and the macro above it broke the M4 spacing rule, which detailed routing could not repair.
+
+Spare grid
+~~~~~~~~~~
+
+A metal-only revision can use only the cells that are already placed, so a spare far from the logic that it joins adds its wire to the path. In release 1.3 every spare lay in the rule-lane region, west of x = 49 um, while the read flop of PTU_ID stands at x = 70.7 um. The spare taken for the ID bit was driven over 32 um of wire and drove 44 um back, and the detour cost about 57 ps and left the metal-only level 1.1 ps short of setup (integration notes, Metal-only revision). The grid is sized from the reach asked of it: every placed logic cell within 25 um (Manhattan) of a spare gate. flow/spare_gates.tcl places it after global placement, beside the rule-lane bank, which stays as it is.
+
+* Pitch. A point every 25 um in x and y puts every cell within 12.5 um of a point in each direction, so at most 25 um from it. A cluster's cells (4.4 um of width) are laid in two rows of 4 um east and north of its point, so the nearest gate is closer than the point for cells on that side.
+* Phase. The grid starts 12.5 um east and north of the core's south-west corner (x = 14.55 + 25i um, y = 14.66 + 25j um). Points in the rule-lane region, which has its own bank, and points in a macro or its 2.16 um halo are left out.
+* Pin channels. Each of the trace store's two pin channels is 16 um wide between its macro columns and 11.7 um between their halos, and is walled in by macros from the store's south end (y = 77.7 um) to the core's top. A 25 um grid puts a column into an 11.7 um channel only for some phases. With this one neither channel gets a column: x = 89.55 um and 139.55 um fall in the halos just east of the channels (x = 76.9 to 88.6 um and 126.4 to 138.0 um), and every other point lies beyond a macro column or south of the store. Each channel therefore gets its own line of points down its middle (x = 82.76 um and 132.20 um), every 25 um from 12.5 um below the store's north edge, whatever the density there, because the channels hold the line register, the read multiplexers and their buffers.
+* Density. A grid point whose local density on the global placement (10 by 10 um window) is above 70% is moved to the least dense spot within 6 um in x and in y. Where no spot is below 70% it stays. Channel points never move.
+* Clusters. Each point gets ten gates of the bank's families, at drive 2 where the library has it: INVx2, BUFx2, NAND2x2, NOR2x2, AND2x2, OR2x2, AO21x2, OA21x2, AOI22x1 and XOR2x2, all LVT. Their 22 inputs are tied low on two TIELOx1, at most 11 inputs a tie against the bank's 16, because a long tie net is more likely to run through the pin of a taken spare, which was the cut failure of release 1.3. Outputs are open, gates and tie nets are dont_touch, and there are no flops, as in the bank. Gates are named ``spare_grid<c>_<n>`` and ties ``spare_tie_grid<c>_<t>``.
+
+Counts, from the outline and the macro placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - um2
+     - Points
+   * - core
+     - 38,721
+     -
+   * - macros with their halos (halos 3,578)
+     - 17,623
+     -
+   * - rule-lane region less its macros and halos, served by the bank
+     - 8,283
+     - none
+   * - south of the trace store, x = 50.8 to 156.9 um, y = 2.2 to 75.5 um
+     - 7,784
+     - 12 (4 columns by 3 rows)
+   * - strip between the rule-lane region and the store, 5.1 um wide
+     - 903
+     - none
+   * - two pin channels, 174.5 um of macro wall each
+     - 4,127
+     - 14 (7 a channel)
+
+That is about 26 clusters, 260 gates and 52 ties, 312 cells of 1.2 um2 a cluster, about 0.5% of the placed cells. Cells in the strip lie within about 17.4 um of the bank's east clusters, which stand every 12.5 um in y at x = 44.8 um.
+
+The construction alone does not hold the reach everywhere. The last grid column is 17.4 um from the core's east edge, so a cell at that edge in the south area, halfway between two rows, is about 30 um from its nearest point and about 26 um from the east end of that cluster. A point moved for density can leave cells on its far side up to 6 um farther in x and in y as well. The reach is therefore measured on the placed database (see Verification), and it is not assumed from the grid.
 
 Outline
 -------
@@ -318,6 +382,8 @@ The die is the outline that integration places, so it carries the 1.6 aspect rat
 
 The RTL is frozen with this outline. A later RTL change needs a reason from a report, a review finding or a failing test, and the outline stays as it is unless such a change moves the netlist's area by more than a few percent.
 
+Base revision B is such a change, made for the setup miss of the metal-only revision of release 1.3 on the PTU_ID read path. Its function, ports, outline, macro placement and limits are those of release 1.3. It adds 24 cells to the netlist (eight flops and sixteen ties) and a term of the read select for each revision bit, and the spare grid's clusters are added after global placement (see Spare grid). The outline therefore stays, and so do the budgets: the die is still 40,434 um2 against the limit of 40,500 um2, and the placed design, 61,037 instances in the ECO's count of release 1.3, comes to about 61,400 against the limits' ceiling of 100,000 cells.
+
 Power
 -----
 
@@ -333,6 +399,7 @@ Verification
 * A Python reference model of the whole unit, written from the interface specification (model/).
 * Two Murphi models run by ``make model``: the default protocol's messages, and the check pipeline cycle by cycle with its rule table and grant window. They are described in the protocol notes.
 * A self-checking Verilator testbench of at most twelve runs and 40 seconds in all. Its workload run keeps all four ports valid every cycle with records averaging 60 to 64 bits, counts every emitted byte, and prints ``FIGURE records_per_cycle``. Every run that raises ``freeze`` prints ``FIGURE freeze_latency_cycles``.
+* ``make check-floorplan`` holds the placed design to the revision cells and the spare grid: sixteen revision ties, each pair side by side and each flop's D on the tie of its bit, every placed logic cell within 25 um (Manhattan) of a spare gate, with the worst cell printed, and at most 16 inputs on any spare tie.
 * The sign-off command judges the locked limits. The project's own scripts measure clock insertion delay and skew per domain at the slow corner, the SLVT share, utilization, pin sides and order, macro orientation, the scan chains and their lockup latch, the spare bank, and the power that each macro counts for IR. Two short Icarus simulations of the final netlist shift a pattern through every scan chain and check that no control output is unknown after reset (Gate-level simulation notes). ``make signoff`` runs them all after the sign-off command.
 
 The design is flat, so flat timing across a hierarchy does not apply.
