@@ -488,4 +488,4 @@ PTU_ID bits 7:0, the revision, come from eight flops ``u_regs.u_revision_id.revi
 
 Besides the rule-lane bank, clusters of ten spare gates with two TIELO cells are placed after global placement, down the middle of the trace store's two pin channels and on a 25 um grid over the rest of the open standard-cell area. Every placed logic cell must lie within 25 um (Manhattan) of a spare gate, so that a later revision finds a gate near any unit. ``make check-floorplan`` measures this on the placed database and prints the worst cell. The same check requires sixteen revision ties, each pair side by side and each flop's D on the tie of its bit, and at most 16 inputs on any spare tie. The grid's gates (``spare_grid<c>_<n>``) have open outputs, and the unused tie of each revision bit drives nothing, so both are drivers without load by design. The check of drivers without load (scripts/unloaded_drivers.tcl) has no class for either yet, so it fails on a database of base revision B until it gets them.
 
-The plan derives the grid's size from the outline (plan, Spare grid). The measured cluster count, the worst distance to a spare gate and the slack of the register 0 read at each level are to be taken from the release 2.0 run record, since no level has been built to the end on base revision B yet.
+The plan derives the grid's size from the outline and gives the figures of its first placement (plan, Spare grid). The floorplan check's figures on each level and the slack of the register 0 read at each level are to be taken from the release 2.0 run record, since no level has been built to the end on base revision B yet.

@@ -306,7 +306,7 @@ The outline is 1.6 times as tall as it is wide, so that the west edge carries th
 * West strip: transition pins, capture registers and rule lanes. The rule macros form a column about 20 um in from the west edge, one in each engine's band, with their pins facing west toward the capture registers.
 * Rule-lane region: from the west edge to 12 um past the rule macros, full height. Global placement holds it at 50% density, so that it stays below 60% and the ECO's check fits beside the rule macros (25.3% after detailed placement in run ``scan-lockup``).
 * Spare gates for the ECO: 170 in each port band of the rule-lane region, in ten clusters on either side of the band's rule macro, 680 in all with 120 TIELO cells. A trial synthesis of one port's ack-equals-sharers check (8-bit compare, gating by the exclusive-grant mark and the check enable, cause code, 16-bit saturating counter increment) gave about 100 cells, so the bank holds 1.7 times that, in the same families. Inputs are tied low, outputs are open, and gates and tie nets are dont_touch. There are no spare flops, because a dont_touch flop stops the clock tree, so the ECO adds the few flops that it needs.
-* Spare grid for metal-only revisions: clusters of ten gates over the rest of the block, so that every placed logic cell lies within 25 um of a spare gate (see Spare grid).
+* Spare grid for metal-only revisions: clusters of ten gates over the whole block, the rule-lane region included, so that every placed logic cell lies within 25 um of a spare gate (see Spare grid).
 * Middle: delta encoders beside their engines, the grant window at mid-height, the packer toward the south.
 * North-east: the trace store, four columns of four macros, one column per 64-bit slice, so that each slice of the line bus runs up one channel. Columns face each other in pairs across a shared pin channel. The line register and read multiplexers sit at the channel mouths on the south side.
 * South: AXI slave and registers in the middle, trigger and freeze logic in the west part beside their pins, scan pins in the east part.
@@ -321,7 +321,7 @@ Spare grid
 A metal-only revision can use only the cells that are already placed, so a spare far from the logic that it joins adds its wire to the path. In release 1.3 every spare lay in the rule-lane region, west of x = 49 um, while the read flop of PTU_ID stands at x = 70.7 um. The spare taken for the ID bit was driven over 32 um of wire and drove 44 um back, and the detour cost about 57 ps and left the metal-only level 1.1 ps short of setup (integration notes, Metal-only revision). The grid is sized from the reach asked of it: every placed logic cell within 25 um (Manhattan) of a spare gate. flow/spare_gates.tcl places it after global placement, beside the rule-lane bank, which stays as it is.
 
 * Pitch. A point every 25 um in x and y puts every cell within 12.5 um of a point in each direction, so at most 25 um from it. A cluster's cells (4.4 um of width) are laid in two rows of 4 um east and north of its point, so the nearest gate is closer than the point for cells on that side.
-* Phase. The grid starts 12.5 um east and north of the core's south-west corner (x = 14.55 + 25i um, y = 14.66 + 25j um). Points in the rule-lane region, which has its own bank, and points in a macro or its 2.16 um halo are left out.
+* Phase. The grid starts 12.5 um east and north of the core's south-west corner (x = 14.55 + 25i um, y = 14.66 + 25j um). Points in a macro or its 2.16 um halo are left out. The rule-lane region gets its points like the rest, on top of its bank.
 * Pin channels. Each of the trace store's two pin channels is 16 um wide between its macro columns and 11.7 um between their halos, and is walled in by macros from the store's south end (y = 77.7 um) to the core's top. A 25 um grid puts a column into an 11.7 um channel only for some phases. With this one neither channel gets a column: x = 89.55 um and 139.55 um fall in the halos just east of the channels (x = 76.9 to 88.6 um and 126.4 to 138.0 um), and every other point lies beyond a macro column or south of the store. Each channel therefore gets its own line of points down its middle (x = 82.76 um and 132.20 um), every 25 um from 12.5 um below the store's north edge, whatever the density there, because the channels hold the line register, the read multiplexers and their buffers.
 * Density. A grid point whose local density on the global placement (10 by 10 um window) is above 70% is moved to the least dense spot within 6 um in x and in y. Where no spot is below 70% it stays. Channel points never move.
 * Clusters. Each point gets ten gates of the bank's families, at drive 2 where the library has it: INVx2, BUFx2, NAND2x2, NOR2x2, AND2x2, OR2x2, AO21x2, OA21x2, AOI22x1 and XOR2x2, all LVT. Their 22 inputs are tied low on two TIELOx1, at most 11 inputs a tie against the bank's 16, because a long tie net is more likely to run through the pin of a taken spare, which was the cut failure of release 1.3. Outputs are open, gates and tie nets are dont_touch, and there are no flops, as in the bank. Gates are named ``spare_grid<c>_<n>`` and ties ``spare_tie_grid<c>_<t>``.
@@ -337,12 +337,12 @@ Counts, from the outline and the macro placement:
    * - core
      - 38,721
      -
-   * - macros with their halos (halos 3,578)
+   * - macros (14,045) and their halos (3,578)
      - 17,623
      -
-   * - rule-lane region less its macros and halos, served by the bank
+   * - rule-lane region less its macros and halos
      - 8,283
-     - none
+     - 12 (10 at x = 14.55 um, 2 at x = 39.55 um between the rule macros' halos)
    * - south of the trace store, x = 50.8 to 156.9 um, y = 2.2 to 75.5 um
      - 7,784
      - 12 (4 columns by 3 rows)
@@ -353,9 +353,11 @@ Counts, from the outline and the macro placement:
      - 4,127
      - 14 (7 a channel)
 
-That is about 26 clusters, 260 gates and 52 ties, 312 cells of 1.2 um2 a cluster, about 0.5% of the placed cells. Cells in the strip lie within about 17.4 um of the bank's east clusters, which stand every 12.5 um in y at x = 44.8 um.
+The 21,098 um2 of open standard-cell area therefore take about 38 clusters, 380 gates and 76 ties, 456 cells of 1.2 um2 a cluster and under 1% of the placed cells. Cells in the strip lie within about 17.4 um of the rule-lane bank's east clusters, which stand every 12.5 um in y at x = 44.8 um.
 
 The construction alone does not hold the reach everywhere. The last grid column is 17.4 um from the core's east edge, so a cell at that edge in the south area, halfway between two rows, is about 30 um from its nearest point and about 26 um from the east end of that cluster. A point moved for density can leave cells on its far side up to 6 um farther in x and in y as well. The reach is therefore measured on the placed database (see Verification), and it is not assumed from the grid.
+
+The placement stages of commit 75ea703 printed 38 clusters, 14 of them in the pin channels and none moved for density, with 380 gates and 76 ties, and fixed the eight revision pairs 0 to 0.54 um from their flops. Read from that database, the largest distance from the centre of a placed logic cell to the centre of a spare gate is 23.3 um (the clock gate ``u_encoder1.u_record_gate.u_icg``), and no cell is farther than 25 um. The floorplan check's own figure, and its failure on a grid with one channel point removed, are to be taken from the release 2.0 run record.
 
 Outline
 -------
@@ -382,7 +384,7 @@ The die is the outline that integration places, so it carries the 1.6 aspect rat
 
 The RTL is frozen with this outline. A later RTL change needs a reason from a report, a review finding or a failing test, and the outline stays as it is unless such a change moves the netlist's area by more than a few percent.
 
-Base revision B is such a change, made for the setup miss of the metal-only revision of release 1.3 on the PTU_ID read path. Its function, ports, outline, macro placement and limits are those of release 1.3. It adds 24 cells to the netlist (eight flops and sixteen ties) and a term of the read select for each revision bit, and the spare grid's clusters are added after global placement (see Spare grid). The outline therefore stays, and so do the budgets: the die is still 40,434 um2 against the limit of 40,500 um2, and the placed design, 61,037 instances in the ECO's count of release 1.3, comes to about 61,400 against the limits' ceiling of 100,000 cells.
+Base revision B is such a change, made for the setup miss of the metal-only revision of release 1.3 on the PTU_ID read path. Its function, ports, outline, macro placement and limits are those of release 1.3. It adds 24 cells to the netlist (eight flops and sixteen ties) and a term of the read select for each revision bit, and the spare grid's clusters are added after global placement (see Spare grid). The outline therefore stays, and so do the budgets: the die is still 40,434 um2 against the limit of 40,500 um2, and the placed design, 61,037 instances in the ECO's count of release 1.3, comes to about 61,500 against the limits' ceiling of 100,000 cells.
 
 Power
 -----
