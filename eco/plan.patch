@@ -1,6 +1,6 @@
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -336,3 +336,55 @@
+@@ -405,3 +405,55 @@
  * The sign-off command judges the locked limits. The project's own scripts measure clock insertion delay and skew per domain at the slow corner, the SLVT share, utilization, pin sides and order, macro orientation, the scan chains and their lockup latch, the spare bank, and the power that each macro counts for IR. Two short Icarus simulations of the final netlist shift a pattern through every scan chain and check that no control output is unknown after reset (Gate-level simulation notes). ``make signoff`` runs them all after the sign-off command.
  
  The design is flat, so flat timing across a hierarchy does not apply.
@@ -15,11 +15,11 @@
 +Logic
 +~~~~~
 +
-+The change is confined to the check stage of each rule lane and one constant:
++The change is confined to the check stage of each rule lane and the revision field of PTU_ID:
 +
 +* ``ptu_rule_lane`` compares the record's ack and sharer counts, which were registered at edge n+2, and gates the result with the entry's exclusive-grant bit from the macro. It joins the class 2 bit of ``check_violation`` at edge n+3.
 +* Where classes 0 and 1 pass, a select loads 0xC4 + port into ``check_cause`` in place of the entry's cause. The trigger reports it as it reports any entry cause. The lane does not see the class mask, so with only class 2 armed a record that also breaks class 0 or 1 reports the entry's cause, as the specification states.
-+* ``ptu_regs`` returns 0x50545502 for PTU_ID, so that software can tell the two units apart.
++* ``ptu_regs`` sets the REVISION parameter of ``ptu_revision_id`` to 8'h02, so that PTU_ID reads 0x50545502 and software can tell the two units apart. Revision bits 0 and 1 change. Their flops, ties and read path are those of the frozen design (see Revision ID).
 +
 +No flop, port or unit interface is added, and the trigger, counters and grant window are unchanged. ``freeze`` therefore still rises five cycles after the transition. Because no flop is added, the scan chains and the clock tree need no change.
 +
@@ -32,7 +32,7 @@
 +
 +The start is the final database that ``make final`` builds from the frozen sources (build/flow/results/asap7/ptu/base/6_final.odb), which the configuration takes by default, and the layout ECO runs after that target. Any change made on that database ahead of the ECO counts against its goal. The sign-off command's frozen check of the ``eco-3`` layout against the ``pass-2`` layout counts the SLVT swaps of that setup ECO as 3,131 resized cells, 5.2% of the 60,037 placed cells, so a setup ECO of that kind has to be part of the frozen flow that make runs, or it leaves no room for this one.
 +
-+The layout change follows from a synthesis of the patched RTL. The cones in front of the changed registers (``check_violation[2]`` and ``check_cause`` of each lane, and the read data register of ``ptu_regs``) are taken into the routed database, every other cell stays where it is, and only the changed nets are routed again. Synthesis of one lane alone, before and after the patch, gave 264 and 288 cells, so the four lanes add about 100 cells and their whole check-stage cones hold about 650, about 1% of the placed cells. Where the database holds spare gates beside the rule lanes, the new logic is built from them first. A spare that is only rewired is neither added, removed, resized nor moved, so it does not count in the goal, and the figure ``nets_rerouted`` shows it.
++The layout change follows from a synthesis of the patched RTL. The cones in front of the changed registers (``check_violation[2]`` and ``check_cause`` of each lane) are taken into the routed database, every other cell stays where it is, and only the changed nets are routed again. The revision ties are read as inputs named by their bit, not as constants, so the revision flops and the register read path keep their cells. The D nets of ``revision[0]`` and ``revision[1]`` are moved to the other tie of their pairs, and the rewired layout is proved equal to the patched synthesis at the eight D pins and at ``response_read_data[7:0]``. The move adds and changes no cell. Synthesis of one lane alone, before and after the patch, gave 264 and 288 cells, so the four lanes add about 100 cells and their whole check-stage cones hold about 650, about 1% of the placed cells. Where the database holds spare gates beside the rule lanes, the new logic is built from them first. A spare that is only rewired is neither added, removed, resized nor moved, so it does not count in the goal, and the figure ``nets_rerouted`` shows it.
 +
 +Every macro keeps its place. ``[frozen]`` cannot hold the macros apart from the other cells, and one moved macro is 0.002% of the cells, so the goal would not show it. ``make eco-check-macros`` compares the place, orientation and status of every macro in the ECO database with the start and fails on any difference.
 +
