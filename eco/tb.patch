@@ -77,7 +77,7 @@
    localparam logic [7:0] VIOLATION_CAUSE = 8'h5A;
 --- a/design.json
 +++ b/design.json
-@@ -31,6 +31,7 @@
+@@ -32,6 +32,7 @@
      "plusargs": [
        "+test=workload",
        "+test=registers",
