@@ -97,3 +97,16 @@ for {set bit 0} {$bit < 8} {incr bit} {
     puts [format "revision pairs: bit %d at (%.3f, %.3f), %.2f um from its flop" $bit \
         [expr {double([lindex $best 0]) / $dbu}] [expr {double($y) / $dbu}] [expr {double($best_cost) / $dbu}]]
 }
+
+# SPARE GATES FIXED
+
+# The spare gates and their ties are fixed too, so that the legalization
+# in later repair steps cannot carry them away from their cluster points.
+set fixed 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+        incr fixed
+    }
+}
+puts "spare gates: $fixed spare gates and ties fixed"

@@ -314,9 +314,24 @@ proc local_density {x y} {
 }
 
 # Open-area grid
+
+# The grid starts half a pitch in from the core's west and south edges.
+# Where it ends more than 15 um short of the east or north edge, one more
+# line goes a quarter pitch in from that edge, so that cells against the
+# edge stay within reach (the east edge is 17.4 um beyond the last column).
+proc grid_lines {low high pitch} {
+    set lines {}
+    for {set line [expr {$low + $pitch / 2}]} {$line < $high} {incr line $pitch} {
+        lappend lines $line
+    }
+    if {$high - [lindex $lines end] > 0.6 * $pitch} {
+        lappend lines [expr {$high - $pitch / 4}]
+    }
+    return $lines
+}
 set grid_moved 0
-for {set x [expr {[$core xMin] + $grid_pitch / 2}]} {$x < [$core xMax]} {incr x $grid_pitch} {
-    for {set y [expr {[$core yMin] + $grid_pitch / 2}]} {$y < [$core yMax]} {incr y $grid_pitch} {
+foreach x [grid_lines [$core xMin] [$core xMax] $grid_pitch] {
+    foreach y [grid_lines [$core yMin] [$core yMax] $grid_pitch] {
         if {[in_keepout $x $y]} continue
         set in_channel 0
         foreach channel $channels {
