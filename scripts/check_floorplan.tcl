@@ -253,21 +253,32 @@ if {$lane_density >= 60.0} {
     pass [format "rule-lane region %.1f%% full (spare gates and ties %.2f%%)" $lane_density $spare_density]
 }
 
-# SPARE BANK
+# SPARE GATES
 
-# The spare gates for the ECO: the same 170 in each port band of the
-# rule-lane region, no flop among them, every input on a tie cell of the
-# bank, outputs open, gates and tie nets dont_touch.
+# Two sets of spare gates serve the revisions. The bank holds the same 170
+# gates in each port band of the rule-lane region. The grid holds clusters
+# of the same ten gates and two tie cells, down the trace store's pin
+# channels and over the open standard-cell area. In both, no gate is
+# a flop, every gate is LVT, every input is on a tie cell of its own band or
+# cluster, outputs are open, and gates, ties and tie nets are dont_touch.
 set spare_per_band 170
-set spare_failures $failures
+set grid_gates 10 ;# a cluster
+set grid_ties 2 ;# a cluster
+set tie_fanout 16 ;# inputs a spare tie net
 set spare_faults [dict create]
-proc spare_fault {kind message} {
-    global spare_faults
+set spare_set_faults [dict create port 0 grid 0]
+proc spare_fault {set kind message} {
+    global spare_faults spare_set_faults
     dict incr spare_faults $kind
+    dict incr spare_set_faults $set
     if {[dict get $spare_faults $kind] <= 3} {
         fail $message
     }
 }
+proc spare_group {set group} {
+    expr {$set eq "port" ? "port band $group" : "grid cluster $group"}
+}
+
 # A revision that takes spares names them in its plan (PTU_SPARES_TAKEN):
 # each pin of a taken spare must then be on the net that the plan gives it.
 set taken [dict create]
@@ -285,54 +296,85 @@ if {[info exists ::env(PTU_SPARES_TAKEN)] && $::env(PTU_SPARES_TAKEN) ne ""} {
     }
     close $file
 }
-set taken_count 0
+set taken_count [dict create port 0 grid 0]
 set spare_masters [dict create]
-set spare_count 0
-set tie_count 0
+set spare_count [dict create port 0 grid 0]
+set tie_count [dict create port 0 grid 0]
+set cluster_ties [dict create]
+set free_spares {}
+set worst_tie ""
+set worst_tie_fanout -1
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![regexp {^spare_(tie_)?port(\d+)_\d+$} $name -> tie port]} continue
+    if {![regexp {^spare_(tie_)?(port|grid)(\d+)_\d+$} $name -> tie set group]} continue
     set master [$inst getMaster]
     set box [$inst getBBox]
-    set middle [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
-    if {[um [$box xMin]] < $core_left || [um [$box xMax]] > $region_right} {
-        spare_fault region "spare $name lies outside the rule-lane region"
-    } elseif {int(($middle - $core_bottom) / $band) != $port} {
-        spare_fault band "spare $name lies outside port band $port"
+    if {$set eq "port"} {
+        set middle [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
+        if {[um [$box xMin]] < $core_left || [um [$box xMax]] > $region_right} {
+            spare_fault port region "spare $name lies outside the rule-lane region"
+        } elseif {int(($middle - $core_bottom) / $band) != $group} {
+            spare_fault port band "spare $name lies outside port band $group"
+        }
     }
     if {![$inst isDoNotTouch]} {
-        spare_fault touch "spare $name is not dont_touch"
+        spare_fault $set touch "spare $name is not dont_touch"
     }
+
+    # Ties and their fanout
     if {$tie ne ""} {
-        incr tie_count
+        dict incr tie_count $set
+        dict incr cluster_ties $set$group
         if {![string match TIE* [$master getName]]} {
-            spare_fault tie "spare tie $name is a [$master getName]"
+            spare_fault $set tie "spare tie $name is a [$master getName]"
+        }
+        set fanout 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isInputSignal]} {
+                    incr fanout
+                }
+            }
+        }
+        if {$fanout > $tie_fanout} {
+            spare_fault $set fanout "spare tie $name drives $fanout inputs, limit $tie_fanout"
+        }
+        if {$fanout > $worst_tie_fanout} {
+            set worst_tie_fanout $fanout
+            set worst_tie $name
         }
         continue
     }
-    incr spare_count
-    dict lappend spare_masters $port [$master getName]
+
+    # Gates
+    dict incr spare_count $set
+    dict lappend spare_masters $set$group [$master getName]
     if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]]} {
-        spare_fault flop "spare $name is a [$master getName]"
+        spare_fault $set flop "spare $name is a [$master getName]"
+    }
+    if {![string match *_ASAP7_75t_L [$master getName]]} {
+        spare_fault $set vt "spare $name is a [$master getName], not LVT"
     }
     if {[dict exists $taken $name]} {
-        incr taken_count
+        dict incr taken_count $set
         dict for {pin wanted} [dict get $taken $name] {
             set iterm [$inst findITerm $pin]
             set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
             if {$net eq "NULL" || [string map {\\ {}} [$net getName]] ne [string map {\\ {}} $wanted]} {
-                spare_fault taken "taken spare pin $name/$pin is not on net $wanted"
+                spare_fault $set taken "taken spare pin $name/$pin is not on net $wanted"
             }
         }
         continue
     }
+    lappend free_spares [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $name]
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
         set net [$iterm getNet]
         set pin "$name/[[$iterm getMTerm] getName]"
         if {[$iterm isOutputSignal]} {
             if {$net ne "NULL"} {
-                spare_fault output "spare output $pin is on net [$net getName]"
+                spare_fault $set output "spare output $pin is on net [$net getName]"
             }
             continue
         }
@@ -345,10 +387,10 @@ foreach inst [$block getInsts] {
             }
         }
         if {$driver eq "" || ![string match TIE* [[$driver getMaster] getName]] ||
-            ![string match spare_tie_* [$driver getName]]} {
-            spare_fault input "spare input $pin is not on a tie cell of the bank"
+            ![string match spare_tie_$set${group}_* [$driver getName]]} {
+            spare_fault $set input "spare input $pin is not on a tie cell of [spare_group $set $group]"
         } elseif {![$net isDoNotTouch]} {
-            spare_fault touch "tie net [$net getName] is not dont_touch"
+            spare_fault $set touch "tie net [$net getName] is not dont_touch"
         }
     }
 }
@@ -357,28 +399,286 @@ dict for {kind count} $spare_faults {
         fail "$count spare faults of kind $kind in all"
     }
 }
+
+# Bank mix
 set mix ""
 for {set port 0} {$port < 4} {incr port} {
     set masters {}
-    if {[dict exists $spare_masters $port]} {
-        set masters [lsort [dict get $spare_masters $port]]
+    if {[dict exists $spare_masters port$port]} {
+        set masters [lsort [dict get $spare_masters port$port]]
     }
     if {[llength $masters] != $spare_per_band} {
-        fail "port band $port has [llength $masters] spare gates, expected $spare_per_band"
+        spare_fault port count "port band $port has [llength $masters] spare gates, expected $spare_per_band"
     }
     if {$port == 0} {
         set mix $masters
     } elseif {$masters ne $mix} {
-        fail "port band $port has another mix of spare gates than band 0"
+        spare_fault port mix "port band $port has another mix of spare gates than band 0"
     }
 }
-if {$failures == $spare_failures} {
+if {[dict get $spare_set_faults port] == 0} {
     set types [llength [lsort -unique $mix]]
     pass [format "spare bank: %d gates of %d types and %d tie cells, %d a port band, inside the rule-lane region, dont_touch, inputs tied but on the %d spares taken as planned" \
-        $spare_count $types $tie_count $spare_per_band $taken_count]
+        [dict get $spare_count port] $types [dict get $tie_count port] $spare_per_band [dict get $taken_count port]]
 }
-if {$taken_count != [dict size $taken]} {
-    fail "[dict size $taken] spares in the plan, $taken_count of them found"
+
+# Grid clusters
+set clusters {}
+dict for {key masters} $spare_masters {
+    if {[regexp {^grid(\d+)$} $key -> cluster]} {
+        lappend clusters $cluster
+    }
+}
+dict for {key count} $cluster_ties {
+    if {[regexp {^grid(\d+)$} $key -> cluster] && $cluster ni $clusters} {
+        spare_fault grid count "grid cluster $cluster has tie cells but no gates"
+    }
+}
+set clusters [lsort -integer $clusters]
+set grid_mix ""
+if {![llength $clusters]} {
+    spare_fault grid count "no spare grid cluster (spare_grid*) in the layout"
+}
+foreach cluster $clusters {
+    set masters [lsort [dict get $spare_masters grid$cluster]]
+    set ties [expr {[dict exists $cluster_ties grid$cluster] ? [dict get $cluster_ties grid$cluster] : 0}]
+    if {[llength $masters] != $grid_gates || $ties != $grid_ties} {
+        spare_fault grid count "grid cluster $cluster has [llength $masters] gates and $ties tie cells, expected $grid_gates and $grid_ties"
+    }
+    if {$grid_mix eq ""} {
+        set grid_mix $masters
+        set first_cluster $cluster
+    } elseif {$masters ne $grid_mix} {
+        spare_fault grid mix "grid cluster $cluster has another mix of spare gates than cluster $first_cluster"
+    }
+}
+if {[dict get $spare_set_faults grid] == 0} {
+    pass [format "spare grid: %d clusters, %d gates of %d types and %d tie cells, LVT, dont_touch, no flop, inputs tied to their own cluster but on the %d spares taken as planned" \
+        [llength $clusters] [dict get $spare_count grid] [llength [lsort -unique $grid_mix]] [dict get $tie_count grid] [dict get $taken_count grid]]
+}
+set found [expr {[dict get $taken_count port] + [dict get $taken_count grid]}]
+if {$found != [dict size $taken]} {
+    fail "[dict size $taken] spares in the plan, $found of them found"
+}
+
+# Tie fanout
+if {$worst_tie eq ""} {
+    fail "no spare tie cell found"
+} elseif {$worst_tie_fanout <= $tie_fanout} {
+    pass "spare tie nets: at most $tie_fanout inputs each, the most $worst_tie_fanout on $worst_tie"
+}
+
+# SPARE REACH
+
+# Every logic cell must lie within 25 um (Manhattan, centre to centre) of a
+# free spare gate of the bank or the grid. The free gates are binned on a
+# 10 um grid, and the search grows ring by ring around a cell's bin until
+# the nearest gate found is closer than any gate outside the rings can be.
+set reach 25.0
+set bin_size [expr {round(10.0 * [$block getDbUnitsPerMicron])}]
+set spare_bins [dict create]
+foreach spare $free_spares {
+    lassign $spare x y name
+    dict lappend spare_bins [expr {$x / $bin_size}],[expr {$y / $bin_size}] $x $y $name
+}
+set ring_limit [expr {max([$core dx], [$core dy]) / $bin_size + 2}]
+proc nearest_spare {x y} {
+    global spare_bins bin_size ring_limit
+    set column [expr {$x / $bin_size}]
+    set row [expr {$y / $bin_size}]
+    set best -1
+    set best_name ""
+    for {set ring 0} {$ring <= $ring_limit} {incr ring} {
+        for {set i [expr {$column - $ring}]} {$i <= $column + $ring} {incr i} {
+            set step [expr {abs($i - $column) == $ring ? 1 : 2 * $ring}]
+            for {set j [expr {$row - $ring}]} {$j <= $row + $ring} {incr j $step} {
+                if {![dict exists $spare_bins $i,$j]} continue
+                foreach {spare_x spare_y name} [dict get $spare_bins $i,$j] {
+                    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+                    if {$best < 0 || $distance < $best} {
+                        set best $distance
+                        set best_name $name
+                    }
+                }
+            }
+        }
+        if {$best >= 0 && $best <= $ring * $bin_size} break
+    }
+    list $best $best_name
+}
+
+set logic_cells 0
+set far_cells 0
+set worst_distance -1
+set worst_cell ""
+set worst_spare ""
+if {![llength $free_spares]} {
+    fail "no free spare gate to measure the reach from"
+} else {
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE" || ![$inst isPlaced]} continue
+        if {[regexp {^(TIE|TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+        set name [$inst getName]
+        if {[string match spare_* $name] && ![dict exists $taken $name]} continue
+        incr logic_cells
+        set box [$inst getBBox]
+        lassign [nearest_spare [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] distance spare
+        set distance [um $distance]
+        if {$distance > $reach} {
+            incr far_cells
+        }
+        if {$distance > $worst_distance} {
+            set worst_distance $distance
+            set worst_cell $inst
+            set worst_spare $spare
+        }
+    }
+    set box [$worst_cell getBBox]
+    set worst [format "%.2f um from %s, at %s (%s, x %.2f y %.2f um)" $worst_distance $worst_spare \
+        [$worst_cell getName] [[$worst_cell getMaster] getName] [um [$box xMin]] [um [$box yMin]]]
+    if {$far_cells} {
+        fail "$far_cells of $logic_cells logic cells are more than $reach um from a free spare gate, the worst $worst"
+    } else {
+        pass "spare reach: $logic_cells logic cells within $reach um of a free spare gate, the worst $worst"
+    }
+}
+
+# REVISION ID
+
+# Each bit of the revision field has a TIEHI and a TIELO side by side and a
+# scan flop whose D is on the tie of the bit's value in this level's
+# PTU_ID. The level gives its revision in PTU_REVISION (0x01 at the base).
+# The other tie of each pair has its output open.
+set revision 0x01
+if {[info exists ::env(PTU_REVISION)] && $::env(PTU_REVISION) ne ""} {
+    set revision $::env(PTU_REVISION)
+}
+set revision_failures $failures
+set revision_ties [dict create]
+set revision_flops [dict create]
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^u_regs\.u_revision_id\.g_bit\[(\d+)\]\.u_tie_(high|low)$} $name -> bit kind]} {
+        dict set revision_ties $bit,$kind $inst
+    } elseif {[regexp {^u_regs\.u_revision_id\.revision\[(\d+)\]} $name -> bit]} {
+        dict set revision_flops $bit $inst
+    }
+}
+if {[dict size $revision_ties] != 16 || [dict size $revision_flops] != 8} {
+    fail "found [dict size $revision_ties] revision ties and [dict size $revision_flops] revision flops, expected 16 and 8"
+}
+
+proc driver_of {net} {
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+proc loads_of {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set loads [llength [$net getBTerms]]
+    foreach other [$net getITerms] {
+        if {[$other isInputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+proc tie_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+if {![string is integer -strict $revision] || $revision < 0 || $revision > 255} {
+    fail "PTU_REVISION is $revision, not a revision value from 0x00 to 0xff"
+} elseif {[dict size $revision_ties] + [dict size $revision_flops] > 0} {
+    for {set bit 0} {$bit < 8} {incr bit} {
+        if {![dict exists $revision_ties $bit,high] || ![dict exists $revision_ties $bit,low] ||
+            ![dict exists $revision_flops $bit]} {
+            fail "revision bit $bit lacks a tie or its flop"
+            continue
+        }
+        set value [expr {($revision >> $bit) & 1}]
+        set high [dict get $revision_ties $bit,high]
+        set low [dict get $revision_ties $bit,low]
+        set flop [dict get $revision_flops $bit]
+        set used [expr {$value ? $high : $low}]
+        set unused [expr {$value ? $low : $high}]
+        set used_kind [expr {$value ? "high" : "low"}]
+
+        # Cells
+        foreach {inst pattern} [list $high TIEHI* $low TIELO*] {
+            if {![string match $pattern [[$inst getMaster] getName]]} {
+                fail "revision tie [$inst getName] is a [[$inst getMaster] getName]"
+            }
+            if {![$inst isDoNotTouch]} {
+                fail "revision tie [$inst getName] is not dont_touch"
+            }
+            if {[tie_output $inst] eq ""} {
+                fail "revision tie [$inst getName] has no output pin"
+                continue
+            }
+        }
+        if {![string match SDF* [[$flop getMaster] getName]]} {
+            fail "revision flop [$flop getName] is a [[$flop getMaster] getName], not a scan flop"
+        }
+
+        # Pair side by side
+        set high_box [$high getBBox]
+        set low_box [$low getBBox]
+        set site [[[$high getMaster] getSite] getWidth]
+        set gap [expr {max([$low_box xMin] - [$high_box xMax], [$high_box xMin] - [$low_box xMax])}]
+        if {[$high_box yMin] != [$low_box yMin]} {
+            fail [format "revision ties of bit %d are in different rows (y %.3f and %.3f um)" \
+                $bit [um [$high_box yMin]] [um [$low_box yMin]]]
+        } elseif {$gap < 0} {
+            fail "revision ties of bit $bit overlap"
+        } elseif {$gap > $site} {
+            fail [format "revision ties of bit %d are %.3f um apart in their row, more than one site" $bit [um $gap]]
+        }
+
+        # Flop D and tie outputs
+        set d [$flop findITerm D]
+        set net [expr {$d eq "NULL" ? "NULL" : [$d getNet]}]
+        set driver [driver_of $net]
+        if {$driver ne $used} {
+            set found [expr {$driver eq "" ? "no driver" : [$driver getName]}]
+            fail [format "revision flop %s has D on %s, expected u_tie_%s of bit %d for revision 0x%02x" \
+                [$flop getName] $found $used_kind $bit $revision]
+        } elseif {[loads_of [tie_output $used]] != 1} {
+            fail "revision tie [$used getName] has [loads_of [tie_output $used]] loads, expected its flop's D alone"
+        }
+        if {[tie_output $unused] ne "" && [loads_of [tie_output $unused]] != 0} {
+            fail "unused revision tie [$unused getName] has [loads_of [tie_output $unused]] loads, expected an open output"
+        }
+
+        lassign [centre $high] high_x high_y
+        lassign [centre $low] low_x low_y
+        lassign [centre $flop] flop_x flop_y
+        set distance [expr {abs(($high_x + $low_x) / 2 - $flop_x) + abs(($high_y + $low_y) / 2 - $flop_y)}]
+        puts [format "revision bit %d: value %d, D on u_tie_%s, ties %.3f um apart at y %.3f um, pair %.2f um from its flop" \
+            $bit $value $used_kind [um $gap] [um [$high_box yMin]] [um $distance]]
+    }
+    if {$failures == $revision_failures} {
+        pass [format "revision 0x%02x: 16 ties dont_touch, each pair side by side, each flop's D on the tie of its bit, the other tie open" $revision]
+    }
 }
 
 # PINS

@@ -14,12 +14,14 @@ case $LEVEL in
         RESULTS=$FLOW/results/asap7/ptu/base
         FINAL_ODB=$FLOW/ptu_final.odb
         CONFIG=signoff/ptu.toml
+        REVISION=0x01
         ;;
     ptu_eco)
         FLOW=build/eco/flow
         RESULTS=$FLOW/results/asap7/ptu/base
         FINAL_ODB=$RESULTS/6_final.odb
         CONFIG=signoff/ptu_eco.toml
+        REVISION=0x02
         ;;
     ptu_meco)
         FLOW=build/meco/flow
@@ -27,6 +29,7 @@ case $LEVEL in
         FINAL_ODB=$RESULTS/6_final.odb
         CONFIG=signoff/ptu_meco.toml
         SPARES_TAKEN=$FLOW/meco/plan.txt
+        REVISION=0x03
         ;;
     *)
         echo "FAIL: no level $LEVEL"
@@ -67,7 +70,7 @@ done
 
 # FLOORPLAN, PINS AND MACROS ON THE FINAL LAYOUT
 
-run_check floorplan env PTU_ODB="$FINAL_ODB" PTU_FLOW_CONFIG=flow/config.mk PTU_SPARES_TAKEN="${SPARES_TAKEN:-}" \
+run_check floorplan env PTU_ODB="$FINAL_ODB" PTU_FLOW_CONFIG=flow/config.mk PTU_SPARES_TAKEN="${SPARES_TAKEN:-}" PTU_REVISION=$REVISION \
     openroad -no_splash -exit -threads 1 scripts/check_floorplan.tcl
 
 # DRIVERS WITHOUT LOAD
