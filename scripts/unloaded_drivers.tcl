@@ -76,10 +76,25 @@ proc stitch_orphan {inst} {
     return 0
 }
 
-set classes {spare_gates spare_ties unread_ports stitch_orphans unknown}
+# Each bit of the revision field keeps both of its ties, and the one that
+# its flop's D is not on has an open output. Exactly one open tie a bit is
+# expected; a bit with both ties open has lost its flop's D.
+set open_revision_ties [dict create]
+foreach driver $drivers {
+    lassign $driver kind object iterm
+    if {$kind ne "pin"} continue
+    set name [string map {\\ {}} [$object getName]]
+    if {[regexp {^u_regs\.u_revision_id\.g_bit\[(\d+)\]\.u_tie_(high|low)$} $name -> bit]} {
+        dict lappend open_revision_ties $bit $object
+    }
+}
+
+set classes {spare_gates spare_grid_gates spare_ties revision_ties unread_ports stitch_orphans unknown}
 set labels [dict create \
-    spare_gates "spare gate outputs (spare_port*)" \
-    spare_ties "spare tie outputs (spare_tie_port*)" \
+    spare_gates "spare gate outputs of the bank (spare_port*)" \
+    spare_grid_gates "spare gate outputs of the grid (spare_grid*)" \
+    spare_ties "spare tie outputs (spare_tie_*)" \
+    revision_ties "unused revision ties, one a bit" \
     unread_ports "unread address ports" \
     stitch_orphans "placement buffers cut off by the scan stitch" \
     unknown "in no known class"]
@@ -94,10 +109,15 @@ foreach driver $drivers {
         set class [expr {$name in $unread_ports ? "unread_ports" : "unknown"}]
     } else {
         set name "[$object getName]/[[$iterm getMTerm] getName]"
-        if {[string match spare_port* [$object getName]]} {
+        set bare [string map {\\ {}} [$object getName]]
+        if {[regexp {^spare_port\d+_\d+$} [$object getName]]} {
             set class spare_gates
-        } elseif {[string match spare_tie_port* [$object getName]]} {
+        } elseif {[regexp {^spare_grid\d+_\d+$} [$object getName]]} {
+            set class spare_grid_gates
+        } elseif {[regexp {^spare_tie_(port|grid)\d+_\d+$} [$object getName]]} {
             set class spare_ties
+        } elseif {[regexp {^u_regs\.u_revision_id\.g_bit\[(\d+)\]\.u_tie_(high|low)$} $bare -> bit]} {
+            set class [expr {[llength [dict get $open_revision_ties $bit]] == 1 ? "revision_ties" : "unknown"}]
         } elseif {[stitch_orphan $object]} {
             set class stitch_orphans
         } else {
@@ -105,6 +125,11 @@ foreach driver $drivers {
         }
     }
     dict lappend members $class $name
+}
+dict for {bit ties} $open_revision_ties {
+    if {[llength $ties] > 1} {
+        puts "FAIL: both revision ties of bit $bit have open outputs"
+    }
 }
 
 # REPORT
