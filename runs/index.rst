@@ -522,3 +522,4 @@ Records:
 * unloaded_drivers.rst: the 686 drivers without load of the ``release-1.1`` layouts by class, and run ``stitch-1``, which found why two placement buffers drive nothing.
 * mutants_base.rst: three mutant draws of the base level with the revision field, the proof that answers the one survivor, and the two bench guards seen failing.
 * revision_rewire.rst: the revision field of base revision B in the ECO and metal-only plans, run ``rev-0`` that rebuilt it from new ties, and run ``rev-1`` that moves its D nets.
+* floorplan_check.rst: the floorplan check's rules for the revision ID cells, the spare grid, spare reach and tie fanout, on the base revision B placement of run ``revb-check`` and on bad copies of it.
