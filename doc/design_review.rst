@@ -282,14 +282,14 @@ Base revision B gives the frozen design a revision field that a metal-only revis
      - The unused tie of each pair has an open output. Synthesis's clean-up and the floorplan stage's dead-logic removal delete it before the dont_touch that the flow sets after global placement, so no bit keeps a second tie to move to.
      - serious
      - The ties carry keep in the RTL, and a hook ahead of the floorplan stage makes them and their nets dont_touch. The unloaded-driver check gets a class for the eight open ties.
-     - Open, planned for release 2.0: ``make check-floorplan`` on the placed database, which is to require sixteen revision ties, each pair side by side and each flop's D on the tie of its bit.
+     - ``make check-floorplan`` on the placed database requires sixteen dont_touch revision ties, each pair side by side in one row, each flop's D on the tie of its bit for the level's revision and the other tie open. Run ``revb-check``: every pair abuts, 0.84 to 1.38 um from its flop. It failed on copies with pairs moved apart, a D on the wrong tie and both ties of a bit open, and the unloaded-driver check failed on the last (runs/floorplan_check.rst). Open until the release 2.0 databases of the three levels pass it.
    * - B4
      - The trace store's two pin channels, about 11.7 um wide and walled in by macros, meet a 25 um grid only for some x phases. A point dropped for density leaves channel cells 31 to 37 um from any spare, and with a bad phase over 60 um.
      - serious
      - Cluster points go down the middle of each pin channel at 25 um steps whatever the density there, and then on the grid over the open area. The 25 um reach is measured on the placed database.
-     - Open, planned for release 2.0: ``make check-floorplan``, which is to print the largest distance from a placed logic cell to a spare gate with the worst cell and fail above 25 um. It must also be seen to fail once on a grid with one channel point removed.
+     - ``make check-floorplan`` prints the largest distance from a placed logic cell to a free spare gate with the worst cell and fails above 25 um. Run ``revb-check``: 23.30 um at ``u_encoder1.u_record_gate.u_icg``. With the channel cluster nearest the middle of one pin channel removed, 179 cells lay beyond 25 um, the worst at 30.91 um (runs/floorplan_check.rst). Open until the release 2.0 databases pass it.
    * - B5
      - A cluster of the listed families has 22 inputs against the bank's 16 inputs a tie. A longer tie net is more likely to run through a taken spare's pin, the cut failure of release 1.3.
      - minor
      - Two TIELO a cluster, at most 11 inputs each.
-     - Open, planned for release 2.0: ``make check-floorplan`` on the placed database, which is to fail a spare tie with more than 16 inputs.
+     - ``make check-floorplan`` fails a spare tie of the bank or the grid with more than 16 inputs. Run ``revb-check``: at most 16, on a bank tie, and 11 on every grid tie. A copy with 17 inputs on a grid tie failed (runs/floorplan_check.rst). Open until the release 2.0 databases pass it.

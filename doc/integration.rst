@@ -488,6 +488,6 @@ From release 2.0 the three levels are built on base revision B. It keeps the fun
 
 PTU_ID bits 7:0, the revision, come from eight flops ``u_regs.u_revision_id.revision[k]``, each with a TIEHIx1 and a TIELOx1 fixed side by side in the free sites nearest it. The flop's D input is on the tie of the bit's value. A later revision changes the ID by metal alone: for each bit that changes, it moves the D net of ``revision[k]`` from one tie of its pair to the other. The flop, both ties and the read path from the flop to ``response_read_data`` stay as they are, so the path keeps the cells and placement that sign-off timed on the level below. In release 2.0 the ECO is to move bits 0 and 1 in this way (0x50545501 to 0x50545502), and revision 3 the D net of ``revision[0]`` to its TIEHI (0x50545503). Revision 3 then takes only the four OR2x2 spares of the rule-lane bank for ACK_EXEMPT, one in each port band, and no spare or new wire lies on the register read path. The flops have no reset and load their ties at every ``clk`` edge, so software reads the right PTU_ID in the first access after either reset (interface specification, Register map).
 
-Besides the rule-lane bank, clusters of ten spare gates with two TIELO cells are placed after global placement, down the middle of the trace store's two pin channels and on a 25 um grid over the open standard-cell area, the rule-lane region included. Every placed logic cell must lie within 25 um (Manhattan) of a spare gate, so that a later revision finds a gate near any unit. ``make check-floorplan`` is to measure this on the placed database and print the worst cell, and to require sixteen revision ties, each pair side by side and each flop's D on the tie of its bit, and at most 16 inputs on any spare tie. The grid's gates (``spare_grid<c>_<n>``) have open outputs, and the unused tie of each revision bit drives nothing, so both are drivers without load by design. The check of drivers without load (scripts/unloaded_drivers.tcl) has no class for either yet, so it fails on a database of base revision B until it gets them.
+Besides the rule-lane bank, clusters of ten spare gates with two TIELO cells are placed after global placement, down the middle of the trace store's two pin channels and on a 25 um grid over the open standard-cell area, the rule-lane region included. Every placed logic cell must lie within 25 um (Manhattan) of a spare gate, so that a later revision finds a gate near any unit. ``make check-floorplan`` measures this on the placed database and prints the worst cell. It also requires sixteen revision ties, each pair side by side and each flop's D on the tie of its bit for the level's revision (``PTU_REVISION``, 0x01, 0x02 or 0x03), and at most 16 inputs on any spare tie. The grid's gates (``spare_grid<c>_<n>``) have open outputs, and the unused tie of each revision bit drives nothing, so both are drivers without load by design, with classes of their own in scripts/unloaded_drivers.tcl (see Drivers without load).
 
 The plan derives the grid's size from the outline and gives the figures of its first placement (plan, Spare grid). The floorplan check's figures on each level and the slack of the register 0 read at each level are to be taken from the release 2.0 run record, since no level has been built to the end on base revision B yet.

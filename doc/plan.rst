@@ -401,7 +401,7 @@ Verification
 * A Python reference model of the whole unit, written from the interface specification (model/).
 * Two Murphi models run by ``make model``: the default protocol's messages, and the check pipeline cycle by cycle with its rule table and grant window. They are described in the protocol notes.
 * A self-checking Verilator testbench of at most twelve runs and 40 seconds in all. Its workload run keeps all four ports valid every cycle with records averaging 60 to 64 bits, counts every emitted byte, and prints ``FIGURE records_per_cycle``. Every run that raises ``freeze`` prints ``FIGURE freeze_latency_cycles``.
-* ``make check-floorplan`` must hold the placed design to the revision cells and the spare grid: sixteen revision ties, each pair side by side and each flop's D on the tie of its bit, every placed logic cell within 25 um (Manhattan) of a spare gate, with the worst cell printed, and at most 16 inputs on any spare tie.
+* ``make check-floorplan`` holds the placed design to the revision cells and the spare grid: sixteen revision ties, each pair side by side and each flop's D on the tie of its bit, every placed logic cell within 25 um (Manhattan) of a spare gate, with the worst cell printed, and at most 16 inputs on any spare tie.
 * The sign-off command judges the locked limits. The project's own scripts measure clock insertion delay and skew per domain at the slow corner, the SLVT share, utilization, pin sides and order, macro orientation, the scan chains and their lockup latch, the spare bank, and the power that each macro counts for IR. Two short Icarus simulations of the final netlist shift a pattern through every scan chain and check that no control output is unknown after reset (Gate-level simulation notes). ``make signoff`` runs them all after the sign-off command.
 
 The design is flat, so flat timing across a hierarchy does not apply.
