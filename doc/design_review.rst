@@ -287,7 +287,7 @@ Base revision B gives the frozen design a revision field that a metal-only revis
      - The trace store's two pin channels, about 11.7 um wide and walled in by macros, meet a 25 um grid only for some x phases. A point dropped for density leaves channel cells 31 to 37 um from any spare, and with a bad phase over 60 um.
      - serious
      - Cluster points go down the middle of each pin channel at 25 um steps whatever the density there, and then on the grid over the open area. The 25 um reach is measured on the placed database.
-     - ``make check-floorplan`` prints the largest distance from a placed logic cell to a free spare gate with the worst cell and fails above 25 um. Run ``revb-check``: 23.30 um at ``u_encoder1.u_record_gate.u_icg``. With the channel cluster nearest the middle of one pin channel removed, 179 cells lay beyond 25 um, the worst at 30.91 um (runs/floorplan_check.rst). Open until the release 2.0 databases pass it.
+     - ``make check-floorplan`` prints the largest distance from a placed logic cell to a free spare gate with the worst cell and fails above 25 um. Run ``revb-check``: 23.27 um at ``u_packer.force_whole[1]``. With the channel cluster nearest the middle of one pin channel removed, 179 cells lay beyond 25 um, the worst at 31.10 um (runs/floorplan_check.rst). Open until the release 2.0 databases pass it.
    * - B5
      - A cluster of the listed families has 22 inputs against the bank's 16 inputs a tie. A longer tie net is more likely to run through a taken spare's pin, the cut failure of release 1.3.
      - minor

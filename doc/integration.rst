@@ -328,7 +328,7 @@ A driver without load is an output pin or an input port whose net has no load, o
 
 The two placement buffers are left over from global placement. Until the chains are stitched, each scan flop's SI pin is on the flop's own QN net. Timing-driven global placement buffers those nets, and for these two flops, whose functional loads lie about 150 um to the south, it put a BUFx3 towards the loads and a BUFx2 beside the flop whose only load was the flop's own SI pin. The stitch then moved each SI pin to its chain, so the BUFx2 drives nothing. Run ``stitch-1``, the global placement step again from the ``release-1.1`` floorplan database and stopped before the stitch, made the same two buffers with each driving only that SI pin, and no other placement buffer with SI pins as its only loads. The buffers load the QN nets by one input pin each and are kept, because the frozen layouts are not changed. The script puts a buffer in this class only when it is a ``place*`` buffer on a scan flop's QN net and within 5 um of that flop.
 
-Base revision B adds two classes. The spare grid's gate outputs (``spare_grid*``) are open like the bank's, and its tie outputs join the bank's in the tie class. Each bit of the revision field keeps the tie that its flop's D is not on, with its output open, so exactly eight revision ties are expected, one a bit. A bit with both ties open is in no known class and fails the check, because its flop's D has left the pair. On the placed database of run ``revb-check`` (runs/floorplan_check.rst) the classes hold 680 bank outputs, 380 grid outputs, 8 revision ties, the 4 address ports and 1 placement buffer cut off by the stitch. No final database of base revision B has been checked yet.
+Base revision B adds two classes. The spare grid's gate outputs (``spare_grid*``) are open like the bank's, and its tie outputs join the bank's in the tie class. Each bit of the revision field keeps the tie that its flop's D is not on, with its output open, so exactly eight revision ties are expected, one a bit. A bit with both ties open is in no known class and fails the check, because its flop's D has left the pair. On the placed database of run ``revb-check`` (runs/floorplan_check.rst) the classes hold 680 bank outputs, 410 grid outputs, 8 revision ties, the 4 address ports and 1 placement buffer cut off by the stitch. No final database of base revision B has been checked yet.
 
 The flow's extraction prints the same 686 as nets without parasitics. The 120 that its message counts "at spare gates" are the tie cells' outputs, which are routed and annotated, not drivers without load.
 

@@ -4,35 +4,35 @@ Floorplan check of base revision B
 Base revision B adds two things to the placed design that only a query of the database can confirm: the revision ID cells (a TIEHI and a TIELO beside each of the eight revision flops) and the spare grid, which must leave no logic cell more than 25 um from a spare gate. scripts/check_floorplan.tcl, which ``make check-floorplan`` runs in CI on the placed database and scripts/own_checks.sh runs on each level's final database, now holds the layout to these rules:
 
 * Sixteen revision ties are present and dont_touch. The two ties of each bit stand in one row, abutting or at most one site apart. Each flop's D is on the tie of its bit for the level's revision, and that tie drives nothing else. The other tie's output is open. The revision is given in ``PTU_REVISION`` (0x01 by default). scripts/own_checks.sh gives 0x01, 0x02 and 0x03 for ``ptu``, ``ptu_eco`` and ``ptu_meco``. Each pair's distance to its flop is printed.
-* Every placed logic cell (standard cells of class CORE, ties, taps, fillers, decaps and free spares left out) lies within 25 um of a free spare gate of the bank or the grid, measured between cell centres (Manhattan). Tie cells do not count as spares. The free spares are binned on a 10 um grid, and each cell's search grows ring by ring until no spare outside the rings can be nearer. A brute-force search over every 15th cell gave the same distances (3,666 cells, no difference), and so did one on the release 1.3 placement, where distances reach 110 um. The worst cell is printed with its distance and nearest spare.
+* Every placed logic cell (a standard cell of class CORE that is not a tie, tap, filler, decap or free spare) lies within 25 um of a free spare gate of the bank or the grid, measured between cell centres (Manhattan). Tie cells do not count as spares. The free spares are binned on a 10 um grid, and each cell's search grows ring by ring until no spare outside the rings can be nearer. A brute-force search over every 15th cell gave the same distances (3,666 cells, no difference), and so did one on the release 1.3 placement, where distances reach 110 um. The worst cell is printed with its distance and nearest spare.
 * No spare tie net of the bank or the grid has more than 16 inputs. The tie with the most is printed.
 * The grid's clusters follow the bank's rules: no flop, LVT, dont_touch, inputs on a tie of the same cluster, outputs open. Every cluster has the same ten gates and two ties. A bank gate's inputs must now be on a tie of its own port band, where before any bank tie passed. A spare of either set named in ``PTU_SPARES_TAKEN`` is held to the plan's nets instead. Taken spares count as logic cells for the reach, not as spares.
 
-Run ``revb-check`` placed the design with ``make place FLOW_BUILD=$BUILD FLOW_THREADS=2`` at commit 3552851, in a build folder of its own outside the checkout. The grid came out at 38 clusters, 14 of them down the pin channels, with 380 gates and 76 TIELO. The placement's own checks were clean (WNS -20.3 ps at SS with estimated parasitics). Every check below ran on one thread, and the databases were only read or copied.
+Run ``revb-check`` placed the design with ``make place FLOW_BUILD=$BUILD FLOW_THREADS=2`` at commit 2c0c14d, in a build folder of its own outside the checkout. The grid came out at 41 clusters, 14 of them down the pin channels and 3 on the line a quarter pitch in from the east edge, with 410 gates and 82 TIELO, and the placement's own checks were clean (WNS -19.7 ps at SS with estimated parasitics). Every check below ran on one thread, and the databases were only read or copied.
 
 Result on the placed database
 -----------------------------
 
-``make check-floorplan FLOW_BUILD=$BUILD FLOW_THREADS=2`` took 7.1 s, of which 1.7 s was the reach search:
+``make check-floorplan FLOW_BUILD=$BUILD FLOW_THREADS=2`` took 7.5 s, of which 2.1 s was the reach search:
 
 .. code-block:: text
 
    pass: spare bank: 680 gates of 17 types and 120 tie cells, 170 a port band, inside the rule-lane region, dont_touch, inputs tied but on the 0 spares taken as planned
-   pass: spare grid: 38 clusters, 380 gates of 10 types and 76 tie cells, LVT, dont_touch, no flop, inputs tied to their own cluster but on the 0 spares taken as planned
+   pass: spare grid: 41 clusters, 410 gates of 10 types and 82 tie cells, LVT, dont_touch, no flop, inputs tied to their own cluster but on the 0 spares taken as planned
    pass: spare tie nets: at most 16 inputs each, the most 16 on spare_tie_port1_10
-   pass: spare reach: 54997 logic cells within 25.0 um of a free spare gate, the worst 23.30 um from spare_grid30_2, at u_encoder1.u_record_gate.u_icg (ICGx2_ASAP7_75t_L, x 78.57 y 51.84 um)
+   pass: spare reach: 54997 logic cells within 25.0 um of a free spare gate, the worst 23.27 um from spare_grid27_9, at u_packer.force_whole\[1\]$_SDFF_PP0_ (SDFHx1_ASAP7_75t_L, x 78.46 y 52.11 um)
    revision bit 0: value 1, D on u_tie_high, ties 0.000 um apart at y 43.740 um, pair 0.84 um from its flop
-   revision bit 1: value 0, D on u_tie_low, ties 0.000 um apart at y 41.040 um, pair 1.16 um from its flop
+   revision bit 1: value 0, D on u_tie_low, ties 0.000 um apart at y 40.770 um, pair 1.11 um from its flop
    revision bit 2: value 0, D on u_tie_low, ties 0.000 um apart at y 44.820 um, pair 0.84 um from its flop
-   revision bit 3: value 0, D on u_tie_low, ties 0.000 um apart at y 38.610 um, pair 1.16 um from its flop
+   revision bit 3: value 0, D on u_tie_low, ties 0.000 um apart at y 38.880 um, pair 0.94 um from its flop
    revision bit 4: value 0, D on u_tie_low, ties 0.000 um apart at y 44.280 um, pair 1.38 um from its flop
-   revision bit 5: value 0, D on u_tie_low, ties 0.000 um apart at y 38.340 um, pair 0.84 um from its flop
-   revision bit 6: value 0, D on u_tie_low, ties 0.000 um apart at y 38.880 um, pair 0.84 um from its flop
+   revision bit 5: value 0, D on u_tie_low, ties 0.000 um apart at y 38.070 um, pair 1.00 um from its flop
+   revision bit 6: value 0, D on u_tie_low, ties 0.000 um apart at y 39.150 um, pair 1.11 um from its flop
    revision bit 7: value 0, D on u_tie_low, ties 0.000 um apart at y 38.340 um, pair 1.11 um from its flop
    pass: revision 0x01: 16 ties dont_touch, each pair side by side, each flop's D on the tie of its bit, the other tie open
    check_floorplan: clean
 
-Every pair abuts, and the pair distance is from the pair's centre to the flop's centre. The grid's ties carry 11 inputs each, so the 16 comes from the bank. The same check on the placed database of release 1.3, which has the bank alone, shows what the grid gained:
+Every pair abuts, and the pair distance is from the pair's centre to the flop's centre. The grid's ties carry 11 inputs each, so the 16 comes from the bank. A first placement at commit 3552851, before the east-edge line, had 38 clusters and its worst cell 23.30 um from a spare. The check also passed on a copy of the global-route database of another build of that 38-cluster grid, after clock tree, hold repair and global routing had added cells: 59,468 logic cells, the worst 23.25 um from a spare. The same check on the placed database of release 1.3, which has the bank alone, shows what the grid gained:
 
 .. list-table::
    :header-rows: 1
@@ -48,9 +48,9 @@ Every pair abuts, and the pair distance is from the pair's centre to the flop's 
    * - ``revb-check`` (bank and grid)
      - 54,997
      - 0
-     - 23.30 um, ``u_encoder1.u_record_gate.u_icg``
+     - 23.27 um, ``u_packer.force_whole[1]``
 
-scripts/unloaded_drivers.tcl on the same database passed with 1,073 drivers without load: 680 bank outputs, 380 grid outputs, 8 unused revision ties (``g_bit[0].u_tie_low`` and the TIEHI of bits 1 to 7), the 4 unread address ports and 1 placement buffer cut off by the scan stitch (``place12596``).
+scripts/unloaded_drivers.tcl on the same database passed with 1,103 drivers without load: 680 bank outputs, 410 grid outputs, 8 unused revision ties (``g_bit[0].u_tie_low`` and the TIEHI of bits 1 to 7), the 4 unread address ports and 1 placement buffer cut off by the scan stitch (``place12596``).
 
 Bad copies
 ----------
@@ -70,11 +70,11 @@ Each new rule was seen to fail on a copy of the placed database with one kind of
      - Fault
      - Lines printed
    * - ``channel``
-     - grid cluster 3 (x 84.95, y 164.53 um), the one nearest the middle of the channel between trace slices 0 and 1, removed with its ties and tie nets
-     - ``FAIL: 179 of 54997 logic cells are more than 25.0 um from a free spare gate, the worst 30.91 um from spare_grid4_0, at _74484_ (MAJx2_ASAP7_75t_SL, x 77.06 y 164.43 um)``
+     - grid cluster 3 (x 84.96, y 164.51 um), the one nearest the middle of the channel between trace slices 0 and 1, removed with its ties and tie nets
+     - ``FAIL: 179 of 54997 logic cells are more than 25.0 um from a free spare gate, the worst 31.10 um from spare_grid4_0, at _48035_ (INVx2_ASAP7_75t_SL, x 77.11 y 164.97 um)``
    * - ``pair``
      - bit 3's TIELO moved 1 um east in its row, bit 5's TIEHI one row up
-     - ``FAIL: revision ties of bit 3 are 1.000 um apart in their row, more than one site`` and ``FAIL: revision ties of bit 5 are in different rows (y 38.610 and 38.340 um)``
+     - ``FAIL: revision ties of bit 3 are 1.000 um apart in their row, more than one site`` and ``FAIL: revision ties of bit 5 are in different rows (y 38.340 and 38.070 um)``
    * - ``wrong_tie``
      - bit 2's D moved from its TIELO to its TIEHI
      - ``FAIL: revision flop u_regs.u_revision_id.revision\[2\]$_DFF_P_ has D on u_regs.u_revision_id.g_bit\[2\].u_tie_high, expected u_tie_low of bit 2 for revision 0x01`` and ``FAIL: unused revision tie u_regs.u_revision_id.g_bit\[2\].u_tie_high has 1 loads, expected an open output``
@@ -100,7 +100,7 @@ scripts/unloaded_drivers.tcl on the ``both_open`` copy failed:
    FAIL: both revision ties of bit 4 have open outputs
    unused revision ties, one a bit                      7  u_regs.u_revision_id.g_bit\[0\].u_tie_low/L ...
    in no known class                                    2  u_regs.u_revision_id.g_bit\[4\].u_tie_high/H u_regs.u_revision_id.g_bit\[4\].u_tie_low/L
-   FAIL: 2 of 1074 drivers without load are in no known class: {u_regs.u_revision_id.g_bit\[4\].u_tie_high/H} {u_regs.u_revision_id.g_bit\[4\].u_tie_low/L}
+   FAIL: 2 of 1104 drivers without load are in no known class: {u_regs.u_revision_id.g_bit\[4\].u_tie_high/H} {u_regs.u_revision_id.g_bit\[4\].u_tie_low/L}
 
 The bank's taken-pin rule was also run on the final database of ``ptu_meco`` from release 1.3 with its plan (``pass: spare bank: ... on the 5 spares taken as planned``), and with the plan's output net of ``spare_port0_131`` changed (``FAIL: taken spare pin spare_port0_131/Y is not on net meco_net_9``). That database has no grid and no revision cells, so the check failed on those rules as expected.
 
