@@ -264,7 +264,7 @@ if {$lane_density >= 60.0} {
 set spare_per_band 170
 set grid_gates 10 ;# a cluster
 set grid_ties 2 ;# a cluster
-set tie_fanout 16 ;# inputs a spare tie net
+set tie_fanout [dict create port 16 grid 11] ;# inputs a spare tie net
 set spare_faults [dict create]
 set spare_set_faults [dict create port 0 grid 0]
 proc spare_fault {set kind message} {
@@ -302,8 +302,8 @@ set spare_count [dict create port 0 grid 0]
 set tie_count [dict create port 0 grid 0]
 set cluster_ties [dict create]
 set free_spares {}
-set worst_tie ""
-set worst_tie_fanout -1
+set worst_tie [dict create port "" grid ""]
+set worst_tie_fanout [dict create port -1 grid -1]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![regexp {^spare_(tie_)?(port|grid)(\d+)_\d+$} $name -> tie set group]} continue
@@ -337,12 +337,12 @@ foreach inst [$block getInsts] {
                 }
             }
         }
-        if {$fanout > $tie_fanout} {
-            spare_fault $set fanout "spare tie $name drives $fanout inputs, limit $tie_fanout"
+        if {$fanout > [dict get $tie_fanout $set]} {
+            spare_fault $set fanout "spare tie $name drives $fanout inputs, limit [dict get $tie_fanout $set]"
         }
-        if {$fanout > $worst_tie_fanout} {
-            set worst_tie_fanout $fanout
-            set worst_tie $name
+        if {$fanout > [dict get $worst_tie_fanout $set]} {
+            dict set worst_tie_fanout $set $fanout
+            dict set worst_tie $set $name
         }
         continue
     }
@@ -462,10 +462,13 @@ if {$found != [dict size $taken]} {
 }
 
 # Tie fanout
-if {$worst_tie eq ""} {
-    fail "no spare tie cell found"
-} elseif {$worst_tie_fanout <= $tie_fanout} {
-    pass "spare tie nets: at most $tie_fanout inputs each, the most $worst_tie_fanout on $worst_tie"
+foreach set {port grid} {
+    set title [expr {$set eq "port" ? "bank" : "grid"}]
+    if {[dict get $worst_tie $set] eq ""} {
+        fail "no $title spare tie cell found"
+    } elseif {[dict get $worst_tie_fanout $set] <= [dict get $tie_fanout $set]} {
+        pass "$title spare tie nets: at most [dict get $tie_fanout $set] inputs each, the most [dict get $worst_tie_fanout $set] on [dict get $worst_tie $set]"
+    }
 }
 
 # SPARE REACH
@@ -554,6 +557,7 @@ set revision 0x01
 if {[info exists ::env(PTU_REVISION)] && $::env(PTU_REVISION) ne ""} {
     set revision $::env(PTU_REVISION)
 }
+set pair_reach 5.0 ;# um, pair centre to flop centre
 set revision_failures $failures
 set revision_ties [dict create]
 set revision_flops [dict create]
@@ -675,6 +679,11 @@ if {![string is integer -strict $revision] || $revision < 0 || $revision > 255} 
         set distance [expr {abs(($high_x + $low_x) / 2 - $flop_x) + abs(($high_y + $low_y) / 2 - $flop_y)}]
         puts [format "revision bit %d: value %d, D on u_tie_%s, ties %.3f um apart at y %.3f um, pair %.2f um from its flop" \
             $bit $value $used_kind [um $gap] [um [$high_box yMin]] [um $distance]]
+
+        # The flop can move in later legalization, while its pair is fixed.
+        if {[um $distance] > $pair_reach} {
+            fail [format "revision pair of bit %d is %.2f um from its flop, limit %.1f um" $bit [um $distance] $pair_reach]
+        }
     }
     if {$failures == $revision_failures} {
         pass [format "revision 0x%02x: 16 ties dont_touch, each pair side by side, each flop's D on the tie of its bit, the other tie open" $revision]

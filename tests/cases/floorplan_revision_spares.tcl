@@ -132,6 +132,16 @@ switch $fault {
         puts "bad copy: [$low getName] and [$high getName] moved"
     }
 
+    flop_far {
+        # FLOP MOVED AWAY FROM ITS PAIR
+
+        # Bit 6's flop 6 um west of where it was placed.
+        set flop [revision_flop 6]
+        lassign [$flop getLocation] x y
+        $flop setLocation [expr {$x - 6 * $dbu}] $y
+        puts "bad copy: [$flop getName] moved 6 um west"
+    }
+
     wrong_tie {
         # FLOP D ON THE OTHER TIE
 
@@ -156,7 +166,7 @@ switch $fault {
     }
 
     fanout {
-        # SEVENTEEN INPUTS ON A TIE
+        # TWELVE INPUTS ON A GRID TIE
 
         # Inputs move from the second tie of grid cluster 0 to the first.
         set ties {}
@@ -172,7 +182,7 @@ switch $fault {
             incr count [$iterm isInputSignal]
         }
         foreach iterm [[[output_of $second] getNet] getITerms] {
-            if {$count >= 17} break
+            if {$count >= 12} break
             if {![$iterm isInputSignal]} continue
             rewire $iterm $target
             incr count
