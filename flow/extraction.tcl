@@ -56,11 +56,11 @@ proc extract_routed_parasitics {} {
     read_extracted $spef_file
     file delete $spef_file
 
-    # A driver without parasitics is timed as an ideal wire. Nets without a
-    # load have no wire to extract: the unused revision ties, the four
-    # unread address bits and buffers that repair left without a load. The
-    # spare gates' outputs are open and have no net, and their tie nets are
-    # routed and annotated like any other.
+    # A driver without parasitics is timed as an ideal wire. A driver
+    # without a load has no wire to extract: the spare gates' open outputs,
+    # the unused revision ties, the four unread address bits and buffers
+    # that repair left without a load. The spare tie nets are routed and
+    # annotated like any other.
     sta::redirect_string_begin
     report_parasitic_annotation
     set annotation [sta::redirect_string_end]
@@ -68,25 +68,27 @@ proc extract_routed_parasitics {} {
         error "extraction: no annotation summary"
     }
     set loadless 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ne "SIGNAL"} continue
-        set loads 0
-        set drivers 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                incr loads
-            } elseif {[$iterm isOutputSignal]} {
-                incr drivers
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                incr loadless
+                continue
             }
-        }
-        if {$drivers > 0 && $loads == 0 && [llength [$net getBTerms]] == 0} {
-            incr loadless
+            set loads [llength [$net getBTerms]]
+            foreach other [$net getITerms] {
+                incr loads [$other isInputSignal]
+            }
+            if {$loads == 0} {
+                incr loadless
+            }
         }
     }
     set nets [llength [get_nets -hierarchical *]]
-    puts "extraction: $unannotated of $nets nets without parasitics, $loadless nets without a load"
+    puts "extraction: $unannotated drivers without parasitics ($nets nets), $loadless drivers without a load"
     if {$unannotated - $loadless > 0.01 * $nets} {
-        error "extraction: [expr {$unannotated - $loadless}] nets with a load have no parasitics"
+        error "extraction: [expr {$unannotated - $loadless}] drivers with a load have no parasitics"
     }
 }
 
