@@ -328,7 +328,7 @@ A driver without load is an output pin or an input port whose net has no load, o
 
 The two placement buffers are left over from global placement. Until the chains are stitched, each scan flop's SI pin is on the flop's own QN net. Timing-driven global placement buffers those nets, and for these two flops, whose functional loads lie about 150 um to the south, it put a BUFx3 towards the loads and a BUFx2 beside the flop whose only load was the flop's own SI pin. The stitch then moved each SI pin to its chain, so the BUFx2 drives nothing. Run ``stitch-1``, the global placement step again from the ``release-1.1`` floorplan database and stopped before the stitch, made the same two buffers with each driving only that SI pin, and no other placement buffer with SI pins as its only loads. The buffers load the QN nets by one input pin each and are kept, because the frozen layouts are not changed. The script puts a buffer in this class only when it is a ``place*`` buffer on a scan flop's QN net and within 5 um of that flop.
 
-Base revision B adds two classes. The spare grid's gate outputs (``spare_grid*``) are open like the bank's, and its tie outputs join the bank's in the tie class. Each bit of the revision field keeps the tie that its flop's D is not on, with its output open, so exactly eight revision ties are expected, one a bit. A bit with both ties open is in no known class and fails the check, because its flop's D has left the pair. On the placed database of run ``revb-check`` (runs/floorplan_check.rst) the classes hold 680 bank outputs, 410 grid outputs, 8 revision ties, the 4 address ports and 1 placement buffer cut off by the stitch. No final database of base revision B has been checked yet.
+Base revision B adds two classes. The spare grid's gate outputs (``spare_grid*``) are open like the bank's, and its tie outputs join the bank's in the tie class. Each bit of the revision field keeps the tie that its flop's D is not on, with its output open, so exactly eight revision ties are expected, one a bit. A bit with both ties open is in no known class and fails the check, because its flop's D has left the pair. On the placed database of run ``revb-check`` (run record, Floorplan check of base revision B) the classes hold 680 bank outputs, 410 grid outputs, 8 revision ties, the 4 address ports and 1 placement buffer cut off by the stitch. No final database of base revision B has been checked yet.
 
 The flow's extraction prints the same 686 as nets without parasitics. The 120 that its message counts "at spare gates" are the tie cells' outputs, which are routed and annotated, not drivers without load.
 
@@ -488,6 +488,6 @@ From release 2.0 the three levels are built on base revision B. It keeps the fun
 
 PTU_ID bits 7:0, the revision, come from eight flops ``u_regs.u_revision_id.revision[k]``, each with a TIEHIx1 and a TIELOx1 fixed side by side in the free sites nearest it. The flop's D input is on the tie of the bit's value. A later revision changes the ID by metal alone: for each bit that changes, it moves the D net of ``revision[k]`` from one tie of its pair to the other. The flop, both ties and the read path from the flop to ``response_read_data`` stay as they are, so the path keeps the cells and placement that sign-off timed on the level below. In release 2.0 the ECO is to move bits 0 and 1 in this way (0x50545501 to 0x50545502), and revision 3 the D net of ``revision[0]`` to its TIEHI (0x50545503). Revision 3 then takes only the four OR2x2 spares of the rule-lane bank for ACK_EXEMPT, one in each port band, and no spare or new wire lies on the register read path. The flops have no reset and load their ties at every ``clk`` edge, so software reads the right PTU_ID in the first access after either reset (interface specification, Register map).
 
-Besides the rule-lane bank, clusters of ten spare gates with two TIELO cells are placed after global placement, down the middle of the trace store's two pin channels and on a 25 um grid over the open standard-cell area, the rule-lane region included. Every placed logic cell must lie within 25 um (Manhattan) of a spare gate, so that a later revision finds a gate near any unit. ``make check-floorplan`` measures this on the placed database and prints the worst cell. It also requires sixteen revision ties, each pair side by side and each flop's D on the tie of its bit for the level's revision (``PTU_REVISION``, 0x01, 0x02 or 0x03), and at most 16 inputs on any spare tie. The grid's gates (``spare_grid<c>_<n>``) have open outputs, and the unused tie of each revision bit drives nothing, so both are drivers without load by design, with classes of their own in scripts/unloaded_drivers.tcl (see Drivers without load).
+Besides the rule-lane bank, clusters of ten spare gates with two TIELO cells are placed after global placement, down the middle of the trace store's two pin channels and on a 25 um grid over the open standard-cell area, the rule-lane region included. Every placed logic cell must lie within 25 um (Manhattan) of a spare gate, so that a later revision finds a gate near any unit. ``make check-floorplan`` measures this on the placed database and prints the worst cell. It also requires sixteen revision ties, each pair side by side and each flop's D on the tie of its bit for the level's revision (``PTU_REVISION``, 0x01, 0x02 or 0x03), each pair within 5 um of its flop, and at most 16 inputs on a tie of the bank and 11 on a tie of the grid. The grid's gates (``spare_grid<c>_<n>``) have open outputs, and the unused tie of each revision bit drives nothing, so both are drivers without load by design, with classes of their own in scripts/unloaded_drivers.tcl (see Drivers without load).
 
 The plan derives the grid's size from the outline and gives the figures of its first placement (plan, Spare grid). The floorplan check's figures on each level and the slack of the register 0 read at each level are to be taken from the release 2.0 run record, since no level has been built to the end on base revision B yet.

@@ -124,7 +124,7 @@ In test mode (``test_mode`` high) the gate is open and ``axi_clk`` follows every
 Resets
 ------
 
-Each reset pin is asynchronous and is synchronized inside the block. All registers use synchronous reset.
+Each reset pin is asynchronous and is synchronized inside the block. Every register but PTU_ID uses synchronous reset.
 
 .. list-table::
    :header-rows: 1
@@ -136,7 +136,7 @@ Each reset pin is asynchronous and is synchronized inside the block. All registe
    * - ``rst_n``
      - four flops on ``clk``
      - 16 ``clk`` cycles
-     - every register of the core: capture, time base, encoders, packer, trace store state, rule lanes, grant window, trigger, counters, control registers
+     - every register of the core (capture, time base, encoders, packer, trace store state, rule lanes, grant window, trigger, counters, control registers) except PTU_ID, which no reset clears
    * - ``axi_rst_n``
      - two flops on ``axi_clk``
      - 16 ``clk`` cycles (8 ``axi_clk`` cycles)
@@ -149,7 +149,7 @@ Core reset alone (``rst_n`` low, ``axi_rst_n`` high):
 * The AXI slave drops ``axi_arready``, ``axi_awready`` and ``axi_wready`` from the second ``clk`` edge after ``rst_n`` is sampled low, one AXI cycle before the core is cleared, and keeps them low until the core leaves reset. No address is accepted into a core that is about to reset or is in reset.
 * An access that the slave accepted before that point and has not answered is answered with SLVERR (read data 0).
 * Transitions on the ports are neither recorded nor checked while the core is in reset. ``freeze`` and ``freeze_cause`` are 0.
-* After reset every register holds its reset value (see Register map). Checking and tracing are disabled, the grant window is empty, all counters are 0, and the time counter starts at 0.
+* After reset every register but PTU_ID holds its reset value (see Register map). Checking and tracing are disabled, the grant window is empty, all counters are 0, and the time counter starts at 0.
 
 AXI reset alone (``axi_rst_n`` low, ``rst_n`` high):
 
@@ -441,7 +441,7 @@ Register map
    * - 0x0000
      - PTU_ID
      - RO
-     - 0x50545501
+     - per level, not reset (see the PTU_ID fields below)
      -
    * - 0x0004
      - PTU_CONFIG

@@ -97,7 +97,7 @@ The packer's lane shifts were changed under the RTL freeze for the routed timing
 Units
 -----
 
-One module per file under rtl/. Every flop uses synchronous reset, active high inside the core (``reset``), or none where a valid bit guards the data. Each register group with an enable is clocked through a ``ptu_clock_gate``, whose test enable is ``scan_en``.
+One module per file under rtl/. Every flop uses synchronous reset, active high inside the core (``reset``), or none where a valid bit guards the data. The eight revision flops of ``ptu_revision_id`` are the exception: they have neither, and load a constant at every ``clk`` edge (see Revision ID). Each register group with an enable is clocked through a ``ptu_clock_gate``, whose test enable is ``scan_en``.
 
 .. list-table::
    :header-rows: 1
@@ -245,7 +245,9 @@ These paths, the new cells and the spare grid change the placement of a design t
 
 The flops have no reset and no clock gate, and load their ties at every ``clk`` edge. PTU_ID is therefore valid from the first ``clk`` cycle of either reset, before any register can be read. The scan swap makes them scan flops like the others, so a scan test leaves shifted data in them until the next functional edge.
 
-The unused tie of each pair has an open output, which synthesis's clean-up and the floorplan stage's dead-logic removal would delete. The ties carry keep in the RTL, and a hook ahead of the floorplan stage (flow/revision_ties.tcl) makes all sixteen ties and their nets dont_touch before dead-logic removal and tie-fanout repair. It stops the flow if a tie is missing. After detailed placement each pair is fixed (FIRM) side by side in the free sites nearest its flop (flow/revision_place.tcl). The check of drivers without load must put the eight open tie outputs in a class of their own.
+The unused tie of each pair has an open output, which synthesis's clean-up and the floorplan stage's dead-logic removal would delete. The ties carry keep in the RTL, and a hook ahead of the floorplan stage (flow/revision_ties.tcl) makes all sixteen ties and their nets dont_touch before dead-logic removal and tie-fanout repair. It stops the flow if a tie is missing. After detailed placement each pair is fixed (FIRM) side by side in the free sites nearest its flop (flow/revision_place.tcl). The check of drivers without load has a class for the eight open tie outputs, one a bit, and fails a bit whose two ties are both open.
+
+The flops themselves are not fixed or dont_touch, because the clock tree must reach them, and a dont_touch flop stops the tree (as for the spare bank, see Floorplan). Repair can therefore resize a revision flop, and legalization can move it away from its pair. A resize changes no function and no ID value, and a metal-only revision changes no cell at all. The floorplan check, on the placed database and on the final database of every level (see Verification), prints the distance from each pair to its flop and fails a pair more than 5 um from it.
 
 The ECO and the metal-only revision must change no revision cell. Their cone rebuild and plan must read each revision tie as a leaf named by its bit, not as a constant, since a cone rebuild that reads it as a constant builds the changed bits again with ties of its own and leaves the pair feeding nothing (design review, Base revision B). A rewire step then moves the D net of every bit whose tie differs between the two syntheses, and the rewired netlist is proved against the patched synthesis. The ECO moves bits 0 and 1 (0x01 to 0x02), and revision 3 moves bit 0 to its TIEHI (0x02 to 0x03).
 
@@ -282,7 +284,7 @@ Reset lengths:
 
 Full scan: every flop but the divider's phase flop is a scan flop, on eight chains stitched by placement. ASAP7's SDFH has only a QN output, so chains invert at every flop. In shift mode ``test_mode`` is 1, every clock gate is open, and both domains shift on ``clk`` at 200 MHz.
 
-The ``axi_clk`` flops are few (108 of 8,948), so they head one chain, and a lockup latch (``DLLx1``, open while its clock is low) passes their last bit to that chain's ``clk`` flops. The latch is clocked from the clock net of the flop that launches into it, the usual rule, so it holds the bit through the rising edge and the first ``clk`` flop has half a shift cycle of hold against the skew between the two trees. The clock tree takes the latch as a sink like a flop. The other seven chains hold ``clk`` flops only, and chain lengths differ by one flop at most. Chains of their own for the ``axi_clk`` flops would need no latch, but one chain of 108 flops would leave the other seven at about 1,263, and shift time follows the longest chain.
+The ``axi_clk`` flops are few (108 of 9,105 in base revision B, which adds eight revision flops to the 9,097 of run ``release-1.1``), so they head one chain, and a lockup latch (``DLLx1``, open while its clock is low) passes their last bit to that chain's ``clk`` flops. The latch is clocked from the clock net of the flop that launches into it, the usual rule, so it holds the bit through the rising edge and the first ``clk`` flop has half a shift cycle of hold against the skew between the two trees. The clock tree takes the latch as a sink like a flop. The other seven chains hold ``clk`` flops only, and chain lengths differ by one flop at most. Chains of their own for the ``axi_clk`` flops would need no latch, but one chain of 108 flops would leave the other seven at about 1,285, and shift time follows the longest chain.
 
 Both test controls are held low in functional operation, so the ``func`` constraints hold them at 0 by case analysis. The ``shift`` constraints hold only ``test_mode`` at 1 and leave ``scan_en`` free, which times its step between shift and capture at 200 MHz. The flow times a third set (``flow``): ``func`` with ``scan_en`` free, so that hold repair also sees the scan paths, and with ``scan_en`` given the 2.5 ns that shift leaves it after its 2.5 ns budget, so that the flow builds a scan-enable tree that meets shift. With its setup paths cut instead (run ``close-4``), repair left a serial chain of buffers that missed shift by 1.04 ns. Before this change ``func`` left both controls free, and the worst setup path of run ``eco-3`` was ``scan_en`` to the clock-gate test enables against its 417 ps port budget.
 
@@ -318,11 +320,12 @@ Stacked trace macros stand 2.16 um apart. Placed edge to edge, the last read-dat
 Spare grid
 ~~~~~~~~~~
 
-A metal-only revision can use only the cells that are already placed, so a spare far from the logic that it joins adds its wire to the path. In release 1.3 every spare lay in the rule-lane region, west of x = 49 um, while the read flop of PTU_ID stands at x = 70.7 um. The spare taken for the ID bit was driven over 32 um of wire and drove 44 um back, and the detour cost about 57 ps and left the metal-only level 1.1 ps short of setup (integration notes, Metal-only revision). The grid is sized from the reach asked of it: every placed logic cell within 25 um (Manhattan) of a spare gate. flow/spare_gates.tcl places it after global placement, beside the rule-lane bank, which stays as it is.
+A metal-only revision can use only the cells that are already placed, so a spare far from the logic that it joins adds its wire to the path. In release 1.3 every spare lay in the rule-lane region, west of x = 49 um, while the read flop of PTU_ID stands at x = 70.7 um. The spare taken for the ID bit was driven over 32 um of wire and drove 44 um back, and the detour cost about 57 ps and left the metal-only level 1.1 ps short of setup (integration notes, Metal-only revision). That detour was 76 um, about 0.75 ps a micron. The grid is sized from the reach asked of it: every placed logic cell within 25 um (Manhattan) of a spare gate. A spare at that full reach can add up to 50 um of wire, out and back, or about 37 ps before the gate's own delay, so a path needs roughly 40 ps of setup slack or more to take it. flow/spare_gates.tcl places the grid after global placement, beside the rule-lane bank, which stays as it is. After detailed placement flow/revision_place.tcl fixes (FIRM) every spare gate and tie of the bank and the grid, with the revision pairs, so that the legalization of later repair steps cannot move them.
 
 * Pitch. A point every 25 um in x and y puts every cell within 12.5 um of a point in each direction, so at most 25 um from it. A cluster's cells (4.4 um of width) are laid in two rows of 4 um east and north of its point, so the nearest gate is closer than the point for cells on that side.
 * Phase. The grid starts 12.5 um east and north of the core's south-west corner (x = 14.55 + 25i um, y = 14.66 + 25j um). Points in a macro or its 2.16 um halo are left out. The rule-lane region gets its points like the rest, on top of its bank.
-* Pin channels. Each of the trace store's two pin channels is 16 um wide between its macro columns and 11.7 um between their halos, and is walled in by macros from the store's south end (y = 77.7 um) to the core's top. A 25 um grid puts a column into an 11.7 um channel only for some phases. With this one neither channel gets a column: x = 89.55 um and 139.55 um fall in the halos just east of the channels (x = 76.9 to 88.6 um and 126.4 to 138.0 um), and every other point lies beyond a macro column or south of the store. Each channel therefore gets its own line of points down its middle (x = 82.76 um and 132.20 um), every 25 um from 12.5 um below the store's north edge, whatever the density there, because the channels hold the line register, the read multiplexers and their buffers.
+* Edges. Where the grid ends more than 15 um short of the core's east or north edge, one more line of points goes a quarter pitch (6.25 um) in from that edge. The last column (x = 139.55 um) is 17.4 um from the east edge, so a column is added at x = 150.7 um. It meets the open area only south of the trace store, in three points, since the east trace column and its halo cover it farther north. The last row (y = 239.66 um) is 12.5 um from the north edge and gets no such line.
+* Pin channels. Each of the trace store's two pin channels is 16 um wide between its macro columns and 11.7 um between their halos, and is walled in by macros from the store's south end (y = 77.7 um) to the core's top. A 25 um grid puts a column into an 11.7 um channel only for some phases. With this one neither channel gets a column: x = 89.55 um and 139.55 um fall in the halos just east of the channels (x = 88.6 to 90.76 um and 138.0 to 140.16 um), and every other point lies beyond a macro column or south of the store. Each channel therefore gets its own line of points down its middle (x = 82.76 um and 132.20 um), every 25 um from 12.5 um below the store's north edge, whatever the density there, because the channels hold the line register, the read multiplexers and their buffers.
 * Density. A grid point whose local density on the global placement (10 by 10 um window) is above 70% is moved to the least dense spot within 6 um in x and in y. Where no spot is below 70% it stays. Channel points never move.
 * Clusters. Each point gets ten gates of the bank's families, at drive 2 where the library has it: INVx2, BUFx2, NAND2x2, NOR2x2, AND2x2, OR2x2, AO21x2, OA21x2, AOI22x1 and XOR2x2, all LVT. Their 22 inputs are tied low on two TIELOx1, at most 11 inputs a tie against the bank's 16, because a long tie net is more likely to run through the pin of a taken spare, which was the cut failure of release 1.3. Outputs are open, gates and tie nets are dont_touch, and there are no flops, as in the bank. Gates are named ``spare_grid<c>_<n>`` and ties ``spare_tie_grid<c>_<t>``.
 
@@ -345,7 +348,7 @@ Counts, from the outline and the macro placement:
      - 12 (10 at x = 14.55 um, 2 at x = 39.55 um between the rule macros' halos)
    * - south of the trace store, x = 50.8 to 156.9 um, y = 2.2 to 75.5 um
      - 7,784
-     - 12 (4 columns by 3 rows)
+     - 15 (4 columns by 3 rows, and 3 at x = 150.7 um)
    * - strip between the rule-lane region and the store, 5.1 um wide
      - 903
      - none
@@ -353,11 +356,11 @@ Counts, from the outline and the macro placement:
      - 4,127
      - 14 (7 a channel)
 
-The 21,098 um2 of open standard-cell area therefore take about 38 clusters, 380 gates and 76 ties, 456 cells of 1.2 um2 a cluster and under 1% of the placed cells. Cells in the strip lie within about 17.4 um of the rule-lane bank's east clusters, which stand every 12.5 um in y at x = 44.8 um.
+The 21,098 um2 of open standard-cell area therefore take 41 clusters (14 in the pin channels and 27 on the grid, the three east-edge points included), 410 gates and 82 TIELO cells, 492 cells of 1.2 um2 a cluster and under 1% of the placed cells. Cells in the strip lie within about 17.4 um of the rule-lane bank's east clusters, which stand every 12.5 um in y at x = 44.8 um.
 
-The construction alone does not hold the reach everywhere. The last grid column is 17.4 um from the core's east edge, so a cell at that edge in the south area, halfway between two rows, is about 30 um from its nearest point and about 26 um from the east end of that cluster. A point moved for density can leave cells on its far side up to 6 um farther in x and in y as well. The reach is therefore measured on the placed database (see Verification), and it is not assumed from the grid.
+The construction alone does not hold the reach everywhere. A point moved for density can leave cells on its far side up to 6 um farther in x and in y, and the cells that the clock tree and the repair steps add after placement (clock gate copies, leaf and repair buffers) are placed without regard to the grid. The reach is therefore measured on the placed database and again on the final database of every level (see Verification), and it is not assumed from the grid.
 
-The placement stages of commit 75ea703 printed 38 clusters, 14 of them in the pin channels and none moved for density, with 380 gates and 76 ties, and fixed the eight revision pairs 0 to 0.54 um from their flops. Read from that database, the largest distance from the centre of a placed logic cell to the centre of a spare gate is 23.3 um (the clock gate ``u_encoder1.u_record_gate.u_icg``), and no cell is farther than 25 um. The floorplan check's own figure, and its failure on a grid with one channel point removed, are to be taken from the release 2.0 run record.
+The placement of run ``place-b2`` (``make place`` with this flow) printed 41 clusters, 14 of them in the pin channels and none moved for density, with 410 gates and 82 tie cells, and fixed the eight revision pairs and all 1,292 spare gates and ties of the bank and the grid. The floorplan check on its placed database found all 54,997 logic cells within 25 um of a free spare gate, the worst at 23.27 um (the scan flop ``u_packer.force_whole[1]``), and each revision pair 0.84 to 1.38 um from its flop. The check's run record (Floorplan check of base revision B) gives these lines. With the channel cluster nearest the middle of one pin channel removed from a copy of the placed database of run ``revb-check``, which has the same grid, the check failed with 179 cells beyond 25 um, the worst at 31.10 um. No final database of base revision B has been built yet, so the reach after the clock tree, repair and the revisions is to be taken from the release 2.0 run record.
 
 Outline
 -------
@@ -401,7 +404,14 @@ Verification
 * A Python reference model of the whole unit, written from the interface specification (model/).
 * Two Murphi models run by ``make model``: the default protocol's messages, and the check pipeline cycle by cycle with its rule table and grant window. They are described in the protocol notes.
 * A self-checking Verilator testbench of at most twelve runs and 40 seconds in all. Its workload run keeps all four ports valid every cycle with records averaging 60 to 64 bits, counts every emitted byte, and prints ``FIGURE records_per_cycle``. Every run that raises ``freeze`` prints ``FIGURE freeze_latency_cycles``.
-* ``make check-floorplan`` holds the placed design to the revision cells and the spare grid: sixteen revision ties, each pair side by side and each flop's D on the tie of its bit, every placed logic cell within 25 um (Manhattan) of a spare gate, with the worst cell printed, and at most 16 inputs on any spare tie.
+* ``make check-floorplan`` (scripts/check_floorplan.tcl) holds the placed design to the floorplan, the spare bank, the spare grid and the revision cells. CI runs ``make place``: global placement, the hook after it that places the spare bank and grid (flow/spare_gates.tcl), resizing, detailed placement, and the hook after that, which repairs setup, legalizes again, places and fixes the revision pairs and fixes every spare (flow/post_detail_place.tcl and flow/revision_place.tcl). The check then reads build/flow/ptu_placed.odb, which is the detailed placement's database (3_place.odb) and holds the grid and the fixed pairs. The own checks of ``make signoff`` run the same script on the final database of each level (check ``floorplan`` of scripts/own_checks.sh), after the clock tree, the repair steps and the level's revision have added or changed cells. Its rules for base revision B are these:
+
+  * Sixteen revision ties, dont_touch, the two of each bit in one row and at most one site apart. Each flop's D is on the tie of its bit for the level's revision (``PTU_REVISION``: 0x01 for ``ptu`` and in CI, 0x02 for ``ptu_eco``, 0x03 for ``ptu_meco``), and the other tie is open. Each pair lies within 5 um of its flop, centre to centre (Manhattan), and the distance is printed.
+  * Every logic cell within 25 um of a free spare gate of the bank or the grid, with the worst cell printed. A logic cell is a placed standard cell of class CORE that is not a tie, tap, filler, decap or free spare, so a taken spare counts as logic and a tie never counts as a spare. The distance is Manhattan, between the centres of the cell and the gate.
+  * At most 16 inputs on a tie of the bank and at most 11 on a tie of the grid.
+  * The grid's clusters held to the bank's rules (no flop, LVT, dont_touch, inputs on a tie of their own cluster, outputs open), each with the same ten gates and two ties.
+
+  Each of these rules was seen to fail once on a bad copy of a placed database (run record, Floorplan check of base revision B).
 * The sign-off command judges the locked limits. The project's own scripts measure clock insertion delay and skew per domain at the slow corner, the SLVT share, utilization, pin sides and order, macro orientation, the scan chains and their lockup latch, the spare bank, and the power that each macro counts for IR. Two short Icarus simulations of the final netlist shift a pattern through every scan chain and check that no control output is unknown after reset (Gate-level simulation notes). ``make signoff`` runs them all after the sign-off command.
 
 The design is flat, so flat timing across a hierarchy does not apply.

@@ -44,15 +44,6 @@
  
  Pipeline timing
  ~~~~~~~~~~~~~~~
-@@ -441,7 +468,7 @@
-    * - 0x0000
-      - PTU_ID
-      - RO
--     - 0x50545501
-+     - 0x50545502
-      -
-    * - 0x0004
-      - PTU_CONFIG
 --- a/doc/protocol.rst
 +++ b/doc/protocol.rst
 @@ -118,7 +118,7 @@
