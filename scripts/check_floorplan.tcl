@@ -547,6 +547,83 @@ if {![llength $free_spares]} {
     }
 }
 
+# Cell density in a 10 x 10 um window around each grid cluster, for the
+# record: the clusters' own cells are counted, and macro area is left out
+# of the window.
+set window [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
+set cluster_points [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_(tie_)?grid(\d+)_\d+$} [$inst getName] -> tie cluster]} {
+        set box [$inst getBBox]
+        dict lappend cluster_points $cluster [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+}
+set cell_bins [dict create]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$inst isPlaced]} continue
+    if {[$master isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        continue
+    }
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict lappend cell_bins [expr {$x / $bin_size}],[expr {$y / $bin_size}] $x $y \
+        [expr {double([$master getWidth]) * [$master getHeight]}]
+}
+set densities {}
+dict for {cluster points} $cluster_points {
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+        incr sum_x [lindex $point 0]
+        incr sum_y [lindex $point 1]
+    }
+    set x [expr {$sum_x / [llength $points]}]
+    set y [expr {$sum_y / [llength $points]}]
+    set x0 [expr {max($x - $window, [$core xMin])}]
+    set x1 [expr {min($x + $window, [$core xMax])}]
+    set y0 [expr {max($y - $window, [$core yMin])}]
+    set y1 [expr {min($y + $window, [$core yMax])}]
+    set open [expr {double($x1 - $x0) * ($y1 - $y0)}]
+    foreach box $macro_boxes {
+        lassign $box bx0 by0 bx1 by1
+        set overlap_x [expr {min($x1, $bx1) - max($x0, $bx0)}]
+        set overlap_y [expr {min($y1, $by1) - max($y0, $by0)}]
+        if {$overlap_x > 0 && $overlap_y > 0} {
+            set open [expr {$open - double($overlap_x) * $overlap_y}]
+        }
+    }
+    set area 0.0
+    for {set i [expr {$x0 / $bin_size}]} {$i <= $x1 / $bin_size} {incr i} {
+        for {set j [expr {$y0 / $bin_size}]} {$j <= $y1 / $bin_size} {incr j} {
+            if {![dict exists $cell_bins $i,$j]} continue
+            foreach {cell_x cell_y cell_area} [dict get $cell_bins $i,$j] {
+                if {$cell_x >= $x0 && $cell_x < $x1 && $cell_y >= $y0 && $cell_y < $y1} {
+                    set area [expr {$area + $cell_area}]
+                }
+            }
+        }
+    }
+    if {$open > 0} {
+        lappend densities [list [expr {100.0 * $area / $open}] $cluster]
+    }
+}
+if {[llength $densities]} {
+    set sorted [lsort -real -index 0 $densities]
+    set total 0.0
+    foreach entry $sorted {
+        set total [expr {$total + [lindex $entry 0]}]
+    }
+    puts [format "spare grid: cell density around %d clusters (10 x 10 um) %.1f%% on average, %.1f%% at least (cluster %s), %.1f%% at most (cluster %s)" \
+        [llength $sorted] [expr {$total / [llength $sorted]}] [lindex $sorted 0 0] [lindex $sorted 0 1] \
+        [lindex $sorted end 0] [lindex $sorted end 1]]
+}
+
 # REVISION ID
 
 # Each bit of the revision field has a TIEHI and a TIELO side by side and a
