@@ -217,13 +217,28 @@ foreach step $plan {
         $net setDoNotTouch 1
     }
     set old [$iterm getNet]
-    touch $old
     set was_dont_touch [$old isDoNotTouch]
     $old setDoNotTouch 0
     $iterm disconnect
     $old setDoNotTouch $was_dont_touch
     join_pin $iterm $net
     incr moved
+
+    # The tie that the flop leaves keeps its net with no load, as the
+    # unused tie of every other bit has. Its old wire goes, and the net is
+    # not routed: the router stops on a net whose pin no guide reaches.
+    set loads 0
+    foreach other [$old getITerms] {
+        incr loads [$other isInputSignal]
+    }
+    if {$loads == 0} {
+        if {[$old getWire] ne "NULL"} {
+            odb::dbWire_destroy [$old getWire]
+        }
+        dict unset touched [$old getName]
+    } else {
+        touch $old
+    }
 }
 
 # DEAD CELLS
