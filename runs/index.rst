@@ -502,6 +502,24 @@ One row a run that reached a stage. Timing is func mode at the slow corner (SS, 
      - 0
      - 
      - the same cells
+   * - ``revb-1``, ``ptu`` sign-off
+     - base revision B: 53,955 cells synthesized, revision flops and ties, 38 grid clusters; development build at 12 threads, not a release
+     - GDS
+     - +5.8
+     - 0.0
+     - +12.7 SS, +5.4 FF
+     - 0
+     - clean
+     - 22,640.9 (8,596.1 cells, 59.0%)
+   * - ``place-b2``
+     - base revision B with the east-edge grid line and fixed spares (commit 3dc0c9b), 4 threads
+     - placement
+     - -19.7
+     - -144.9
+     -
+     -
+     -
+     - 41 clusters, worst cell 23.27 um from a spare
 
 Records:
 
@@ -523,3 +541,4 @@ Records:
 * mutants_base.rst: three mutant draws of the base level with the revision field, the proof that answers the one survivor, and the two bench guards seen failing.
 * revision_rewire.rst: the revision field of base revision B in the ECO and metal-only plans, run ``rev-0`` that rebuilt it from new ties, and run ``rev-1`` that moves its D nets.
 * floorplan_check.rst: the floorplan check's rules for the revision ID cells, the spare grid, spare reach and tie fanout, on the base revision B placement of run ``revb-check`` and on bad copies of it.
+* revision_b.rst: the first build of base revision B (``revb-1``) and its sign-off, the faults that it found in the new flow steps, and trial ``place-b2``.

@@ -1,0 +1,116 @@
+Base revision B, first build
+============================
+
+Run ``revb-1`` is the first build of base revision B (doc/plan.rst, Revision ID and Spare grid): the revision flops and their tie pairs, the spare grid, and the flow and check changes that go with them. It was made in a development build folder at the default 12 threads, not from an empty folder at a release commit, and is not a release. The faults it found were fixed as it went, and two interruptions are described below, so its stages did not all run from one commit. Release 2.0 is to build the three levels again from a clean checkout and an empty folder.
+
+Flow of the build
+-----------------
+
+Synthesis kept the sixteen ties (keep in the RTL). The floorplan stage stopped twice before it passed:
+
+* The scan swap destroys each flop and makes its scan twin under the same name, and odb refused to disconnect the revision flop's D from its dont_touch net (``[ERROR ODB-0372] Attempt to disconnect iterm u_regs.u_revision_id.revision\[0\]$_DFF_P_/D of dont_touch net``). flow/scan_swap.tcl now lifts the flag for the swap and sets it again.
+* The stage's own check then found the ties' supply pins open (``FAIL: 32 supply pins are not connected``), because global_connect skips dont_touch cells. flow/revision_ties.tcl now joins them to VDD and VSS itself, before the power grid exists.
+
+Dead-logic removal then removed the same 5 instances as in release 1.3, and tie-fanout repair inserted the same 10 TIELO, so the revision ties were left alone by both.
+
+Global placement stopped once on a script fault (a dbBox has no centre method) in the new spare grid code. The placement that followed gave 38 clusters: 14 down the two pin channels and 24 on the grid, none moved for density, 380 gates and 76 TIELO beside the bank's 680 gates and 120 TIELO. The eight pairs were fixed 0 to 0.54 um (edge to edge) from their flops. Two makes started at once on the same build folder rewrote its content keys together and ran the floorplan stage twice side by side. The placement was not touched, and only one make is now run on a build folder at a time.
+
+The review of the revision B documents (Design review, Review of the base revision B documents) led to two flow changes after this placement: a line of grid points a quarter pitch in from the east edge (R-B5), and every spare gate and tie fixed after detailed placement (R-B3). A make called after those commits rewrote the placement's key and removed the placement results before it was stopped. The placed database was restored from its hard link (``ptu_placed.odb``), and the keys were computed again from a clone in which flow/spare_gates.tcl and flow/revision_place.tcl were those of the placement (commit 75ea703). Every later stage of ``revb-1`` ran from that clone, so ``revb-1`` has the 38-cluster grid with its spares left PLACED. Trial ``place-b2`` (commit 3dc0c9b, 4 threads, placement only) has the current grid: 41 clusters, 410 gates and 82 TIELO, 1,292 spare cells fixed, the worst logic cell 23.27 um from a spare gate (runs/floorplan_check.rst).
+
+The repair stage stopped once, on its own extraction check:
+
+.. code-block:: text
+
+   extraction: 1073 of 61504 nets without parasitics, 9 nets without a load
+   Error: repair.tcl, 27 extraction: 1064 nets with a load have no parasitics
+
+The check counted nets without a load, and the spare gates' open outputs have no net although the timer counts them among the drivers without parasitics. It now counts driver pins without a load (1,069 of the 1,073), and it was seen failing on a copy of the routed database with the wires of 700 nets taken out (``extraction: 704 drivers with a load have no parasitics``). The same commit range also set the kit's via resistance in the flow's extraction (runs/meco.rst, Via resistance). The repair stage then ran again from the unrepaired route.
+
+Stage figures
+-------------
+
+The flow's own timing (func mode, SS for setup and the named corner for hold, estimated parasitics up to global routing, the flow's extraction after it), against release 1.3's ``ptu`` (release 1.1's build):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``revb-1``
+     - release 1.3
+   * - Synthesis
+     - 53,975 cells, 9,111 flops, 17 ties
+     - 53,863 cells
+   * - Clock tree
+     - setup -0.0 ps, hold SS +18.2 ps; 60,741 cells, SLVT 8.7%
+     - setup -7.0 ps, hold SS +25.0 ps; 60,428 cells, SLVT 8.4%
+   * - Global route
+     - overflow 0; setup +0.4 ps; hold SS +1.2 ps, FF -1.4 ps
+     - overflow 0; setup +0.6 ps; hold SS +11.2 ps, FF -10.9 ps
+   * - Detailed route
+     - 0 violations (1,174 s); setup -32.8 ps, hold SS +9.8 ps
+     -
+   * - Repair
+     - 189 cells to SLVT (two rounds), 463 hold buffers on 462 endpoints, every net routed again; then 0 swaps; setup +5.8 ps, hold SS +12.7 ps, FF +5.4 ps
+     -
+   * - Final
+     - 61,205 cells, SLVT 8.9%; 0 route violations, 0 antenna violations; setup +5.8 ps, hold FF +5.4 ps
+     -
+
+Sign-off of ``ptu``
+-------------------
+
+``make signoff`` then ran ``signoff run signoff/ptu.toml`` and the own checks on the final layout. The level reads SIGNOFF PASS (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults), with the record within its bounds, and every own check passes. Against release 1.3's ``ptu`` (run ``release-1.3``, the release 1.1 layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release 1.3
+     - ``revb-1``
+   * - Setup, func, SS / TT / FF
+     - +3.6 / +182.4 / +244.9 ps
+     - +5.8 / +171.3 / +229.5 ps
+   * - Setup, shift, SS / TT / FF
+     - +772.4 / +792.5 / +802.2 ps
+     - +770.4 / +791.3 / +801.3 ps
+   * - Hold, SS / TT / FF
+     - +20.9 / +14.2 / +7.2 ps
+     - +12.7 / +11.2 / +5.4 ps
+   * - Register 0 read of PTU_ID bits 7:0, SS setup / FF hold (own check on sign-off's parasitics)
+     - not timed: the bits were constants
+     - +437.5 to +507.9 ps / +72.3 to +107.4 ps
+   * - Worst signal slew (SS)
+     - 272.6 ps
+     - 269.2 ps (_49041_/A2)
+   * - Clock pin slew (TT)
+     - 53.1 ps
+     - 50.6 ps
+   * - ``clk`` insertion / skew (own check, SS)
+     - 333.5 / 60.7 ps
+     - 313.9 / 69.3 ps
+   * - ``axi_clk`` insertion / skew (own check, SS)
+     - 333.0 / 16.7 ps
+     - 310.9 / 7.5 ps
+   * - Sign-off skew / port skew
+     - 56.3 / 32.1 ps
+     - 63.6 / 43.3 ps
+   * - IR drop VDD / VSS
+     - 1.10% / 0.79%
+     - 1.02% (7.15 mV) / 1.14% (8.01 mV), both at clkbranch_1_1
+   * - Power (bench workload)
+     - 74.2 mW
+     - 74.0 mW
+   * - Cells: synthesized / logic / placed
+     - 53,863 / 49,878 / 60,781
+     - 53,955 / 49,895 / 61,205
+   * - Spare cells: gates / ties
+     - 680 / 120
+     - 1,060 / 196 (bank 680 / 120, grid 380 / 76)
+   * - Largest distance from a logic cell to a spare gate (own floorplan check, final layout)
+     - 109.9 um (placement, bank only)
+     - 23.25 um (59,931 cells, u_packer.force_whole[1] to spare_grid31_0)
+   * - Drivers without load (own check)
+     - 686
+     - 1,073, each in a known class
+
+The clock gate copies, repair buffers and hold buffers that the stages after placement add kept the reach within 25 um: the final layout's worst cell is the one of the placement, 23.25 um from the same cluster's gate. The revision pairs lie 0.84 to 1.38 um from their flops on the final layout (limit 5 um). Hold at FF is 1.8 ps lower than release 1.3's and setup at SS 2.2 ps higher; both margins stay thin. The bench cases added after release 1.3 ran in sign-off's gate simulations on the synthesized and final netlists and passed.
