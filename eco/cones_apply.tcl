@@ -225,8 +225,10 @@ foreach step $plan {
     incr moved
 
     # The tie that the flop leaves keeps its net with no load, as the
-    # unused tie of every other bit has. Its old wire goes, and the net is
-    # not routed: the router stops on a net whose pin no guide reaches.
+    # unused tie of every other bit has. Its old wire and route guides go,
+    # and the net is not routed: the global router skips a net of one pin
+    # and leaves its old guides, and the detailed router then stops on its
+    # pin (DRT-0222, not visited by any guide).
     set loads 0
     foreach other [$old getITerms] {
         incr loads [$other isInputSignal]
@@ -235,6 +237,7 @@ foreach step $plan {
         if {[$old getWire] ne "NULL"} {
             odb::dbWire_destroy [$old getWire]
         }
+        $old clearGuides
         dict unset touched [$old getName]
     } else {
         touch $old

@@ -117,6 +117,16 @@ while {[gets $file line] >= 0} {
             $iterm disconnect
             $old setDoNotTouch 1
             lappend cut_pins [list [$old getName] $iterm]
+
+            # A tie net left with no load keeps no route guides, which the
+            # detailed router would find unvisited by its pin (DRT-0222).
+            set loads 0
+            foreach item [$old getITerms] {
+                incr loads [$item isInputSignal]
+            }
+            if {$loads == 0} {
+                $old clearGuides
+            }
             $net setDoNotTouch 0
             $iterm connect $net
             $net setDoNotTouch 1
