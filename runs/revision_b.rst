@@ -109,8 +109,11 @@ Sign-off of ``ptu``
    * - Largest distance from a logic cell to a spare gate (own floorplan check, final layout)
      - 109.9 um (placement, bank only)
      - 23.25 um (59,931 cells, u_packer.force_whole[1] to spare_grid31_0)
+   * - Cell density in 10 x 10 um around each grid cluster (floorplan check, final layout)
+     - no grid
+     - 41.0% on average, 1.6% to 67.0% (38 clusters)
    * - Drivers without load (own check)
      - 686
      - 1,073, each in a known class
 
-The clock gate copies, repair buffers and hold buffers that the stages after placement add kept the reach within 25 um: the final layout's worst cell is the one of the placement, 23.25 um from the same cluster's gate. The revision pairs lie 0.84 to 1.38 um from their flops on the final layout (limit 5 um). Hold at FF is 1.8 ps lower than release 1.3's and setup at SS 2.2 ps higher; both margins stay thin. The bench cases added after release 1.3 ran in sign-off's gate simulations on the synthesized and final netlists and passed.
+The density figure comes from the floorplan check of commit 7a743fd and later, run by hand on the final database, since the sign-off run's own checks used the check of the build's clone, which does not print it. The clock gate copies, repair buffers and hold buffers that the stages after placement add kept the reach within 25 um: the final layout's worst cell is the one of the placement, 23.25 um from the same cluster's gate. The revision pairs lie 0.84 to 1.38 um from their flops on the final layout (limit 5 um). Hold at FF is 1.8 ps lower than release 1.3's and setup at SS 2.2 ps higher; both margins stay thin. The bench cases added after release 1.3 ran in sign-off's gate simulations on the synthesized and final netlists and passed.
