@@ -117,3 +117,68 @@ Sign-off of ``ptu``
      - 1,073, each in a known class
 
 The density figure comes from the floorplan check of commit 7a743fd and later, run by hand on the final database, since the sign-off run's own checks used the check of the build's clone, which does not print it. The clock gate copies, repair buffers and hold buffers that the stages after placement add kept the reach within 25 um: the final layout's worst cell is the one of the placement, 23.25 um from the same cluster's gate. The revision pairs lie 0.84 to 1.38 um from their flops on the final layout (limit 5 um). Hold at FF is 1.8 ps lower than release 1.3's and setup at SS 2.2 ps higher; both margins stay thin. The bench cases added after release 1.3 ran in sign-off's gate simulations on the synthesized and final netlists and passed.
+
+ECO level on base revision B
+----------------------------
+
+``make eco`` built the ECO on ``revb-1``'s final database. The cone rebuild found 38 changed endpoints: the D pins of revision bits 0 and 1 and the 36 lane endpoints of the ack count check. It moved the two D nets to the other tie of their pairs, proved the eight revision D pins and the eight read endpoints behind them against the patched synthesis (ABC cec), and added 118 cells and removed 21 for the lanes (``cones.rpt``: ``revision field: 2 D nets moved, no cell added, removed or changed for it``).
+
+The ECO's route stopped twice on the two ties that the flops left, each time before any wire was drawn:
+
+.. code-block:: text
+
+   [ERROR DRT-0222] Pin u_regs.u_revision_id.g_bit\[0\].u_tie_high/H is not visited by any guide
+   [ERROR DRT-0222] Pin u_regs.u_revision_id.g_bit\[1\].u_tie_low/L is not visited by any guide
+
+Their nets kept the base's wire to the flop's D, although no load was left. With the wire taken off, they still kept the base's route guides, which the global router does not renew on a net of one pin. eco/cones_apply.tcl now takes off both, so that such a net looks like the unused tie of every other bit, and meco/apply.tcl clears the guides of the tie net that revision 3 leaves. The third attempt routed every net with 0 violations (1,263 s). The repair swapped 15 cells to SLVT, buffered 110 hold endpoints and 2 slow nets, routed the block again, and left setup at +8.2 ps and hold at +13.0 ps (SS). The slew stage found no pin over 290 ps.
+
+``signoff run signoff/ptu_eco.toml`` passed every check but one and read SIGNOFF FAIL on the record alone: ``eco_changed_pct`` is 0.544 against the 0.808 recorded from release 1.3, outside its 2% band, because the ECO now changes fewer cells. The record row is to be renewed from the release 2.0 layout. Every own check passes, the floorplan check with ``PTU_REVISION=0x02``. Against release 1.3's ``ptu_eco``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release 1.3
+     - ``revb-1``
+   * - Setup, func, SS / TT / FF
+     - +5.2 / +177.6 / +244.3 ps
+     - +8.2 / +176.6 / +229.4 ps
+   * - Setup, shift, SS / TT / FF
+     - +775.7 / +794.4 / +803.4 ps
+     - +774.2 / +793.4 / +802.7 ps
+   * - Hold, SS / TT / FF
+     - +19.0 / +14.5 / +7.0 ps
+     - +13.0 / +13.1 / +7.2 ps
+   * - Register 0 read of PTU_ID bits 7:0, SS setup / FF hold
+     - not timed: the bits were constants
+     - +437.2 to +519.9 ps / +67.1 to +106.4 ps
+   * - Worst signal slew (SS)
+     - 278.2 ps
+     - 285.9 ps (_48819_/B)
+   * - ``clk`` insertion / skew (own check)
+     - 331.4 / 62.8 ps
+     - 314.6 / 68.8 ps
+   * - ``axi_clk`` insertion / skew (own check)
+     - 329.2 / 16.1 ps
+     - 312.0 / 8.0 ps
+   * - Sign-off skew / port skew
+     - 58.3 / 33.2 ps
+     - 63.1 / 42.7 ps
+   * - IR drop VDD / VSS
+     - 1.10% / 0.79%
+     - 1.02% / 1.15%
+   * - Power
+     - 74.2 mW
+     - 74.0 mW
+   * - Cells: synthesized / logic / placed
+     - 53,745 / 49,749 / 61,037
+     - 53,957 / 49,901 / 61,419
+   * - Changed instances
+     - 0.81%
+     - 0.54%
+   * - Nets rerouted
+     - 40,836 of 62,177
+     - 40,845 of 62,179
+   * - Reach to a spare gate (final layout)
+     - no grid
+     - 23.25 um (60,145 cells)
