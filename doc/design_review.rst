@@ -272,12 +272,12 @@ Base revision B gives the frozen design a revision field that a metal-only revis
      - The ECO changes the revision from 0x01 to 0x02. Its cone rebuild reads every tie output as a constant, finds bits 1:0 of the read path changed, builds those cones again with ties of its own and deletes the old revision logic, so that the tie pair of bit 0 no longer feeds anything. The metal-only revision's move of bit 0 to its other tie then changes no endpoint, and PTU_ID still reads 0x50545502.
      - serious
      - The cone rebuild and the metal-only plan read each revision tie as a leaf named by its bit, not as a constant. A rewire step moves the D net of every bit whose tie differs between the two syntheses, and the rewired netlist is proved against the patched synthesis.
-     - Run ``rev-1`` on a placed database of base revision B: the ECO plan moved the D nets of bits 0 and 1 within their pairs and added no tie, and the metal-only plan moved bit 0 (run record, Revision field in the ECO and metal-only plans). Open until release 2.0: the ECO and metal-only runs, in which the revision ties and flops must be the same instances as in ``ptu`` and only the D nets of bits 0 and 1 (``ptu_eco``) and of bit 0 (``ptu_meco``) may move, the floorplan check on each final database with the level's revision, and the bench on RTL and on each level's final netlist, which must read 0x50545502 and 0x50545503.
+     - Run ``rev-1`` on a placed database of base revision B: the ECO plan moved the D nets of bits 0 and 1 within their pairs and added no tie, and the metal-only plan moved bit 0 (run record, Revision field in the ECO and metal-only plans). In the development build ``revb-1`` the ECO moved the D nets of bits 0 and 1 and the metal-only revision that of bit 0, with no revision cell changed, and the floorplan check passed with 0x02 and 0x03 on the two final databases (run record, Base revision B, first build). Open until release 2.0: the ECO and metal-only runs, in which the revision ties and flops must be the same instances as in ``ptu`` and only the D nets of bits 0 and 1 (``ptu_eco``) and of bit 0 (``ptu_meco``) may move, the floorplan check on each final database with the level's revision, and the bench on RTL and on each level's final netlist, which must read 0x50545502 and 0x50545503.
    * - B2
      - The timer propagates a tie's constant, so a bit read straight from a TIELO has no timed read path. Bit 0 would be untimed in ``ptu_eco``, whose route and repair touch most of the block, and timed for the first time in ``ptu_meco``, where no cell can change.
      - serious
      - Each revision bit is registered by a scan flop whose D is on its tie, so that the register 0 read of every bit is a timed path in every level.
-     - Open until release 2.0: the own checks ``revision_read_slow`` and ``revision_read_fast`` (scripts/revision_read.tcl), which time the register 0 read of bits 7:0 from each revision flop to ``response_read_data`` on each level's final database with sign-off's SS and FF parasitics, their slack listed in the run record.
+     - In the development build ``revb-1`` the read of every bit was timed at all three levels, with +437 to +520 ps of setup at SS and +67 to +107 ps of hold at FF (run record, Base revision B, first build). Open until release 2.0: the own checks ``revision_read_slow`` and ``revision_read_fast`` (scripts/revision_read.tcl), which time the register 0 read of bits 7:0 from each revision flop to ``response_read_data`` on each level's final database with sign-off's SS and FF parasitics, their slack listed in the run record.
    * - B3
      - The unused tie of each pair has an open output. Synthesis's clean-up and the floorplan stage's dead-logic removal delete it before the dont_touch that the flow sets after global placement, so no bit keeps a second tie to move to.
      - serious
