@@ -56,6 +56,11 @@ The flow's own timing (func mode, SS for setup and the named corner for hold, es
      - 61,205 cells, SLVT 8.9%; 0 route violations, 0 antenna violations; setup +5.8 ps, hold FF +5.4 ps
      -
 
+.. image:: revb1_final.png
+   :width: 240
+
+The final layout of ``ptu`` in ``revb-1`` (scripts/layout_picture.py): spare gates in orange (the bank in two columns beside the rule macros, the grid down the pin channels and over the south area), the revision ties in green south-west of the trace store, cell density in blue.
+
 Sign-off of ``ptu``
 -------------------
 
