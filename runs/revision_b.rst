@@ -59,7 +59,7 @@ The flow's own timing (func mode, SS for setup and the named corner for hold, es
 .. image:: revb1_final.png
    :width: 240
 
-The final layout of ``ptu`` in ``revb-1`` (scripts/layout_picture.py): spare gates in orange (the bank in two columns beside the rule macros, the grid down the pin channels and over the south area), the revision ties in green south-west of the trace store, cell density in blue.
+The final layout of ``ptu`` in ``revb-1`` (scripts/layout_picture.py): spare gates in orange (the bank and the grid points of the rule-lane region in two columns beside the rule macros, the rest of the grid down the pin channels and over the south area), the revision ties in green south-west of the trace store, cell density in blue.
 
 Sign-off of ``ptu``
 -------------------
