@@ -193,7 +193,7 @@ Metal-only revision on base revision B
 
 ``make meco`` built revision 3 on the ECO's final database. The plan moved the D net of ``revision[0]`` from its TIELO to its TIEHI (``revision 0x02 to 0x03: bit 0 moves``) and took the four OR2x2 of the rule-lane bank for ACK_EXEMPT, as in release 1.3: ``spare_port0_111``, ``spare_port1_10``, ``spare_port2_10`` and ``spare_port3_10``, 13.6 to 14.9 um from the mean of their pins. A grid OR2x2 lay nearer in each lane (5.8, 16.4, 18.7 and 7.9 um) and was listed, not taken. ABC proved the eight revision D pins, their read endpoints and the 52 endpoints that the patch reaches equal to the revised synthesis. No spare lies on the register read path. Nine spare inputs came off their ties, the first route took 14 nets, and the second, on the nets of the first route's violations, took 6 and was clean. Sign-off counts 19 nets rerouted and no cell changed. The changed paths at SS, start to final: lanes 0 to 3 +113.3 to +113.1, +113.0 to +112.9, +38.5 to +38.5 and +20.6 to +19.4 ps.
 
-``signoff run signoff/ptu_meco.toml`` passed every check but one. The one failure was the pending row of release 1.3's miss, under which nothing fails now (``nothing fails under the pending row ptu_meco:slack:setup/func/SS: remove the row``), since setup at SS is +7.7 ps. The row was removed. The frozen check found no change to ports, pins, pin order, outline, placement, base layers, clock tree or layers V7 to M9, and every own check passes, the floorplan check with ``PTU_REVISION=0x03``. Against release 1.3's ``ptu_meco``:
+``signoff run signoff/ptu_meco.toml`` passed every check but one. The one failure was the pending row of release 1.3's miss, under which nothing fails now (``nothing fails under the pending row ptu_meco:slack:setup/func/SS: remove the row``), since setup at SS is +7.7 ps. The row was removed, and the same command run again on the same layout read SIGNOFF PASS (30 passed, the record within its bounds). The frozen check found no change to ports, pins, pin order, outline, placement, base layers, clock tree or layers V7 to M9, and every own check passes, the floorplan check with ``PTU_REVISION=0x03``. Against release 1.3's ``ptu_meco``:
 
 .. list-table::
    :header-rows: 1
