@@ -137,7 +137,7 @@ The ECO's route stopped twice on the two ties that the flops left, each time bef
 
 Their nets kept the base's wire to the flop's D, although no load was left. With the wire taken off, they still kept the base's route guides, which the global router does not renew on a net of one pin. eco/cones_apply.tcl now takes off both, so that such a net looks like the unused tie of every other bit, and meco/apply.tcl clears the guides of the tie net that revision 3 leaves. The third attempt routed every net with 0 violations (1,263 s). The repair swapped 15 cells to SLVT, buffered 110 hold endpoints and 2 slow nets, routed the block again, and left setup at +8.2 ps and hold at +13.0 ps (SS). The slew stage found no pin over 290 ps.
 
-``signoff run signoff/ptu_eco.toml`` passed every check but one and read SIGNOFF FAIL on the record alone: ``eco_changed_pct`` is 0.544 against the 0.808 recorded from release 1.3, outside its 2% band, because the ECO now changes fewer cells. The record row is to be renewed from the release 2.0 layout. Every own check passes, the floorplan check with ``PTU_REVISION=0x02``. Against release 1.3's ``ptu_eco``:
+``signoff run signoff/ptu_eco.toml`` passed every check but one and read SIGNOFF FAIL on the record alone: ``eco_changed_pct`` is 0.544 against the 0.808 recorded from release 1.3, outside its 2% band, because the ECO now changes fewer cells. ``signoff run signoff/ptu_eco.toml --record`` on the same layout then read SIGNOFF PASS (29 passed, the record not judged) and renewed the level's rows of runs/signoff.csv, so that release 2.0 is compared with ``revb-1``. Every own check passes, the floorplan check with ``PTU_REVISION=0x02``. Against release 1.3's ``ptu_eco``:
 
 .. list-table::
    :header-rows: 1
