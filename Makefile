@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/ptu.toml
 
-.PHONY: all ci cases bench mutants early check-floorplan check-chains clock-tree-report signoff release clean
+.PHONY: all ci cases bench bench-bad-input mutants early check-floorplan check-chains clock-tree-report signoff release clean
 
 all: place
 
@@ -22,6 +22,10 @@ bench:
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-mutants
+
+# Outside CI: each case builds the bench again, about a minute at two cores.
+bench-bad-input:
+	SIGNOFF="$(SIGNOFF)" PYTHON="$(PYTHON)" tests/cases/bench_bad_input.sh build/bench-bad-input
 
 # PHYSICAL FLOW
 

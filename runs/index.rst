@@ -542,3 +542,4 @@ Records:
 * revision_rewire.rst: the revision field of base revision B in the ECO and metal-only plans, run ``rev-0`` that rebuilt it from new ties, and run ``rev-1`` that moves its D nets.
 * floorplan_check.rst: the floorplan check's rules for the revision ID cells, the spare grid, spare reach and tie fanout, on the base revision B placement of run ``revb-check`` and on bad copies of it.
 * revision_b.rst: the first build of base revision B (``revb-1``) and its sign-off, the faults that it found in the new flow steps, and trial ``place-b2``.
+* bench_bad_input.rst: the three bench guards that no good run fails, each seen failing alone on a bad copy of the sources.
