@@ -122,10 +122,14 @@ set violations -1
 foreach {all number} [regexp -all -inline {Number of violations = (\d+)} $text] {
     set violations $number
 }
-puts "meco route: $violations violations after detailed routing"
-if {$violations != 0} {
-    error "meco route: detailed routing left $violations violations (see meco_route_drc.rpt)"
+# A violation that the router leaves is not a stop here. The check of the
+# layout read back (finish.tcl) finds it with the others and routes its nets
+# again (release-2.0: a short on M2 between the moved revision D net and a
+# held wire over its TIEHI pin).
+if {$violations < 0} {
+    error "meco route: no violation count in the detailed router's output"
 }
+puts "meco route: $violations violations after detailed routing (see meco_route_drc.rpt)"
 
 # Lengths of the new wires
 set dbu [$block getDbUnitsPerMicron]
