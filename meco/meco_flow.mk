@@ -73,7 +73,7 @@ $(MECO_STAGES)/cut.def $(MECO_STAGES)/nets_to_route.txt &: $(MECO_STAGES)/edit.d
 # around the new wires on the layout read back. A violation there becomes a
 # keep-out, or, where a keep-out would cover a rerouted net's pin, its held
 # signal net joins the route (added_nets.txt). The nets that broke a rule
-# are routed again while the others keep their wires, three routes at most. The start database already
+# are routed again while the others keep their wires, four routes at most. The start database already
 # holds its fill, so the stock fill step is left out and the database read
 # back is the fill stage's result.
 $(MECO_RESULTS)/6_1_fill.odb: $(MECO_STAGES)/cut.def $(MECO_STAGES)/nets_to_route.txt $(addprefix $(PTU_ROOT)/meco/,route.tcl wires.py finish.tcl)
@@ -81,7 +81,7 @@ $(MECO_RESULTS)/6_1_fill.odb: $(MECO_STAGES)/cut.def $(MECO_STAGES)/nets_to_rout
 	touch $(MECO_STAGES)/keep_outs.txt
 	cp $< $(MECO_STAGES)/current.def
 	grep '^route ' $(MECO_STAGES)/nets_to_route.txt > $(MECO_STAGES)/route_1.txt
-	for attempt in 1 2 3; do \
+	for attempt in 1 2 3 4; do \
 	  $(PYTHON_EXE) $(PTU_ROOT)/meco/wires.py patches --def $(MECO_STAGES)/current.def --nets $(MECO_STAGES)/route_$$attempt.txt \
 	    --lef $(MECO_TECH_LEF) --out $(MECO_STAGES)/patches.txt || exit 1; \
 	  $(MECO_ORFS) run RUN_SCRIPT=$(PTU_ROOT)/meco/route.tcl RUN_LOG_NAME_STEM=5_meco_route_$$attempt \
@@ -98,7 +98,7 @@ $(MECO_RESULTS)/6_1_fill.odb: $(MECO_STAGES)/cut.def $(MECO_STAGES)/nets_to_rout
 	  if [ ! -s $(MECO_STAGES)/route_$$((attempt + 1)).txt ]; then echo "FAIL: meco finish stopped without a violation list"; exit 1; fi; \
 	  cp $(MECO_STAGES)/final.def $(MECO_STAGES)/current.def; \
 	done; \
-	echo "FAIL: the changed nets still break a rule after three routes (see $(MECO_STAGES)/keep_outs.txt)"; exit 1
+	echo "FAIL: the changed nets still break a rule after four routes (see $(MECO_STAGES)/keep_outs.txt)"; exit 1
 
 # FINAL REPORT AND GDS
 
