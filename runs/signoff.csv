@@ -20,20 +20,20 @@ ptu_eco,bench_freeze_latency_cycles,5
 ptu_eco,bench_lines_per_cycle,0.9602
 ptu_eco,bench_record_bits,61.34
 ptu_eco,bench_records_per_cycle,4
-ptu_eco,cell_area_um2,8617.89
+ptu_eco,cell_area_um2,8611.3
 ptu_eco,core_area_um2,38721.1
 ptu_eco,die_area_um2,40434
-ptu_eco,eco_changed_pct,0.543806
+ptu_eco,eco_changed_pct,0.508292
 ptu_eco,excepted_endpoints,8
 ptu_eco,exceptions,5
-ptu_eco,hold_slack_ns,0.007165
+ptu_eco,hold_slack_ns,0.007341
 ptu_eco,max_delays_ns,0.833
 ptu_eco,period_ns,0.833
-ptu_eco,power_mw,73.9782
-ptu_eco,setup_slack_ns,0.008235
+ptu_eco,power_mw,73.932
+ptu_eco,setup_slack_ns,0.010185
 ptu_eco,synth_cells,53957
-ptu_eco,timed_endpoints,50243
-ptu_eco,wire_length_um,670020
+ptu_eco,timed_endpoints,50234
+ptu_eco,wire_length_um,670298
 ptu_meco,bench_freeze_latency_cycles,5
 ptu_meco,bench_lines_per_cycle,0.9602
 ptu_meco,bench_record_bits,61.34
