@@ -257,7 +257,7 @@ Revision 3 (ACK_EXEMPT in rule-entry bit 8, PTU_ID 0x50545503, made as the metal
 Base revision B
 ---------------
 
-Base revision B gives the frozen design a revision field that a metal-only revision can change and spare gates within reach of every unit (plan, Revision ID and Spare grid). The change was reviewed before design work, against the requirements, the plan and the run record of the metal-only revision of release 1.3, with cases worked through the revision ID cells and the spare grid. Each finding was fixed in the plan. The three levels are built on the new base for the first time in release 2.0. Until then only placed databases and plan runs of the new base exist, and each row says what they cover and what stays open.
+Base revision B gives the frozen design a revision field that a metal-only revision can change and spare gates within reach of every unit (plan, Revision ID and Spare grid). The change was reviewed before design work, against the requirements, the plan and the run record of the metal-only revision of release 1.3, with cases worked through the revision ID cells and the spare grid. Each finding was fixed in the plan. The three levels were built on the new base for the first time in the development build ``revb-1`` and then in release 2.0 (run ``release-2.0``), which covers each row.
 
 .. list-table::
    :header-rows: 1
@@ -272,32 +272,32 @@ Base revision B gives the frozen design a revision field that a metal-only revis
      - The ECO changes the revision from 0x01 to 0x02. Its cone rebuild reads every tie output as a constant, finds bits 1:0 of the read path changed, builds those cones again with ties of its own and deletes the old revision logic, so that the tie pair of bit 0 no longer feeds anything. The metal-only revision's move of bit 0 to its other tie then changes no endpoint, and PTU_ID still reads 0x50545502.
      - serious
      - The cone rebuild and the metal-only plan read each revision tie as a leaf named by its bit, not as a constant. A rewire step moves the D net of every bit whose tie differs between the two syntheses, and the rewired netlist is proved against the patched synthesis.
-     - Run ``rev-1`` on a placed database of base revision B: the ECO plan moved the D nets of bits 0 and 1 within their pairs and added no tie, and the metal-only plan moved bit 0 (run record, Revision field in the ECO and metal-only plans). In the development build ``revb-1`` the ECO moved the D nets of bits 0 and 1 and the metal-only revision that of bit 0, with no revision cell changed, and the floorplan check passed with 0x02 and 0x03 on the two final databases (run record, Base revision B, first build). Open until release 2.0: the ECO and metal-only runs, in which the revision ties and flops must be the same instances as in ``ptu`` and only the D nets of bits 0 and 1 (``ptu_eco``) and of bit 0 (``ptu_meco``) may move, the floorplan check on each final database with the level's revision, and the bench on RTL and on each level's final netlist, which must read 0x50545502 and 0x50545503.
+     - Run ``rev-1`` on a placed database of base revision B: the ECO plan moved the D nets of bits 0 and 1 within their pairs and added no tie, and the metal-only plan moved bit 0 (run record, Revision field in the ECO and metal-only plans). In the development build ``revb-1`` the ECO moved the D nets of bits 0 and 1 and the metal-only revision that of bit 0, with no revision cell changed, and the floorplan check passed with 0x02 and 0x03 on the two final databases (run record, Base revision B, first build). In run ``release-2.0`` the ECO moved the D nets of bits 0 and 1 and the metal-only revision that of bit 0, with the revision ties and flops the instances of ``ptu``. The floorplan check passed on the final databases with 0x01, 0x02 and 0x03, and sign-off's bench and gate simulations of the synthesized and final netlists, which read 0x50545501, 0x50545502 and 0x50545503, passed at the three levels (Release 2.0, Figures).
    * - B2
      - The timer propagates a tie's constant, so a bit read straight from a TIELO has no timed read path. Bit 0 would be untimed in ``ptu_eco``, whose route and repair touch most of the block, and timed for the first time in ``ptu_meco``, where no cell can change.
      - serious
      - Each revision bit is registered by a scan flop whose D is on its tie, so that the register 0 read of every bit is a timed path in every level.
-     - In the development build ``revb-1`` the read of every bit was timed at all three levels, with +437 to +520 ps of setup at SS and +67 to +107 ps of hold at FF (run record, Base revision B, first build). Open until release 2.0: the own checks ``revision_read_slow`` and ``revision_read_fast`` (scripts/revision_read.tcl), which time the register 0 read of bits 7:0 from each revision flop to ``response_read_data`` on each level's final database with sign-off's SS and FF parasitics, their slack listed in the run record.
+     - In the development build ``revb-1`` the read of every bit was timed at all three levels, with +437 to +520 ps of setup at SS and +67 to +107 ps of hold at FF (run record, Base revision B, first build). In run ``release-2.0`` the own checks ``revision_read_slow`` and ``revision_read_fast`` (scripts/revision_read.tcl) timed the register 0 read of bits 7:0 on each level's final database with sign-off's SS and FF parasitics: +429.7 to +518.5 ps of setup at SS and +69.4 to +105.4 ps of hold at FF over the three levels, every bit timed (Release 2.0, Figures).
    * - B3
      - The unused tie of each pair has an open output. Synthesis's clean-up and the floorplan stage's dead-logic removal delete it before the dont_touch that the flow sets after global placement, so no bit keeps a second tie to move to.
      - serious
      - The ties carry keep in the RTL, and a hook ahead of the floorplan stage makes them and their nets dont_touch. The unloaded-driver check gets a class for the eight open ties.
-     - ``make check-floorplan`` on the placed database requires sixteen dont_touch revision ties, each pair side by side in one row, each flop's D on the tie of its bit for the level's revision and the other tie open. Run ``revb-check``: every pair abuts, 0.84 to 1.38 um from its flop. It failed on copies with pairs moved apart, a D on the wrong tie and both ties of a bit open, and the unloaded-driver check failed on the last (run record, Floorplan check of base revision B). Open until the release 2.0 databases of the three levels pass it.
+     - ``make check-floorplan`` on the placed database requires sixteen dont_touch revision ties, each pair side by side in one row, each flop's D on the tie of its bit for the level's revision and the other tie open. Run ``revb-check``: every pair abuts, 0.84 to 1.38 um from its flop. It failed on copies with pairs moved apart, a D on the wrong tie and both ties of a bit open, and the unloaded-driver check failed on the last (run record, Floorplan check of base revision B). In run ``release-2.0`` the check passed on the final databases of the three levels, with the pairs 0.84 to 1.38 um from their flops.
    * - B4
      - The trace store's two pin channels, about 11.7 um wide and walled in by macros, meet a 25 um grid only for some x phases. A point dropped for density leaves channel cells 31 to 37 um from any spare, and with a bad phase over 60 um.
      - serious
      - Cluster points go down the middle of each pin channel at 25 um steps whatever the density there, and then on the grid over the open area. The 25 um reach is measured on the placed database.
-     - ``make check-floorplan`` prints the largest distance from a placed logic cell to a free spare gate with the worst cell and fails above 25 um. Run ``revb-check``: 23.27 um at ``u_packer.force_whole[1]``. With the channel cluster nearest the middle of one pin channel removed, 179 cells lay beyond 25 um, the worst at 31.10 um (run record, Floorplan check of base revision B). Open until the release 2.0 databases pass it.
+     - ``make check-floorplan`` prints the largest distance from a placed logic cell to a free spare gate with the worst cell and fails above 25 um. Run ``revb-check``: 23.27 um at ``u_packer.force_whole[1]``. With the channel cluster nearest the middle of one pin channel removed, 179 cells lay beyond 25 um, the worst at 31.10 um (run record, Floorplan check of base revision B). In run ``release-2.0`` the final databases of the three levels read 23.27 um, at the same cell.
    * - B5
      - A cluster of the listed families has 22 inputs against the bank's 16 inputs a tie. A longer tie net is more likely to run through a taken spare's pin, the cut failure of release 1.3.
      - minor
      - Two TIELO a cluster, at most 11 inputs each.
-     - ``make check-floorplan`` fails a bank tie with more than 16 inputs and a grid tie with more than 11. Run ``place-b2``: at most 16 on a bank tie and 11 on every grid tie. A copy with 12 inputs on a grid tie failed (run record, Floorplan check of base revision B). Open until the release 2.0 databases pass it.
+     - ``make check-floorplan`` fails a bank tie with more than 16 inputs and a grid tie with more than 11. Run ``place-b2``: at most 16 on a bank tie and 11 on every grid tie. A copy with 12 inputs on a grid tie failed (run record, Floorplan check of base revision B). In run ``release-2.0`` the final databases of the three levels passed, with at most 16 inputs on a bank tie and 11 on a grid tie.
 
 Review of the base revision B documents
 ---------------------------------------
 
-The changed sections of the plan and the interface specification were then reviewed against the requirements and those two documents alone. Each finding was fixed in the text. Where the covering check runs on a level's final database, the row stays open until release 2.0.
+The changed sections of the plan and the interface specification were then reviewed against the requirements and those two documents alone. Each finding was fixed in the text. Where the covering check runs on a level's final database, run ``release-2.0`` covers it.
 
 .. list-table::
    :header-rows: 1
@@ -312,22 +312,22 @@ The changed sections of the plan and the interface specification were then revie
      - The register map gave PTU_ID the reset value 0x50545501, and the text said that every register holds its reset value after reset, while the PTU_ID fields give 0x50545502 on ``ptu_eco`` and 0x50545503 on ``ptu_meco``. The resets table said that ``rst_n`` clears every register of the core, while the PTU_ID text says that neither reset acts on it.
      - medium
      - The Reset column of PTU_ID reads "per level, not reset" and points to its fields. The resets table, the text after a core reset and the note on synchronous reset name PTU_ID as the register that no reset clears. The ECO's and revision 3's specification patches no longer change that column.
-     - Bench runs ``reset_core``, ``reset_axi`` and ``reset_both``, which read PTU_ID as the first access after each reset, and ``reset_core`` and ``reset_both`` again with the other reset values. The value is 0x50545501 in the frozen bench and 0x50545502 and 0x50545503 in the ECO's and revision 3's bench patches. Open until release 2.0 runs them at the three levels.
+     - Bench runs ``reset_core``, ``reset_axi`` and ``reset_both``, which read PTU_ID as the first access after each reset, and ``reset_core`` and ``reset_both`` again with the other reset values. The value is 0x50545501 in the frozen bench and 0x50545502 and 0x50545503 in the ECO's and revision 3's bench patches. In run ``release-2.0`` sign-off ran them on RTL and on the synthesized and final netlists of the three levels, and all passed.
    * - R-B2
      - The plan did not say which database ``make check-floorplan`` reads, while the grid is placed after global placement and the revision pairs after detailed placement.
      - medium
      - The plan says it. ``make place`` runs both hooks, and the check reads build/flow/ptu_placed.odb, the detailed placement's database (3_place.odb), which holds the grid and the fixed pairs. The own check ``floorplan`` of ``make signoff`` runs the same script on each level's final database.
-     - CI's ``make check-floorplan``. On the placed database of run ``place-b2`` the check found the 41 grid clusters and the eight revision pairs and passed. Open until release 2.0 for the own checks on the final databases.
+     - CI's ``make check-floorplan``. On the placed database of run ``place-b2`` the check found the 41 grid clusters and the eight revision pairs and passed. In run ``release-2.0`` the own check ``floorplan`` passed on the three final databases.
    * - R-B3
      - The 25 um reach was measured at placement only, not on the database that a metal-only revision edits, and clock gate copies and repair buffers come later. "Placed logic cell" and the points measured between were not defined, and the grid's gates were not fixed.
      - medium
      - The own check ``floorplan`` measures the reach on every level's final database too. The plan defines a logic cell as the check does (a placed standard cell of class CORE that is not a tie, tap, filler, decap or free spare) and measures Manhattan distance between cell centres, to free spare gates only. Every spare gate and tie of the bank and the grid is fixed (FIRM) after detailed placement, with the revision pairs (flow/revision_place.tcl).
-     - Run ``place-b2``: 1,292 spare gates and ties fixed, the worst of 54,997 logic cells 23.27 um from a free spare gate. A global-route database of the earlier 38-cluster grid, with the cells of the clock tree, hold repair and global routing, read 23.25 um (run record, Floorplan check of base revision B). Open until the own checks of release 2.0 pass on the three final databases.
+     - Run ``place-b2``: 1,292 spare gates and ties fixed, the worst of 54,997 logic cells 23.27 um from a free spare gate. A global-route database of the earlier 38-cluster grid, with the cells of the clock tree, hold repair and global routing, read 23.25 um (run record, Floorplan check of base revision B). In run ``release-2.0`` the final databases read 23.27 um at worst, with 59,858, 60,072 and 60,076 logic cells.
    * - R-B4
      - The check allowed 16 inputs on a grid tie although the grid is derived at 11. "D on the tie of its bit" did not say for which level's value. Only the reach rule had a planned bad input.
      - minor
      - The plan and the check hold a grid tie to 11 inputs and a bank tie to 16. Each level's revision (0x01, 0x02, 0x03) is given to the check in ``PTU_REVISION`` by the own checks. Every rule is seen to fail once on a bad input.
-     - Run record, Floorplan check of base revision B: copies with a channel cluster removed, pairs apart, a D on the wrong tie, both ties of a bit open, 12 inputs on a grid tie, a flop 7.11 um from its pair and faults in a grid cluster each failed, and the placed database failed with ``PTU_REVISION=0x02`` on bits 0 and 1 alone. Open until the own checks of release 2.0 give 0x02 and 0x03 on real layouts.
+     - Run record, Floorplan check of base revision B: copies with a channel cluster removed, pairs apart, a D on the wrong tie, both ties of a bit open, 12 inputs on a grid tie, a flop 7.11 um from its pair and faults in a grid cluster each failed, and the placed database failed with ``PTU_REVISION=0x02`` on bits 0 and 1 alone. In run ``release-2.0`` the own checks passed with 0x02 and 0x03 on the final databases of ``ptu_eco`` and ``ptu_meco``.
    * - R-B5
      - The grid's last column (x = 139.55 um) stops 17.4 um short of the core's east edge, so cells against that edge at some heights lie about 25.4 to 26 um from a gate by construction.
      - minor
@@ -342,7 +342,7 @@ The changed sections of the plan and the interface specification were then revie
      - Nothing kept the revision flops from being resized by repair or moved away from their fixed pairs, and the distance from flop to pair was measured only at placement.
      - minor
      - The floorplan check, which also runs on every level's final database, prints each pair's distance to its flop and fails a pair more than 5 um from it (centre to centre). The flops are not made dont_touch, because the clock tree must reach them. A resize by the ECO's repair changes no function and no ID value, and a metal-only revision changes no cell.
-     - Run ``place-b2``: pairs 0.84 to 1.38 um from their flops. A copy with bit 6's flop moved 6 um west failed at 7.11 um (run record, Floorplan check of base revision B). Open until the own checks of release 2.0 pass on the three final databases.
+     - Run ``place-b2``: pairs 0.84 to 1.38 um from their flops. A copy with bit 6's flop moved 6 um west failed at 7.11 um (run record, Floorplan check of base revision B). In run ``release-2.0`` the pairs lay 0.84 to 1.38 um from their flops on the three final databases.
    * - R-B8
      - The plan said that x = 89.55 um and 139.55 um fall in the halos just east of the pin channels, then quoted 76.9 to 88.6 um and 126.4 to 138.0 um, which are the channels themselves. The halos are at 88.6 to 90.76 um and 138.0 to 140.16 um.
      - minor
@@ -352,7 +352,7 @@ The changed sections of the plan and the interface specification were then revie
      - "108 of 8,948" flops and "the other seven at about 1,263" came from the closure flow, before the packer's lane copies (9,097 scan flops in run ``release-1.1``) and the eight revision flops.
      - minor
      - 108 of 9,105 and about 1,285, with the counts that they come from.
-     - Open until release 2.0: the scan shift simulation of each level's final netlist, which counts the flops of every chain.
+     - In run ``release-2.0`` the scan shift simulation counted 9,105 scan flops in the eight chains of each level's final netlist.
    * - R-B10
      - The plan gave no timing cost of a grid spare at the full reach. At release 1.3's 57 ps for 76 um of detour (about 0.75 ps/um), a spare 25 um away can add up to 50 um of wire, about 37 ps before the gate's own delay.
      - minor

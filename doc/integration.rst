@@ -430,7 +430,7 @@ For the parent the differences are these:
      - each taken spare's inputs are lifted from their tie nets and connected, and its output is connected to the loads it takes over. A moved revision D pin leaves one tie net of its pair for the other. The nets that gained a pin, and the new nets, lose their wires
    * - route
      - 6_1_fill.odb
-     - the branch of each tie net that led to a taken input or to a moved revision D pin is cut from the DEF and the rest of that net kept. The changed nets alone are routed in a scratch session where every other net is held as special wiring, their wires are spliced into the DEF, the layout is read back, and the rules are checked in a box around each new wire. A violation there becomes a keep-out, and the changed nets are routed again (three routes at most)
+     - the branch of each tie net that led to a taken input or to a moved revision D pin is cut from the DEF and the rest of that net kept. The changed nets alone are routed in a scratch session where every other net is held as special wiring, their wires are spliced into the DEF, the layout is read back, and the rules are checked in a box around each new wire. A violation there becomes a keep-out, and the changed nets are routed again (four routes at most). A violation that comes back inside an earlier keep-out drops it, and the held net of the violation is routed again with the others
    * - report, GDS
      - 6_final.odb, 6_final.gds
      - the frozen flow's final report and GDS, without the fill step, since the start database holds its fill

@@ -520,6 +520,33 @@ One row a run that reached a stage. Timing is func mode at the slow corner (SS, 
      -
      -
      - 41 clusters, worst cell 23.27 um from a spare
+   * - ``release-2.0``, ``ptu`` sign-off (``--release``)
+     - base revision B from an empty folder at c0c0b8f: 53,955 cells synthesized, 41 grid clusters, spares fixed
+     - GDS
+     - +10.6
+     - 0.0
+     - +25.0 SS, +7.5 FF
+     - 0
+     - clean
+     - 22,634.8 (8,590.0 cells, 59.0%)
+   * - ``release-2.0``, ``ptu_eco`` sign-off (``--release``)
+     - 53,957 cells synthesized, 0.51% of instances changed, revision bits 0 and 1 moved
+     - GDS
+     - +10.2
+     - 0.0
+     - +24.9 SS, +7.3 FF
+     - 0
+     - clean
+     - 22,656.1 (8,611.3 cells, 59.0%)
+   * - ``release-2.0``, ``ptu_meco`` sign-off (``--release``)
+     - revision 3 on the ``release-2.0`` ECO database: 4 spares of the bank, revision[0] moved, 21 nets rerouted, no cell changed; four routes
+     - GDS
+     - +10.2
+     - 0.0
+     - +24.9 SS, +7.3 FF
+     - 0
+     - clean
+     - 22,656.1 (8,611.3 cells, 59.0%)
 
 Records:
 
@@ -543,3 +570,4 @@ Records:
 * floorplan_check.rst: the floorplan check's rules for the revision ID cells, the spare grid, spare reach and tie fanout, on the base revision B placement of run ``revb-check`` and on bad copies of it.
 * revision_b.rst: the first build of base revision B (``revb-1``) and its sign-off, the faults that it found in the new flow steps, and trial ``place-b2``.
 * bench_bad_input.rst: the three bench guards that no good run fails, each seen failing alone on a bad copy of the sources.
+* release-2.0.rst: the release run of base revision B at all three levels, the two fixes of the metal-only route that it needed, and the review rows that it covers.
