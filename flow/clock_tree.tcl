@@ -15,7 +15,7 @@ set ::clock_cells [dict create \
     gate ICGx5_ASAP7_75t_L \
     divider ICGx8DC_ASAP7_75t_L \
     leaf BUFx5_ASAP7_75t_L \
-    macro BUFx12f_ASAP7_75t_L]
+    macro_gate ICGx5_ASAP7_75t_L]
 
 set ::clock_cluster_size 24 ;# flops a leaf
 set ::clock_cluster_span 45 ;# um, half perimeter of a leaf's box
@@ -421,8 +421,60 @@ place_cell $divider {*}[centroid $divided_loads]
 lassign [pin_location [$divider findITerm CLK]] x y
 add_leaf_input [region_of $x $y] [$divider findITerm CLK] divider
 
-# clk
+# Macro clocks
+
+# Every macro has a clock gate of its own in the RTL. The gate sits beside
+# the macro's clock pin and hangs on its region buffer, one stage ahead of
+# the leaves, because an ICGx5 at a 25 fF pin is about 16 ps slower at SS
+# than the BUFx12f that clocked each macro before and the tap stage takes
+# about as much. A gate that drives anything but one macro clock pin stops
+# the tree.
+proc macro_gate_pin {gate} {
+    set loads {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set macros {}
+    foreach iterm $loads {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend macros $iterm
+        }
+    }
+    if {[llength $macros] == 0} {
+        return ""
+    }
+    if {[llength $loads] != 1} {
+        error "clock tree: macro gate [$gate getName] drives [llength $loads] pins, [llength $macros] of them on macros"
+    }
+    return [lindex $macros 0]
+}
+
+if {[llength $core_macros]} {
+    error "clock tree: [llength $core_macros] macro clock pin(s) on clk without a gate of their own"
+}
+set macro_gates 0
+set other_gates {}
 foreach gate $core_gates {
+    set macro_pin [macro_gate_pin $gate]
+    if {$macro_pin eq ""} {
+        lappend other_gates $gate
+        continue
+    }
+    $gate swapMaster [clock_master macro_gate]
+    lassign [pin_location $macro_pin] x y
+    place_cell $gate $x $y
+    lassign [pin_location [$gate findITerm CLK]] x y
+    add_leaf_input [region_of $x $y] [$gate findITerm CLK] early
+    puts [format "clock tree: macro gate %s at (%.1f, %.1f) drives %s/%s" [$gate getName] $x $y \
+        [[$macro_pin getInst] getName] [[$macro_pin getMTerm] getName]]
+    incr macro_gates
+}
+puts "clock tree: $macro_gates macro clock gates, one macro clock pin each"
+
+# clk
+foreach gate $other_gates {
     foreach leaf [build_gate_leaves $gate ""] {
         add_leaf_input {*}$leaf gate
     }
@@ -431,18 +483,6 @@ foreach leaf [build_free_leaves $core_free clkleaf_free ""] {
     add_leaf_input {*}$leaf free
 }
 
-# Each macro has a buffer of its own beside its clock pin.
-set index 0
-foreach iterm $core_macros {
-    lassign [pin_location $iterm] x y
-    set inst [odb::dbInst_create $::clock_block [clock_master macro] clkleaf_macro_$index]
-    place_cell $inst $x $y
-    set net [new_clock_net clkleaf_macro_${index}_net]
-    [$inst findITerm Y] connect $net
-    $iterm connect $net
-    add_leaf_input [region_of $x $y] [$inst findITerm A] macro
-    incr index
-}
 puts "clock tree: $::gate_copies gate copies, [llength [dict keys $::clock_leaf_inputs]] regions with leaves"
 
 # TAPS AND BRANCHES
@@ -462,11 +502,16 @@ dict for {region inputs} $::clock_leaf_inputs {
     set early {}
     foreach input $inputs {
         lassign $input iterm kind
-        if {$kind eq "divider"} {
+        if {$kind in {divider early}} {
             lappend early $iterm
         } else {
             lappend points [list $iterm {*}[pin_location $iterm]]
         }
+    }
+    if {[llength $points] == 0} {
+        set middle [centroid [lmap iterm $early {list $iterm {*}[pin_location $iterm]}]]
+        dict lappend quadrants $quadrant [list [list [concat $region 0] {} $early] {*}$middle]
+        continue
     }
     set taps {}
     foreach group [split_sinks $points $::clock_tap_size $::clock_tap_span] {

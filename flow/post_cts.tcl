@@ -2,8 +2,8 @@ set block [ord::get_db_block]
 
 # SRAM CLOCK PINS
 
-# Each macro was given a buffer of its own at its clock pin when the tree
-# was built.
+# Each macro has a clock gate of its own, placed beside its clock pin when
+# the tree was built.
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set net [[$inst findITerm clk] getNet]

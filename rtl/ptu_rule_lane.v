@@ -5,6 +5,7 @@ module ptu_rule_lane #(
     input  wire         clk,
     input  wire         reset,
     input  wire         scan_en,
+    input  wire         test_mode,
 
     input  wire [3:0]   check_enable,
     input  wire         valid,
@@ -63,8 +64,20 @@ module ptu_rule_lane #(
     wire [7:0]  address = lookup ? rule_index : table_index;
     wire [63:0] read_data;
 
+    // The gate opens for every lookup and for the whole of a register
+    // access, so its enable comes from flops alone. chip_enable keeps its own
+    // decode, and an open edge without it reads nothing that is used.
+    wire table_clk;
+
+    ptu_clock_gate u_table_gate (
+        .clk         (clk),
+        .enable      (lookup | table_request),
+        .test_enable (test_mode),
+        .gated_clk   (table_clk)
+    );
+
     ptu_sram_256x64 u_rule_table (
-        .clk          (clk),
+        .clk          (table_clk),
         .chip_enable  (chip_enable),
         .write_enable (write_enable),
         .address      (address),

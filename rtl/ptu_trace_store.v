@@ -3,6 +3,7 @@ module ptu_trace_store (
     input  wire         clk,
     input  wire         reset,
     input  wire         scan_en,
+    input  wire         test_mode,
 
     input  wire         line_valid,
     input  wire [255:0] line_data,
@@ -237,8 +238,36 @@ module ptu_trace_store (
     wire [7:0] address2 = write_select[2] ? write_pointer[7:0] : read_line[7:0];
     wire [7:0] address3 = write_select[3] ? write_pointer[7:0] : read_line[7:0];
 
+    // MACRO CLOCKS
+
+    // A bank's clock runs for a valid line on the write pointer's bank and
+    // for every cycle of a line read of that bank. This covers bank_enable
+    // from flops alone, because the read issue compare is too long for a
+    // clock gate's enable. Each macro has a gate of its own, so that every
+    // macro clock pin is a leaf of the clock tree.
+    wire [3:0]  bank_clock_enable;
+    wire [15:0] macro_clk;
+
+    genvar bank;
+    genvar slice;
+
+    generate
+        for (bank = 0; bank < 4; bank = bank + 1) begin : clock_bank
+            assign bank_clock_enable[bank] = (line_valid & (write_bank == bank)) | (read_request & (read_bank == bank));
+
+            for (slice = 0; slice < 4; slice = slice + 1) begin : clock_slice
+                ptu_clock_gate u_macro_gate (
+                    .clk         (clk),
+                    .enable      (bank_clock_enable[bank]),
+                    .test_enable (test_mode),
+                    .gated_clk   (macro_clk[4 * bank + slice])
+                );
+            end
+        end
+    endgenerate
+
     ptu_sram_256x64 u_bank0_slice0 (
-        .clk          (clk),
+        .clk          (macro_clk[0]),
         .chip_enable  (bank_enable[0]),
         .write_enable (write_select[0]),
         .address      (address0),
@@ -247,7 +276,7 @@ module ptu_trace_store (
     );
 
     ptu_sram_256x64 u_bank0_slice1 (
-        .clk          (clk),
+        .clk          (macro_clk[1]),
         .chip_enable  (bank_enable[0]),
         .write_enable (write_select[0]),
         .address      (address0),
@@ -256,7 +285,7 @@ module ptu_trace_store (
     );
 
     ptu_sram_256x64 u_bank0_slice2 (
-        .clk          (clk),
+        .clk          (macro_clk[2]),
         .chip_enable  (bank_enable[0]),
         .write_enable (write_select[0]),
         .address      (address0),
@@ -265,7 +294,7 @@ module ptu_trace_store (
     );
 
     ptu_sram_256x64 u_bank0_slice3 (
-        .clk          (clk),
+        .clk          (macro_clk[3]),
         .chip_enable  (bank_enable[0]),
         .write_enable (write_select[0]),
         .address      (address0),
@@ -274,7 +303,7 @@ module ptu_trace_store (
     );
 
     ptu_sram_256x64 u_bank1_slice0 (
-        .clk          (clk),
+        .clk          (macro_clk[4]),
         .chip_enable  (bank_enable[1]),
         .write_enable (write_select[1]),
         .address      (address1),
@@ -283,7 +312,7 @@ module ptu_trace_store (
     );
 
     ptu_sram_256x64 u_bank1_slice1 (
-        .clk          (clk),
+        .clk          (macro_clk[5]),
         .chip_enable  (bank_enable[1]),
         .write_enable (write_select[1]),
         .address      (address1),
@@ -292,7 +321,7 @@ module ptu_trace_store (
     );
 
     ptu_sram_256x64 u_bank1_slice2 (
-        .clk          (clk),
+        .clk          (macro_clk[6]),
         .chip_enable  (bank_enable[1]),
         .write_enable (write_select[1]),
         .address      (address1),
@@ -301,7 +330,7 @@ module ptu_trace_store (
     );
 
     ptu_sram_256x64 u_bank1_slice3 (
-        .clk          (clk),
+        .clk          (macro_clk[7]),
         .chip_enable  (bank_enable[1]),
         .write_enable (write_select[1]),
         .address      (address1),
@@ -310,7 +339,7 @@ module ptu_trace_store (
     );
 
     ptu_sram_256x64 u_bank2_slice0 (
-        .clk          (clk),
+        .clk          (macro_clk[8]),
         .chip_enable  (bank_enable[2]),
         .write_enable (write_select[2]),
         .address      (address2),
@@ -319,7 +348,7 @@ module ptu_trace_store (
     );
 
     ptu_sram_256x64 u_bank2_slice1 (
-        .clk          (clk),
+        .clk          (macro_clk[9]),
         .chip_enable  (bank_enable[2]),
         .write_enable (write_select[2]),
         .address      (address2),
@@ -328,7 +357,7 @@ module ptu_trace_store (
     );
 
     ptu_sram_256x64 u_bank2_slice2 (
-        .clk          (clk),
+        .clk          (macro_clk[10]),
         .chip_enable  (bank_enable[2]),
         .write_enable (write_select[2]),
         .address      (address2),
@@ -337,7 +366,7 @@ module ptu_trace_store (
     );
 
     ptu_sram_256x64 u_bank2_slice3 (
-        .clk          (clk),
+        .clk          (macro_clk[11]),
         .chip_enable  (bank_enable[2]),
         .write_enable (write_select[2]),
         .address      (address2),
@@ -346,7 +375,7 @@ module ptu_trace_store (
     );
 
     ptu_sram_256x64 u_bank3_slice0 (
-        .clk          (clk),
+        .clk          (macro_clk[12]),
         .chip_enable  (bank_enable[3]),
         .write_enable (write_select[3]),
         .address      (address3),
@@ -355,7 +384,7 @@ module ptu_trace_store (
     );
 
     ptu_sram_256x64 u_bank3_slice1 (
-        .clk          (clk),
+        .clk          (macro_clk[13]),
         .chip_enable  (bank_enable[3]),
         .write_enable (write_select[3]),
         .address      (address3),
@@ -364,7 +393,7 @@ module ptu_trace_store (
     );
 
     ptu_sram_256x64 u_bank3_slice2 (
-        .clk          (clk),
+        .clk          (macro_clk[14]),
         .chip_enable  (bank_enable[3]),
         .write_enable (write_select[3]),
         .address      (address3),
@@ -373,7 +402,7 @@ module ptu_trace_store (
     );
 
     ptu_sram_256x64 u_bank3_slice3 (
-        .clk          (clk),
+        .clk          (macro_clk[15]),
         .chip_enable  (bank_enable[3]),
         .write_enable (write_select[3]),
         .address      (address3),
