@@ -1,3 +1,5 @@
+source $::env(PTU_ROOT)/meco/keep_outs.tcl
+
 # The layout is read back from the spliced DEF, which holds every cell and
 # wire of the start database with the changed nets' new wires.
 read_lef $::env(TECH_LEF)
@@ -56,18 +58,6 @@ foreach net [$block getNets] {
     }
 }
 
-proc overlaps_pin {box} {
-    global pin_boxes
-    lassign $box x1 y1 x2 y2
-    foreach pin $pin_boxes {
-        lassign $pin px1 py1 px2 py2
-        if {$x1 < $px2 && $px1 < $x2 && $y1 < $py2 && $py1 < $y2} {
-            return 1
-        }
-    }
-    return 0
-}
-
 # Keep-outs of earlier attempts, in microns. A violation that comes back
 # inside one shows that the router could not keep out of it.
 # Such a keep-out is dropped, since its held net now joins the route.
@@ -82,24 +72,6 @@ if {[file exists $::env(MECO_KEEP_OUTS)]} {
     close $file
 }
 set dropped [dict create]
-
-proc overlaps_keep_out {layer box} {
-    global old_keep_outs dropped dbu
-    lassign $box x1 y1 x2 y2
-    set found 0
-    foreach line $old_keep_outs {
-        lassign [split $line " "] kept kx1 ky1 kx2 ky2
-        set kx1 [expr {double($kx1) / $dbu}]
-        set ky1 [expr {double($ky1) / $dbu}]
-        set kx2 [expr {double($kx2) / $dbu}]
-        set ky2 [expr {double($ky2) / $dbu}]
-        if {$kept eq $layer && $x1 < $kx2 && $kx1 < $x2 && $y1 < $ky2 && $ky1 < $y2} {
-            dict set dropped $line 1
-            set found 1
-        }
-    }
-    return $found
-}
 
 set margin [expr {$dbu}]
 set failed [dict create]
@@ -148,15 +120,9 @@ foreach net [$block getNets] {
         }
         incr markers
         puts "meco check: $layer ($x1 $y1) ($x2 $y2) $sources"
-        set grow 0.06
-        set box [list [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] [expr {$y2 + $grow}]]
 
-        # Where the keep-out would cover a pin of a rerouted net, or where
-        # the violation comes back inside a keep-out of an earlier attempt,
-        # the held signal net of the violation is routed again with the
-        # others instead (release-1.3: a tie net's only pin access beside a
-        # held M2 wire; release-2.0: a spare's output net that shorted with
-        # its keep-out on M2).
+        # A violation against special or non-signal wiring has no partners,
+        # so it always becomes a keep-out.
         set partners {}
         foreach source $sources {
             if {![string match net:* $source]} continue
@@ -172,36 +138,12 @@ foreach net [$block getNets] {
             }
             lappend partners $name
         }
-        set repeated [overlaps_keep_out $layer $box]
-        if {([overlaps_pin $box] || $repeated) && [llength $partners]} {
-            foreach name $partners {
-                dict set failed $name 1
-                dict set added [string map {\\ {}} $name] 1
-                if {$repeated} {
-                    puts "meco check: $name joins the route, since the violation came back inside a keep-out"
-                } else {
-                    puts "meco check: $name joins the route, since a keep-out there would cover a rerouted net's pin"
-                }
-            }
-            continue
-        }
-        lappend keep_outs [format "%s %d %d %d %d" $layer {*}[lmap value $box {expr {round($value * $dbu)}}]]
+        resolve_marker $layer [list $x1 $y1 $x2 $y2] $partners
     }
 }
 puts "meco check: $checked nets checked, $markers violations that involve them"
 if {$markers} {
-    set kept {}
-    foreach line $old_keep_outs {
-        if {![dict exists $dropped $line]} {
-            lappend kept $line
-        }
-    }
-    set out [open $::env(MECO_KEEP_OUTS) w]
-    if {[llength $kept] || [llength $keep_outs]} {
-        puts $out [join [lsort -unique [concat $kept $keep_outs]] \n]
-    }
-    close $out
-    puts "meco check: [llength $keep_outs] new keep-outs, [dict size $dropped] dropped"
+    write_keep_outs $::env(MECO_KEEP_OUTS)
     set out [open $::env(MECO_ADDED_NETS) w]
     foreach name [dict keys $added] {
         puts $out "route $name"

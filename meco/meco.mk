@@ -8,7 +8,7 @@ MECO_PATCHES := $(ECO_PATCHES) $(wildcard meco/rtl.patch meco/tb.patch meco/mode
 MECO_CONFIG := signoff/ptu_meco.toml
 MECO_FLOW ?= build/meco/flow
 
-.PHONY: meco-tree meco-ci meco-synth meco-early
+.PHONY: meco-tree meco-ci meco-synth meco-early meco-keepout-check
 
 meco-tree:
 	rm -rf $(MECO_TREE)
@@ -35,4 +35,13 @@ meco-synth: meco-tree
 
 meco-early: meco-synth
 	$(SIGNOFF) run $(MECO_CONFIG) --early $(MECO_FLOW)/results/asap7/ptu/base/1_synth.v --out build/signoff-meco-early
+
+# KEEP-OUT RULE OF THE ROUTE STAGE
+
+# The keep-out procs of finish.tcl run on constructed markers, and then two
+# copies with one line broken must each fail the same test. It takes about
+# a second and needs only openroad.
+meco-keepout-check:
+	OPENROAD="$(OPENROAD)" tests/cases/meco_keepout.sh build/meco-keepout
+
 include $(dir $(lastword $(MAKEFILE_LIST)))meco_flow.mk

@@ -76,7 +76,7 @@ $(MECO_STAGES)/cut.def $(MECO_STAGES)/nets_to_route.txt &: $(MECO_STAGES)/edit.d
 # are routed again while the others keep their wires, four routes at most. The start database already
 # holds its fill, so the stock fill step is left out and the database read
 # back is the fill stage's result.
-$(MECO_RESULTS)/6_1_fill.odb: $(MECO_STAGES)/cut.def $(MECO_STAGES)/nets_to_route.txt $(addprefix $(PTU_ROOT)/meco/,route.tcl wires.py finish.tcl)
+$(MECO_RESULTS)/6_1_fill.odb: $(MECO_STAGES)/cut.def $(MECO_STAGES)/nets_to_route.txt $(addprefix $(PTU_ROOT)/meco/,route.tcl wires.py finish.tcl keep_outs.tcl)
 	rm -f $@ $@.new $(MECO_STAGES)/keep_outs.txt $(MECO_STAGES)/added_nets.txt $(MECO_STAGES)/route_*.txt
 	touch $(MECO_STAGES)/keep_outs.txt
 	cp $< $(MECO_STAGES)/current.def
