@@ -15,7 +15,9 @@ set_layer_rc -layer M5 -resistance 18.1e-3 -capacitance 0.179 ;# routed: 19.0 oh
 set_layer_rc -layer M6 -resistance 10.2e-3 -capacitance 0.138 ;# routed: 12.0 ohm, 0.140 fF
 set_layer_rc -layer M7 -resistance 11.8e-3 -capacitance 0.185 ;# routed: 12.5 ohm, 0.186 fF
 
-# Per cut, as in the technology LEF and sign-off's extraction.
+# Per cut, the kit's values that sign-off sets before it extracts. The
+# technology LEF gives no cut resistance, so these lines also write the
+# values into the database's technology, where OpenRCX reads them.
 set_layer_rc -via V1 -resistance 17.2e-3
 set_layer_rc -via V2 -resistance 17.2e-3
 set_layer_rc -via V3 -resistance 17.2e-3
