@@ -48,6 +48,7 @@ ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci || status=1; \
 	{ $(MAKE) place && $(MAKE) early && $(MAKE) check-floorplan && $(MAKE) check-chains; } || status=1; \
 	$(MAKE) meco-keepout-check || status=1; \
+	$(MAKE) formal || status=1; \
 	wait; \
 	for level in eco meco; do \
 	  echo "== make $$level-early"; cat build/ci-$$level.log; \
