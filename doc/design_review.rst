@@ -358,3 +358,48 @@ The changed sections of the plan and the interface specification were then revie
      - minor
      - The plan derives this and says that a path needs roughly 40 ps of setup slack or more to take a spare at the full reach.
      - Not applicable (derivation). A revision that takes a grid spare is timed by its own sign-off.
+
+Power revision C
+----------------
+
+Power revision C gives every macro a clock gate of its own (plan, Memory clocks). The change was reviewed before design work, against the requirements, the whole plan and the release 2.0 records, with cases worked through the gated memory clocks. Each finding was fixed in the plan. No level has been built on the revision yet, so every row stays open until the release run covers it. The Closure findings use some of the same numbers, so these rows are cited with the section's name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A trace bank's chip enable is its write select or its read select, and the read select comes from the read issue, a 10-bit compare with the held line and ``bank_busy``. An ICGx5 samples its enable at its own clock pin, one stage ahead of the macro's edge, with 46 to 64 ps of setup at SS. Fed from that cone, the enable would need 30 to 40 ps more than the +10.6 ps of setup at SS on which run ``release-2.0`` closed.
+     - serious
+     - The gate's enable is a short superset of the chip enable, built from flops: for a trace bank, a valid packed line with the write pointer on the bank or a line read request with its line on the bank, and for a rule table, the lane's lookup or the register unit's table request. ``ce_in`` keeps its own logic, so an extra open edge is an edge with ``ce_in`` low, as before the gates.
+     - Open. Own check ``make macro-clock-report`` on the final layout (setup at SS and hold at FF of all twenty gate enables), sign-off setup and hold, and sign-off's bench and gate simulations of the gated netlists.
+   * - C2
+     - An ICGx5 into a 25 fF macro clock pin takes about 45.7 to 51.5 ps at SS, against 29.5 to 33.7 ps for the BUFx12f that clocked each macro, so every macro clock would come about 16 ps later. The paths from ``rd_out`` (the rule check, the ECO's ack compare, the trace read select) lose that, and the hold checks at the macro inputs lose margin against the +7.5 ps of hold at FF of run ``release-2.0``.
+     - serious
+     - Each macro gate is an ICGx5 beside its macro's clock pin and hangs on its region buffer, one stage ahead of the leaves, so the tap stage that it skips pays for its delay. Each macro clock pin's arrival at SS and FF is printed beside that of release 2.0, and any later launch is closed in the stages that closed release 2.0. The plan no longer lets the margins carry over.
+     - Open. Own check ``make macro-clock-report`` on the final layout at SS and FF, and sign-off setup and hold of the paths from and to the macros.
+   * - C3
+     - One gate for a bank would drive four clock pins on both sides of both pin channels (x of about 74.8, 90.8, 124.2 and 140.2 um), beyond an ICGx5's 92.16 fF maximum capacitance and the 60 ps clock slew limit.
+     - minor
+     - One gate a macro. No gate drives more than one macro clock pin, so each macro clock pin is a leaf of its own. The clock tree script stops on a gate with any other load and on a macro clock pin without a gate of its own.
+     - Open. Clock tree log listing twenty macro gates, one macro clock pin each, and sign-off's slew and capacitance checks.
+   * - C4
+     - One ``power.macro_mw`` on all twenty instances, set for the least active trace macro, counts each rule macro near 5 mW against the 1.5 mW that the plan states, so the IR figure is pessimistic and would be reported as if it were not.
+     - minor
+     - The IR figure is called pessimistic and given with each instance's counted power. The workload window that sets the least active trace macro is printed, and the workload power on Liberty alone is reported beside sign-off's ``power_mw``.
+     - Open. Own macro power check and the check of the workload power on Liberty alone, and sign-off's IR drop from the same run.
+   * - C5
+     - Sign-off's equivalence check compares the gated design with itself. A gated macro holds its last read where the kit's model gave X after an edge with ``ce_in`` low, so a consumer that takes ``rd_out`` in the wrong cycle reads an old word and neither the check nor the bench need see it.
+     - minor
+     - An SBY proof for each consumer of ``rd_out`` (the rule check registers, the table read data, the trace holding and answer registers) that it loads only in the cycle after an edge of its macro with ``ce_in`` high. Each proof must fail on a copy with a gate enable moved a cycle late.
+     - Open. ``make formal``: the proofs of the ``rd_out`` consumers and their bad copies.
+
+Review of the power revision C documents
+----------------------------------------
+
+The changed sections of the plan and the integration notes are read again against the requirements and those two documents alone, as for base revision B. Each finding is fixed in the text and listed here with the check or run that covers it.

@@ -234,14 +234,38 @@ Every flop except the divider's phase flop is on one of eight chains from ``scan
 
 The flops on ``axi_clk`` head one chain and are followed by a lockup latch, so that a chain changes clock domain at most once. The shift-mode SDC times the hold margin between the two trees.
 
-The SRAMs are on no chain and are not bypassed. During shift they are clocked, and their chip and write enables follow flops that are shifting, so the rule tables and the trace lines are undefined after a scan test. After a scan test, both resets must be applied and software must load every rule table again before it enables checking. The interface specification states this rule in its Test mode section. Neither reset clears the tables (Resets in the same specification).
+The SRAMs are on no chain and are not bypassed. During shift they are clocked, since ``test_mode`` opens their clock gates, and their chip and write enables follow flops that are shifting, so the rule tables and the trace lines are undefined after a scan test. After a scan test, both resets must be applied and software must load every rule table again before it enables checking. The interface specification states this rule in its Test mode section. Neither reset clears the tables (Resets in the same specification).
 
 SRAM model and macro power
 --------------------------
 
 ``fakeram_256x64`` has a typical Liberty only, and every corner reads it, in sign-off and in the views. The SDC gives its cells twice the OCV derate of the standard cells (0.90 early, 1.10 late). Timing figures of paths through a macro rest on this model and are estimates.
 
-For IR and power each macro counts what its Liberty charges, 1.345 pJ a clock edge and 0.13 mW of leakage, 3.358 mW for a macro clocked every cycle (run ``pass-2``). The plan counts at least 2.5 mW for a trace macro and 1.5 mW for a rule macro (plan, Power), and the Liberty figure is above both. The block's power of 74.2 mW (run ``release-1.1``, typical corner, with the testbench's activity) counts the twenty macros in the same way and is an estimate.
+Each macro is clocked through a clock gate of its own, which opens only in cycles in which the macro may be read or written (plan, Memory clocks). The Liberty charges 1.345 pJ on every clock edge at the macro's pin, whatever ``ce_in`` and ``we_in`` are, and 0.13 mW of leakage. In the model a macro's power therefore follows the edges that its gate lets through, up to 3.358 mW for a macro clocked every cycle (run ``pass-2``). At the workload the rule tables are clocked in every cycle and a trace macro in about a quarter of the cycles.
+
+Two power figures are given for the block, both from one sign-off run at the typical corner with the testbench's workload activity:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - What it counts
+     - Use
+   * - sign-off's ``power_mw``
+     - the Liberty power of every cell and macro, and ``power.macro_mw`` on top for each of the twenty macros
+     - basis of the static IR drop
+   * - workload power on Liberty alone
+     - ``power_mw`` less twenty times ``power.macro_mw``
+     - the block's power at the workload
+
+For IR the plan counts at least 2.5 mW for a trace macro and 1.5 mW for a rule macro (plan, Power). A gated trace macro falls short of its figure on the Liberty alone, so ``power.macro_mw`` is set for the least active trace macro at the workload to count 2.5 mW. The configuration adds it to every instance of the one master, and each rule macro then counts well above its 1.5 mW, so the IR drop is pessimistic.
+
+The macro model leaves out what a real memory does:
+
+* Its Liberty has typical data only, and every corner reads it.
+* It charges the same energy for an edge with ``ce_in`` low as for a read or a write. A real memory's power on such an idle edge, and with its clock gated, is not this, so the saving of the gates is a saving on this model and not a figure for a real memory. The parent should take the macro power from the memory that it will build with.
+
+The IR drop under Routing layers and power and the block's power of 74.2 mW (run ``release-1.1``, typical corner, with the testbench's activity) are of the design before the macro clocks were gated, when every macro was clocked every cycle and counted its Liberty power alone. They are estimates.
 
 Views
 -----

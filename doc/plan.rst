@@ -97,7 +97,7 @@ The packer's lane shifts were changed under the RTL freeze for the routed timing
 Units
 -----
 
-One module per file under rtl/. Every flop uses synchronous reset, active high inside the core (``reset``), or none where a valid bit guards the data. The eight revision flops of ``ptu_revision_id`` are the exception: they have neither, and load a constant at every ``clk`` edge (see Revision ID). Each register group with an enable is clocked through a ``ptu_clock_gate``, whose test enable is ``scan_en``.
+One module per file under rtl/. Every flop uses synchronous reset, active high inside the core (``reset``), or none where a valid bit guards the data. The eight revision flops of ``ptu_revision_id`` are the exception: they have neither, and load a constant at every ``clk`` edge (see Revision ID). Each register group with an enable is clocked through a ``ptu_clock_gate`` with its test enable on ``scan_en``. Each SRAM macro has a ``ptu_clock_gate`` of its own with its test enable on ``test_mode`` (see Memory clocks).
 
 .. list-table::
    :header-rows: 1
@@ -122,10 +122,10 @@ One module per file under rtl/. Every flop uses synchronous reset, active high i
      - block assembly, trigger mark, drop and loss marker, 160-byte buffer, line output, loss counter
    * - ``ptu_trace_store``
      - ``u_trace_store``
-     - sixteen macros as four banks of four slices, write pointer, start table, trigger window and stop, line reads with the holding register
+     - sixteen macros as four banks of four slices with a clock gate a macro, write pointer, start table, trigger window and stop, line reads with the holding register
    * - ``ptu_rule_lane``
      - ``u_rule_lane0..3``
-     - rule macro, next-state, outgoing-message and count checks, table access for the register unit
+     - rule macro and its clock gate, next-state, outgoing-message and count checks, table access for the register unit
    * - ``ptu_grant_window``
      - ``u_grant_window``
      - the exclusive-grant window
@@ -157,7 +157,7 @@ One module per file under rtl/. Every flop uses synchronous reset, active high i
 Unit interfaces
 ~~~~~~~~~~~~~~~
 
-Signals between units, by producer. Widths in brackets. Every unit also has ``clk`` (or ``axi_clk``), ``reset`` and ``scan_en``. Where four lanes or encoders feed one unit, their signals are joined into one bus, port N in bits [wN+w-1:wN] (for example ``record_bytes[703:0]``, ``table_request[3:0]``).
+Signals between units, by producer. Widths in brackets. Every unit also has ``clk`` (or ``axi_clk``), ``reset`` and ``scan_en``, and the rule lanes and the trace store have ``test_mode`` for their macro clock gates. Where four lanes or encoders feed one unit, their signals are joined into one bus, port N in bits [wN+w-1:wN] (for example ``record_bytes[703:0]``, ``table_request[3:0]``).
 
 .. list-table::
    :header-rows: 1
@@ -258,7 +258,39 @@ Trace store: bank b (0..3) holds lines 256b to 256b+255, and slice s (0..3) hold
 
 Rule tables: one macro per port, addressed by the rule index. The check path reads it for each checked record. The register unit reads and writes it only while checking on that port is disabled and no earlier record of the port still needs it.
 
-The macro's read output is undefined in a cycle after one without chip enable, so every consumer takes ``rd_out`` only in the cycle after its own read.
+Every consumer takes ``rd_out`` only in the cycle after a clock edge of its macro with ``ce_in`` high:
+
+* The rule check registers of a lane load on ``entry_valid``, the cycle after a lookup.
+* The register unit takes the table read data with ``table_done``, the cycle after the table access.
+* The trace store's holding register and answer register load on ``read_busy``, the cycle after a read issue.
+
+The kit's model sets ``rd_out`` to X after an edge with ``ce_in`` low. A macro whose clock gate stays closed sees no edge and holds its last read, so a read taken in the wrong cycle returns an old word instead of X, and the bench can miss it. Sign-off's equivalence check compares the gated design with itself and cannot see such a read either, so the rule is proved for each consumer (see Verification, and design review, Power revision C, C5).
+
+Memory clocks
+~~~~~~~~~~~~~
+
+Every macro is clocked through a ``ptu_clock_gate`` of its own, twenty in all: ``u_table_gate`` in each rule lane and ``clock_bank[b].clock_slice[s].u_macro_gate`` in the trace store. Each enable is a short superset of the macro's chip enable, built from flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Gate enable
+     - ``ce_in``
+   * - rule table of a lane
+     - ``lookup | table_request``
+     - ``lookup | table_access``
+   * - the four macros of trace bank b
+     - ``(line_valid & (write_pointer[9:8] == b)) | (read_request & (read_line[9:8] == b))``
+     - ``bank_enable[b]``: the line write to bank b, unless stopped or restarting, or a read issue on bank b
+
+``lookup`` is the capture register's valid bit with the port's checking enabled. ``table_request`` is a flop of the register unit and stays high for the whole of a table access. ``line_valid`` is the valid bit of the packer's line register, and ``read_request`` and ``read_line`` are flops of the register unit. The four gates of a bank share one enable.
+
+``ce_in`` keeps its own logic, so an edge that the gate lets through with ``ce_in`` low reads and writes nothing, as every such edge did before the gates. The gates cannot take ``ce_in`` itself. A gate samples its enable at its own clock pin, which the tree reaches one stage ahead of the macro's edge, and the read issue cone (the 10-bit compare of ``read_line`` with the held line, and ``bank_busy``) is too long for that against the +10.6 ps of setup at SS on which run ``release-2.0`` closed (design review, Power revision C, C1). The read issue and ``bank_busy`` therefore stay in ``ce_in`` only.
+
+There is one gate a macro and not one a bank, because a bank's four clock pins lie on both sides of both pin channels (x of about 74.8, 90.8, 124.2 and 140.2 um in the macro placement). A tree leaf for all four, four pins of 25 fF and their wire, would load one ICGx5 beyond its 92.16 fF maximum capacitance and the 60 ps clock slew limit (design review, Power revision C, C3). With a gate a macro, every macro clock pin is a leaf of its own and its gate stands beside it.
+
+The test enable of a macro gate is ``test_mode``, not ``scan_en`` as on the register groups, so shift and capture both open it and the macros are clocked in scan test as they were before the gates.
 
 Clocks, resets and test
 -----------------------
@@ -271,9 +303,12 @@ The tree is built by flow/clock_tree.tcl rather than by the tree builder, whose 
 
 * A trunk of two BUFx16f runs from the clock pin along the south edge and north to a BUFx24 at the middle of the core, which drives one BUFx24 a quadrant.
 * Each quadrant buffer drives region buffers of up to six taps, and each tap up to twelve leaves. Every buffer stands at the middle of what it drives.
-* A leaf drives one cluster of up to 24 flops within 45 um of half perimeter. At 60 um one leaf pin of run ``pass-2`` reached 63.0 ps of clock slew at the typical corner against the 60 ps limit. A gated cluster gets its own copy of its clock gate (ICGx5), and a free cluster a BUFx5 of nearly the same delay, so that gated and free flops arrive together. Each macro has a BUFx12f at its clock pin.
+* A leaf drives one cluster of up to 24 flops within 45 um of half perimeter. At 60 um one leaf pin of run ``pass-2`` reached 63.0 ps of clock slew at the typical corner against the 60 ps limit. A gated cluster gets its own copy of its clock gate (ICGx5), and a free cluster a BUFx5 of nearly the same delay, so that gated and free flops arrive together.
 * The divider's gate (ICGx8DC) hangs on a region buffer, one stage ahead of the leaves, and ``axi_clk`` has leaves of its own behind it.
-* After the tree, early leaves and taps are stepped down to weaker cells and late ones up to stronger ones, toward a band of 40 ps.
+* Each macro's own clock gate becomes an ICGx5, stands beside the macro's clock pin and hangs on its region buffer, one stage ahead of the leaves, as the divider's gate does. Into a 25 fF macro clock pin an ICGx5 takes about 45.7 to 51.5 ps at SS, against 29.5 to 33.7 ps for the BUFx12f that clocked each macro before the gates (design review, Power revision C, C2). The 16 ps or so between them is about what the tap stage costs, so the macro clock pins arrive near their times of release 2.0. The script stops if a gate drives anything but one macro clock pin, or if a macro clock pin has no gate of its own.
+* After the tree, early leaves and taps are stepped down to weaker cells and late ones up to stronger ones, toward a band of 40 ps. The macro gates are leaves here and can move between ICGx3 and ICGx8DC like the other gate copies.
+
+The paths from ``rd_out`` (the rule check, the ECO's ack compare, the trace read select) and the hold checks at the macro inputs depend on when each macro clock arrives, and run ``release-2.0`` closed at +10.6 ps of setup at SS and +7.5 ps of hold at FF. These margins are not assumed to carry over to the gated tree. The own check ``make macro-clock-report`` prints each macro clock pin's arrival at SS and FF beside that of release 2.0, and the stages that closed release 2.0 close whatever moves. The insertion and skew limits apply to every macro clock pin as to any other sink, and the own clock tree check includes them.
 
 An LVT trunk reached 400 ps at the slow corner, so the trunk, the quadrant, region and tap buffers (146 cells) are SLVT. Leaves, gates and flops stay LVT. The nets from the clock pin down to the region buffers are routed at double spacing on M4 to M7. Double width would have halved their resistance, but every routing layer of the platform is RECTONLY, and in run ``close-3`` detailed routing could not clear about 110 such violations on the wide nets. Run ``pass-2`` measured 350.0 ps of ``clk`` insertion on sign-off's SS parasitics, at the limit. The tree is built for 335 ps, 65 ps of skew and 55 ps of clock-pin slew at the typical corner, so that the repair stage and the functional ECO stay within the limits.
 
@@ -389,14 +424,47 @@ The RTL is frozen with this outline. A later RTL change needs a reason from a re
 
 Base revision B is such a change, made for the setup miss of the metal-only revision of release 1.3 on the PTU_ID read path. Its function, ports, outline, macro placement and limits are those of release 1.3. It adds 24 cells to the netlist (eight flops and sixteen ties) and a term of the read select for each revision bit, and the spare grid's clusters are added after global placement (see Spare grid). The outline therefore stays, and so do the budgets: the die is still 40,434 um2 against the limit of 40,500 um2, and the placed design, 61,037 instances in the ECO's count of release 1.3, comes to about 61,500 against the limits' ceiling of 100,000 cells.
 
+Power revision C is the next such change, made for the power report of run ``release-2.0``. Sign-off read 73.9 mW at the workload (typical corner), 67.2 mW of it in the twenty macros, whose clock pins toggled in every cycle whether or not they were enabled. The requirements ask for clock gating throughout, and the macro clocks were the one group without it. The revision gives each macro a clock gate of its own (see Memory clocks). Function, register values (PTU_ID included), ports, outline, macro placement, spare grid, revision cells and limits are those of release 2.0, and the testbench and its cases are unchanged. The netlist gains the twenty gates, and the clock tree no longer adds the twenty BUFx12f that stood at the macro clock pins, so the outline and the budgets stay as they are. The ECO must still change fewer than 3% of the placed instances, and revision 3 no cell.
+
 Power
 -----
 
 Signals use M1 to M7. M8 and M9 carry only power, and the block's supply pins are its M9 straps. The grid is rails on M1 and M2, straps on M5 and M6 down to the rows, and M7 to M9 straps up to the pins, with macro grids on M5 over the macros' M4 pins.
 
-For IR analysis each trace macro counts at least 2.5 mW and each rule macro at least 1.5 mW. The macro's Liberty (typical only) already charges 1.345 pJ a clock edge, about 3.2 mW at 1.2 GHz plus 0.13 mW of leakage for a macro clocked every cycle. ``power.macro_mw`` would be added on top of that for every instance of the one master, so it is added only where an instance's Liberty power falls short of its stated figure. The limit is 2.5% per rail, 17.5 mV at the typical corner's 0.70 V. IR figures that rest on these macro figures are estimates.
+For IR analysis each trace macro counts at least 2.5 mW and each rule macro at least 1.5 mW. The macro's Liberty (typical only) charges 1.345 pJ a clock edge whatever ``ce_in`` is, about 3.2 mW at 1.2 GHz for a macro clocked every cycle, plus 0.13 mW of leakage. Until release 2.0 every macro was clocked every cycle and its Liberty power alone was above both figures. A gated trace macro falls short. ``power.macro_mw`` is added on top of the Liberty power of every instance of the one master, so it is set for the least active trace macro at the workload to count 2.5 mW, and it is added to all twenty. On the estimate below a gated trace macro counts about 0.9 mW of its own, so about 1.6 mW is added. Each rule macro, clocked in every cycle of the workload, then counts near 5 mW against its stated 1.5 mW, and the IR figure is pessimistic. The banks are written in turn, 256 lines each, so a workload window shorter than a pass of the buffer can leave one bank with few writes, and the least active macro depends on the window. The own macro power check prints each instance's counted power and the window that sets the least active one (design review, Power revision C, C4). The limit is 2.5% per rail, 17.5 mV at the typical corner's 0.70 V. IR figures that rest on these macro figures are estimates.
 
 The grid is sized for 6 uA/um2, twice an assumed 50 mW of logic spread over the core. By hand, the drops are 0.3 mV on the M1 and M2 rails fed by M5 every 5.4 um, 0.9 mV on 0.12 um M5 straps fed by M6 every 5.4 um, 0.6 mV on 0.288 um M6 straps fed by M7 every 10.8 um, 0.7 mV on 0.544 um M7 straps fed by M8 every 10.8 um, and 0.8 mV on 1.6 um M8 straps fed by M9 every 21.6 um. With about 2 mV in vias that is about 5 mV against 17.5 mV. A rail that ends at a macro's halo is fed from one side only, so its far end sees more. The M5 pitch was 10.8 um until the close-4 sign-off read 17.9 mV on VSS at such a rail end, under a clock branch buffer.
+
+Workload power
+~~~~~~~~~~~~~~
+
+We report two figures from the same sign-off run:
+
+* Sign-off's ``power_mw``, which counts twenty times ``power.macro_mw`` on top of the Liberty power, is the basis of the IR figure.
+* The workload power on Liberty alone is ``power_mw`` less twenty times ``power.macro_mw``. An own check holds it to at most 40 mW.
+
+Both rest on the macro's Liberty model. A real memory's power on an edge with ``ce_in`` low is not what that model charges, so the saving is a saving on this model (integration notes, SRAM model and macro power).
+
+The estimate for power revision C starts from the breakdown of run ``release-2.0``, which gives 67.2 mW for the twenty macros together (3.36 mW each, 0.13 mW of it leakage), and 4.0 mW in the clock network, 1.3 mW in flops and 1.4 mW in logic, with 0.1 mW of leakage among them. At the workload each rule table is read in every cycle, so its gate stays open and it keeps its power. The twenty gates take the place of twenty clock buffers, and the rest of the logic is unchanged. In the workload run of that release the four records of a cycle average 61.35 bits, 245 bits or 96% of a line, so one bank is written in about 96% of cycles and each trace macro is clocked in about 24% of them, about 0.9 mW with its leakage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Release 2.0
+     - Power revision C, estimate
+   * - rule tables (4 macros)
+     - 13.4 mW
+     - 13.4 mW
+   * - trace store (16 macros)
+     - 53.8 mW
+     - 14.5 mW
+   * - clock network, flops and logic
+     - 6.7 mW
+     - about 7 mW
+   * - total
+     - 73.9 mW
+     - about 35 mW
 
 Verification
 ------------
@@ -412,6 +480,7 @@ Verification
   * The grid's clusters held to the bank's rules (no flop, LVT, dont_touch, inputs on a tie of their own cluster, outputs open), each with the same ten gates and two ties.
 
   Each of these rules was seen to fail once on a bad copy of a placed database (run record, Floorplan check of base revision B).
+* For the gated macro clocks, SBY proofs in ``make formal``, one for each consumer of ``rd_out`` (the rule check registers, the table read data, the trace holding and answer registers), show that it loads only in the cycle after an edge of its macro with ``ce_in`` high. Each proof must be seen failing on a copy with a gate enable moved a cycle late. The own check ``make macro-clock-report`` (scripts/macro_clocks.tcl) reads the final layout with sign-off's SS or FF parasitics and prints each macro clock pin's arrival beside that of release 2.0 and the setup and hold slack of all twenty gate enables. It fails a macro clock pin without a gate of its own, a gate with any other load, and an enable that is untimed or has negative slack. An own check holds the workload power on Liberty alone to at most 40 mW.
 * The sign-off command judges the locked limits. The project's own scripts measure clock insertion delay and skew per domain at the slow corner, the SLVT share, utilization, pin sides and order, macro orientation, the scan chains and their lockup latch, the spare bank, and the power that each macro counts for IR. Two short Icarus simulations of the final netlist shift a pattern through every scan chain and check that no control output is unknown after reset (Gate-level simulation notes). ``make signoff`` runs them all after the sign-off command.
 
 The design is flat, so flat timing across a hierarchy does not apply.
