@@ -15,6 +15,24 @@ $(FORMAL_BUILD)/ptu_regs_mutant.v: rtl/ptu_regs.v
 	test "$$(diff $< $@.tmp | grep -c '^>')" = 2
 	mv $@.tmp $@
 
+# Revision bit 4 read as 0 (mutant 10 of the --seed 3 draw) and packer slot 2
+# with its clock gate always open (mutant 6 of that draw).
+$(FORMAL_BUILD)/ptu_regs_revision_mutant.v: rtl/ptu_regs.v
+	mkdir -p $(FORMAL_BUILD)
+	sed -e 's/^module ptu_regs /module ptu_regs_revision_mutant /' \
+	    -e "s/register_value = {24'h505455, revision};/register_value = {24'h505455, revision[7:5], 1'b0, revision[3:0]};/" \
+	    $< > $@.tmp
+	test "$$(diff $< $@.tmp | grep -c '^>')" = 2
+	mv $@.tmp $@
+
+$(FORMAL_BUILD)/ptu_packer_slot_mutant.v: rtl/ptu_packer.v
+	mkdir -p $(FORMAL_BUILD)
+	sed -e 's/^module ptu_packer /module ptu_packer_slot_mutant /' \
+	    -e '/\.enable      (written\[slot\]),/{n;s/\.test_enable (scan_en),/.test_enable (scan_en | (slot == 2)),/}' \
+	    $< > $@.tmp
+	test "$$(diff $< $@.tmp | grep -c '^>')" = 2
+	mv $@.tmp $@
+
 # Each bad copy opens its macro clock gates a cycle late, with the gate enable
 # taken through a flop, and the recipe stops when an edit misses its line.
 $(FORMAL_BUILD)/ptu_rule_lane_late.v: rtl/ptu_rule_lane.v
@@ -33,11 +51,75 @@ $(FORMAL_BUILD)/ptu_trace_store_late.v: rtl/ptu_trace_store.v
 	test "$$(diff $< $@.tmp | grep -c '^>')" = 2
 	mv $@.tmp $@
 
+# Each clock copy drops one term of a macro gate enable, so that some edge
+# with ce_in high finds the gate closed.
+$(FORMAL_BUILD)/ptu_rule_lane_no_request_clock.v: rtl/ptu_rule_lane.v
+	mkdir -p $(FORMAL_BUILD)
+	sed -e 's/\.enable      (lookup | table_request),/.enable      (lookup),/' \
+	    $< > $@.tmp
+	test "$$(diff $< $@.tmp | grep -c '^>')" = 1
+	mv $@.tmp $@
+
+$(FORMAL_BUILD)/ptu_rule_lane_no_lookup_clock.v: rtl/ptu_rule_lane.v
+	mkdir -p $(FORMAL_BUILD)
+	sed -e 's/\.enable      (lookup | table_request),/.enable      (table_request),/' \
+	    $< > $@.tmp
+	test "$$(diff $< $@.tmp | grep -c '^>')" = 1
+	mv $@.tmp $@
+
+$(FORMAL_BUILD)/ptu_trace_store_no_write_clock.v: rtl/ptu_trace_store.v
+	mkdir -p $(FORMAL_BUILD)
+	sed -e 's/assign bank_clock_enable\[bank\] = (line_valid & (write_bank == bank)) | (read_request & (read_bank == bank));/assign bank_clock_enable[bank] = read_request \& (read_bank == bank);/' \
+	    $< > $@.tmp
+	test "$$(diff $< $@.tmp | grep -c '^>')" = 1
+	mv $@.tmp $@
+
+$(FORMAL_BUILD)/ptu_trace_store_no_read_clock.v: rtl/ptu_trace_store.v
+	mkdir -p $(FORMAL_BUILD)
+	sed -e 's/assign bank_clock_enable\[bank\] = (line_valid & (write_bank == bank)) | (read_request & (read_bank == bank));/assign bank_clock_enable[bank] = line_valid \& (write_bank == bank);/' \
+	    $< > $@.tmp
+	test "$$(diff $< $@.tmp | grep -c '^>')" = 1
+	mv $@.tmp $@
+
+# Consumer copies. The late ones load a cycle after the data cycle, with
+# the consumer's gate enable taken through a flop. The other two let a
+# register access or a line read meet a write of the same macro, which
+# then takes a write edge where the consumer expects a read.
+$(FORMAL_BUILD)/ptu_rule_lane_late_check.v: rtl/ptu_rule_lane.v
+	mkdir -p $(FORMAL_BUILD)
+	sed -e 's/^    reg entry_valid;$$/    reg entry_valid;\n    reg entry_valid_late;\n    always @(posedge clk) entry_valid_late <= entry_valid \& ~reset;/' \
+	    -e 's/\.enable      (entry_valid),/.enable      (entry_valid_late),/' \
+	    $< > $@.tmp
+	test "$$(diff $< $@.tmp | grep -c '^>')" = 3
+	mv $@.tmp $@
+
+$(FORMAL_BUILD)/ptu_rule_lane_lookup_write.v: rtl/ptu_rule_lane.v
+	mkdir -p $(FORMAL_BUILD)
+	sed -e 's/wire table_access = table_request & ~lookup & ~table_done;/wire table_access = table_request \& ~table_done;/' \
+	    $< > $@.tmp
+	test "$$(diff $< $@.tmp | grep -c '^>')" = 1
+	mv $@.tmp $@
+
+$(FORMAL_BUILD)/ptu_trace_store_late_held.v: rtl/ptu_trace_store.v
+	mkdir -p $(FORMAL_BUILD)
+	sed -e 's/^\(    reg         read_busy; .*\)$$/\1\n    reg         read_busy_late;\n    always @(posedge clk) read_busy_late <= read_busy \& ~reset;/' \
+	    -e 's/\.enable      (read_busy),/.enable      (read_busy_late),/' \
+	    $< > $@.tmp
+	test "$$(diff $< $@.tmp | grep -c '^>')" = 3
+	mv $@.tmp $@
+
+$(FORMAL_BUILD)/ptu_trace_store_busy_bank.v: rtl/ptu_trace_store.v
+	mkdir -p $(FORMAL_BUILD)
+	sed -e 's/wire        read_issue = read_idle & read_request & ~read_hit & ~bank_busy;/wire        read_issue = read_idle \& read_request \& ~read_hit;/' \
+	    $< > $@.tmp
+	test "$$(diff $< $@.tmp | grep -c '^>')" = 1
+	mv $@.tmp $@
+
 # Every proof must pass and its covers must be reached. The short AXI reset
 # in test mode must give a counterexample, which shows that the comparison
-# can see the mutant at all, and so must every late gate copy against the
-# one assertion that it is run with. A timeout or an undecided proof fails
-# the target.
+# can see the mutant at all, and so must every bad copy of a lane or of the
+# trace store against the one assertion that it is run with. A timeout or an
+# undecided proof fails the target.
 FORMAL_RUNS := \
 	ptu_regs_mutant:specification:PASS \
 	ptu_regs_mutant:reach:PASS \
@@ -49,9 +131,21 @@ FORMAL_RUNS := \
 	ptu_macro_reads:trace:PASS \
 	ptu_macro_reads:trace_reach:PASS \
 	ptu_macro_reads:held_late_gate:FAIL \
-	ptu_macro_reads:answer_late_gate:FAIL
+	ptu_macro_reads:answer_late_gate:FAIL \
+	ptu_macro_reads:request_clock_dropped:FAIL \
+	ptu_macro_reads:lookup_clock_dropped:FAIL \
+	ptu_macro_reads:write_clock_dropped:FAIL \
+	ptu_macro_reads:read_clock_dropped:FAIL \
+	ptu_macro_reads:check_late_load:FAIL \
+	ptu_macro_reads:check_after_table_write:FAIL \
+	ptu_macro_reads:held_late_load:FAIL \
+	ptu_macro_reads:answer_after_line_write:FAIL
 
-formal: $(FORMAL_BUILD)/ptu_regs_mutant.v $(FORMAL_BUILD)/ptu_rule_lane_late.v $(FORMAL_BUILD)/ptu_trace_store_late.v
+formal: $(FORMAL_BUILD)/ptu_regs_mutant.v $(FORMAL_BUILD)/ptu_rule_lane_late.v $(FORMAL_BUILD)/ptu_trace_store_late.v \
+	$(FORMAL_BUILD)/ptu_rule_lane_no_request_clock.v $(FORMAL_BUILD)/ptu_rule_lane_no_lookup_clock.v \
+	$(FORMAL_BUILD)/ptu_trace_store_no_write_clock.v $(FORMAL_BUILD)/ptu_trace_store_no_read_clock.v \
+	$(FORMAL_BUILD)/ptu_rule_lane_late_check.v $(FORMAL_BUILD)/ptu_rule_lane_lookup_write.v \
+	$(FORMAL_BUILD)/ptu_trace_store_late_held.v $(FORMAL_BUILD)/ptu_trace_store_busy_bank.v
 	@status=0; \
 	for run in $(FORMAL_RUNS); do \
 	  proof=$${run%%:*}; task=$${run#*:}; task=$${task%%:*}; expected=$${run##*:}; \

@@ -47,12 +47,14 @@ module fakeram_256x64 (
 
     wire [63:0] read_value;     // no driver, so free in every cycle of a proof
     reg         read_parity;    // flips at every edge with ce_in high and we_in low
+    reg         clock_parity;   // flips at every edge
 
     always @(posedge clk) begin
         if (ce_in)
             rd_out <= read_value;
         if (ce_in & ~we_in)
             read_parity <= ~read_parity;
+        clock_parity <= ~clock_parity;
     end
 
 endmodule

@@ -267,3 +267,10 @@ bind ptu_rule_lane ptu_rule_lane_reads u_rule_lane_reads (
     .check_clk    (check_clk),
     .macro_parity (u_rule_table.u_ram.read_parity)
 );
+
+bind ptu_rule_lane ptu_macro_clock_check u_table_clock_check (
+    .clk          (clk),
+    .chip_enable  (u_rule_table.u_ram.ce_in),
+    .write_enable (u_rule_table.u_ram.we_in),
+    .clock_parity (u_rule_table.u_ram.clock_parity)
+);

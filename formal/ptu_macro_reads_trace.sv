@@ -190,3 +190,84 @@ bind ptu_trace_store ptu_trace_store_reads u_trace_store_reads (
         u_bank0_slice0.u_ram.read_parity
     })
 );
+
+// Clock pins of the sixteen trace macros against their chip enables.
+module ptu_trace_store_clocks (
+    input  wire        clk,
+    input  wire [15:0] chip_enable,     // bit 4 * bank + slice
+    input  wire [15:0] write_enable,
+    input  wire [15:0] clock_parity
+);
+
+    genvar macro;
+
+    generate
+        for (macro = 0; macro < 16; macro = macro + 1) begin : pin
+            ptu_macro_clock_check u_check (
+                .clk          (clk),
+                .chip_enable  (chip_enable[macro]),
+                .write_enable (write_enable[macro]),
+                .clock_parity (clock_parity[macro])
+            );
+        end
+    endgenerate
+
+endmodule
+
+bind ptu_trace_store ptu_trace_store_clocks u_trace_store_clocks (
+    .clk          (clk),
+    .chip_enable  ({
+        u_bank3_slice3.u_ram.ce_in,
+        u_bank3_slice2.u_ram.ce_in,
+        u_bank3_slice1.u_ram.ce_in,
+        u_bank3_slice0.u_ram.ce_in,
+        u_bank2_slice3.u_ram.ce_in,
+        u_bank2_slice2.u_ram.ce_in,
+        u_bank2_slice1.u_ram.ce_in,
+        u_bank2_slice0.u_ram.ce_in,
+        u_bank1_slice3.u_ram.ce_in,
+        u_bank1_slice2.u_ram.ce_in,
+        u_bank1_slice1.u_ram.ce_in,
+        u_bank1_slice0.u_ram.ce_in,
+        u_bank0_slice3.u_ram.ce_in,
+        u_bank0_slice2.u_ram.ce_in,
+        u_bank0_slice1.u_ram.ce_in,
+        u_bank0_slice0.u_ram.ce_in
+    }),
+    .write_enable ({
+        u_bank3_slice3.u_ram.we_in,
+        u_bank3_slice2.u_ram.we_in,
+        u_bank3_slice1.u_ram.we_in,
+        u_bank3_slice0.u_ram.we_in,
+        u_bank2_slice3.u_ram.we_in,
+        u_bank2_slice2.u_ram.we_in,
+        u_bank2_slice1.u_ram.we_in,
+        u_bank2_slice0.u_ram.we_in,
+        u_bank1_slice3.u_ram.we_in,
+        u_bank1_slice2.u_ram.we_in,
+        u_bank1_slice1.u_ram.we_in,
+        u_bank1_slice0.u_ram.we_in,
+        u_bank0_slice3.u_ram.we_in,
+        u_bank0_slice2.u_ram.we_in,
+        u_bank0_slice1.u_ram.we_in,
+        u_bank0_slice0.u_ram.we_in
+    }),
+    .clock_parity ({
+        u_bank3_slice3.u_ram.clock_parity,
+        u_bank3_slice2.u_ram.clock_parity,
+        u_bank3_slice1.u_ram.clock_parity,
+        u_bank3_slice0.u_ram.clock_parity,
+        u_bank2_slice3.u_ram.clock_parity,
+        u_bank2_slice2.u_ram.clock_parity,
+        u_bank2_slice1.u_ram.clock_parity,
+        u_bank2_slice0.u_ram.clock_parity,
+        u_bank1_slice3.u_ram.clock_parity,
+        u_bank1_slice2.u_ram.clock_parity,
+        u_bank1_slice1.u_ram.clock_parity,
+        u_bank1_slice0.u_ram.clock_parity,
+        u_bank0_slice3.u_ram.clock_parity,
+        u_bank0_slice2.u_ram.clock_parity,
+        u_bank0_slice1.u_ram.clock_parity,
+        u_bank0_slice0.u_ram.clock_parity
+    })
+);
