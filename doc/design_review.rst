@@ -54,7 +54,7 @@ First review
      - The macro Liberty already charges about 3.3 mW a macro clocked every cycle. ``power.macro_mw`` on top counts about 5.9 mW each, and the grid would be checked at twice its power.
      - minor
      - ``power.macro_mw`` only where an instance's Liberty power falls short of its stated figure.
-     - Run ``pass-1``: every macro counts 3.358 mW from its Liberty at the workload (``scripts/check_macro_power.py``), so ``power.macro_mw`` is left out. In run ``release-1.1`` the same check passes at both levels, and the sign-off IR check reads 1.10% on VDD and 0.79% on VSS against 2.5%. The IR figures are estimates, since the macros' power comes from their Liberty only.
+     - Superseded by C4 of power revision C, which adds ``power.macro_mw`` to all twenty macros. Before that revision, run ``pass-1``: every macro counts 3.358 mW from its Liberty at the workload (``scripts/check_macro_power.py``), so ``power.macro_mw`` is left out. In run ``release-1.1`` the same check passes at both levels, and the sign-off IR check reads 1.10% on VDD and 0.79% on VSS against 2.5%. The IR figures are estimates, since the macros' power comes from their Liberty only.
    * - R9
      - A line read as eight words while the writer enters its bank returns words from two passes.
      - minor
@@ -362,7 +362,7 @@ The changed sections of the plan and the interface specification were then revie
 Power revision C
 ----------------
 
-Power revision C gives every macro a clock gate of its own (plan, Memory clocks). The change was reviewed before design work, against the requirements, the whole plan and the release 2.0 records, with cases worked through the gated memory clocks. Each finding was fixed in the plan. No level has been built on the revision yet, so every row stays open until the release run covers it. The Closure findings use some of the same numbers, so these rows are cited with the section's name.
+Power revision C gives every macro a clock gate of its own (plan, Memory clocks). The change was reviewed in the plan before the RTL changed, against the requirements, the whole plan and the release 2.0 records, with cases worked through the gated memory clocks. Each finding was fixed in the plan. No level has been built on the revision yet, so every row stays open until the release run covers it. The Closure findings use some of the same numbers, so these rows are cited with the section's name.
 
 .. list-table::
    :header-rows: 1
@@ -402,4 +402,79 @@ Power revision C gives every macro a clock gate of its own (plan, Memory clocks)
 Review of the power revision C documents
 ----------------------------------------
 
-The changed sections of the plan and the integration notes are read again against the requirements and those two documents alone, as for base revision B. Each finding is fixed in the text and listed here with the check or run that covers it.
+The changed sections of the plan and the integration notes were read again against the requirements and those two documents alone, after the RTL, proofs and flow changes had been made, as for base revision B. Each finding was fixed in the text or the checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-C1
+     - One ``power.macro_mw`` fixed before the run can leave a trace macro short when the workload window favours some banks (a 1,500-cycle window from bank 0 clocks banks 2 and 3 in 17% of cycles, 0.68 mW each, 2.28 mW with 1.6 mW added).
+     - medium
+     - The value is derived from the least active trace macro of the same sign-off run and window. The own macro power check fails any trace macro under 2.5 mW or rule macro under 1.5 mW, and prints the least active one with its window.
+     - Own macro power check on every level.
+   * - R-C2
+     - The installed OpenSTA drops the rising edge through every ASAP7 clock gate whose test enable is held at 1, so in shift mode every macro clock pin loses its edge, and the integration notes named only the divider's gate.
+     - medium
+     - The integration notes (Views) name the twenty macro gates. The views check takes the case value off ``test_mode`` in shift mode, which restores their edges as it does the divider's.
+     - Text. Sign-off times shift mode itself.
+   * - R-C3
+     - The ECO reroutes every net and repairs the clock buffers, and revision 3 can change no cell, so a macro clock that moves at those levels is not covered by a report on the frozen layout alone.
+     - medium
+     - ``make macro-clock-report`` runs in the own checks of all three levels at SS and FF on sign-off's parasitics, beside release 2.0's arrivals. The ECO and metal-only RTL patches apply to the revised sources.
+     - Own checks of ``ptu``, ``ptu_eco`` and ``ptu_meco``, and their sign-off timing.
+   * - R-C4
+     - The section said the change was reviewed before design work, while the plan text was written after the RTL.
+     - medium
+     - The section says that the change was reviewed in the plan before the RTL changed, and that this reading of the changed documents came after.
+     - Text.
+   * - R-C5
+     - Nothing checked the superset rule itself. A copy whose bank gate drops the write term gates every trace write away while every read proof still passes.
+     - medium
+     - An SBY assertion for each of the twenty macros that its clock pin rises at every ``clk`` edge with ``ce_in`` high, writes included, with bad copies that drop each term of the enables.
+     - ``make formal``: ``clock_when_enabled`` passes, and the four dropped-term copies fail.
+   * - R-C6
+     - The proof of C5 could be read on the macro's own gated edges, under which a load after a suppressed read passes, and the late-enable copy does not tell the readings apart.
+     - minor
+     - The property is stated on ``clk`` edges: a load at edge t needs a read edge (``ce_in`` high, ``we_in`` low) at edge t-1. Consumer-side bad copies load one cycle late, or after a read issue that meets a line write.
+     - ``make formal``: the four consumer-side copies fail.
+   * - R-C7
+     - Row R8 still said that ``power.macro_mw`` is added only where Liberty falls short, against C4.
+     - minor
+     - R8 is marked superseded by C4.
+     - Text.
+   * - R-C8
+     - The macro clocks were called the one group without a gate, while the revision flops and free clusters have none.
+     - minor
+     - They are called the largest clock load without a gate.
+     - Text.
+   * - R-C9
+     - 1.345 pJ an edge at 1.2 GHz is 1.61 mW, not 3.2 mW.
+     - minor
+     - The Liberty charges 1.345 pJ on each rising and each falling edge, 2.69 pJ a cycle.
+     - Text, checked against the macro's Liberty.
+   * - R-C10
+     - C1's 30 to 40 ps cannot be rebuilt from the documents, and it is compared with the block's worst slack rather than that of the ``ce_in`` endpoints.
+     - minor
+     - The enable is taken from flops, so the figure only shows that the long cone could not be used. The measured slack of every gate enable is listed instead.
+     - Own check ``make macro-clock-report`` (setup at SS, hold at FF of all twenty enables).
+   * - R-C11
+     - C3 named sign-off's checks only, while the project's own clock-tree check did not read the new gates.
+     - minor
+     - The own clock tree check reads the slew at every pin of the tree at SS and lists each macro gate and macro clock pin. The SDC sets no clock-path slew limit, so this is a report at SS, and the 60 ps limit on clock pins is judged by sign-off at the typical corner.
+     - Own check ``make clock-tree-report`` on every level.
+   * - R-C12
+     - The integration notes gave the IR drop of release 1.1 without saying that the revision's basis adds ``power.macro_mw`` to the rule macros in the west strip.
+     - minor
+     - The notes say that the figure is from before the revision and how the revision's basis is distributed.
+     - Text, and sign-off's IR figure of the revision.
+   * - R-C13
+     - This section said that findings were listed while it held none.
+     - minor
+     - The findings are listed.
+     - Text.

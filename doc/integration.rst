@@ -225,7 +225,7 @@ Signals inside the block are routed on M2 to M7, and M8 and M9 carry only power.
      - 21.6 um, offset 4.0 um from the core's west edge
      - straps, the block's supply pins
 
-The supply pins are the M9 straps, which run north and south over the core's height. In the ``release-1.0`` build there are 7 VSS straps and 7 VDD straps, alternating, VSS first at x = 5.3 um. The parent joins them from above through V9, or with M9 of its own where it meets them. The block's static IR drop is 1.10% (7.7 mV) on VDD and 0.79% on VSS with every M9 strap held at the supply (run ``release-1.1``, an estimate because the macro power comes from the SRAM's Liberty). The parent's drop to the straps adds to it, and the limit of 2.5% a rail is shared between the two levels.
+The supply pins are the M9 straps, which run north and south over the core's height. In the ``release-1.0`` build there are 7 VSS straps and 7 VDD straps, alternating, VSS first at x = 5.3 um. The parent joins them from above through V9, or with M9 of its own where it meets them. The block's static IR drop is 1.10% (7.7 mV) on VDD and 0.79% on VSS with every M9 strap held at the supply (run ``release-1.1``, an estimate because the macro power comes from the SRAM's Liberty). That figure is from before power revision C. The revision's IR figure counts ``power.macro_mw`` on all twenty macros, so the rule macros in the west strip count about half as much again as before, and the drop near them can be higher than in release 1.1 although the block's power is lower. The parent's drop to the straps adds to it, and the limit of 2.5% a rail is shared between the two levels.
 
 Scan
 ----
@@ -241,7 +241,7 @@ SRAM model and macro power
 
 ``fakeram_256x64`` has a typical Liberty only, and every corner reads it, in sign-off and in the views. The SDC gives its cells twice the OCV derate of the standard cells (0.90 early, 1.10 late). Timing figures of paths through a macro rest on this model and are estimates.
 
-Each macro is clocked through a clock gate of its own, which opens only in cycles in which the macro may be read or written (plan, Memory clocks). The Liberty charges 1.345 pJ on every clock edge at the macro's pin, whatever ``ce_in`` and ``we_in`` are, and 0.13 mW of leakage. In the model a macro's power therefore follows the edges that its gate lets through, up to 3.358 mW for a macro clocked every cycle (run ``pass-2``). At the workload the rule tables are clocked in every cycle and a trace macro in about a quarter of the cycles.
+Each macro is clocked through a clock gate of its own, which opens only in cycles in which the macro may be read or written (plan, Memory clocks). The Liberty charges 1.345 pJ on every rising and every falling clock edge at the macro's pin, whatever ``ce_in`` and ``we_in`` are, and 0.13 mW of leakage. In the model a macro's power therefore follows the edges that its gate lets through, up to 3.358 mW for a macro clocked every cycle (run ``pass-2``). At the workload the rule tables are clocked in every cycle and a trace macro in about a quarter of the cycles.
 
 Two power figures are given for the block, both from one sign-off run at the typical corner with the testbench's workload activity:
 
@@ -299,7 +299,7 @@ The models differ from the block's SDC in four ways:
 * The models carry no derate, since ``write_timing_model`` sets the SDC's derates aside. The parent applies its own OCV to them.
 * Functional mode holds ``scan_en`` and ``test_mode`` at 0, so they have no arcs. Scan shift at the chip is timed on the netlist, its SPEF and ptu_shift.sdc.
 
-Note that the installed OpenSTA loses ``axi_clk``'s rising edge when ptu_shift.sdc is read as it stands. The ASAP7 clock gate carries the rise only on its unconditional CLK to GCLK arc, and with ``test_mode`` held at 1 the timer disables that arc on the divider's gate. ``axi_clk`` then launches with no source latency, and every path from it into ``clk`` reads about 200 ps of false hold miss (-202.9 ps at the slow corner on the ``release-1.0`` views, where the sign-off command reads +17.3 ps). The views check therefore takes the case value off ``test_mode`` again in shift mode, cuts the divider gate's enable checks directly, and fails if a generated clock's rise has no source latency. A parent that times the block flat in shift mode needs the same handling.
+Note that the installed OpenSTA loses ``axi_clk``'s rising edge when ptu_shift.sdc is read as it stands. The ASAP7 clock gate carries the rise only on its unconditional CLK to GCLK arc, and with ``test_mode`` held at 1 the timer disables that arc on the divider's gate. ``axi_clk`` then launches with no source latency, and every path from it into ``clk`` reads about 200 ps of false hold miss (-202.9 ps at the slow corner on the ``release-1.0`` views, where the sign-off command reads +17.3 ps). The views check therefore takes the case value off ``test_mode`` again in shift mode, cuts the divider gate's enable checks directly, and fails if a generated clock's rise has no source latency. In power revision C the twenty macro clock gates also take ``test_mode`` as their test enable, so with ``test_mode`` held at 1 the same arc is disabled on each of them and every macro clock pin loses its rising edge. Taking the case value off ``test_mode`` restores those edges too. A parent that times the block flat in shift mode needs the same handling.
 
 The supplies appear in the models as two input pins without arcs, as ``write_timing_model`` writes them.
 

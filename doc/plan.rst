@@ -424,14 +424,14 @@ The RTL is frozen with this outline. A later RTL change needs a reason from a re
 
 Base revision B is such a change, made for the setup miss of the metal-only revision of release 1.3 on the PTU_ID read path. Its function, ports, outline, macro placement and limits are those of release 1.3. It adds 24 cells to the netlist (eight flops and sixteen ties) and a term of the read select for each revision bit, and the spare grid's clusters are added after global placement (see Spare grid). The outline therefore stays, and so do the budgets: the die is still 40,434 um2 against the limit of 40,500 um2, and the placed design, 61,037 instances in the ECO's count of release 1.3, comes to about 61,500 against the limits' ceiling of 100,000 cells.
 
-Power revision C is the next such change, made for the power report of run ``release-2.0``. Sign-off read 73.9 mW at the workload (typical corner), 67.2 mW of it in the twenty macros, whose clock pins toggled in every cycle whether or not they were enabled. The requirements ask for clock gating throughout, and the macro clocks were the one group without it. The revision gives each macro a clock gate of its own (see Memory clocks). Function, register values (PTU_ID included), ports, outline, macro placement, spare grid, revision cells and limits are those of release 2.0, and the testbench and its cases are unchanged. The netlist gains the twenty gates, and the clock tree no longer adds the twenty BUFx12f that stood at the macro clock pins, so the outline and the budgets stay as they are. The ECO must still change fewer than 3% of the placed instances, and revision 3 no cell.
+Power revision C is the next such change, made for the power report of run ``release-2.0``. Sign-off read 73.9 mW at the workload (typical corner), 67.2 mW of it in the twenty macros, whose clock pins toggled in every cycle whether or not they were enabled. The requirements ask for clock gating throughout, and the macro clocks were by far the largest clock load without a gate. The revision gives each macro a clock gate of its own (see Memory clocks). Function, register values (PTU_ID included), ports, outline, macro placement, spare grid, revision cells and limits are those of release 2.0, and the testbench and its cases are unchanged. The netlist gains the twenty gates, and the clock tree no longer adds the twenty BUFx12f that stood at the macro clock pins, so the outline and the budgets stay as they are. The ECO must still change fewer than 3% of the placed instances, and revision 3 no cell.
 
 Power
 -----
 
 Signals use M1 to M7. M8 and M9 carry only power, and the block's supply pins are its M9 straps. The grid is rails on M1 and M2, straps on M5 and M6 down to the rows, and M7 to M9 straps up to the pins, with macro grids on M5 over the macros' M4 pins.
 
-For IR analysis each trace macro counts at least 2.5 mW and each rule macro at least 1.5 mW. The macro's Liberty (typical only) charges 1.345 pJ a clock edge whatever ``ce_in`` is, about 3.2 mW at 1.2 GHz for a macro clocked every cycle, plus 0.13 mW of leakage. Until release 2.0 every macro was clocked every cycle and its Liberty power alone was above both figures. A gated trace macro falls short. ``power.macro_mw`` is added on top of the Liberty power of every instance of the one master, so it is set for the least active trace macro at the workload to count 2.5 mW, and it is added to all twenty. On the estimate below a gated trace macro counts about 0.9 mW of its own, so about 1.6 mW is added. Each rule macro, clocked in every cycle of the workload, then counts near 5 mW against its stated 1.5 mW, and the IR figure is pessimistic. The banks are written in turn, 256 lines each, so a workload window shorter than a pass of the buffer can leave one bank with few writes, and the least active macro depends on the window. The own macro power check prints each instance's counted power and the window that sets the least active one (design review, Power revision C, C4). The limit is 2.5% per rail, 17.5 mV at the typical corner's 0.70 V. IR figures that rest on these macro figures are estimates.
+For IR analysis each trace macro counts at least 2.5 mW and each rule macro at least 1.5 mW. The macro's Liberty (typical only) charges 1.345 pJ on each rising and each falling clock edge whatever ``ce_in`` is, 2.69 pJ a cycle or about 3.2 mW at 1.2 GHz for a macro clocked every cycle, plus 0.13 mW of leakage. Until release 2.0 every macro was clocked every cycle and its Liberty power alone was above both figures. A gated trace macro falls short. ``power.macro_mw`` is added on top of the Liberty power of every instance of the one master, so it is set for the least active trace macro at the workload to count 2.5 mW, and it is added to all twenty. On the estimate below a gated trace macro counts about 0.9 mW of its own, so about 1.6 mW is added. Each rule macro, clocked in every cycle of the workload, then counts near 5 mW against its stated 1.5 mW, and the IR figure is pessimistic. The banks are written in turn, 256 lines each, so a workload window shorter than a pass of the buffer can leave one bank with few writes, and the least active macro depends on the window. The own macro power check prints each instance's counted power and the window that sets the least active one (design review, Power revision C, C4). The limit is 2.5% per rail, 17.5 mV at the typical corner's 0.70 V. IR figures that rest on these macro figures are estimates.
 
 The grid is sized for 6 uA/um2, twice an assumed 50 mW of logic spread over the core. By hand, the drops are 0.3 mV on the M1 and M2 rails fed by M5 every 5.4 um, 0.9 mV on 0.12 um M5 straps fed by M6 every 5.4 um, 0.6 mV on 0.288 um M6 straps fed by M7 every 10.8 um, 0.7 mV on 0.544 um M7 straps fed by M8 every 10.8 um, and 0.8 mV on 1.6 um M8 straps fed by M9 every 21.6 um. With about 2 mV in vias that is about 5 mV against 17.5 mV. A rail that ends at a macro's halo is fed from one side only, so its far end sees more. The M5 pitch was 10.8 um until the close-4 sign-off read 17.9 mV on VSS at such a rail end, under a clock branch buffer.
 
