@@ -48,3 +48,17 @@ check-chains: $(FLOW_WORK)/place.done
 	$(PYTHON_EXE) $(PTU_ROOT)/scripts/gate_models.py $(FLOW_WORK)/chains/models
 	$(PYTHON_EXE) $(PTU_ROOT)/scripts/scan_shift.py $(FLOW_WORK)/chains/placed.v --trace-only \
 		--models $(FLOW_WORK)/chains/models --work $(FLOW_WORK)/chains
+
+# MACRO CLOCK PINS AND GATE ENABLES
+
+# Arrival at each macro clock pin beside the reference layout's, and setup
+# and hold of each macro gate's enable, at one corner a session.
+MACRO_CORNER ?= slow
+MACRO_SPEF ?=
+MACRO_REFERENCE ?= $(PTU_ROOT)/runs/macro_clocks_release20.txt
+MACRO_GATED ?= 1
+
+macro-clock-report:
+	$(ORFS) run RUN_SCRIPT=$(PTU_ROOT)/scripts/macro_clocks.tcl RUN_LOG_NAME_STEM=macro_clocks_$(MACRO_CORNER) \
+		FLOW_ODB=$(CHECK_ODB) MACRO_CORNER=$(MACRO_CORNER) MACRO_SPEF=$(MACRO_SPEF) \
+		MACRO_REFERENCE=$(MACRO_REFERENCE) MACRO_GATED=$(MACRO_GATED) MACRO_WRITE=$(MACRO_WRITE)

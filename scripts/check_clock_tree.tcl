@@ -20,6 +20,10 @@ proc limit {name default} {
 set insertion_limit [limit CLOCK_INSERTION_LIMIT 350]
 set divided_limit [limit CLOCK_DIVIDED_LIMIT 420]
 set skew_limit [limit CLOCK_SKEW_LIMIT 80]
+# No slew limit by default: the SDC sets none on clock paths, and sign-off
+# judges clock pin slew at the typical corner. A limit given here fails the
+# pins above it.
+set slew_limit [limit CLOCK_SLEW_LIMIT none]
 
 # DESIGN AT THE SLOW CORNER
 
@@ -79,6 +83,27 @@ set clock_port [$block findBTerm clk]
 if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} {
     error "no clk port or clk net"
 }
+# Every input pin that the walk reaches, with its kind, for the slew check.
+proc tree_kind {inst master} {
+    if {[[$inst getMaster] isBlock]} {
+        return macro_pin
+    }
+    if {[string match ICG* $master]} {
+        set output [[$inst findITerm GCLK] getNet]
+        foreach iterm [$output getITerms] {
+            if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+                return macro_gate
+            }
+        }
+        return gate
+    }
+    if {[regexp {^(BUF|INV|CKINV)} $master]} {
+        return buffer
+    }
+    return sink
+}
+
+set tree_pins {}
 set sinks(clk) {}
 set sinks(axi_clk) {}
 set pending [list [list [$clock_port getNet] clk]]
@@ -94,6 +119,7 @@ while {[llength $pending]} {
         set master [[$inst getMaster] getName]
         set pin [[$iterm getMTerm] getName]
         set next_domain $domain
+        lappend tree_pins [list [$inst getName]/$pin [tree_kind $inst $master]]
         if {[regexp {^(BUF|INV|CKINV)} $master] && $pin eq "A"} {
             set next [[$inst findITerm Y] getNet]
         } elseif {[string match ICG* $master] && $pin eq "CLK"} {
@@ -163,6 +189,41 @@ foreach domain {clk axi_clk} {
     if {$skew > $skew_limit} {
         fail [format "%s skew %.1f ps is over %s ps" $domain $skew $skew_limit]
     }
+}
+
+# SLEW
+
+# Rising and falling slew at every pin of the tree at this corner: the
+# inputs of buffers and gates, the macro clock pins and every sink's clock
+# pin. The macro gates and their macro pins are listed one by one.
+set worst [dict create]
+foreach entry $tree_pins {
+    lassign $entry name kind
+    set pin [get_pins $name]
+    set rise [get_property $pin slew_max_rise]
+    set fall [get_property $pin slew_max_fall]
+    if {![string is double -strict $rise] || ![string is double -strict $fall]} {
+        fail "no slew read at $name"
+        continue
+    }
+    set slew [expr {1000.0 * max($rise, $fall) / [sta::time_sta_ui 1e-9]}]
+    if {![dict exists $worst $kind] || $slew > [lindex [dict get $worst $kind] 0]} {
+        dict set worst $kind [list $slew $name]
+    }
+    if {$kind in {macro_gate macro_pin}} {
+        puts [format "clock slew %-10s %6.1f ps at %s" $kind $slew $name]
+    }
+    if {$slew_limit ne "none" && $slew > $slew_limit} {
+        fail [format "clock slew %.1f ps at %s is over %s ps" $slew $name $slew_limit]
+    }
+}
+foreach kind {buffer gate macro_gate macro_pin sink} {
+    if {![dict exists $worst $kind]} {
+        fail "no $kind pins found on the clock tree"
+        continue
+    }
+    lassign [dict get $worst $kind] slew name
+    puts [format "clock slew worst %-10s %6.1f ps at %s (limit %s)" $kind $slew $name $slew_limit]
 }
 
 if {[llength $failures]} {
