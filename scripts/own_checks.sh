@@ -51,7 +51,7 @@ run_check() {
         echo "FAIL  $name (see $OUT/$name.log)" | tee -a "$OUT/summary.txt"
         failed=1
     fi
-    grep -E '^(FAIL|pass|clk |axi_clk |scan shift|reset|FIGURE|macro)' "$OUT/$name.log" | head -40 | sed 's/^/      /'
+    grep -E '^(FAIL|pass|clk |axi_clk |scan shift|reset|FIGURE|macro|gate |clock slew worst)' "$OUT/$name.log" | head -60 | sed 's/^/      /'
 }
 
 # CLOCK TREE
@@ -66,6 +66,15 @@ for corner in slow fast; do
     [ $corner = fast ] && spef=FF
     run_check revision_read_$corner make --no-print-directory revision-read-report FLOW_BUILD="$FLOW" \
         CHECK_ODB="$PWD/$FINAL_ODB" REVISION_CORNER=$corner REVISION_SPEF="$PWD/$SIGNOFF_OUT/parasitics/$spef.spef"
+done
+
+# MACRO CLOCK PINS AND GATE ENABLES
+
+for corner in slow fast; do
+    spef=SS
+    [ $corner = fast ] && spef=FF
+    run_check macro_clocks_$corner make --no-print-directory macro-clock-report FLOW_BUILD="$FLOW" \
+        CHECK_ODB="$PWD/$FINAL_ODB" MACRO_CORNER=$corner MACRO_SPEF="$PWD/$SIGNOFF_OUT/parasitics/$spef.spef"
 done
 
 # FLOORPLAN, PINS AND MACROS ON THE FINAL LAYOUT
@@ -108,5 +117,9 @@ run_check reset_xcheck "$PYTHON" scripts/reset_xcheck.py "$NETLIST" --models bui
 # MACRO POWER FOR IR
 
 run_check macro_power "$PYTHON" scripts/check_macro_power.py "$SIGNOFF_OUT" "$CONFIG"
+
+# WORKLOAD POWER FROM LIBERTY ALONE
+
+run_check liberty_power "$PYTHON" scripts/liberty_power.py "$SIGNOFF_OUT" "$CONFIG"
 
 exit $failed

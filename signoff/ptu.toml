@@ -10,6 +10,15 @@ gds = "build/flow/results/asap7/ptu/base/6_final.gds"
 [[macro]]
 name = "fakeram_256x64"
 
+# POWER
+
+# Added to each of the twenty macros, so that the least active trace macro
+# counts the 2.5 mW that IR analysis asks of it over the whole workload run
+# (0.24 mW of its own from the gated clock). Each rule macro then counts
+# more than its 1.5 mW, so the IR figure is pessimistic there.
+[power]
+macro_mw.fakeram_256x64 = 2.3
+
 # MODES
 
 [[mode]]

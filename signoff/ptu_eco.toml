@@ -25,6 +25,15 @@ figure = "eco_changed_pct"    # placed instances added, removed, resized or move
 value = "100 * (cells_added + cells_removed + cells_resized + cells_moved) / placed_cells"
 max = 3.0
 
+# POWER
+
+# Added to each of the twenty macros, so that the least active trace macro
+# counts the 2.5 mW that IR analysis asks of it over the whole workload run
+# (0.24 mW of its own from the gated clock). Each rule macro then counts
+# more than its 1.5 mW, so the IR figure is pessimistic there.
+[power]
+macro_mw.fakeram_256x64 = 2.3
+
 # MODES
 
 [[mode]]
