@@ -126,11 +126,15 @@ foreach file_name [list $::env(REPAIR_SLEW_FAST) $::env(REPAIR_SLEW_SLOW)] {
         if {[llength $pin] != 1} {
             error "hold: no pin $name"
         }
-        set net [get_nets -quiet -of_objects $pin]
-        if {[llength $net] != 1} {
-            error "hold: pin $name has no net"
+        if {[string first / $name] < 0} {
+            set db_net [[[ord::get_db_block] findBTerm $name] getNet]
+        } else {
+            set net [get_nets -quiet -of_objects $pin]
+            if {[llength $net] != 1} {
+                error "hold: pin $name has no net"
+            }
+            set db_net [sta::sta_to_db_net $net]
         }
-        set db_net [sta::sta_to_db_net $net]
         if {[$db_net getSigType] ne "SIGNAL"} {
             error "hold: $name over the slew target is on [$db_net getSigType] net [$db_net getName]"
         }

@@ -183,9 +183,19 @@ foreach domain {clk axi_clk} {
 
 # The gate copies hang on their gate's enable net, which placement buffered
 # for one gate. Such nets are buffered again before the timing repair.
+#
+# test_mode reaches the twenty macro gates beside their macros, across the
+# die. Every mode holds it constant, and repair_design leaves a net under
+# case analysis alone, so the far gates' SE pins read 1,354 ps of slew on
+# the estimate. The case value is lifted for this repair and the SDC is
+# read again after it.
+unset_case_analysis [get_ports test_mode]
 detailed_placement
 estimate_parasitics -placement
 repair_design_helper
+foreach sdc $::env(PTU_SDC_FILES) {
+    read_sdc $sdc
+}
 
 # TIMING REPAIR
 
