@@ -389,7 +389,7 @@ Power revision C gives every macro a clock gate of its own (plan, Memory clocks)
      - One gate a macro. No gate drives more than one macro clock pin, so each macro clock pin is a leaf of its own. The clock tree script stops on a gate with any other load and on a macro clock pin without a gate of its own.
      - Open. Clock tree log listing twenty macro gates, one macro clock pin each, and sign-off's slew and capacitance checks.
    * - C4
-     - One ``power.macro_mw`` on all twenty instances, set for the least active trace macro, counts each rule macro near 5 mW against the 1.5 mW that the plan states, so the IR figure is pessimistic and would be reported as if it were not.
+     - One ``power.macro_mw`` on all twenty instances, set for the least active trace macro, counts each rule macro above the 1.5 mW that the plan states (near 5 mW on traffic alone, about 2.5 mW over the whole workload run), so the IR figure is pessimistic and would be reported as if it were not.
      - minor
      - The IR figure is called pessimistic and given with each instance's counted power. The workload window that sets the least active trace macro is printed, and the workload power on Liberty alone is reported beside sign-off's ``power_mw``.
      - Open. Own macro power check and the check of the workload power on Liberty alone, and sign-off's IR drop from the same run.

@@ -241,7 +241,7 @@ SRAM model and macro power
 
 ``fakeram_256x64`` has a typical Liberty only, and every corner reads it, in sign-off and in the views. The SDC gives its cells twice the OCV derate of the standard cells (0.90 early, 1.10 late). Timing figures of paths through a macro rest on this model and are estimates.
 
-Each macro is clocked through a clock gate of its own, which opens only in cycles in which the macro may be read or written (plan, Memory clocks). The Liberty charges 1.345 pJ on every rising and every falling clock edge at the macro's pin, whatever ``ce_in`` and ``we_in`` are, and 0.13 mW of leakage. In the model a macro's power therefore follows the edges that its gate lets through, up to 3.358 mW for a macro clocked every cycle (run ``pass-2``). At the workload the rule tables are clocked in every cycle and a trace macro in about a quarter of the cycles.
+Each macro is clocked through a clock gate of its own, which opens only in cycles in which the macro may be read or written (plan, Memory clocks). The Liberty charges 1.345 pJ on every rising and every falling clock edge at the macro's pin, whatever ``ce_in`` and ``we_in`` are, and 0.13 mW of leakage. In the model a macro's power therefore follows the edges that its gate lets through, up to 3.358 mW for a macro clocked every cycle (run ``pass-2``). Over the whole workload run, most of which loads rule tables and reads the trace, a rule table is clocked in about 1% of the cycles and a trace macro in 3 to 5% (plan, Workload power). In traffic alone a rule table is clocked in every cycle and a trace macro in about a fifth of them.
 
 Two power figures are given for the block, both from one sign-off run at the typical corner with the testbench's workload activity:
 

@@ -431,7 +431,7 @@ Power
 
 Signals use M1 to M7. M8 and M9 carry only power, and the block's supply pins are its M9 straps. The grid is rails on M1 and M2, straps on M5 and M6 down to the rows, and M7 to M9 straps up to the pins, with macro grids on M5 over the macros' M4 pins.
 
-For IR analysis each trace macro counts at least 2.5 mW and each rule macro at least 1.5 mW. The macro's Liberty (typical only) charges 1.345 pJ on each rising and each falling clock edge whatever ``ce_in`` is, 2.69 pJ a cycle or about 3.2 mW at 1.2 GHz for a macro clocked every cycle, plus 0.13 mW of leakage. Until release 2.0 every macro was clocked every cycle and its Liberty power alone was above both figures. A gated trace macro falls short. ``power.macro_mw`` is added on top of the Liberty power of every instance of the one master, so it is set for the least active trace macro at the workload to count 2.5 mW, and it is added to all twenty. On the estimate below a gated trace macro counts about 0.9 mW of its own, so about 1.6 mW is added. Each rule macro, clocked in every cycle of the workload, then counts near 5 mW against its stated 1.5 mW, and the IR figure is pessimistic. The banks are written in turn, 256 lines each, so a workload window shorter than a pass of the buffer can leave one bank with few writes, and the least active macro depends on the window. The own macro power check prints each instance's counted power and the window that sets the least active one (design review, Power revision C, C4). The limit is 2.5% per rail, 17.5 mV at the typical corner's 0.70 V. IR figures that rest on these macro figures are estimates.
+For IR analysis each trace macro counts at least 2.5 mW and each rule macro at least 1.5 mW. The macro's Liberty (typical only) charges 1.345 pJ on each rising and each falling clock edge whatever ``ce_in`` is, 2.69 pJ a cycle or about 3.2 mW at 1.2 GHz for a macro clocked every cycle, plus 0.13 mW of leakage. Until release 2.0 every macro was clocked every cycle and its Liberty power alone was above both figures. A gated trace macro falls short. ``power.macro_mw`` is added on top of the Liberty power of every instance of the one master, so it is set for the least active trace macro at the workload to count 2.5 mW, and it is added to all twenty. Over the workload run a gated trace macro counts as little as 0.24 mW of its own (see Workload power), so 2.3 mW is added. Each rule macro then counts about 2.5 mW against its stated 1.5 mW, and the IR figure is pessimistic. The banks are written in turn, 256 lines each, so a workload window shorter than a pass of the buffer can leave one bank with few writes, and the least active macro depends on the window. The own macro power check prints each instance's counted power and the window that sets the least active one (design review, Power revision C, C4). The limit is 2.5% per rail, 17.5 mV at the typical corner's 0.70 V. IR figures that rest on these macro figures are estimates.
 
 The grid is sized for 6 uA/um2, twice an assumed 50 mW of logic spread over the core. By hand, the drops are 0.3 mV on the M1 and M2 rails fed by M5 every 5.4 um, 0.9 mV on 0.12 um M5 straps fed by M6 every 5.4 um, 0.6 mV on 0.288 um M6 straps fed by M7 every 10.8 um, 0.7 mV on 0.544 um M7 straps fed by M8 every 10.8 um, and 0.8 mV on 1.6 um M8 straps fed by M9 every 21.6 um. With about 2 mV in vias that is about 5 mV against 17.5 mV. A rail that ends at a macro's halo is fed from one side only, so its far end sees more. The M5 pitch was 10.8 um until the close-4 sign-off read 17.9 mV on VSS at such a rail end, under a clock branch buffer.
 
@@ -445,26 +445,22 @@ We report two figures from the same sign-off run:
 
 Both rest on the macro's Liberty model. A real memory's power on an edge with ``ce_in`` low is not what that model charges, so the saving is a saving on this model (integration notes, SRAM model and macro power).
 
-The estimate for power revision C starts from the breakdown of run ``release-2.0``, which gives 67.2 mW for the twenty macros together (3.36 mW each, 0.13 mW of it leakage), and 4.0 mW in the clock network, 1.3 mW in flops and 1.4 mW in logic, with 0.1 mW of leakage among them. At the workload each rule table is read in every cycle, so its gate stays open and it keeps its power. The twenty gates take the place of twenty clock buffers, and the rest of the logic is unchanged. In the workload run of that release the four records of a cycle average 61.35 bits, 245 bits or 96% of a line, so one bank is written in about 96% of cycles and each trace macro is clocked in about 24% of them, about 0.9 mW with its leakage.
+Sign-off counts the activity of the whole workload run, 143,500 ``clk`` cycles (119.5 us). The traffic itself fills only 1,280 of them, and the rest load the rule tables and read the trace back over AXI. In release 2.0 every macro was clocked in every one of those cycles, which gave 67.2 mW of the 73.9 mW (3.36 mW a macro, 0.13 mW of it leakage). We keep that basis, so that the two releases compare. A simulation of the same run on the RTL (not the sign-off run, and without the read data nets) gives the edges that each gate lets through:
 
 .. list-table::
    :header-rows: 1
 
-   * - Part
-     - Release 2.0
-     - Power revision C, estimate
-   * - rule tables (4 macros)
-     - 13.4 mW
-     - 13.4 mW
-   * - trace store (16 macros)
-     - 53.8 mW
-     - 14.5 mW
-   * - clock network, flops and logic
-     - 6.7 mW
-     - about 7 mW
-   * - total
-     - 73.9 mW
-     - about 35 mW
+   * - Macro
+     - Clocked cycles in the run
+     - Liberty power, estimate
+   * - least active trace macro
+     - 4,608 (3.2%)
+     - 0.24 mW
+   * - rule table
+     - 1,792 (1.2%)
+     - 0.17 mW
+
+The twenty macros then come to about 4.5 mW and the whole block to about 11 mW on Liberty alone, against 73.9 mW. In the traffic cycles alone the gates open far more often. Each rule table is then read in every cycle (3.4 mW), and the banks are written in turn, so a trace macro is clocked in about 20% of those cycles and, with the line bus toggling its data pins, counts about 1.15 mW. That is about 34 mW in the macros before the logic at full traffic, so the 40 mW held by the own check applies to the whole run and not to the traffic cycles alone. ``power.macro_mw`` is set from the same whole-run basis (2.3 mW, for the least active trace macro's 0.24 mW), which counts each rule macro at about 2.5 mW against its 1.5 mW.
 
 Verification
 ------------
