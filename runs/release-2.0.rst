@@ -156,7 +156,7 @@ The final layout of ``ptu`` in ``release-2.0`` (scripts/layout_picture.py): spar
      - release 2.0
    * - Setup, func, SS / TT / FF
      - +3.6 / +182.4 / +244.9 ps
-     - +10.6 / +190.6 / +262.5 ps
+     - +10.6 / +179.6 / +225.5 ps (corrected from sign-off's report of the rebuild ``r20-rebuild``, runs/revc-1.rst; first given as +190.6 / +262.5 ps)
    * - Setup, shift, SS / TT / FF
      - +772.4 / +792.5 / +802.2 ps
      - +775.2 / +794.1 / +803.2 ps
@@ -219,7 +219,7 @@ The cone rebuild found 38 changed endpoints: the D pins of revision bits 0 and 1
      - release 2.0
    * - Setup, func, SS / TT / FF
      - +5.2 / +177.6 / +244.3 ps
-     - +10.2 / +180.3 / +256.2 ps
+     - +10.2 ps at SS; TT and FF (+180.3 / +256.2 ps) withdrawn, since they were not taken from sign-off's own report (runs/revc-1.rst)
    * - Setup, shift, SS
      - +775.7 ps
      - +774.2 ps
@@ -282,7 +282,7 @@ The plan moved the D net of ``revision[0]`` from its TIELO to its TIEHI (``revis
      - release 2.0
    * - Setup, func, SS / TT / FF
      - **-1.1** / +175.8 / +244.2 ps
-     - +10.2 / +174.4 / +246.0 ps
+     - +10.2 ps at SS; TT and FF (+174.4 / +246.0 ps) withdrawn, since they were not taken from sign-off's own report (runs/revc-1.rst)
    * - Hold, SS / TT / FF (both modes)
      - +19.3 / +14.2 / +7.0 ps
      - +24.9 / +16.4 / +7.3 ps

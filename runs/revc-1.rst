@@ -1,0 +1,78 @@
+Power revision C, first build
+=============================
+
+Run ``revc-1`` is the first build of power revision C (doc/plan.rst, Memory clocks and Workload power): every macro clocked through a clock gate of its own, the clock tree's macro leaves, the gate enables' own checks and the power scripts. It was made by ``make signoff`` in a development build folder at the default 12 threads, not from an empty folder at a release commit, and is not a release. Beside it, run ``r20-rebuild`` built release 2.0 again (commit b14d111) from an empty folder at 12 threads, to give the before figures that the release 2.0 records do not hold: the macro clock pin arrivals and sign-off's own timing report.
+
+Rebuild of release 2.0
+----------------------
+
+``r20-rebuild`` ran ``make final`` in a clone at b14d111 and sign-off's timing groups alone (``signoff run signoff/ptu.toml --only corners,parasitics,slack,clocks``). Its setup at SS is +10.6 ps, the figure of the release, with the same worst paths (``u_trigger.status_port[0]`` into the packer's lane registers), so the rebuild is the released layout.
+
+Sign-off's own setup report of the rebuild, func mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Worst path
+     - Worst path between registers
+   * - SS
+     - +10.6 ps, ``u_trigger.status_port[0]`` to ``u_packer.lane0_part[10].base_low[3]``
+     - the same
+   * - TT
+     - +179.6 ps, ``u_encoder0.last_address[17]`` to the output ``scan_out[0]``
+     - +190.6 ps, ``u_rule_lane3.u_rule_table.u_ram`` to ``u_regs.response_read_data[5]``
+   * - FF
+     - +225.5 ps, ``u_encoder0.last_address[17]`` to the output ``scan_out[0]``
+     - not in the report, which lists the worst path of each group only
+
+The README and the release 2.0 record gave func setup at TT as +190.6 ps, which is the worst path between registers and leaves out the path to ``scan_out[0]``. Their FF figure, +262.5 ps, is in no report of the rebuild, neither sign-off's nor the flow's, and its source was not found. Sign-off's own worst func setup is +179.6 ps at TT and +225.5 ps at FF. The figures of release 2.0 in the README are corrected to these, and the release record now names the rebuild as the source of the correction. The same item applies to ``ptu_eco`` and ``ptu_meco``, which were not rebuilt, so their TT and FF figures are marked as not taken from sign-off's report.
+
+The macro clock pin arrivals of the rebuild, at SS and FF with the flow's extraction (which equals sign-off's SPEF, runs/correlation.rst), are committed as runs/macro_clocks_release20.txt for ``make macro-clock-report``. At SS the twenty pins arrive between 284.4 and 305.5 ps (latest arrival), and at FF between 201.8 and 220.4 ps, each through a buffer of its own (twelve BUFx12f, and eight smaller ones that the leaf balance chose).
+
+Flow of the build
+-----------------
+
+Synthesis kept the twenty macro gates apart: sixteen in the trace store, four sharing each bank's enable net, and one in each rule lane. The clock tree printed each macro gate beside its macro's clock pin:
+
+.. code-block:: text
+
+   clock tree: clk has 668 free flops, 0 macros, 101 gates; axi_clk has 15 free flops, 4 gates
+   clock tree: macro gate u_trace_store.clock_bank\[3\].clock_slice\[3\].u_macro_gate.u_icg at (138.2, 210.5) drives u_trace_store.u_bank3_slice3.u_ram/clk
+   ...
+   clock tree: 20 macro clock gates, one macro clock pin each
+   clock balance: clk pass 5 sinks from 299.6 to 341.5 ps
+
+On the tree stage's database (placement estimate, SS) the macro pins arrive at 316.3 to 339.8 ps, against 312.2 to 330.4 ps on the rebuild's, and the worst gate enable has +107.7 ps of setup (``clock_bank[2].clock_slice[3]``). The own clock tree check on the same database read 353.3 ps of ``clk`` insertion and 46.8 ps of skew, against 345.7 and 66.1 ps on the rebuild's. The latest sink is a flop of ``u_encoder1``, not a macro. These are estimates, and the limits are judged on sign-off's parasitics of the final layout.
+
+The first ``make signoff`` stopped in the repair stage, 95 minutes in:
+
+.. code-block:: text
+
+   hold: 276 endpoints to buffer, 0 left
+   [ERROR STA-0100] unsupported object type Port.
+   Error: hold_eco.tcl, 139 STA-0100
+
+The stage's slew list held the ``test_mode`` port and the SE pins of the macro gates, up to 758 ps after routing. ``test_mode`` now reaches twenty gates placed beside their macros across the die, and repair_design had left its net alone because every mode holds ``test_mode`` by case analysis. On the tree stage's database, lifting the case value for the tree stage's repair inserted 8 buffers in 2 nets and took the far SE pin from 1,354 ps to 102 ps on the estimate. flow/post_cts.tcl now does this and reads the SDC again after it, and flow/hold_eco.tcl reads a port's net from the database (commit 1a92602). The build ran again from the tree stage.
+
+Stage figures of the second build, the flow's own timing (func mode, SS for setup, estimated parasitics up to global routing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``revc-1``
+     - ``r20-rebuild``
+   * - Clock tree
+     - setup 0.0 ps, hold SS +24.9 ps, FF +5.1 ps; 3,748 hold buffers
+     - setup -0.1 ps, hold SS +23.4 ps, FF +8.7 ps; 3,743 hold buffers
+   * - Global route
+     - overflow 0; setup -1.5 ps, hold SS +6.8 ps, FF -3.9 ps
+     - overflow 0; setup +2.6 ps, hold SS +8.3 ps, FF +0.8 ps
+
+Own checks seen failing
+-----------------------
+
+* ``make macro-clock-report`` on the rebuild's tree-stage database, whose macros have no gates, failed with ``FAIL: u_rule_lane0.u_rule_table.u_ram/clk is not driven by a clock gate`` for each of the twenty macros (21 failures with the summary).
+* The clock tree check's slew report, given ``CLOCK_SLEW_LIMIT=60`` on the revision's tree-stage database, failed at the trunk and branch inputs (up to 125.4 ps at ``clkbranch_1_1/A`` on the SS estimate). Without a limit it lists the macro gates and pins and the worst pin of each kind.
+* The power scripts failed on 17 bad inputs (runs/power_scripts.rst), and the proofs of the macro reads and clock pins on their bad copies (``make formal``).
