@@ -547,6 +547,24 @@ One row a run that reached a stage. Timing is func mode at the slow corner (SS, 
      - 0
      - clean
      - 22,656.1 (8,611.3 cells, 59.0%)
+   * - ``r20-rebuild``
+     - release 2.0 (b14d111) rebuilt from an empty folder at 12 threads, ``ptu`` only; sign-off's timing groups
+     - GDS
+     - +10.6
+     -
+     -
+     - 0
+     -
+     -
+   * - ``revc-1``
+     - power revision C, twenty macro gates; the first make stopped in the repair stage (slew on ``test_mode``), the second ran from the tree stage
+     - global route
+     - -1.5
+     -
+     - +6.8 SS, -3.9 FF
+     - 0
+     -
+     -
 
 Records:
 
@@ -571,3 +589,6 @@ Records:
 * revision_b.rst: the first build of base revision B (``revb-1``) and its sign-off, the faults that it found in the new flow steps, and trial ``place-b2``.
 * bench_bad_input.rst: the three bench guards that no good run fails, each seen failing alone on a bad copy of the sources.
 * release-2.0.rst: the release run of base revision B at all three levels, the two fixes of the metal-only route that it needed, and the review rows that it covers.
+* meco_keepout.rst: the keep-out rule of the metal-only route driven by constructed markers, and two broken copies of it failing.
+* power_scripts.rst: the macro power check and the Liberty-only workload power script on a fixture and 17 bad inputs.
+* revc-1.rst: the first build of power revision C, the rebuild of release 2.0 beside it, and the correction of release 2.0's TT and FF setup figures.
