@@ -387,7 +387,7 @@ Power revision C gives every macro a clock gate of its own (plan, Memory clocks)
      - One gate for a bank would drive four clock pins on both sides of both pin channels (x of about 74.8, 90.8, 124.2 and 140.2 um), beyond an ICGx5's 92.16 fF maximum capacitance and the 60 ps clock slew limit.
      - minor
      - One gate a macro. No gate drives more than one macro clock pin, so each macro clock pin is a leaf of its own. The clock tree script stops on a gate with any other load and on a macro clock pin without a gate of its own.
-     - Open. Clock tree log listing twenty macro gates, one macro clock pin each, and sign-off's slew and capacitance checks.
+     - Clock tree log of run ``revc-1``: twenty macro gates, one macro clock pin each. Sign-off's slew and capacitance checks stay open until the revision is signed off.
    * - C4
      - One ``power.macro_mw`` on all twenty instances, set for the least active trace macro, counts each rule macro above the 1.5 mW that the plan states (near 5 mW on traffic alone, about 2.5 mW over the whole workload run), so the IR figure is pessimistic and would be reported as if it were not.
      - minor
@@ -397,7 +397,7 @@ Power revision C gives every macro a clock gate of its own (plan, Memory clocks)
      - Sign-off's equivalence check compares the gated design with itself. A gated macro holds its last read where the kit's model gave X after an edge with ``ce_in`` low, so a consumer that takes ``rd_out`` in the wrong cycle reads an old word and neither the check nor the bench need see it.
      - minor
      - An SBY proof for each consumer of ``rd_out`` (the rule check registers, the table read data, the trace holding and answer registers) that it loads only in the cycle after an edge of its macro with ``ce_in`` high. Each proof must fail on a copy with a gate enable moved a cycle late.
-     - Open. ``make formal``: the proofs of the ``rd_out`` consumers and their bad copies.
+     - ``make formal``, in CI: the proofs of the ``rd_out`` consumers pass with their covers reached, and every copy with a gate enable a cycle late, or a consumer loading late or after a suppressed read, fails. The proofs that every macro's clock pin rises with ``ce_in`` high (R-C5) run beside them.
 
 Review of the power revision C documents
 ----------------------------------------
