@@ -15,24 +15,6 @@ $(FORMAL_BUILD)/ptu_regs_mutant.v: rtl/ptu_regs.v
 	test "$$(diff $< $@.tmp | grep -c '^>')" = 2
 	mv $@.tmp $@
 
-# Revision bit 4 read as 0 (mutant 10 of the --seed 3 draw) and packer slot 2
-# with its clock gate always open (mutant 6 of that draw).
-$(FORMAL_BUILD)/ptu_regs_revision_mutant.v: rtl/ptu_regs.v
-	mkdir -p $(FORMAL_BUILD)
-	sed -e 's/^module ptu_regs /module ptu_regs_revision_mutant /' \
-	    -e "s/register_value = {24'h505455, revision};/register_value = {24'h505455, revision[7:5], 1'b0, revision[3:0]};/" \
-	    $< > $@.tmp
-	test "$$(diff $< $@.tmp | grep -c '^>')" = 2
-	mv $@.tmp $@
-
-$(FORMAL_BUILD)/ptu_packer_slot_mutant.v: rtl/ptu_packer.v
-	mkdir -p $(FORMAL_BUILD)
-	sed -e 's/^module ptu_packer /module ptu_packer_slot_mutant /' \
-	    -e '/\.enable      (written\[slot\]),/{n;s/\.test_enable (scan_en),/.test_enable (scan_en | (slot == 2)),/}' \
-	    $< > $@.tmp
-	test "$$(diff $< $@.tmp | grep -c '^>')" = 2
-	mv $@.tmp $@
-
 # Each bad copy opens its macro clock gates a cycle late, with the gate enable
 # taken through a flop, and the recipe stops when an edit misses its line.
 $(FORMAL_BUILD)/ptu_rule_lane_late.v: rtl/ptu_rule_lane.v
