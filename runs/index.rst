@@ -557,13 +557,13 @@ One row a run that reached a stage. Timing is func mode at the slow corner (SS, 
      -
      -
    * - ``revc-1``
-     - power revision C, twenty macro gates; the first make stopped in the repair stage (slew on ``test_mode``), the second ran from the tree stage
-     - global route
-     - -1.5
+     - power revision C, twenty macro gates; the first make stopped in the repair stage (slew on ``test_mode``), the second ran from the tree stage and was stopped in the repair stage's route
+     - repair (setup swaps)
+     - +5.2
      -
-     - +6.8 SS, -3.9 FF
+     - +13.7 SS
      - 0
-     -
+     - 0 after detailed route
      -
 
 Records:
@@ -592,3 +592,4 @@ Records:
 * meco_keepout.rst: the keep-out rule of the metal-only route driven by constructed markers, and two broken copies of it failing.
 * power_scripts.rst: the macro power check and the Liberty-only workload power script on a fixture and 17 bad inputs.
 * revc-1.rst: the first build of power revision C, the rebuild of release 2.0 beside it, and the correction of release 2.0's TT and FF setup figures.
+* mutants_revc.rst: four mutant draws of power revision C, the mutants in its changed lines, and the survivors of the new --seed 3 draw.
