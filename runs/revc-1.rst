@@ -76,12 +76,12 @@ Stage figures of the second build, the flow's own timing (func mode, SS for setu
      - 218 cells to SLVT (8.2%), setup +5.2 ps
      - 24 cells to SLVT, setup +5.8 ps (release 2.0 record)
    * - Repair, hold and slew
-     - 276 hold buffers on 274 endpoints, 8 slew buffers on one net of 86 loads, every net routed again; not finished when the build was stopped
+     - 276 hold buffers on 274 endpoints, 8 slew buffers on one net of 86 loads, every net routed again (0 antenna violations); setup -35.1 ps on the new route, then 27 cells to SLVT (8.2% of 61,354 cells): setup +6.5 ps, hold SS +23.5 ps, FF +3.8 ps with 1 endpoint below 5 ps; the stage's last pass and the final stage had not run when the build was stopped
      - 331 hold buffers on 331 endpoints, every net routed again; setup +10.6 ps, hold SS +25.0 ps, FF +7.5 ps
 
 The worst paths after detailed routing run in the packer, from ``u_packer.lane1_offset[3]`` to the ring registers (``u_packer.ring[3].data[97]``, -21.6 ps), not through a macro. The repair stage's swaps brought them to +5.2 ps. ``test_mode`` was left with no pin over the slew target (one net over it, a logic net of 86 loads).
 
-The build was stopped in the repair stage's route of every net, so ``revc-1`` has no final layout and no sign-off run. Nothing of revision C is signed off, and no figure of the final layout, sign-off timing, macro clock arrivals on sign-off's parasitics, IR or power exists yet. The first sign-off power run must also confirm ``power.macro_mw`` (2.3 mW, set from an RTL simulation of the workload run) against the least active trace macro that sign-off counts.
+The build was stopped in the repair stage's last pass, so ``revc-1`` has no final layout and no sign-off run. Nothing of revision C is signed off, and no figure of the final layout, sign-off timing, macro clock arrivals on sign-off's parasitics, IR or power exists yet. The first sign-off power run must also confirm ``power.macro_mw`` (2.3 mW, set from an RTL simulation of the workload run) against the least active trace macro that sign-off counts.
 
 Own checks seen failing
 -----------------------
