@@ -558,12 +558,12 @@ One row a run that reached a stage. Timing is func mode at the slow corner (SS, 
      -
    * - ``revc-1``
      - power revision C, twenty macro gates; the first make stopped in the repair stage (slew on ``test_mode``), the second ran from the tree stage and was stopped in the repair stage's route
-     - repair (setup swaps)
-     - +5.2
+     - repair (before its last pass)
+     - +6.5
      -
-     - +13.7 SS
+     - +23.5 SS, +3.8 FF
      - 0
-     - 0 after detailed route
+     - 0 after each route
      -
 
 Records:
