@@ -59,3 +59,21 @@ Two copies of the ``ptu`` final database were written to a work folder outside t
 It also fails without ``PTU_ODB`` and on a database that does not exist (ORD-0007).
 
 Not done: the check has not yet run inside a whole ``make signoff``, and the views check still lists drivers without load rather than classing them.
+
+Revision C: a stitch orphan behind a repair buffer
+-------------------------------------------------
+
+On the final database of run ``revc-1`` the check failed on one driver:
+
+.. code-block:: text
+
+   placement buffers cut off by the scan stitch         3  place12616/Y place12692/Y place13849/Y
+   in no known class                                    1  place13664/Y
+   FAIL: 1 of 1106 drivers without load are in no known class: place13664/Y
+
+``place13664`` (BUFx2) stands about 1 um from ``u_timebase.stamp[10]``, but its input is no longer on that flop's QN net: timing repair split the net, and ``rebuffer14373`` now drives both ``place13664`` and the SI pin of ``u_encoder0.last_stamp[4]``, the next flop of the chain, from ``stamp[10]``'s QN. It is a stitch orphan of the kind above, with a repair buffer put in front of it after the stitch. The check now traces a place buffer's input back through at most three buffers to a scan flop's QN, and measures the 5 um reach to that flop. On the same database it then read ``placement buffers cut off by the scan stitch 4`` and ``pass: 1106 drivers without load, each in a known class``.
+
+Two bad copies of that database, written outside the checkout, each failed with exit status 1:
+
+* ``place13664`` moved 20 um north, away from ``stamp[10]``: ``FAIL: 1 of 1106 drivers without load are in no known class: place13664/Y``;
+* an added BUFx2 ``place_extra_unloaded`` on the same net as ``place13664``, 30 um east of it: ``FAIL: 1 of 1107 drivers without load are in no known class: place_extra_unloaded/Y``.

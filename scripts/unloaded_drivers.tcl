@@ -55,25 +55,48 @@ set unread_ports {axi_awaddr[0] axi_awaddr[1] axi_araddr[0] axi_araddr[1]}
 # is far from its functional loads it can leave a buffer beside the flop
 # whose only load is that SI pin. The stitch then moves SI to the chain,
 # and the buffer drives nothing. Such a buffer is a place* buffer fed by a
-# scan flop's QN and placed within 5 um of that flop.
+# scan flop's QN and placed within 5 um of that flop. Later timing repair
+# may split the flop's QN net and put its own buffers between the flop and
+# the orphan (revision C: rebuffer14373 between u_timebase.stamp[10] and
+# place13664), so the input is traced back through at most three buffers
+# to the scan flop; the 5 um reach is still measured to that flop.
 set stitch_reach [expr {5.0 * $units}]
+set stitch_depth 3
+proc stitch_source {net depth} {
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        set master [[$driver getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "QN" && [string match SDFH* $master]} {
+            return $driver
+        }
+        if {$depth > 0 && [string match BUF* $master]} {
+            set input [$driver findITerm A]
+            if {$input ne "NULL"} {
+                return [stitch_source [$input getNet] [expr {$depth - 1}]]
+            }
+        }
+    }
+    return ""
+}
 proc stitch_orphan {inst} {
     if {![string match place* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
         return 0
     }
     set input [$inst findITerm A]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    if {$input eq "NULL"} {
         return 0
     }
-    foreach iterm [[$input getNet] getITerms] {
-        if {![$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "QN"} continue
-        set flop [$iterm getInst]
-        if {![string match SDFH* [[$flop getMaster] getName]]} continue
-        lassign [$inst getLocation] x y
-        lassign [$flop getLocation] flop_x flop_y
-        return [expr {abs($x - $flop_x) + abs($y - $flop_y) <= $::stitch_reach}]
+    set flop [stitch_source [$input getNet] $::stitch_depth]
+    if {$flop eq ""} {
+        return 0
     }
-    return 0
+    lassign [$inst getLocation] x y
+    lassign [$flop getLocation] flop_x flop_y
+    return [expr {abs($x - $flop_x) + abs($y - $flop_y) <= $::stitch_reach}]
 }
 
 # Each bit of the revision field keeps both of its ties, and the one that
