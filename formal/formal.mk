@@ -3,7 +3,7 @@
 FORMAL_BUILD := build/formal
 FORMAL_TIMEOUT := 900
 
-.PHONY: formal
+.PHONY: formal formal-survivors
 
 # The mutant is made from the current RTL, and the recipe stops when the
 # edit no longer finds its line.
@@ -11,6 +11,25 @@ $(FORMAL_BUILD)/ptu_regs_mutant.v: rtl/ptu_regs.v
 	mkdir -p $(FORMAL_BUILD)
 	sed -e 's/^module ptu_regs /module ptu_regs_mutant /' \
 	    -e "s/wire waiting_next = table_access | trace_access |/wire waiting_next = 1'b0 | trace_access |/" \
+	    $< > $@.tmp
+	test "$$(diff $< $@.tmp | grep -c '^>')" = 2
+	mv $@.tmp $@
+
+# Revision bit 4 read as 0, mutant 10 of the --seed 3 draw.
+$(FORMAL_BUILD)/ptu_regs_revision_mutant.v: rtl/ptu_regs.v
+	mkdir -p $(FORMAL_BUILD)
+	sed -e 's/^module ptu_regs /module ptu_regs_revision_mutant /' \
+	    -e "s/register_value = {24'h505455, revision};/register_value = {24'h505455, revision[7:5], 1'b0, revision[3:0]};/" \
+	    $< > $@.tmp
+	test "$$(diff $< $@.tmp | grep -c '^>')" = 2
+	mv $@.tmp $@
+
+# Slot 2 of the packer with its clock gate always open, mutant 6 of the
+# --seed 3 draw.
+$(FORMAL_BUILD)/ptu_packer_slot_mutant.v: rtl/ptu_packer.v
+	mkdir -p $(FORMAL_BUILD)
+	sed -e 's/^module ptu_packer /module ptu_packer_slot_mutant /' \
+	    -e '/\.enable      (written\[slot\]),/{n;s/\.test_enable (scan_en),/.test_enable (scan_en | (slot == 2)),/}' \
 	    $< > $@.tmp
 	test "$$(diff $< $@.tmp | grep -c '^>')" = 2
 	mv $@.tmp $@
@@ -123,13 +142,23 @@ FORMAL_RUNS := \
 	ptu_macro_reads:held_late_load:FAIL \
 	ptu_macro_reads:answer_after_line_write:FAIL
 
-formal: $(FORMAL_BUILD)/ptu_regs_mutant.v $(FORMAL_BUILD)/ptu_rule_lane_late.v $(FORMAL_BUILD)/ptu_trace_store_late.v \
-	$(FORMAL_BUILD)/ptu_rule_lane_no_request_clock.v $(FORMAL_BUILD)/ptu_rule_lane_no_lookup_clock.v \
-	$(FORMAL_BUILD)/ptu_trace_store_no_write_clock.v $(FORMAL_BUILD)/ptu_trace_store_no_read_clock.v \
-	$(FORMAL_BUILD)/ptu_rule_lane_late_check.v $(FORMAL_BUILD)/ptu_rule_lane_lookup_write.v \
-	$(FORMAL_BUILD)/ptu_trace_store_late_held.v $(FORMAL_BUILD)/ptu_trace_store_busy_bank.v
+# The survivors of the mutant draws of revision C (runs/mutants_revc.rst).
+# They take about eleven minutes, so they run in make formal-survivors and
+# not in CI. The PTU_ID read at power-up and the packer's first offset
+# compared in every cycle must each give a counterexample, which shows that
+# the comparison can see its mutant at all.
+FORMAL_SURVIVOR_RUNS := \
+	ptu_revision_mutant:reset_state:PASS \
+	ptu_revision_mutant:reach:PASS \
+	ptu_revision_mutant:read_at_power_up:FAIL \
+	ptu_packer_mutant:sent_slots:PASS \
+	ptu_packer_mutant:slot_holds:PASS \
+	ptu_packer_mutant:reach:PASS \
+	ptu_packer_mutant:every_cycle:FAIL
+
+define formal_loop
 	@status=0; \
-	for run in $(FORMAL_RUNS); do \
+	for run in $(1); do \
 	  proof=$${run%%:*}; task=$${run#*:}; task=$${task%%:*}; expected=$${run##*:}; \
 	  folder=$(FORMAL_BUILD)/$${proof}_$$task; \
 	  start=$$(date +%s); \
@@ -145,3 +174,15 @@ formal: $(FORMAL_BUILD)/ptu_regs_mutant.v $(FORMAL_BUILD)/ptu_rule_lane_late.v $
 	  fi; \
 	done; \
 	exit $$status
+endef
+
+formal-survivors: $(FORMAL_BUILD)/ptu_regs_revision_mutant.v $(FORMAL_BUILD)/ptu_packer_slot_mutant.v
+	$(call formal_loop,$(FORMAL_SURVIVOR_RUNS))
+
+formal: $(FORMAL_BUILD)/ptu_regs_mutant.v \
+	$(FORMAL_BUILD)/ptu_rule_lane_late.v $(FORMAL_BUILD)/ptu_trace_store_late.v \
+	$(FORMAL_BUILD)/ptu_rule_lane_no_request_clock.v $(FORMAL_BUILD)/ptu_rule_lane_no_lookup_clock.v \
+	$(FORMAL_BUILD)/ptu_trace_store_no_write_clock.v $(FORMAL_BUILD)/ptu_trace_store_no_read_clock.v \
+	$(FORMAL_BUILD)/ptu_rule_lane_late_check.v $(FORMAL_BUILD)/ptu_rule_lane_lookup_write.v \
+	$(FORMAL_BUILD)/ptu_trace_store_late_held.v $(FORMAL_BUILD)/ptu_trace_store_busy_bank.v
+	$(call formal_loop,$(FORMAL_RUNS))
