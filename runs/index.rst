@@ -557,14 +557,14 @@ One row a run that reached a stage. Timing is func mode at the slow corner (SS, 
      -
      -
    * - ``revc-1``
-     - power revision C, twenty macro gates; the first make stopped in the repair stage (slew on ``test_mode``), the second ran from the tree stage and was stopped in the repair stage's route
-     - repair (before its last pass)
+     - power revision C, twenty macro gates; the first make stopped in the repair stage (slew on ``test_mode``), the second ran from the tree stage, and a ``make signoff`` on the same folder ran the repair's last pass, the final stage and the sign-off of ``ptu`` (record failed on power only), and was stopped in the ECO's route
+     - GDS, ``ptu`` only
      - +6.5
-     -
+     - 0.0
      - +23.5 SS, +3.8 FF
      - 0
-     - 0 after each route
-     -
+     - clean
+     - 22,669.0 (8,624.2 cells, 59.0%)
 
 Records:
 

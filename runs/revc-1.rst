@@ -81,7 +81,26 @@ Stage figures of the second build, the flow's own timing (func mode, SS for setu
 
 The worst paths after detailed routing run in the packer, from ``u_packer.lane1_offset[3]`` to the ring registers (``u_packer.ring[3].data[97]``, -21.6 ps), not through a macro. The repair stage's swaps brought them to +5.2 ps. ``test_mode`` was left with no pin over the slew target (one net over it, a logic net of 86 loads).
 
-The build was stopped in the repair stage's last pass, so ``revc-1`` has no final layout and no sign-off run. Nothing of revision C is signed off, and no figure of the final layout, sign-off timing, macro clock arrivals on sign-off's parasitics, IR or power exists yet. The first sign-off power run must also confirm ``power.macro_mw`` (2.3 mW, set from an RTL simulation of the workload run) against the least active trace macro that sign-off counts.
+A ``make signoff`` started on the same build folder then ran the repair stage's last pass (ended 20:29) and the final stage (20:40), the sign-off of ``ptu`` and its own checks, and was stopped in the ECO's first detailed route, when the session ended. ``revc-1`` is a development build (its first make stopped at repair, the second ran from the tree stage), so its figures are not release figures.
+
+Sign-off of ``ptu``
+-------------------
+
+``signoff run signoff/ptu.toml`` on the final layout of ``revc-1`` passed every check but the record: 28 groups passed, and ``record`` failed on one figure, ``power_mw 56.958, recorded as 74.151 (within 1.48)``, since runs/signoff.csv still holds release 1.3's row. Its figures, printed by scripts/release_figures.py from the sign-off folder and the own checks below:
+
+* setup, func, SS / TT / FF: +6.5 / +176.5 / +219.6 ps; hold SS / TT / FF (both modes): +23.5 / +14.4 / +3.8 ps;
+* macro clock pins (late arrival, sign-off's parasitics): 273.8 to 304.8 ps at SS against 284.4 to 305.5 ps in ``r20-rebuild``, and 189.6 to 220.3 ps at FF against 201.8 to 220.4 ps;
+* gate enables, worst of 20: setup +143.8 ps at SS, hold +98.5 ps at FF;
+* ``clk`` insertion / skew 322.1 / 54.5 ps (9,018 sinks), ``axi_clk`` 323.9 / 10.9 ps (own check, SS); clock pin slew 50.3 ps at TT;
+* IR drop 0.73% on both rails (5.09 and 5.14 mV at ``clkregion_2_1_0``);
+* power at the workload (TT): 56.96 mW (macros 50.43, clock 3.73, sequential 1.35, combinational 1.45; leakage 2.69 mW), against 73.9 mW in release 2.0; from Liberty alone 10.96 mW;
+* the least active trace macro, ``u_trace_store.u_bank1_slice0.u_ram``, has 0.233 mW of Liberty power and counts 2.533 mW with ``power.macro_mw`` = 2.3 mW, 0.033 mW above the stated 2.5 mW. The rule macros count 2.470 mW each against their stated 1.5 mW. ``power.macro_mw`` is left at 2.3 mW: 2.27 mW would leave 0.003 mW of margin, less than a change of input slew on another layout can move a macro's Liberty power;
+* cells: 53,934 synthesized, 49,865 logic, 61,354 placed.
+
+Own checks
+----------
+
+The own checks in that ``make signoff`` passed up to the drivers without load, which failed on ``place13664/Y``, a stitch orphan behind a repair buffer (runs/unloaded_drivers.rst). The check was corrected (485b22d), and ``scripts/own_checks.sh`` then ran again on the same layout and sign-off folder and passed every check: clock tree, revision read at SS and FF, macro clocks at SS and FF, floorplan, drivers without load, stage layout checks, gate models, scan shift, reset, macro power and Liberty power.
 
 Own checks seen failing
 -----------------------
