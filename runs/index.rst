@@ -565,6 +565,15 @@ One row a run that reached a stage. Timing is func mode at the slow corner (SS, 
      - 0
      - clean
      - 22,669.0 (8,624.2 cells, 59.0%)
+   * - ``release-3.0``, ``ptu`` sign-off (``--release``)
+     - power revision C from a clean clone and an empty build folder at 12 threads (``make signoff`` at 485b22d, ``--release`` at b45798a); the same layout as ``revc-1``
+     - GDS
+     - +6.5
+     - 0.0
+     - +23.5 SS, +3.8 FF
+     - 0
+     - clean
+     - 22,669.0 (8,624.2 cells, 59.0%)
 
 Records:
 
@@ -589,6 +598,7 @@ Records:
 * revision_b.rst: the first build of base revision B (``revb-1``) and its sign-off, the faults that it found in the new flow steps, and trial ``place-b2``.
 * bench_bad_input.rst: the three bench guards that no good run fails, each seen failing alone on a bad copy of the sources.
 * release-2.0.rst: the release run of base revision B at all three levels, the two fixes of the metal-only route that it needed, and the review rows that it covers.
+* release-3.0.rst: the release run of power revision C, which signed off ``ptu``, its figures against release 2.0 and the review rows C1 to C5 that it covers.
 * meco_keepout.rst: the keep-out rule of the metal-only route driven by constructed markers, and two broken copies of it failing.
 * power_scripts.rst: the macro power check and the Liberty-only workload power script on a fixture and 17 bad inputs.
 * revc-1.rst: the first build of power revision C, the rebuild of release 2.0 beside it, and the correction of release 2.0's TT and FF setup figures.
