@@ -16,7 +16,7 @@ The release run ``release-3.0`` used a fresh clone of the repository at 485b22d,
      - What ran
    * - 21:54
      - 485b22d
-     - ``make signoff SIGNOFF_ARGS=--record``: ``ptu`` from synthesis to GDS (synthesis 21:57, floorplan 22:00, placement 22:07, clock tree 22:16, global route 22:26, route 23:12, repair 00:18, final 00:32), its sign-off (00:32 to 01:00) and own checks (to 01:16), and beside them the ECO: synthesis 00:36, cone rebuild 00:44, then its route. The ECO build was still in its first route when this record was written (01:56).
+     - ``make signoff SIGNOFF_ARGS=--record``: ``ptu`` from synthesis to GDS (synthesis 21:57, floorplan 22:00, placement 22:07, clock tree 22:16, global route 22:26, route 23:12, repair 00:18, final 00:32), its sign-off (00:32 to 01:00) and own checks (to 01:16), and beside them the ECO: synthesis 00:36, cone rebuild 00:44, then its route. The ECO reached its GDS at 02:55 (final layout written), and its sign-off, with ``make meco`` beside it, began after 03:00 and had not ended when this record was written (03:05); it was stopped with the session.
    * - 01:09
      - b45798a (release)
      - ``signoff run signoff/ptu.toml --release --out build/release/ptu`` from a second clean clone at the release commit, on the same build folder; ended 01:44
@@ -27,6 +27,14 @@ The release run ``release-3.0`` used a fresh clone of the repository at 485b22d,
 The release commit b45798a differs from 485b22d in runs/signoff.csv (the ``ptu`` rows that the ``--record`` sign-off wrote), in the proofs of ``make formal-survivors``, scripts/release_figures.py and documents. None of these is an input of the flow or of the sign-off: the 23 input hashes in the report of the ``--release`` run equal those of the ``make signoff`` sign-off of ``ptu``.
 
 The flow of ``ptu`` repeated that of the development build ``revc-1`` (runs/revc-1.rst) exactly. Placement, tree, route, repair and final logs give the same slacks, cell counts and violation counts, and sign-off gives the same figures to the last digit.
+
+The ECO on the revision's ``ptu`` database, from the flow's own logs (func mode, SS unless named; not sign-off figures):
+
+* cone rebuild: 117 cells added, 20 cells and 20 nets removed, 36 endpoints rewired, 0 spares taken, 51 cells sized (27 of them from the start database), 299 nets to route again; the new paths' worst setup +2.9 ps (``u_rule_lane3.check_cause[5]``) and hold +47.1 ps after the sizing round;
+* first route: every net routed again, 0 violations after the fourth optimisation pass;
+* repair: 38 cells to SLVT (setup +0.4 to +7.4 ps), hold buffers to +5.1 ps at FF with no endpoint below 5 ps, no pin over 290 ps of slew; the second route of every net ended with 0 violations; then setup +6.0 ps, hold SS +26.0 ps (8.3% SLVT of 61,566 cells);
+* slew stage: one pin over 290 ps at SS (``_48151_/A2``, 304.3 ps), cleared by swapping ``place11553`` to SLVT.
+
 
 Verdicts
 --------
@@ -43,7 +51,7 @@ Verdicts
      - SIGNOFF PASS, 29 passed (lock and record compared)
      - all pass: clock tree, revision read at SS and FF, macro clocks at SS and FF, floorplan, drivers without load, stage layout checks, gate models, scan shift, reset, macro power, Liberty power
    * - ``ptu_eco``
-     - not yet judged: the ECO build was still running
+     - not judged: built to GDS, sign-off stopped unfinished
      - not run
      - not run
    * - ``ptu_meco``
