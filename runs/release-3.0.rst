@@ -16,7 +16,7 @@ The release run ``release-3.0`` used a fresh clone of the repository at 485b22d,
      - What ran
    * - 21:54
      - 485b22d
-     - ``make signoff SIGNOFF_ARGS=--record``: ``ptu`` from synthesis to GDS (synthesis 21:57, floorplan 22:00, placement 22:07, clock tree 22:16, global route 22:26, route 23:12, repair 00:18, final 00:32), its sign-off (00:32 to 01:00) and own checks (to 01:16), and beside them the ECO: synthesis 00:36, cone rebuild 00:44, then its route. The ECO reached its GDS at 02:55 (final layout written), and its sign-off, with ``make meco`` beside it, began after 03:00 and had not ended when this record was written (03:05); it was stopped with the session.
+     - ``make signoff SIGNOFF_ARGS=--record``: ``ptu`` from synthesis to GDS (synthesis 21:57, floorplan 22:00, placement 22:07, clock tree 22:16, global route 22:26, route 23:12, repair 00:18, final 00:32), its sign-off (00:32 to 01:00) and own checks (to 01:16), and beside them the ECO: synthesis 00:36, cone rebuild 00:44, then its route. The ECO reached its GDS at 02:55 (final layout written), and its sign-off, with ``make meco`` beside it, began after 03:00 and had not ended when this record was written (03:05), and the run was then stopped.
    * - 01:09
      - b45798a (release)
      - ``signoff run signoff/ptu.toml --release --out build/release/ptu`` from a second clean clone at the release commit, on the same build folder; ended 01:44
