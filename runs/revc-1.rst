@@ -81,7 +81,7 @@ Stage figures of the second build, the flow's own timing (func mode, SS for setu
 
 The worst paths after detailed routing run in the packer, from ``u_packer.lane1_offset[3]`` to the ring registers (``u_packer.ring[3].data[97]``, -21.6 ps), not through a macro. The repair stage's swaps brought them to +5.2 ps. ``test_mode`` was left with no pin over the slew target (one net over it, a logic net of 86 loads).
 
-A ``make signoff`` started on the same build folder then ran the repair stage's last pass (ended 20:29) and the final stage (20:40), the sign-off of ``ptu`` and its own checks, and was stopped in the ECO's first detailed route, when the session ended. ``revc-1`` is a development build (its first make stopped at repair, the second ran from the tree stage), so its figures are not release figures.
+A ``make signoff`` started on the same build folder then ran the repair stage's last pass (ended 20:29) and the final stage (20:40), the sign-off of ``ptu`` and its own checks, and was stopped in the ECO's first detailed route. ``revc-1`` is a development build (its first make stopped at repair, the second ran from the tree stage), so its figures are not release figures.
 
 Sign-off of ``ptu``
 -------------------
