@@ -438,14 +438,14 @@ The grid is sized for 6 uA/um2, twice an assumed 50 mW of logic spread over the 
 Workload power
 ~~~~~~~~~~~~~~
 
-We report two figures from the same sign-off run:
+The plan reports two figures from the same sign-off run:
 
 * Sign-off's ``power_mw``, which counts twenty times ``power.macro_mw`` on top of the Liberty power, is the basis of the IR figure.
 * The workload power on Liberty alone is ``power_mw`` less twenty times ``power.macro_mw``. An own check holds it to at most 40 mW.
 
 Both rest on the macro's Liberty model. A real memory's power on an edge with ``ce_in`` low is not what that model charges, so the saving is a saving on this model (integration notes, SRAM model and macro power).
 
-Sign-off counts the activity of the whole workload run, 143,500 ``clk`` cycles (119.5 us). The traffic itself fills only 1,280 of them, and the rest load the rule tables and read the trace back over AXI. In release 2.0 every macro was clocked in every one of those cycles, which gave 67.2 mW of the 73.9 mW (3.36 mW a macro, 0.13 mW of it leakage). We keep that basis, so that the two releases compare. A simulation of the same run on the RTL (not the sign-off run, and without the read data nets) gives the edges that each gate lets through:
+Sign-off counts the activity of the whole workload run, 143,500 ``clk`` cycles (119.5 us). The traffic itself fills only 1,280 of them, and the rest load the rule tables and read the trace back over AXI. In release 2.0 every macro was clocked in every one of those cycles, which gave 67.2 mW of the 73.9 mW (3.36 mW a macro, 0.13 mW of it leakage). That basis is kept, so that the two releases compare. A simulation of the same run on the RTL (not the sign-off run, and without the read data nets) gives the edges that each gate lets through:
 
 .. list-table::
    :header-rows: 1

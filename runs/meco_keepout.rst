@@ -11,7 +11,7 @@ The second rule came in during release 2.0 (Release 2.0, Metal-only route) and h
 Change
 ------
 
-We moved the decision for one marker and the writing of the keep-out file out of finish.tcl into meco/keep_outs.tcl, which finish.tcl sources:
+The decision for one marker and the writing of the keep-out file moved out of finish.tcl into meco/keep_outs.tcl, which finish.tcl sources:
 
 * ``resolve_marker`` grows the marker, tests it against the rerouted pins and the earlier keep-outs, and either adds its held nets to the route or adds a keep-out;
 * ``write_keep_outs`` writes the kept and new keep-outs and prints the count line;
@@ -80,7 +80,7 @@ The script also failed, and exited 1, with openroad replaced by a missing path (
 Same results on a layout
 ------------------------
 
-To show that finish.tcl acts as before on a real layout, we ran the committed finish.tcl before the change and the new one on a tiny routed ASAP7 layout (seven cells, routed by ``detailed_route``), with one M3 short added between held net ``b`` and rerouted net ``n3``. Rerouted nets ``n3`` and ``n4`` both hold the marker in their check boxes. The second check starts from the keep-out file of the first. The layout and the scripts of this comparison were made in the build folder and are not kept.
+To show that finish.tcl acts as before on a real layout, the committed finish.tcl before the change and the new one ran on a tiny routed ASAP7 layout (seven cells, routed by ``detailed_route``), with one M3 short added between held net ``b`` and rerouted net ``n3``. Rerouted nets ``n3`` and ``n4`` both hold the marker in their check boxes. The second check starts from the keep-out file of the first. The layout and the scripts of this comparison were made in the build folder and are not kept.
 
 .. list-table::
    :header-rows: 1

@@ -70,7 +70,7 @@ The three survivors of ``--seed 3`` lie outside the changed modules:
    note: survivor 10 (all): rtl/ptu_revision_id.v:42: u_regs.u_revision_id.revision[4] stuck at 0 (Yosys's $dff, pin Q, bit 4 of 8)
    note: survivor 22 (all): rtl/ptu_packer.v:211: u_packer.alone_end[4] inverted in '(|level[7:5]) ? {1'b1, level - 8'd32} : {1'b0, level}', in the logic of u_packer.alone_next (Yosys's $mux, pin A, bit 4 of 9)
 
-Sign-off left 6 and 10 undecided. We found that neither can change an output of the block in functional mode once the core has been reset. ``make formal-survivors`` now proves this for 10, and for 6 it proves the two packer facts that the comparison rests on. Mutant 22 can be seen at the ports, and the locked bench misses it. It stays listed as a weakness of the bench. The ``--seed 3`` draw still catches 27 of 30 and 18 of 20, above the bars of 26 and 14.
+Sign-off left 6 and 10 undecided. The analysis below finds that neither can change an output of the block in functional mode once the core has been reset. ``make formal-survivors`` now proves this for 10, and for 6 it proves the two packer facts that the comparison rests on. Mutant 22 can be seen at the ports, and the locked bench misses it. It stays listed as a weakness of the bench. The ``--seed 3`` draw still catches 27 of 30 and 18 of 20, above the bars of 26 and 14.
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +121,7 @@ The pin SE of the clock gate of packer slot 2 is held high, so the slot loads at
 
 The inputs are held to what the encoders send: a valid record has 2 to 22 bytes and every byte past its length is 0 (Buckbean-PTU interface specification, Trace records). Both matter. With free lengths, abc pdr found a line that left from a slot never written, after a marker and a 31-byte record overran the 6-bit wrap test of lane 0. Bytes past a record's length would be merged into the slot after the record.
 
-The miter of the packer against a copy made by sed (``.test_enable (scan_en | (slot == 2))`` in the ring's gate) gives the covers and the case that must fail. We did not get a direct proof of its output comparison under ``line_valid``. k-induction on Yices or Z3 and abc pdr, with and without the two facts assumed, each ran for 14 minutes or more without a result, so that proof is not claimed, and the comparison rests on the two facts above. The packer has no sum wider than 17 bits, so Yices may be used for these tasks.
+The miter of the packer against a copy made by sed (``.test_enable (scan_en | (slot == 2))`` in the ring's gate) gives the covers and the case that must fail. No direct proof of its output comparison under ``line_valid`` was reached. k-induction on Yices or Z3 and abc pdr, with and without the two facts assumed, each ran for 14 minutes or more without a result, so that proof is not claimed, and the comparison rests on the two facts above. The packer has no sum wider than 17 bits, so Yices may be used for these tasks.
 
 .. list-table::
    :header-rows: 1
@@ -173,13 +173,13 @@ The following sequence shows it at the ports. Rule tables: every entry of indice
      -
      - the next records overwrite bytes 15 to 30
 
-The model's trace has 23 lines, and the mutant's differs from it from line 14 on. We ran it through the bench on the mutated netlist of the ``--seed 3`` draw as a scratch case, outside the repository: the unmutated design gave BENCH PASS, and mutant 22 gave ``BENCH FAIL 9 errors in sparse``, the first of them:
+The model's trace has 23 lines, and the mutant's differs from it from line 14 on. It ran through the bench on the mutated netlist of the ``--seed 3`` draw as a scratch case, outside the repository: the unmutated design gave BENCH PASS, and mutant 22 gave ``BENCH FAIL 9 errors in sparse``, the first of them:
 
 .. code-block:: text
 
    ERROR t=7962000 cycle=9558 sparse: line 14 reads 1ae59df931b3be11001967211b5180ffb10000018080808080201351007e9004, the model stored b10501f131b336010019020019018080800000018080808080201351007e9004
 
-The locked bench misses it. We replayed the cases of its seven scripted runs through the reference model: only the ``overflow`` run keeps a triggering record alone, once, with 69 bytes in the buffer (record kept at bytes 69 to 90), and ``alone_next`` then takes the other input of the mutated mux. The three reset runs, whose traffic the bench draws itself, did not catch it either. No bench case was added, since the bench is locked, and the mutant stays listed as a weakness: the bench never keeps a triggering record alone while the buffer holds less than a line.
+The locked bench misses it. The cases of its seven scripted runs were replayed through the reference model: only the ``overflow`` run keeps a triggering record alone, once, with 69 bytes in the buffer (record kept at bytes 69 to 90), and ``alone_next`` then takes the other input of the mutated mux. The three reset runs, whose traffic the bench draws itself, did not catch it either. No bench case was added, since the bench is locked, and the mutant stays listed as a weakness: the bench never keeps a triggering record alone while the buffer holds less than a line.
 
 ``make formal-survivors``
 -------------------------

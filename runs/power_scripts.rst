@@ -13,7 +13,7 @@ The window is read from the power check in report.json. Sign-off notes ``activit
 Fixture
 -------
 
-No sign-off output of revision C exists yet. We built a fixture folder in build/power-scripts/ by a short Python script there, in the shape that signoff 1.6d writes: report.json with its figures and a power check with the items ``annotated``, ``total`` and ``period/clk`` and its notes, and ``power/instances.tsv`` with the columns ``instance``, ``cell``, ``internal_w``, ``switching_w``, ``leakage_w`` and ``total_w``. It has the twenty macros under their layout names and about 49,500 standard-cell rows, and its figures are sums of its rows as sign-off makes them. The macro rows follow the plan's estimate (trace macros of banks 1 to 3 at about 0.93 mW, bank 0 at 1.31 mW, rule macros at 3.38 mW), with ``power.macro_mw`` at 1.6 mW and a window of 22,263.6 to 23,329.8 ns of a 119,535 ns run. The fixture's figures are made up and are no estimate of the design. Its configuration is signoff/ptu.toml with a ``[power]`` table added. Each bad input is a copy of the fixture or its configuration with one change.
+No sign-off output of revision C exists yet. A fixture folder was built in build/power-scripts/ by a short Python script there, in the shape that signoff 1.6d writes: report.json with its figures and a power check with the items ``annotated``, ``total`` and ``period/clk`` and its notes, and ``power/instances.tsv`` with the columns ``instance``, ``cell``, ``internal_w``, ``switching_w``, ``leakage_w`` and ``total_w``. It has the twenty macros under their layout names and about 49,500 standard-cell rows, and its figures are sums of its rows as sign-off makes them. The macro rows follow the plan's estimate (trace macros of banks 1 to 3 at about 0.93 mW, bank 0 at 1.31 mW, rule macros at 3.38 mW), with ``power.macro_mw`` at 1.6 mW and a window of 22,263.6 to 23,329.8 ns of a 119,535 ns run. The fixture's figures are made up and are no estimate of the design. Its configuration is signoff/ptu.toml with a ``[power]`` table added. Each bad input is a copy of the fixture or its configuration with one change.
 
 Good fixture
 ------------
