@@ -362,7 +362,7 @@ The changed sections of the plan and the interface specification were then revie
 Power revision C
 ----------------
 
-Power revision C gives every macro a clock gate of its own (plan, Memory clocks). The change was reviewed in the plan before the RTL changed, against the requirements, the whole plan and the release 2.0 records, with cases worked through the gated memory clocks. Each finding was fixed in the plan. Run ``release-3.0`` built and signed off the frozen level ``ptu`` of the revision (runs/release-3.0.rst); the ECO and metal-only levels have not been signed off on it, so the rows below are covered at ``ptu`` only. The Closure findings use some of the same numbers, so these rows are cited with the section's name.
+Power revision C gives every macro a clock gate of its own (plan, Memory clocks). The change was reviewed in the plan before the RTL changed, against the requirements, the whole plan and the release 2.0 records, with cases worked through the gated memory clocks. Each finding was fixed in the plan. Run ``release-3.0`` built and signed off all three levels of the revision (runs/release-3.0.rst). C5 is proved on the RTL of ``ptu``; the ECO and metal-only patches change no gate, enable or ``rd_out`` load condition, and no proof runs on the patched RTL. The Closure findings use some of the same numbers, so these rows are cited with the section's name.
 
 .. list-table::
    :header-rows: 1
@@ -377,22 +377,22 @@ Power revision C gives every macro a clock gate of its own (plan, Memory clocks)
      - A trace bank's chip enable is its write select or its read select, and the read select comes from the read issue, a 10-bit compare with the held line and ``bank_busy``. An ICGx5 samples its enable at its own clock pin, one stage ahead of the macro's edge, with 46 to 64 ps of setup at SS. Fed from that cone, the enable would need 30 to 40 ps more than the +10.6 ps of setup at SS on which run ``release-2.0`` closed.
      - serious
      - The gate's enable is a short superset of the chip enable, built from flops: for a trace bank, a valid packed line with the write pointer on the bank or a line read request with its line on the bank, and for a rule table, the lane's lookup or the register unit's table request. ``ce_in`` keeps its own logic, so an extra open edge is an edge with ``ce_in`` low, as before the gates.
-     - Run ``release-3.0``, ``ptu``: own check ``make macro-clock-report`` on sign-off's parasitics, worst enable setup +143.8 ps at SS and hold +98.5 ps at FF of the twenty gates; sign-off setup +6.5 ps at SS and hold +3.8 ps at FF; sign-off's bench and gate simulations of the gated netlists pass (gatesim 20 of 20). Open at ``ptu_eco`` and ``ptu_meco``.
+     - Run ``release-3.0``, ``ptu``: own check ``make macro-clock-report`` on sign-off's parasitics, worst enable setup +143.8 ps at SS and hold +98.5 ps at FF of the twenty gates; sign-off setup +6.5 ps at SS and hold +3.8 ps at FF; sign-off's bench and gate simulations of the gated netlists pass (gatesim 20 of 20). Run ``release-3.0``, ``ptu_eco`` and ``ptu_meco``: the same checks, worst enable setup +123.6 ps at SS and hold +96.5 ps at FF at each level; sign-off setup +6.0 ps at SS and hold +5.1 ps at FF.
    * - C2
      - An ICGx5 into a 25 fF macro clock pin takes about 45.7 to 51.5 ps at SS, against 29.5 to 33.7 ps for the BUFx12f that clocked each macro, so every macro clock would come about 16 ps later. The paths from ``rd_out`` (the rule check, the ECO's ack compare, the trace read select) lose that, and the hold checks at the macro inputs lose margin against the +7.5 ps of hold at FF of run ``release-2.0``.
      - serious
      - Each macro gate is an ICGx5 beside its macro's clock pin and hangs on its region buffer, one stage ahead of the leaves, so the tap stage that it skips pays for its delay. Each macro clock pin's arrival at SS and FF is printed beside that of release 2.0, and any later launch is closed in the stages that closed release 2.0. The plan no longer lets the margins carry over.
-     - Run ``release-3.0``, ``ptu``: ``make macro-clock-report`` prints each macro clock pin beside release 2.0's (latest arrival 273.8 to 304.8 ps at SS against 284.4 to 305.5 ps, 189.6 to 220.3 ps at FF against 201.8 to 220.4 ps; the release 2.0 figures from run ``r20-rebuild``), and sign-off setup and hold pass at every corner (+6.5 ps SS setup, +3.8 ps FF hold, neither path through a macro). Open at ``ptu_eco`` and ``ptu_meco``.
+     - Run ``release-3.0``, ``ptu``: ``make macro-clock-report`` prints each macro clock pin beside release 2.0's (latest arrival 273.8 to 304.8 ps at SS against 284.4 to 305.5 ps, 189.6 to 220.3 ps at FF against 201.8 to 220.4 ps; the release 2.0 figures from run ``r20-rebuild``), and sign-off setup and hold pass at every corner (+6.5 ps SS setup, +3.8 ps FF hold, neither path through a macro). Run ``release-3.0``, ``ptu_eco`` and ``ptu_meco``: latest arrival 274.2 to 306.5 ps at SS and 189.8 to 221.7 ps at FF; sign-off setup +6.0 ps at SS and hold +5.1 ps at FF, neither path through a macro.
    * - C3
      - One gate for a bank would drive four clock pins on both sides of both pin channels (x of about 74.8, 90.8, 124.2 and 140.2 um), beyond an ICGx5's 92.16 fF maximum capacitance and the 60 ps clock slew limit.
      - minor
      - One gate a macro. No gate drives more than one macro clock pin, so each macro clock pin is a leaf of its own. The clock tree script stops on a gate with any other load and on a macro clock pin without a gate of its own.
-     - Clock tree log of runs ``revc-1`` and ``release-3.0``: twenty macro gates, one macro clock pin each. Run ``release-3.0``, ``ptu``: sign-off's slew and capacitance checks pass (clock pin slew 50.3 ps at TT against 60 ps), and the own clock tree check lists the slew at every macro gate and pin. Open at ``ptu_eco`` and ``ptu_meco``.
+     - Clock tree log of runs ``revc-1`` and ``release-3.0``: twenty macro gates, one macro clock pin each. Run ``release-3.0``, ``ptu``: sign-off's slew and capacitance checks pass (clock pin slew 50.3 ps at TT against 60 ps), and the own clock tree check lists the slew at every macro gate and pin. Run ``release-3.0``, ``ptu_eco`` and ``ptu_meco``: the tree of ``ptu`` kept (at ``ptu_meco`` held by sign-off's frozen check), clock pin slew 49.0 ps at TT, and the same own check.
    * - C4
      - One ``power.macro_mw`` on all twenty instances, set for the least active trace macro, counts each rule macro above the 1.5 mW that the plan states (near 5 mW on traffic alone, about 2.5 mW over the whole workload run), so the IR figure is pessimistic and would be reported as if it were not.
      - minor
      - The IR figure is called pessimistic and given with each instance's counted power. The workload window that sets the least active trace macro is printed, and the workload power on Liberty alone is reported beside sign-off's ``power_mw``.
-     - Run ``release-3.0``, ``ptu``: the own macro power check prints every instance (least active trace macro ``u_trace_store.u_bank1_slice0.u_ram``, 0.233 mW from Liberty over the whole workload run, 2.533 mW counted; rule macros 2.470 mW against 1.5 mW) and calls the IR figure pessimistic; Liberty alone 10.96 mW against sign-off's 56.96 mW; sign-off IR drop 0.73% on each rail from the same run. Open at ``ptu_eco`` and ``ptu_meco``.
+     - Run ``release-3.0``, ``ptu``: the own macro power check prints every instance (least active trace macro ``u_trace_store.u_bank1_slice0.u_ram``, 0.233 mW from Liberty over the whole workload run, 2.533 mW counted; rule macros 2.470 mW against 1.5 mW) and calls the IR figure pessimistic; Liberty alone 10.96 mW against sign-off's 56.96 mW; sign-off IR drop 0.73% on each rail from the same run. Run ``release-3.0``, ``ptu_eco`` and ``ptu_meco``: least active trace macro ``u_trace_store.u_bank3_slice2.u_ram`` (0.233 mW, 2.533 mW counted), Liberty alone 10.95 and 10.96 mW, IR drop 0.73% on VDD and 0.74% on VSS.
    * - C5
      - Sign-off's equivalence check compares the gated design with itself. A gated macro holds its last read where the kit's model gave X after an edge with ``ce_in`` low, so a consumer that takes ``rd_out`` in the wrong cycle reads an old word and neither the check nor the bench need see it.
      - minor

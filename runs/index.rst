@@ -566,7 +566,7 @@ One row a run that reached a stage. Timing is func mode at the slow corner (SS, 
      - clean
      - 22,669.0 (8,624.2 cells, 59.0%)
    * - ``release-3.0``, ``ptu`` sign-off (``--release``)
-     - power revision C from a clean clone and an empty build folder at 12 threads (``make signoff`` at 485b22d, ``--release`` at b45798a); the same layout as ``revc-1``
+     - power revision C from a clean clone and an empty build folder at 12 threads (``make signoff`` at 485b22d, ``--release`` at b45798a and, on the rebuild ``release-3.0r``, at 825f678); the same layout as ``revc-1``
      - GDS
      - +6.5
      - 0.0
@@ -574,6 +574,24 @@ One row a run that reached a stage. Timing is func mode at the slow corner (SS, 
      - 0
      - clean
      - 22,669.0 (8,624.2 cells, 59.0%)
+   * - ``release-3.0``, ``ptu_eco`` sign-off (``make signoff``, second call)
+     - 53,970 cells synthesized, 0.53% of instances changed, revision bits 0 and 1 moved, 117 cone cells added
+     - GDS
+     - +6.0
+     - 0.0
+     - +26.0 SS, +5.1 FF
+     - 0
+     - clean
+     - 22,689.6 (8,644.8 cells)
+   * - ``release-3.0``, ``ptu_meco`` sign-off (``make signoff``, second call)
+     - revision 3 on the ``release-3.0`` ECO database: 4 spares of the bank, revision[0] moved, 21 nets rerouted, no cell changed; three routes
+     - GDS
+     - +6.0
+     - 0.0
+     - +26.0 SS, +5.1 FF
+     - 0
+     - clean
+     - 22,689.6 (8,644.8 cells)
 
 Records:
 
@@ -598,7 +616,7 @@ Records:
 * revision_b.rst: the first build of base revision B (``revb-1``) and its sign-off, the faults that it found in the new flow steps, and trial ``place-b2``.
 * bench_bad_input.rst: the three bench guards that no good run fails, each seen failing alone on a bad copy of the sources.
 * release-2.0.rst: the release run of base revision B at all three levels, the two fixes of the metal-only route that it needed, and the review rows that it covers.
-* release-3.0.rst: the release run of power revision C, which signed off ``ptu``, its figures against release 2.0 and the review rows C1 to C5 that it covers.
+* release-3.0.rst: the release run of power revision C at all three levels and the rebuild ``release-3.0r`` for the release runs, their figures against release 2.0 and the review rows C1 to C5 that they cover.
 * meco_keepout.rst: the keep-out rule of the metal-only route driven by constructed markers, and two broken copies of it failing.
 * power_scripts.rst: the macro power check and the Liberty-only workload power script on a fixture and 17 bad inputs.
 * revc-1.rst: the first build of power revision C, the rebuild of release 2.0 beside it, and the correction of release 2.0's TT and FF setup figures.
