@@ -8,7 +8,7 @@ Run
 
 The release run ``release-3.0`` used a fresh clone of the repository at 485b22d, at 12 threads (the default), in an empty build folder, with ``make signoff SIGNOFF_ARGS=--record``. That command was stopped at 03:06 on 2026-12-29, while the ECO's sign-off was running, and the same command was started again at 03:35 in the same clone and build folder. make found every stage of ``ptu`` and of the ECO current by the content keys of their inputs, so the second call ran the three sign-offs with their own checks and the metal-only build, and no flow stage of ``ptu`` or of the ECO ran again. No stage was copied in and no file in the build folder was edited by hand. The ``make signoff`` of this release is therefore two calls of the same command on one build folder, not one.
 
-The build folder of ``release-3.0`` was not kept after its sign-offs. For the ``--release`` runs of ``ptu_eco`` and ``ptu_meco``, run ``release-3.0r`` built the three levels again from a fresh clone at 825f678 in an empty build folder at 12 threads, with ``make final FLOW_CHECK_STOP=0``, ``make eco`` and ``make meco`` (the flow stages that ``make signoff`` calls, without its sign-offs), and ran ``signoff run --release`` at 825f678 from that clone: on ``ptu`` below; on ``ptu_eco`` and ``ptu_meco`` not yet recorded.
+The build folder of ``release-3.0`` was not kept after its sign-offs. For the ``--release`` runs of ``ptu_eco`` and ``ptu_meco``, run ``release-3.0r`` built the three levels again from a fresh clone at 825f678 in an empty build folder at 12 threads, with ``make final FLOW_CHECK_STOP=0``, ``make eco`` and ``make meco`` (the flow stages that ``make signoff`` calls, without its sign-offs), and ran ``signoff run --release`` at 825f678 from that clone: on ``ptu`` below; on ``ptu_eco`` and ``ptu_meco`` not run, since the rebuild had not reached them when this record was written.
 
 .. list-table::
    :header-rows: 1
@@ -34,6 +34,9 @@ The build folder of ``release-3.0`` was not kept after its sign-offs. For the ``
    * - 12-29 08:43 to 09:16
      - 825f678
      - run ``release-3.0r``: after ``make final FLOW_CHECK_STOP=0`` (05:39 to 08:43), ``signoff run signoff/ptu.toml --release --out build/release/ptu``, beside the ECO's build
+   * - 12-29 08:43
+     - 825f678
+     - run ``release-3.0r``: ``make eco`` on the rebuilt ``ptu`` database: synthesis 08:46; cone rebuild 08:54 (117 cells added, 20 cells and 20 nets removed, 36 endpoints rewired, 0 spares taken, as in ``release-3.0``); first route of every net with 0 violations (09:49); repair 38 cells to SLVT, setup +0.4 to +7.4 ps at SS (as in ``release-3.0``); the second route of every net began at 10:07 and had not ended when this record was written (10:42). ``make meco`` and the ``--release`` runs of ``ptu_eco`` and ``ptu_meco`` had not run.
 
 The commits b45798a and 825f678 differ from 485b22d in runs/signoff.csv (the rows that the ``--record`` sign-offs wrote), in the proofs of ``make formal-survivors``, scripts/release_figures.py and documents. None of these is an input of the flow or of the sign-off: the 23 input hashes in the report of the ``--release`` run of ``ptu`` at b45798a equal those of the ``make signoff`` sign-off of ``ptu``. In ``release-3.0r`` the ``--release`` run of ``ptu`` at 825f678 compared its figures with the rows that ``release-3.0`` recorded, and each of the 17 equals its recorded value to the printed digit (setup 0.006476 ns, hold 0.003758 ns, power 56.958 mW, wire length 6.7235e+05 um among them). The final GDS of ``ptu`` in ``release-3.0r`` has SHA-256 1ab3ec0e876070f9568a658aafe6772c5a24007d062777e197a46e91ef1b208a (sign-off's input list); the hash of ``release-3.0``'s GDS was not kept, so the two GDS files are not compared byte for byte.
 
@@ -53,11 +56,11 @@ Verdicts
      - all pass (``release-3.0``): clock tree, revision read at SS and FF, macro clocks at SS and FF, floorplan, drivers without load, stage layout checks, gate models, scan shift, reset, macro power, Liberty power
    * - ``ptu_eco``
      - SIGNOFF PASS, 28 passed (lock not applicable; record written by ``--record``)
-     - not yet recorded
+     - not run (the rebuild had not reached the level)
      - all pass (``release-3.0``): as at ``ptu``, with the macro comparison against the start database in place of the stage layout checks
    * - ``ptu_meco``
      - SIGNOFF PASS, 28 passed (lock not applicable; record written by ``--record``)
-     - not yet recorded
+     - not run (the rebuild had not reached the level)
      - all pass (``release-3.0``): as at ``ptu_eco``, with the macros compared against the ECO database, the floorplan check given the spares taken and revision 0x03
 
 Sign-off's own lines:
@@ -400,7 +403,7 @@ What stays open
 ---------------
 
 * The ``make signoff`` of this release is two calls of one command on one build folder (Run), not one uninterrupted call.
-* The ``--release`` runs of ``ptu_eco`` and ``ptu_meco`` are not yet recorded.
+* The ``--release`` runs of ``ptu_eco`` and ``ptu_meco``: not run. The rebuild ``release-3.0r`` was still routing the ECO when this record was written. Their verdicts stand on the release run's ``make signoff`` alone, and no views of either level were built.
 * The RTL patches of ``ptu_eco`` and ``ptu_meco`` apply to the revision with line offsets only, and were not refreshed so that the release inputs stay those that were built.
 * Thin margins: setup +6.5 ps at SS and hold +3.8 ps at FF at ``ptu``, +6.0 ps and +5.1 ps at ``ptu_eco`` and ``ptu_meco``.
 * Where release 2.0's +262.5 ps came from was not found.
