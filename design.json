@@ -32,6 +32,8 @@
     "plusargs": [
       "+test=workload",
       "+test=registers",
+      "+test=ack_check",
+      "+test=ack_exempt",
       "+test=checks",
       "+test=grants",
       "+test=trigger",

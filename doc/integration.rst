@@ -178,11 +178,11 @@ For a transition on port N in cycle n, ``freeze`` and ``freeze_cause`` are regis
    * - Cause
      - Meaning
    * - entry's cause code
-     - violation of class 0 to 2 (state after, outgoing message, counts) on a rule-table entry with freeze enabled
+     - violation of class 0 or 1 (state after, outgoing message), or a count above its maximum (class 2), on a rule-table entry with freeze enabled
    * - 0xC0 + port
      - grant conflict (class 3) on that port
-   * - 0xC4 to 0xC7
-     - reserved for a later check
+   * - 0xC4 + port
+     - ack count unequal to the sharer count on an exclusive grant (class 2) on that port (interface specification, Ack count check)
 
 ``freeze`` and its cause stay until software writes 1 to TRIGGER_STATUS.FROZEN or the core is reset. A trigger while frozen is ignored, and a trigger in the cycle of the clear wins (interface specification, Trigger and freeze).
 

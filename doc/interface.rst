@@ -355,10 +355,14 @@ Each port has its own rule table of 256 entries of 64 bits, indexed by {state be
      - freeze enable
    * - 11
      - count enable
-   * - 10:8
+   * - 10:9
      - reserved, write 0
+   * - 8
+     - ack count exemption (ACK_EXEMPT): the entry's records are not held to the ack count check
    * - 7:0
      - cause code
+
+Reserved bits are stored and read back with the rest of the entry, and no check reads them.
 
 A transition on a port whose CHECK_ENABLE bit is set is checked against the entry at its index. Each check gives four violation classes:
 
@@ -375,13 +379,70 @@ A transition on a port whose CHECK_ENABLE bit is set is checked against the entr
      - outgoing message not allowed
      - the entry's cause code
    * - 2
-     - sharer count above its maximum, or ack count above its maximum
-     - the entry's cause code
+     - sharer count above its maximum, ack count above its maximum, or ack count unequal to the sharer count on an exclusive grant whose entry does not have ACK_EXEMPT set
+     - the entry's cause code, or 0xC4 + port for the ack count check
    * - 3
      - grant conflict (see Grant window)
      - 0xC0 + port
 
-Cause codes 0xC4 to 0xC7 are reserved for a later check. The default protocol and its tables are given in the protocol notes of this specification.
+The default protocol and its tables are given in the protocol notes of this specification.
+
+Ack count check
+~~~~~~~~~~~~~~~
+
+An exclusive grant must carry one ack for each sharer. A checked record whose entry has the exclusive-grant mark set and ACK_EXEMPT clear therefore has a class 2 violation when its ack count differs from its sharer count, whatever the entry's maximum counts. Ownership transfers carry the mark and are checked too, and records of entries without it are not. The check is made at edge n+3 with the entry's other checks, on the same records (those of a port whose CHECK_ENABLE bit was set at capture), whatever the other ports' bits.
+
+A failure counts and triggers as any class 2 violation does. It increments the port's class 2 counter when the entry's count enable is set, and it can trigger when class 2 is set in TRIGGER_CONTROL.CLASS_MASK and the entry's freeze enable is set. Its cause code is 0xC4 + port when the record breaks neither class 0 nor class 1, and the entry's cause code when it does, whatever CLASS_MASK. A record that fails the check and breaks another rule as well gives these outcomes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - The record on port N also
+     - Counters incremented
+     - Class and cause if it triggers, every class set in CLASS_MASK
+   * - exceeds a maximum count
+     - class 2, once
+     - 2, 0xC4 + N
+   * - has a state after or an outgoing message that is not allowed
+     - class 0 or 1 or both, and class 2
+     - the lowest of them, the entry's cause code
+   * - is a grant conflict
+     - classes 2 and 3
+     - 2, 0xC4 + N
+
+With classes left out of CLASS_MASK, the trigger takes the lowest class that is set in it (see Trigger and freeze), and the cause follows the rule above. With only class 2 set, a record that fails the check and has a state after that is not allowed triggers with class 2 and the entry's cause code. With only class 3 set, a record that fails the check and is a grant conflict triggers with class 3 and 0xC0 + N.
+
+A unit that makes the check gives the cause codes 0xC0 to 0xC7 itself. An entry's cause code is passed on unchanged. On port N, an entry code of 0xC0 + N can be told from a grant conflict only by TRIGGER_STATUS.CLASS. An entry code of 0xC4 + N on a class 2 violation (a count above its maximum) gives the same ``freeze_cause``, TRIGGER_STATUS and counter as the ack count check, so nothing tells the two apart. Rule entries must therefore not use 0xC0 to 0xC7.
+
+Ack count exemption
+~~~~~~~~~~~~~~~~~~~
+
+A directory that counts the requester among the sharers of an upgrade grants it with one ack fewer than its sharer count (see the protocol notes). A table for such a protocol sets ACK_EXEMPT (bit 8) on the entries of those grants. A checked record whose entry has ACK_EXEMPT set is not held to the ack count check, whatever its counts, and the unit never puts 0xC4 + port in place of the entry's cause code. Every other check of that record is made as for any entry: classes 0 and 1, both maximum counts (class 2) and the grant window (class 3), with the entry's cause code for classes 0 to 2 and 0xC0 + port for class 3. The entry's marks and the window insert apply as for any record. The counters and the trigger act on the violations that remain. ACK_EXEMPT has no effect on an entry without the exclusive-grant mark.
+
+A record on port N whose entry has ACK_EXEMPT set and whose counts differ gives these outcomes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - The record also
+     - Counters incremented
+     - Class and cause if it triggers, every class set in CLASS_MASK
+   * - breaks no other rule
+     - none
+     - no trigger
+   * - exceeds a maximum count
+     - class 2
+     - 2, the entry's cause code
+   * - has a state after or an outgoing message that is not allowed
+     - class 0 or 1 or both, and class 2 only if a maximum count is exceeded
+     - the lowest of them, the entry's cause code
+   * - is a grant conflict
+     - class 3
+     - 3, 0xC0 + N
+
+With only class 2 set in CLASS_MASK, such a record triggers only when it exceeds a maximum count.
+
+The bit is read with the rest of the entry at edge n+2. An entry can be written only while checking on its port is disabled, and a rule-table access waits until no earlier record of the port still reads the table, so every record is checked against one whole entry. Bit 8 lies in RULE_LOW, so it takes effect with the RULE_HIGH write that writes the whole entry (see Register map).
 
 Pipeline timing
 ~~~~~~~~~~~~~~~
@@ -577,6 +638,33 @@ A read of word 0 of a trace line copies the whole line into a holding register a
 
 TRACE_CONTROL.RESTART empties the packer, clears the write pointer, TRIGGER_LINE, the start table, LOSS_COUNT and the TRIGGERED, STOPPED, WRAPPED and LOSS bits, and makes each engine's next record whole. Records captured in the eight cycles before it takes effect may be discarded, since they are still in the trace path.
 
+Revisions
+~~~~~~~~~
+
+PTU_ID gives the revision of the unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - PTU_ID
+     - Revision
+     - Ack count check
+     - Rule-entry bit 8
+   * - 0x50545501
+     - 1
+     - not made (0xC4 to 0xC7 reserved)
+     - reserved
+   * - 0x50545502
+     - 2
+     - made on every exclusive grant
+     - reserved
+   * - 0x50545503
+     - 3
+     - made on every exclusive grant whose entry does not have ACK_EXEMPT set
+     - ACK_EXEMPT
+
+Every revision stores bit 8 and reads it back as written, so a read-back of an entry does not tell the revisions apart. Software must read PTU_ID before it loads a table that sets ACK_EXEMPT. A revision 2 unit holds the grants of such entries to the ack count check and flags them as class 2 violations, with cause 0xC4 + port where classes 0 and 1 pass (see Ack count check). A revision 1 unit makes no ack count check at all.
+
 Where requests meet
 -------------------
 
@@ -595,6 +683,8 @@ Where requests meet
      - The access waits until no earlier record of that port still reads the table (at most three cycles).
    * - CHECK_ENABLE change while records are in the pipeline
      - A record is checked if its port was enabled when it was captured, and goes through the window only if every port was enabled then. The window empties while any port is disabled.
+   * - ACK_EXEMPT and another violation on one record
+     - The other violation is flagged with its own class and cause, and the ack count check is not made (see Ack count exemption).
    * - Two ports grant one line exclusively in one cycle
      - Both records are conflicts (class 3). Only the higher-numbered port's grant is inserted.
    * - Release and grant of one line in one cycle, on one record or on two

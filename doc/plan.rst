@@ -480,3 +480,98 @@ Verification
 * The sign-off command judges the locked limits. The project's own scripts measure clock insertion delay and skew per domain at the slow corner, the SLVT share, utilization, pin sides and order, macro orientation, the scan chains and their lockup latch, the spare bank, and the power that each macro counts for IR. Two short Icarus simulations of the final netlist shift a pattern through every scan chain and check that no control output is unknown after reset (Gate-level simulation notes). ``make signoff`` runs them all after the sign-off command.
 
 The design is flat, so flat timing across a hierarchy does not apply.
+
+Functional ECO
+--------------
+
+After sign-off the unit gains the ack count check of the interface specification: a record of an exclusive grant whose ack count differs from its sharer count is a class 2 violation with cause 0xC4 + port. It is made as an ECO on the signed-off database. Outline, pins and macro placement stay as they are, the limits are the same, and fewer than 3% of the placed instances may be added, removed, resized or moved.
+
+The frozen level is not signed off yet. Its sign-off of run ``eco-3`` reads SIGNOFF OPEN, with -78.1 ps of setup at SS and -18.1 ps of hold at FF among the listed misses. The ECO therefore goes on from the best routed database, as the requirements allow. Its level carries those misses in the pending list under its own name, with their figures, and must make none of them worse.
+
+Logic
+~~~~~
+
+The change is confined to the check stage of each rule lane and the revision field of PTU_ID:
+
+* ``ptu_rule_lane`` compares the record's ack and sharer counts, which were registered at edge n+2, and gates the result with the entry's exclusive-grant bit from the macro. It joins the class 2 bit of ``check_violation`` at edge n+3.
+* Where classes 0 and 1 pass, a select loads 0xC4 + port into ``check_cause`` in place of the entry's cause. The trigger reports it as it reports any entry cause. The lane does not see the class mask, so with only class 2 armed a record that also breaks class 0 or 1 reports the entry's cause, as the specification states.
+* ``ptu_regs`` sets the REVISION parameter of ``ptu_revision_id`` to 8'h02, so that PTU_ID reads 0x50545502 and software can tell the two units apart. Revision bits 0 and 1 change. Their flops, ties and read path are those of the frozen design (see Revision ID).
+
+No flop, port or unit interface is added, and the trigger, counters and grant window are unchanged. ``freeze`` therefore still rises five cycles after the transition. Because no flop is added, the scan chains and the clock tree need no change.
+
+The compare runs from flops and meets the macro output only at its last two gates. The longest path of the stage is the count compare from the macro output to the class 2 bit, which had +59.2 ps of setup slack at SS in the sign-off timing report of run ``pass-2`` (``u_rule_lane3.check_violation[2]``). The new bit should join that path at its end, in the OR ahead of the flop, for about 15 ps. The cause select is taken from the state and message checks, which had +128.5 ps and +200.2 ps on the same run, and not from the count compare. The cause flops, which were loaded straight from the macro, then sit behind the state select, a NOR, an AND and a select with a fanout of eight, about three gates or 60 ps more. That leaves about +45 ps at ``check_violation[2]`` and +60 ps at ``check_cause``. These are estimates, since a new synthesis may restructure the count compare. The ECO's timing report lists ``check_violation[2]`` and ``check_cause`` of every lane before and after the change.
+
+Delivery
+~~~~~~~~
+
+The frozen RTL, bench, model and documents stay as they are, so that make rebuilds the frozen database. The change is a set of patches in eco/: RTL, bench, model, specification and this section. ``make eco-tree`` applies them to a copy of the sources under build/eco/tree and generates the copy's bench cases again from its patched model. The ECO level is signed off by signoff/ptu_eco.toml, which includes the same locked limits and reads the copy's design file. Its ``[frozen]`` table starts from the frozen final database and keeps ports, pins, pin order and outline, and a goal holds the added, removed, resized and moved cells below 3% of the placed cells.
+
+The start is the final database that ``make final`` builds from the frozen sources (build/flow/results/asap7/ptu/base/6_final.odb), which the configuration takes by default, and the layout ECO runs after that target. Any change made on that database ahead of the ECO counts against its goal. The sign-off command's frozen check of the ``eco-3`` layout against the ``pass-2`` layout counts the SLVT swaps of that setup ECO as 3,131 resized cells, 5.2% of the 60,037 placed cells, so a setup ECO of that kind has to be part of the frozen flow that make runs, or it leaves no room for this one.
+
+The layout change follows from a synthesis of the patched RTL. The cones in front of the changed registers (``check_violation[2]`` and ``check_cause`` of each lane) are taken into the routed database, every other cell stays where it is, and only the changed nets are routed again. The revision ties are read as inputs named by their bit, not as constants, so the revision flops and the register read path keep their cells. The D nets of ``revision[0]`` and ``revision[1]`` are moved to the other tie of their pairs, and the rewired layout is proved equal to the patched synthesis at the eight D pins and at ``response_read_data[7:0]``. The move adds and changes no cell. Synthesis of one lane alone, before and after the patch, gave 264 and 288 cells, so the four lanes add about 100 cells and their whole check-stage cones hold about 650, about 1% of the placed cells. Where the database holds spare gates beside the rule lanes, the new logic is built from them first. A spare that is only rewired is neither added, removed, resized nor moved, so it does not count in the goal, and the figure ``nets_rerouted`` shows it.
+
+Every macro keeps its place. ``[frozen]`` cannot hold the macros apart from the other cells, and one moved macro is 0.002% of the cells, so the goal would not show it. ``make eco-check-macros`` compares the place, orientation and status of every macro in the ECO database with the start and fails on any difference.
+
+Verification
+~~~~~~~~~~~~
+
+The bench gains the run ``ack_check``, generated like the others from the patched model:
+
+* equal counts on every port, and every single-bit difference between the counts in both directions, on an exclusive-grant entry
+* unequal counts on shared-grant, release and unmarked entries (no violation) and on transfers (violation)
+* count enable and freeze enable of the entry, and the class mask
+* a freeze from each port alone at the latency of the other classes, and from all four ports in one cycle
+* the check together with a count above its maximum, a state or message not allowed, and a grant conflict, on one record and across ports
+* the default protocol's three exclusive-grant entries
+* the class mask with only class 2 or only class 3 set, where the check meets class 0, class 1 or a grant conflict
+* an entry that uses the unit's own code, and the check on the same port
+* an entry rewritten with and without the exclusive-grant mark while its port is disabled
+* checking disabled on two ports
+* the triggering record marked in the trace, and a second failure while frozen that is counted but marks nothing
+
+The generator's legal traffic now keeps the ack count equal to the sharer count on every exclusive grant, as the protocol does, and the workload run measures the throughput again.
+
+The check reads only the record and its own entry, so it adds no state, ordering or stall to the check pipeline. It does change the cause that the pipeline model's trigger must give, since that model's (I, GetM) record with an ack count of 1 now fails the check. The model's check stage and its reference both take the ack count check, as the protocol notes describe.
+
+Metal-only revision
+-------------------
+
+Revision 3 of the interface specification lets a rule table exempt entries from the ack count check. A checked record whose entry has ACK_EXEMPT (bit 8) set is not held to the check, every other check of the record stands, and PTU_ID reads 0x50545503. The revision is a third level, ``ptu_meco``, made on the final database of ``ptu_eco`` in the signal metal alone. No cell is added, removed, resized or moved, and the placement, the base layers and the clock tree stay as they are.
+
+Logic
+~~~~~
+
+* ``ptu_rule_lane`` gates the ack count compare with bit 8 of the macro output, after the compare. An exempt record then neither sets the class 2 bit through the check nor loads 0xC4 + port into ``check_cause``. The maximum counts, the state and message checks and the marks read the entry as before.
+* ``ptu_regs`` sets the REVISION parameter of ``ptu_revision_id`` to 8'h03, so that PTU_ID reads 0x50545503. Only revision bit 0 changes, from 0 to 1.
+
+Every bit of an entry is already written into the rule macro, and bit 8 is already on the macro's read port, where ``ptu_regs`` takes it for RULE_LOW reads. The change therefore needs no flop, so the scan chains, the clock tree and the pipeline are unchanged, and ``freeze`` still rises five cycles after the transition.
+
+Layout
+~~~~~~
+
+In the ``ptu_eco`` database of run ``release-1.1``, every lane carries the check's result active low on one net with two loads: the AND ahead of ``check_violation[2]`` and the OR of the cause select. Lanes 0 and 1 drive that net from a NAND of the exclusive-grant bit and the compare, lanes 2 and 3 from an AO21. One OR2x2 of the port's own spare bank, with the macro's bit 8 as its second input, takes over both loads. Each port band holds 170 spare gates in ten clusters on either side of its rule macro. Six of the 170 are OR2x2, one in each of six clusters, and the ECO level took no spare, so every bank is whole. The OR adds one gate to the class 2 and cause paths from the macro output, and the level's sign-off timing at SS decides whether the stage still meets setup.
+
+For PTU_ID, the D net of ``revision[0]`` is moved from the TIELO of its pair to the TIEHI, which is fixed beside the flop (see Revision ID). The flop, both ties and the read path to ``response_read_data[0]`` keep their cells and wires from ``ptu_eco``, so no spare and no new wire lies on the register read path. The plan step stops if the revised logic would put a spare there. On a placed database of base revision B, the plan step found 37 changed endpoints, the 36 of the four lanes and the D pin of ``revision[0]``, with no change at ``response_read_data[0]`` (run record, Revision field in the ECO and metal-only plans).
+
+A spare's inputs are lifted from their TIELO nets, and its output, open until then, is routed to its loads. The moved D pin leaves the TIELO net of its pair for the TIEHI net. Only the signal masks change: M1 to M7 and the vias between them (V1 to V6). V0 and the layers below it, and V7 to M9 of the power grid, are those of ``ptu_eco``. On the close-4 database the functional ECO's route with spares (run ``eco-4a``) left 215 violations, 68 of them on the freed tie nets of 64 spares. This change takes one spare a lane and moves one revision D net, and its route must still end with no violation.
+
+Delivery and verification
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The changes are patches in meco/ (RTL, bench, model, specification and this section), which ``make meco-tree`` applies under build/meco/tree to a copy of the sources after the ECO's patches. The level is signed off by signoff/ptu_meco.toml with the same limits. Its ``[frozen]`` table starts from the final ``ptu_eco`` database and holds the placement, the base layers, the clock tree and the supply layers V7 to M9, and a goal holds the added, removed, resized and moved cells at 0. The revised RTL is synthesized only as the reference of the equivalence check.
+
+The bench run ``ack_check`` gains the revision 3 cases, generated from the patched model:
+
+* exempt exclusive grants with unequal counts on every port, in both directions and at the count extremes, which give no violation, no count and no freeze, and the same on exempt transfers, on exempt shared grants and with bits 10:8 all set
+* bits 10:9 set without bit 8, which leave the record held to the check
+* one record on its entry with ACK_EXEMPT, without it (class 2, 0xC4 + port) and with it again, the entry rewritten each time while its port is disabled
+* exempt grants that break class 0, class 1, a maximum count or the grant window, with the entry's cause or 0xC0 + port, and an exempt grant inserted in the window, against which a later grant conflicts
+* an exempt entry with the cause code 0xC4 + port and a count above its maximum, which triggers with class 2 and 0xC4 + port exactly as a grant that fails the ack count check does
+* only class 2 armed, where an exempt record that breaks class 0 does not trigger
+* all four ports in one cycle with exempt and checked entries, and checking disabled on two ports
+* the default protocol's (S, GetM) entry with ACK_EXEMPT set, as for a directory that counts the requester
+* bit 8 and bits 10:9 read back through AXI on every port, and PTU_ID (also in the run ``registers``)
+
+In a Verilator build of the bench on the release 1.3 sources, outside the sign-off command, the run passed on the revised RTL and failed on each of these variants of it: bit 8 ignored (the ECO level's check), taken from bit 9 or from bit 10, or inverted, the exemption applied to the class 2 bit alone, to the cause alone, to the maximum counts, to the exclusive-grant mark or to the state check, the check made on exempt entries without the exclusive-grant mark, and PTU_ID left at 0x50545502. Those sources returned PTU_ID as a constant from ``ptu_regs``. On base revision B that variant is REVISION left at 8'h02, and these Verilator runs have not been repeated there. The sign-off command runs the bench and its mutants on the revised RTL and the bench on the new netlist, so the workload run measures the throughput and every triggering run the freeze latency on that netlist.
+
+The exemption adds no state, ordering or stall to the check pipeline. The pipeline model's table sets ACK_EXEMPT on (S, GetM), and its arbitrary traffic offers two upgrades with one ack fewer than their sharers, as the protocol notes describe.

@@ -118,7 +118,7 @@ The counts in a record are defined as follows:
 * The sharer count is the number of sharers in the directory entry, other than the sender of the incoming message, when the handler starts. The owner is not a sharer, so the count is 0 in I and M.
 * The ack count is the number of acks that the requester must collect. It is nonzero only on the Data of a GetM in S.
 
-On every exclusive grant the ack count equals the sharer count. This is the invariant that the ECO adds as a check, and the default protocol never breaks it.
+On every exclusive grant the ack count equals the sharer count. The ack count check of the interface specification holds every exclusive grant to this unless its entry has ACK_EXEMPT set, and the default protocol never breaks it.
 
 Transitions
 -----------
@@ -259,12 +259,19 @@ Each row is one rule entry. A handler may take any of the states after that its 
 
 In SD the hub holds GetS and GetM until the owner's copy has arrived, so no handler runs on them.
 
-Every entry, those above and all others, has freeze enable and count enable set. The cause code of an entry is 0x40 plus its index when the state before is 0 to 3 (0x40 to 0x7F), and 0xFF for any other state before. The codes therefore stay clear of the grant-conflict codes 0xC0 to 0xC7.
+Every entry, those above and all others, has freeze enable and count enable set. The cause code of an entry is 0x40 plus its index when the state before is 0 to 3 (0x40 to 0x7F), and 0xFF for any other state before. The codes therefore stay clear of the codes 0xC0 to 0xC7, which the unit gives itself.
 
 Unexpected messages
 ~~~~~~~~~~~~~~~~~~~
 
 A message that a state does not expect is an error. Its entry allows no state after and no outgoing message, and its maximum counts are 0, so any transition on it is a violation of classes 0 and 1, and also of class 2 if a count is nonzero. The entry still has freeze enable, count enable and its cause code. This covers every entry of an unused state, message codes 0 and 6 to 15, Data outside SD, and GetS and GetM in SD.
+
+Upgrades counted with the requester
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The default protocol takes the sharer count without the sender of the incoming message, so on an upgrade (a GetM from a sharer, in S) it counts only the other sharers, one for each Inv and each ack. Some directories report the size of their whole sharer list when the handler starts. The requester stays in that list until it is granted the line, so such a directory counts it as well. The home sends no Inv to the requester, which collects no ack from itself, so the Data of an upgrade carries one ack fewer than the sharer count. With three sharers, the requester among them, the record carries a sharer count of 3 and an ack count of 2, and the ack count check would flag it.
+
+A table for such a directory sets ACK_EXEMPT (bit 8) on the entries that grant upgrades, (S, GetM) in the codes above, so that their records are not held to the ack count check. Their other checks stand, and the entry's maximum counts still bound both counts. The rule index cannot tell an upgrade from a GetM of a cache without a copy, whose ack count equals its sharer count, so neither is checked for acks on such an entry.
 
 Table image
 ~~~~~~~~~~~
@@ -319,7 +326,7 @@ It leaves out the engines and the PTU pipeline, more than one line, DRAM latency
 Pipeline model
 ~~~~~~~~~~~~~~
 
-The check path cycle by cycle for three ports, two line addresses and a grant window of depth 2: capture, rule read, check, window compare with release and insert, violation vector, trigger. There are no stalls or bypasses, as specified. Each cycle's transitions are chosen from templates of the default table. In coherent traffic they follow the protocol for each line, once a line in a cycle. In arbitrary traffic they are shared grant, exclusive grant, transfer and release on either line, and three templates that break classes 0, 2, and 0 with 1.
+The check path cycle by cycle for three ports, two line addresses and a grant window of depth 2: capture, rule read, check, window compare with release and insert, violation vector, trigger. There are no stalls or bypasses, as specified. The rule table is the default table with ACK_EXEMPT set on (S, GetM), as a table for a directory that counts the requester sets it. Each cycle's transitions are chosen from templates of that table. In coherent traffic they follow the protocol for each line, once a line in a cycle. In arbitrary traffic they are shared grant, exclusive grant, transfer and release on either line, three templates that break classes 0, 2, and 0 with 1, and two upgrades with one ack fewer than their sharers, one of them with a state after that is not allowed.
 
 A reference computes each record's violations when it is captured, from the protocol's own marks and a window kept as, for each line, the engine of its newest exclusive grant and the number of grants inserted since. The model checks:
 
@@ -327,8 +334,8 @@ A reference computes each record's violations when it is captured, from the prot
 * no record of coherent traffic is flagged, including transfers and grants after checking was disabled and enabled again
 * a transfer is never a conflict unless another port grants its line exclusively in the same cycle
 * the window holds at most one valid entry a line, and is empty after any cycle captured while a port was disabled
-* the trigger fires, and its cause is chosen, as the reference says, exactly four edges after capture, so violations come out in the order of their transitions
-* no deadlock, and a cover point for each window and trigger case (conflict with the oldest entry, superseded grant, entry falling out, clear and trigger in one cycle, trigger ignored while frozen, record on a disabled port).
+* the trigger fires, and its cause is chosen, as the reference says, exactly four edges after capture, so violations come out in the order of their transitions. The check stage makes the ack count check on entries without ACK_EXEMPT, and the reference gives cause 0xC4 + port to an exclusive grant whose counts differ and that breaks neither class 0 nor class 1. The reference takes the exemption from the templates, which expect no ack count violation on an upgrade, and not from the table.
+* no deadlock, and a cover point for each window and trigger case (conflict with the oldest entry, superseded grant, entry falling out, clear and trigger in one cycle, trigger ignored while frozen, trigger on the ack count check, record on a disabled port, exempt record with unequal counts that passes, exempt record flagged by another class, exempt grant in a conflict).
 
 It leaves out the following, to stay within the time bound:
 
@@ -336,10 +343,11 @@ It leaves out the following, to stay within the time bound:
 * only port 2 has its checking disabled, once a run, and only in coherent traffic
 * the class mask is 0xF or 0x8 (0xF in coherent traffic), and the trigger is always armed
 * ``freeze_cause`` is compared with the reference at the edge that sets it and is not kept afterwards
-* coherent traffic treats S as I in the directory, which the window cannot tell apart
+* coherent traffic treats S as I in the directory, which the window cannot tell apart, so the exempt upgrades occur only in arbitrary traffic
+* an exempt record over a maximum count, since (S, GetM) bounds neither count (the bench's ``ack_check`` run has such records)
 * counters, the trace path, AXI, resets and rule-table writes.
 
-The model was also run once at depth 3 (13,796,458 states, 123 s), with no error.
+The model was also run once at depth 3, with DEPTH set to 3 in a copy of its source and the same five-minute bound, by ``make -f model/murphi/model.mk model MODEL_NAMES=pipeline MODEL_THREADS=4``. It explored 18,370,790 states and fired 40,573,458 rules in 172 s on four threads, with no error and every cover point hit.
 
 Results
 ~~~~~~~
@@ -350,7 +358,7 @@ Results
    * - Model
      - States
      - Rules fired
-     - Time (4 threads)
+     - Time (2 threads)
      - Result
    * - protocol
      - 13,670
@@ -358,12 +366,14 @@ Results
      - 1 s
      - no error
    * - pipeline
-     - 7,915,378
-     - 17,157,804
-     - 65 s
+     - 10,527,230
+     - 23,230,794
+     - 184 s
      - no error
 
-Each check was also seen to fail on a bad input. A table without the release mark on (M, GetM) fails both models, a stale table image stops ``make model`` before Rumur runs, and a bound of 3 s makes the pipeline model fail on time. Pipeline variants with the compare ahead of the releases, with a window that moves by every exclusive grant, and with the cause taken from the highest port each failed against the reference.
+The figures are from one run of ``make model MODEL_THREADS=2`` on the revision 3 sources.
+
+Each check was also seen to fail on a bad input. A table without the release mark on (M, GetM) fails both models, a stale table image stops ``make model`` before Rumur runs, and a bound of 3 s makes the pipeline model fail on time. Pipeline variants with the compare ahead of the releases, with a window that moves by every exclusive grant, with the cause taken from the highest port, with a check stage that ignores ACK_EXEMPT, and with a table that lacks it on (S, GetM) each failed against the reference.
 
 Findings
 --------
@@ -413,7 +423,7 @@ These points were open in the plan, and the tables and models follow them.
 
 * The protocol is MSI with acks collected by the requester, four home states and five incoming messages. Code 0 is not used for an incoming message and means no message when outgoing.
 * A record carries the message sent to the requester or owner. The invalidations of a GetM in S are counted by the ack count, not recorded.
-* The sharer count excludes the sender and is taken before the transition, so that it equals the ack count on every exclusive grant.
+* The sharer count excludes the sender and is taken before the transition, so that it equals the ack count on every exclusive grant. The default tables therefore set ACK_EXEMPT on no entry.
 * Counts that the protocol does not bound have a maximum of 0xFF.
 * (M, GetS) is a release and a shared grant, and (M, GetM) a release and an exclusive grant, so that another engine can serve a line that one engine granted. (M, PutM) releases, stale or not.
 * Every entry has freeze enable and count enable set, error entries included. Cause codes are 0x40 plus the index for states 0 to 3, and 0xFF otherwise.

@@ -21,7 +21,7 @@ ID_BITS = 24
 COUNTER_MAX = 0xFFFF
 FREEZE_LATENCY = 5
 
-PTU_ID = 0x50545501
+PTU_ID = 0x50545503
 
 # H1 FLAGS
 
@@ -76,6 +76,12 @@ ENTRY_SHARED = 1 << 14
 ENTRY_RELEASE = 1 << 13
 ENTRY_FREEZE = 1 << 12
 ENTRY_COUNT = 1 << 11
+ENTRY_ACK_EXEMPT = 1 << 8
+
+# FIXED CAUSE CODES
+
+CAUSE_CONFLICT = 0xC0
+CAUSE_ACK_MISMATCH = 0xC4
 
 
 def violation_address(port, klass):
@@ -650,6 +656,13 @@ def check_entry(entry, transition):
     return violations
 
 
+def ack_mismatch(entry, transition):
+    """The ack count check: an exclusive grant must carry as many acks as sharers, unless its entry is exempt."""
+    if entry & ENTRY_ACK_EXEMPT:
+        return False
+    return bool(entry & ENTRY_EXCLUSIVE) and transition.acks != transition.sharers
+
+
 # WHOLE UNIT
 
 class Ptu:
@@ -703,6 +716,7 @@ class Ptu:
         checks = [None] * 4
         violations = [0] * 4
         entries = [0] * 4
+        ack_causes = [False] * 4
         for port in range(4):
             transition = transitions[port]
             if transition is None or not self.check_enable >> port & 1:
@@ -712,6 +726,10 @@ class Ptu:
                 raise ValueError("port %d entry %02x is undefined" % (port, transition.index()))
             entries[port] = entry
             violations[port] = check_entry(entry, transition)
+            if ack_mismatch(entry, transition):
+                # the check's own cause only where classes 0 and 1 pass, whatever the class mask
+                ack_causes[port] = not violations[port] & 3
+                violations[port] |= 4
             checks[port] = (transition.address, bool(entry & ENTRY_EXCLUSIVE), bool(entry & ENTRY_SHARED),
                             bool(entry & ENTRY_RELEASE))
         if self.check_enable == 0xF:
@@ -723,7 +741,7 @@ class Ptu:
             if conflicts >> port & 1:
                 violations[port] |= 8
         records = [(port, transitions[port], stamp) for port in range(4) if transitions[port] is not None]
-        self.pipeline.append((self.cycle_count, violations, entries, records, bool(self.trace_enable)))
+        self.pipeline.append((self.cycle_count, violations, entries, records, bool(self.trace_enable), ack_causes))
 
         # counters, trigger and trace path at edge n+5
         if len(self.pipeline) > FREEZE_LATENCY - 1:
@@ -736,7 +754,7 @@ class Ptu:
         self.cycle_count += 1
         return pins
 
-    def retire(self, cycle, violations, entries, records, enabled):
+    def retire(self, cycle, violations, entries, records, enabled, ack_causes):
         # a freeze clear acts at this edge, so a trigger at the same edge wins
         if self.clear_pending:
             self.clear_pending = False
@@ -759,7 +777,12 @@ class Ptu:
         if candidates and self.arm and not self.frozen:
             port, klass = min(candidates)
             self.frozen = True
-            self.cause = 0xC0 + port if klass == 3 else entries[port] & 0xFF
+            if klass == 3:
+                self.cause = CAUSE_CONFLICT + port
+            elif klass == 2 and ack_causes[port]:
+                self.cause = CAUSE_ACK_MISMATCH + port
+            else:
+                self.cause = entries[port] & 0xFF
             self.status_port = port
             self.status_class = klass
             trigger_port = port

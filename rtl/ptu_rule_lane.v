@@ -136,6 +136,22 @@ module ptu_rule_lane #(
     wire message_refused = ~allowed_messages[message_out];
     wire count_exceeded = (sharers > max_sharers) | (acks > max_acks);
 
+    // ACK COUNT CHECK
+
+    // An exclusive grant must carry one ack for each sharer. A failure is
+    // class 2, and its own cause replaces the entry's only where classes 0
+    // and 1 pass. The class mask is not seen here, so with only class 2
+    // armed such a record still reports the entry's cause. The count compare
+    // stays out of the cause select: it is the longest path here. An entry
+    // with ACK_EXEMPT (bit 8) set is not held to the check; every other
+    // check of its record stands. The exemption gates the check after the
+    // compare, so that it needs no register of its own.
+    localparam [7:0] ACK_CAUSE = {6'b110001, PORT[1:0]};
+
+    wire ack_exempt = read_data[8];
+    wire ack_mismatch = read_data[15] & ~ack_exempt & (acks != sharers);
+    wire ack_cause = ack_mismatch & ~(state_refused | message_refused);
+
     // CHECK OUTPUTS
 
     always @(posedge clk) begin
@@ -157,13 +173,13 @@ module ptu_rule_lane #(
     );
 
     always @(posedge check_clk) begin
-        check_violation <= {count_exceeded, message_refused, state_refused};
+        check_violation <= {count_exceeded | ack_mismatch, message_refused, state_refused};
         check_exclusive <= read_data[15];
         check_shared <= read_data[14];
         check_release <= read_data[13];
         check_freeze <= read_data[12];
         check_count <= read_data[11];
-        check_cause <= read_data[7:0];
+        check_cause <= ack_cause ? ACK_CAUSE : read_data[7:0];
         check_line <= line;
     end
 

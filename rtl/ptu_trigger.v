@@ -123,7 +123,8 @@ module ptu_trigger (
 
     reg [7:0] next_cause;
 
-    // Grant conflicts take 0xC0 + port. Causes 0xC4 to 0xC7 stay free for a later check.
+    // Grant conflicts take 0xC0 + port. The rule lanes give 0xC4 + port for
+    // the ack count check in place of the entry's cause.
     always @(*) begin
         case (first_class)
             2'd3:    next_cause = {6'b110000, first_port};

@@ -78,6 +78,7 @@ module ptu_tb;
 
   int    errors = 0;
   string test_name = "";
+  string cases_folder = "tests/cases";
   int    max_latency = -1;
 
   task automatic finish_bench();
@@ -343,6 +344,7 @@ module ptu_tb;
   `include "ptu_tb_script.svh"
   `include "ptu_tb_reset.svh"
   `include "ptu_tb_directed.svh"
+  `include "ptu_tb_exempt.svh"
 
   // WATCHDOG
 
@@ -368,13 +370,14 @@ module ptu_tb;
       image_valid[line] = 0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    void'($value$plusargs("cases=%s", cases_folder));
     trace_dump = $test$plusargs("trace_dump");
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     wait (clock_running);
     power_on_reset();
     case (test_name)
-      "workload", "checks", "grants", "trigger", "overflow", "sparse", "registers":
+      "workload", "checks", "grants", "trigger", "overflow", "sparse", "registers", "ack_check":
         run_script(test_name);
       "reset_core":
         run_reset_core();
@@ -382,6 +385,8 @@ module ptu_tb;
         run_reset_axi();
       "reset_both":
         run_reset_both();
+      "ack_exempt":
+        run_ack_exempt();
       default:
         fail({"unknown test ", test_name});
     endcase

@@ -59,7 +59,7 @@
     if (!lines_loaded) begin
       for (int line = 0; line < 2048; line++)
         expected_lines[line] = {8{32'hDEADBEEF}};
-      $readmemh({"tests/cases/", test_name, "_lines.hex"}, expected_lines);
+      $readmemh({cases_folder, "/", test_name, "_lines.hex"}, expected_lines);
       if (expected_lines[0] == {8{32'hDEADBEEF}} || expected_lines[2047] == {8{32'hDEADBEEF}})
         fail("expected lines file did not load");
       lines_loaded = 1;
@@ -70,7 +70,7 @@
     if (!images_loaded) begin
       for (int line = 0; line < IMAGE_LINES; line++)
         expected_images[line] = {8{32'hDEADBEEF}};
-      $readmemh({"tests/cases/", test_name, "_images.hex"}, expected_images);
+      $readmemh({cases_folder, "/", test_name, "_images.hex"}, expected_images);
       images_loaded = 1;
     end
   endtask
@@ -118,7 +118,7 @@
     logic [31:0] data;
     for (int entry = 0; entry < 256; entry++)
       default_table[entry] = {2{32'hDEADBEEF}};
-    $readmemh("tests/cases/default_rules.hex", default_table);
+    $readmemh({cases_folder, "/default_rules.hex"}, default_table);
     if (default_table[0] == {2{32'hDEADBEEF}} || default_table[255] == {2{32'hDEADBEEF}})
       fail("default rule table did not load");
     for (int port = 0; port < 4; port++) begin
@@ -200,8 +200,8 @@
       script[index] = {4{32'hDEADBEEF}};
     for (int index = 0; index < TRAFFIC_ROWS; index++)
       traffic[index] = {15{32'hDEADBEEF}};
-    $readmemh({"tests/cases/", name, "_script.hex"}, script);
-    $readmemh({"tests/cases/", name, "_traffic.hex"}, traffic);
+    $readmemh({cases_folder, "/", name, "_script.hex"}, script);
+    $readmemh({cases_folder, "/", name, "_traffic.hex"}, traffic);
     if (script[0] == {4{32'hDEADBEEF}} || traffic[0] == {15{32'hDEADBEEF}}) begin
       fail("script or traffic file did not load");
       return;

@@ -4,7 +4,7 @@ const
   PORTS: 3;
   LINES: 2;
   DEPTH: 2;       -- GRANT_WINDOW_DEPTH
-  TEMPLATES: 10;
+  TEMPLATES: 12;
   NO_ENGINE: PORTS;
 
 type
@@ -126,6 +126,17 @@ begin
   return 0;
 end;
 
+-- The default table exempts no entry. The model's table sets ACK_EXEMPT
+-- (bit 8) on (S, GetM), as a table for a directory that counts the requester
+-- among the sharers of an upgrade does.
+function EntryAction(index: 0..255): 0..65535;
+begin
+  if index = STATE_S * 16 + IN_GETM then
+    return RuleAction(index) + 256;
+  endif;
+  return RuleAction(index);
+end;
+
 -- TRAFFIC
 
 -- Columns: state before, incoming, state after, outgoing, sharer count, ack count.
@@ -143,15 +154,19 @@ begin
   case 7:  row[0] := STATE_I;  row[1] := IN_GETM; row[2] := STATE_S;  row[3] := OUT_DATA;    row[4] := 0; row[5] := 0;
   case 8:  row[0] := STATE_I;  row[1] := IN_GETM; row[2] := STATE_M;  row[3] := OUT_DATA;    row[4] := 0; row[5] := 1;
   case 9:  row[0] := STATE_SD; row[1] := IN_GETM; row[2] := STATE_M;  row[3] := OUT_DATA;    row[4] := 0; row[5] := 0;
+  case 10: row[0] := STATE_S;  row[1] := IN_GETM; row[2] := STATE_M;  row[3] := OUT_DATA;    row[4] := 1; row[5] := 0;
+  case 11: row[0] := STATE_S;  row[1] := IN_GETM; row[2] := STATE_S;  row[3] := OUT_DATA;    row[4] := 1; row[5] := 0;
   endswitch;
   return row[field];
 end;
 
 -- Classes 0 to 2 that each template breaks, as the protocol intends them.
+-- The upgrades (10 and 11) are not held to the ack count check, since their
+-- entry is exempt.
 function TemplateClasses(template: Template): Classes;
 begin
   switch template
-  case 7: return 1;
+  case 7, 11: return 1;
   case 8: return 4;
   case 9: return 3;
   else return 0;
@@ -162,7 +177,7 @@ function TemplateMarks(template: Template): Marks;
 begin
   switch template
   case 0: return 2;
-  case 1, 7, 8: return 4;
+  case 1, 7, 8, 10, 11: return 4;
   case 2: return 3;
   case 3: return 5;
   case 4, 5: return 1;
@@ -182,7 +197,8 @@ end;
 
 -- Coherent traffic offers every legal template on either line, once a line
 -- in a cycle. Arbitrary traffic offers shared grant, exclusive grant,
--- transfer and release on either line, and three breaking templates on line 0.
+-- transfer and release on either line, and on line 0 three breaking
+-- templates and two upgrades that carry one ack fewer than their sharers.
 function ChoiceTemplate(choice: Choice): Template;
 begin
   if mode = COHERENT then
@@ -195,7 +211,9 @@ begin
   case 6, 7: return 4;
   case 8: return 7;
   case 9: return 8;
-  else return 9;
+  case 10: return 9;
+  case 11: return 10;
+  else return 11;
   endswitch;
 end;
 
@@ -213,7 +231,7 @@ var
   line: Line;
 begin
   if mode = ANY then
-    return choice <= 10;
+    return choice <= 12;
   endif;
   template := ChoiceTemplate(choice);
   line := ChoiceLine(choice);
@@ -288,6 +306,7 @@ begin
         endalias;
         if conflict then
           records[port].expected := records[port].expected + 8;
+          cover "exempt grant in a conflict" records[port].state_before = STATE_S & records[port].incoming = IN_GETM;
         endif;
       endif;
       if records[port].valid & Bit(records[port].marks, 2) then
@@ -343,6 +362,9 @@ begin
         cycle.fire := true;
         if Lowest(classes) = 3 then
           cycle.cause := 192 + port;
+        elsif Bit(records[port].marks, 2) & records[port].sharers != records[port].acks
+              & !Bit(records[port].expected, 0) & !Bit(records[port].expected, 1) then
+          cycle.cause := 196 + port;
         else
           cycle.cause := RuleAction(index) % 256;
         endif;
@@ -384,7 +406,8 @@ begin
   cover "trigger in the cycle of a clear" fire & freeze & software_clear;
   if fire then
     assert cause = flagged_cycle.cause "cause differs from the reference";
-    cover "trigger on a grant conflict" cause >= 192;
+    cover "trigger on a grant conflict" cause >= 192 & cause < 196;
+    cover "trigger on the ack count check" cause >= 196;
     cover "trigger on a rule entry" cause < 192;
     freeze := true;
   elsif software_clear then
@@ -542,6 +565,7 @@ procedure CheckStage();
 var
   index: 0..255;
   action: 0..65535;
+  mismatch: boolean;
 begin
   for port: Port do
     undefine check[port];
@@ -549,7 +573,7 @@ begin
     if read[port].valid then
       alias transition: read[port] do
       index := transition.state_before * 16 + transition.incoming;
-      action := RuleAction(index);
+      action := EntryAction(index);
       check[port].valid := true;
       check[port].violation := 0;
       if !Bit(RuleNextStates(index), transition.state_after) then
@@ -558,7 +582,8 @@ begin
       if !Bit(RuleMessages(index), transition.outgoing) then
         check[port].violation := check[port].violation + 2;
       endif;
-      if transition.sharers > RuleMaxSharers(index) | transition.acks > RuleMaxAcks(index) then
+      mismatch := Bit(action, 15) & !Bit(action, 8) & transition.sharers != transition.acks;
+      if transition.sharers > RuleMaxSharers(index) | transition.acks > RuleMaxAcks(index) | mismatch then
         check[port].violation := check[port].violation + 4;
       endif;
       check[port].exclusive := Bit(action, 15);
@@ -566,7 +591,13 @@ begin
       check[port].release := Bit(action, 13);
       check[port].freeze := Bit(action, 12);
       check[port].expected := transition.expected;
-      if check[port].violation != 0 then
+      cover "exempt record with unequal counts passes" Bit(action, 8) & transition.sharers != transition.acks
+                                                       & check[port].violation = 0;
+      cover "exempt record flagged by another class" Bit(action, 8) & transition.sharers != transition.acks
+                                                     & check[port].violation != 0;
+      if mismatch & check[port].violation = 4 then
+        check[port].cause := 196 + port;
+      elsif check[port].violation != 0 then
         check[port].cause := action % 256;
       endif;
       if check[port].exclusive | check[port].shared | check[port].release then
