@@ -1202,7 +1202,8 @@ def run_overflow():
 
 # PLANNED PACKING
 
-FILL_LEVEL = 128    # buffer level that the planned bursts reach, 10 bytes below the 138 kept for records
+FILL_LEVEL = 352    # buffer level that the planned bursts reach, 10 bytes below the 362 kept for records
+FILL_CYCLES = 9     # cycles of fill_to, each of which writes a line
 
 
 class Packing:
@@ -1364,10 +1365,18 @@ class Planner:
         return self.send(engines, lengths, kept)
 
     def fill_to(self, level):
-        """Three cycles of all four engines that leave the buffer at level, with no record dropped."""
+        """FILL_CYCLES cycles of all four engines that leave the buffer at level, with no record dropped.
+
+        The first cycles share the climb evenly, so that no cycle carries more than 72 bytes of delta
+        records and the level stays below the room test's bound, and the last cycle brings 56 bytes.
+        """
         packing = self.packing
-        self.burst((0, 1, 2, 3), 48)
-        self.burst((0, 1, 2, 3), 72)
+        climbs = FILL_CYCLES - 1
+        total = level - 56 + LINE_BYTES * climbs - packing.level
+        for index in range(climbs):
+            size = total // (climbs - index)
+            self.burst((0, 1, 2, 3), size)
+            total -= size
         self.burst((0, 1, 2, 3), level - packing.level)
         assert packing.level == level - LINE_BYTES, packing.level
 
@@ -1462,9 +1471,10 @@ def marker_starts(run):
     packing = planner.packing
     for entry in range(1, 6):
         start_line = START_SPACING * entry
-        while packing.lines < start_line - 7:
+        lines_before = start_line - FILL_LEVEL // LINE_BYTES - FILL_CYCLES
+        while packing.lines < lines_before:
             planner.steady()
-        if packing.lines != start_line - 7 or packing.level > 60:
+        if packing.lines != lines_before or packing.level > 60:
             raise ValueError("overflow: %d lines and level %d before the bursts" % (packing.lines, packing.level))
         planner.fill_to(FILL_LEVEL)
         kept = FILL_LEVEL - packing.level

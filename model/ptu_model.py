@@ -9,7 +9,7 @@ START_ENTRIES = 16
 START_SPACING = 64
 START_RESET = 63
 START_NONE = 32
-BUFFER_BYTES = 160
+BUFFER_BYTES = 384
 TRIGGER_RESERVE = 22
 WHOLE_LENGTH = 22
 LOSS_LENGTH = 3
@@ -21,7 +21,8 @@ ID_BITS = 24
 COUNTER_MAX = 0xFFFF
 FREEZE_LATENCY = 5
 
-PTU_ID = 0x50545503
+PTU_ID = 0x50545504
+IDLE_START = 6
 
 # H1 FLAGS
 
@@ -438,6 +439,8 @@ class TracePath:
         self.triggered = False
         self.wrapped = False
         self.trigger_line = 0
+        self.trigger_cycle = None
+        self.stop_cycle = None
         self.trigger_written = None
         self.end_written = None
         self.loss_count = 0
@@ -519,6 +522,13 @@ class TracePath:
             self.flush()
             traced = False
 
+        # a STOP takes every record sent before it acts
+        if self.stop_cycle is not None and cycle >= self.stop_cycle:
+            self.stop_cycle = None
+            if not self.stopped:
+                self.flush()
+            traced = False
+
         # The room test looks one cycle back: the level before the previous
         # cycle's records, every one of those records, and a marker for each
         # of the two cycles.
@@ -531,7 +541,7 @@ class TracePath:
         if traced and records:
             self.idle_cycles = 0
             self.pack(cycle, records, trigger_port, post_lines, bound)
-        elif self.triggered and not self.stopped and idle_limit:
+        elif self.triggered and not self.stopped and idle_limit and cycle >= self.trigger_cycle + IDLE_START:
             self.idle_cycles += 1
             if self.idle_cycles >= idle_limit:
                 self.flush()
@@ -594,14 +604,17 @@ class TracePath:
 
         for engine, transition, stamp, data, mark, whole, fits in kept:
             line = self.written + len(self.pending) // LINE_BYTES
+            last_line = self.written + (len(self.pending) + len(data) - 1) // LINE_BYTES
             self.append(data)
             self.stored_records += 1
             if mark:
                 self.mark_enable = False
                 self.triggered = True
+                self.trigger_cycle = cycle
                 self.trigger_written = line
                 self.trigger_line = line % LINES
-                self.end_written = line + post_lines
+                # the record is stored whole even with no line after it
+                self.end_written = max(line + post_lines, last_line)
                 if post_lines == 0:
                     self.flush_after = True
 
@@ -906,8 +919,8 @@ class Ptu:
             self.trace_enable = data & 1
             if data & 2:
                 self.trace.restart()
-            if data & 4 and not self.trace.stopped:
-                self.trace.flush()
+            if data & 4 and not data & 2 and not self.trace.stopped and self.trace.stop_cycle is None:
+                self.trace.stop_cycle = self.cycle_count
         elif address == REG_PRE_WINDOW:
             self.pre_window = data & 0x3FF
         elif address == REG_POST_WINDOW:

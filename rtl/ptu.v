@@ -249,6 +249,7 @@ module ptu #(
     wire [255:0] line_data;
     wire [5:0]   line_first_offset;
     wire         line_has_trigger;
+    wire         line_trigger_end;
     wire         trigger_stored;
     wire         packer_empty;
     wire [15:0]  loss_count;
@@ -273,6 +274,7 @@ module ptu #(
         .line_data         (line_data),
         .line_first_offset (line_first_offset),
         .line_has_trigger  (line_has_trigger),
+        .line_trigger_end  (line_trigger_end),
         .trigger_stored    (trigger_stored),
         .packer_empty      (packer_empty),
         .loss_count        (loss_count),
@@ -310,6 +312,7 @@ module ptu #(
         .line_data         (line_data),
         .line_first_offset (line_first_offset),
         .line_has_trigger  (line_has_trigger),
+        .line_trigger_end  (line_trigger_end),
         .trigger_stored    (trigger_stored),
         .packer_empty      (packer_empty),
         .accept            (accept),

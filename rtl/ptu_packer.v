@@ -23,6 +23,7 @@ module ptu_packer (
     output reg  [255:0] line_data,
     output reg  [5:0]   line_first_offset,
     output reg          line_has_trigger,
+    output reg          line_trigger_end,
     output reg          trigger_stored,
     output wire         packer_empty,
 
@@ -31,10 +32,11 @@ module ptu_packer (
 );
 
     // Records other than the triggering one, with any loss marker, fill the
-    // buffer up to 138 of its 160 bytes, so that 22 bytes are always free
+    // buffer up to 362 of its 384 bytes, so that 22 bytes are always free
     // for the triggering record. The room test counts the marker always.
-    localparam [8:0] RECORD_ROOM = 9'd135;
-    localparam [8:0] RECORD_ROOM_AFTER_LINE = 9'd167;
+    localparam integer SLOTS = 12;
+    localparam [9:0] RECORD_ROOM = 10'd359;
+    localparam [9:0] RECORD_ROOM_AFTER_LINE = 10'd391;
 
     genvar lane;
     genvar subset;
@@ -111,7 +113,7 @@ module ptu_packer (
     // counted whole, with a marker. The bound is exact but for that marker
     // and any record dropped ahead, and is never low. Each test is made
     // here, a stage early, for both rooms of pack 2.
-    reg  [7:0] base;            // level after this cycle's line, pack 2
+    reg  [8:0] base;            // level after this cycle's line, pack 2
     reg  [6:0] valid_sum;       // lengths of the valid records in pack 2
     reg  [4:1] fits_short;      // the valid records up to lane k-1 fit, no line out
     reg  [4:1] fits_long;       // the same with a line out
@@ -126,11 +128,11 @@ module ptu_packer (
     wire [6:0] valid_sum3 = valid_length0 + valid_length1 + valid_length2;
     wire [6:0] valid_sum4 = valid_length0 + valid_length1 + valid_length2 + valid_length3;
 
-    wire [7:0] level_bound = base + 8'd3 + {1'b0, valid_sum};
-    wire [8:0] need1 = {1'b0, level_bound} + {2'b0, valid_sum1};
-    wire [8:0] need2 = {1'b0, level_bound} + {2'b0, valid_sum2};
-    wire [8:0] need3 = {1'b0, level_bound} + {2'b0, valid_sum3};
-    wire [8:0] need4 = {1'b0, level_bound} + {2'b0, valid_sum4};
+    wire [9:0] level_bound = {1'b0, base} + 10'd3 + {3'b0, valid_sum};
+    wire [9:0] need1 = level_bound + {3'b0, valid_sum1};
+    wire [9:0] need2 = level_bound + {3'b0, valid_sum2};
+    wire [9:0] need3 = level_bound + {3'b0, valid_sum3};
+    wire [9:0] need4 = level_bound + {3'b0, valid_sum4};
 
     always @(posedge clk) begin
         valid_sum <= valid_sum4;
@@ -143,27 +145,26 @@ module ptu_packer (
 
     reg        level_line;      // level is 32 or more
     reg        level_empty;
-    reg  [4:0] head;            // slot of the next line, one-hot
+    reg  [SLOTS-1:0] head;      // slot of the next line, one-hot
     reg  [3:0] losing;          // discarding until the next whole record
     reg  [3:0] pending;         // engines to name in the next loss marker
     reg        marker_due;      // pending is not zero
     wire       flush_partial = flush & ~marker_due & ~level_line & ~level_empty;
     wire       line_out = level_line | flush_partial;
-    wire [7:0] lane0_start = flush_partial ? 8'd0 : base;
-    wire [4:0] head_after = line_out ? {head[3:0], head[4]} : head;
-    wire [7:0] group_start = base + (marker_due ? 8'd3 : 8'd0);
+    wire [8:0] lane0_start = flush_partial ? 9'd0 : base;
+    wire [SLOTS-1:0] head_after = line_out ? {head[SLOTS-2:0], head[SLOTS-1]} : head;
+    wire [8:0] group_start = base + (marker_due ? 9'd3 : 9'd0);
 
-    function [4:0] slot_ahead;
-        input [4:0] first;
-        input [2:0] lines;
+    function [SLOTS-1:0] slot_ahead;
+        input [SLOTS-1:0] first;
+        input [3:0]       lines;
+        integer index;
         begin
-            case (lines)
-                3'd1:    slot_ahead = {first[3:0], first[4]};
-                3'd2:    slot_ahead = {first[2:0], first[4:3]};
-                3'd3:    slot_ahead = {first[1:0], first[4:2]};
-                3'd4:    slot_ahead = {first[0], first[4:1]};
-                default: slot_ahead = first;
-            endcase
+            slot_ahead = {SLOTS{1'b0}};
+            for (index = 0; index < SLOTS; index = index + 1) begin
+                if ({28'd0, lines} == index)
+                    slot_ahead = (first << index) | (first >> (SLOTS - index));
+            end
         end
     endfunction
 
@@ -182,10 +183,10 @@ module ptu_packer (
     wire [3:0] before3 = {1'd0, usable[2:0]};
     wire [3:0] before4 = usable;
 
-    wire [7:0] position1 = group_start + {1'b0, subset_sum[7*before1 +: 7]};
-    wire [7:0] position2 = group_start + {1'b0, subset_sum[7*before2 +: 7]};
-    wire [7:0] position3 = group_start + {1'b0, subset_sum[7*before3 +: 7]};
-    wire [7:0] position4 = group_start + {1'b0, subset_sum[7*before4 +: 7]};
+    wire [8:0] position1 = group_start + {2'b0, subset_sum[7*before1 +: 7]};
+    wire [8:0] position2 = group_start + {2'b0, subset_sum[7*before2 +: 7]};
+    wire [8:0] position3 = group_start + {2'b0, subset_sum[7*before3 +: 7]};
+    wire [8:0] position4 = group_start + {2'b0, subset_sum[7*before4 +: 7]};
 
     // PACK 2: DROP DECISION
 
@@ -196,30 +197,30 @@ module ptu_packer (
     wire [3:0] keep_fitting = {4{take}} & fitting;
     wire       trigger_alone = |(trigger_lane & ~fits);
     wire [3:0] keep = trigger_alone ? trigger_lane : keep_fitting;
-    wire [7:0] trigger_length = {3'd0, held_length[5*trigger_port +: 5]};
-    wire [7:0] alone_end = group_start + trigger_length;
-    wire [7:0] cut_position = group_start + {1'b0, subset_sum[7*fitting +: 7]};
-    wire [7:0] place1 = trigger_alone ? group_start : position1;
-    wire [7:0] place2 = trigger_alone ? group_start : position2;
-    wire [7:0] place3 = trigger_alone ? group_start : position3;
+    wire [8:0] trigger_length = {4'd0, held_length[5*trigger_port +: 5]};
+    wire [8:0] alone_end = group_start + trigger_length;
+    wire [8:0] cut_position = group_start + {2'b0, subset_sum[7*fitting +: 7]};
+    wire [8:0] place1 = trigger_alone ? group_start : position1;
+    wire [8:0] place2 = trigger_alone ? group_start : position2;
+    wire [8:0] place3 = trigger_alone ? group_start : position3;
 
     // The level and the base of the next cycle, with the line that will
     // leave then already taken off.
-    function [8:0] after_line;
-        input [7:0] level;
+    function [9:0] after_line;
+        input [8:0] level;
         begin
-            after_line = (|level[7:5]) ? {1'b1, level - 8'd32} : {1'b0, level};
+            after_line = (|level[8:5]) ? {1'b1, level - 9'd32} : {1'b0, level};
         end
     endfunction
 
-    wire [8:0] start_next = after_line(group_start);
-    wire [8:0] alone_next = after_line(alone_end);
-    wire [8:0] cut_next = after_line(cut_position);
-    wire [8:0] base_next = flush_partial ? 9'd0 : ~take ? start_next : trigger_alone ? alone_next : cut_next;
+    wire [9:0] start_next = after_line(group_start);
+    wire [9:0] alone_next = after_line(alone_end);
+    wire [9:0] cut_next = after_line(cut_position);
+    wire [9:0] base_next = flush_partial ? 10'd0 : ~take ? start_next : trigger_alone ? alone_next : cut_next;
 
     // Every record has two bytes or more, so the buffer is left empty
     // exactly when it starts empty and nothing is kept.
-    wire       empty_next = flush_partial | ((group_start == 8'd0) & ~|keep);
+    wire       empty_next = flush_partial | ((group_start == 9'd0) & ~|keep);
 
     // PACK 2: LOSS
 
@@ -231,14 +232,14 @@ module ptu_packer (
     wire       marker_next = |pending_next;
 
     reg        line_ready;
-    reg  [4:0] out_slot;
+    reg  [SLOTS-1:0] out_slot;
     reg  [3:0] lost_last;
 
     always @(posedge clk) begin
         if (clear) begin
             level_line <= 1'b0;
             level_empty <= 1'b1;
-            head <= 5'b00001;
+            head <= {{(SLOTS-1){1'b0}}, 1'b1};
             losing <= 4'd0;
             pending <= 4'd0;
             line_ready <= 1'b0;
@@ -246,7 +247,7 @@ module ptu_packer (
             force_whole <= 4'd0;
             trigger_stored <= 1'b0;
         end else begin
-            level_line <= base_next[8];
+            level_line <= base_next[9];
             level_empty <= empty_next;
             head <= head_after;
             losing <= losing_next;
@@ -263,10 +264,10 @@ module ptu_packer (
     (* keep *)
     always @(posedge clk) begin
         if (clear) begin
-            base <= 8'd0;
+            base <= 9'd0;
             marker_due <= 1'b0;
         end else begin
-            base <= base_next[7:0];
+            base <= base_next[8:0];
             marker_due <= marker_next;
         end
     end
@@ -387,11 +388,11 @@ module ptu_packer (
     wire [199:0] lane3_next = shifted_upper[599:400];
     wire [3:0]   lane_enable = {keep[3:1], keep[0] | marker_due};
 
-    wire [4:0] lane0_slot_next = slot_ahead(head_after, lane0_start[7:5]);
-    wire [4:0] record0_slot_next = slot_ahead(head_after, group_start[7:5]);
-    wire [4:0] lane1_slot_next = slot_ahead(head_after, place1[7:5]);
-    wire [4:0] lane2_slot_next = slot_ahead(head_after, place2[7:5]);
-    wire [4:0] lane3_slot_next = slot_ahead(head_after, place3[7:5]);
+    wire [SLOTS-1:0] lane0_slot_next = slot_ahead(head_after, lane0_start[8:5]);
+    wire [SLOTS-1:0] record0_slot_next = slot_ahead(head_after, group_start[8:5]);
+    wire [SLOTS-1:0] lane1_slot_next = slot_ahead(head_after, place1[8:5]);
+    wire [SLOTS-1:0] lane2_slot_next = slot_ahead(head_after, place2[8:5]);
+    wire [SLOTS-1:0] lane3_slot_next = slot_ahead(head_after, place3[8:5]);
 
     reg  [3:0] lane_active;
     reg  [3:0] lane_stored;
@@ -444,9 +445,9 @@ module ptu_packer (
 
     reg [255:0] lane0_data;
     reg [4:0]   lane0_offset;       // lane start, byte within its slot
-    reg [4:0]   lane0_slot;
+    reg [SLOTS-1:0] lane0_slot;
     reg [4:0]   record0_offset;     // record 0 header, after any marker
-    reg [4:0]   record0_slot;
+    reg [SLOTS-1:0] record0_slot;
     reg [4:0]   record0_length;
     reg         record0_trigger;
 
@@ -462,7 +463,7 @@ module ptu_packer (
 
     reg [199:0] lane1_data;
     reg [4:0]   lane1_offset;
-    reg [4:0]   lane1_slot;
+    reg [SLOTS-1:0] lane1_slot;
     reg [4:0]   lane1_length;
     reg         lane1_trigger;
 
@@ -476,7 +477,7 @@ module ptu_packer (
 
     reg [199:0] lane2_data;
     reg [4:0]   lane2_offset;
-    reg [4:0]   lane2_slot;
+    reg [SLOTS-1:0] lane2_slot;
     reg [4:0]   lane2_length;
     reg         lane2_trigger;
 
@@ -490,7 +491,7 @@ module ptu_packer (
 
     reg [199:0] lane3_data;
     reg [4:0]   lane3_offset;
-    reg [4:0]   lane3_slot;
+    reg [SLOTS-1:0] lane3_slot;
     reg [4:0]   lane3_length;
     reg         lane3_trigger;
 
@@ -529,12 +530,12 @@ module ptu_packer (
     wire [255:0] lane_in3 = {56'd0, lane3_data};
 
     wire [1023:0] rotated = {rotate_bytes(lane_in3, {lane3_offset[4:2], 2'b00}), rotate_bytes(lane_in2, {lane2_offset[4:2], 2'b00}), rotate_bytes(lane_in1, {lane1_offset[4:2], 2'b00}), lane_in0};
-    wire [19:0]   lane_offset = {lane3_offset, lane2_offset, lane1_offset, lane0_offset};
-    wire [19:0]   lane_slot = {lane3_slot, lane2_slot, lane1_slot, lane0_slot};
+    wire [19:0]        lane_offset = {lane3_offset, lane2_offset, lane1_offset, lane0_offset};
+    wire [4*SLOTS-1:0] lane_slot = {lane3_slot, lane2_slot, lane1_slot, lane0_slot};
 
     // Bytes below the lane offset wrapped round and belong to the next slot.
-    reg [31:0] upper [0:3];
-    reg [4:0]  lane_next_slot [0:3];
+    reg [31:0]      upper [0:3];
+    reg [SLOTS-1:0] lane_next_slot [0:3];
 
     always @(*) begin : byte_masks
         integer index;
@@ -543,7 +544,7 @@ module ptu_packer (
             for (byte_index = 0; byte_index < 32; byte_index = byte_index + 1) begin
                 upper[index][byte_index] = byte_index >= {27'd0, lane_offset[5*index +: 5]};
             end
-            lane_next_slot[index] = {lane_slot[5*index +: 4], lane_slot[5*index + 4]};
+            lane_next_slot[index] = {lane_slot[SLOTS*index +: SLOTS-1], lane_slot[SLOTS*index + SLOTS-1]};
         end
     end
 
@@ -556,14 +557,28 @@ module ptu_packer (
     assign lane_wraps[2] = {1'b0, lane2_offset} + {1'b0, lane2_length} > 6'd32;
     assign lane_wraps[3] = {1'b0, lane3_offset} + {1'b0, lane3_length} > 6'd32;
 
-    reg [4:0] written;
+    reg [SLOTS-1:0] written;
 
     always @(*) begin : slot_writes
         integer index;
-        written = 5'd0;
+        written = {SLOTS{1'b0}};
         for (index = 0; index < 4; index = index + 1) begin
             if (lane_active[index])
-                written = written | lane_slot[5*index +: 5] | (lane_wraps[index] ? lane_next_slot[index] : 5'd0);
+                written = written | lane_slot[SLOTS*index +: SLOTS] | (lane_wraps[index] ? lane_next_slot[index] : {SLOTS{1'b0}});
+        end
+    end
+
+    // MERGE: SLOT OF THE TRIGGERING RECORD'S LAST BYTE
+
+    wire [3:0] lane_trigger = {lane3_trigger, lane2_trigger, lane1_trigger, record0_trigger & lane_stored[0]};
+    reg  [SLOTS-1:0] trigger_end_slot;
+
+    always @(*) begin : trigger_end
+        integer index;
+        trigger_end_slot = {SLOTS{1'b0}};
+        for (index = 0; index < 4; index = index + 1) begin
+            if (lane_active[index] & lane_trigger[index])
+                trigger_end_slot = lane_wraps[index] ? lane_next_slot[index] : lane_slot[SLOTS*index +: SLOTS];
         end
     end
 
@@ -571,30 +586,32 @@ module ptu_packer (
 
     wire [4:0]  header_valid = {lane_stored, lane_marker};
     wire [24:0] header_offset = {lane3_offset, lane2_offset, lane1_offset, record0_offset, lane0_offset};
-    wire [24:0] header_slot = {lane3_slot, lane2_slot, lane1_slot, record0_slot, lane0_slot};
+    wire [5*SLOTS-1:0] header_slot = {lane3_slot, lane2_slot, lane1_slot, record0_slot, lane0_slot};
     wire [4:0]  header_trigger = {lane3_trigger, lane2_trigger, lane1_trigger, record0_trigger, 1'b0};
 
     // MERGE: BUFFER SLOTS
 
-    reg  [4:0]    stale;            // slot sent or never written, read as empty
-    wire [4:0]    clean = stale | ({5{line_ready}} & out_slot);
-    wire [1279:0] ring_data;
-    wire [29:0]   ring_first;
-    wire [4:0]    ring_trigger;
+    reg  [SLOTS-1:0]     stale;     // slot sent or never written, read as empty
+    wire [SLOTS-1:0]     clean = stale | ({SLOTS{line_ready}} & out_slot);
+    wire [256*SLOTS-1:0] ring_data;
+    wire [6*SLOTS-1:0]   ring_first;
+    wire [SLOTS-1:0]     ring_trigger;
+    wire [SLOTS-1:0]     ring_trigger_end;
 
     always @(posedge clk) begin
         if (clear)
-            stale <= 5'b11111;
+            stale <= {SLOTS{1'b1}};
         else
             stale <= ~written & clean;
     end
 
     generate
-        for (slot = 0; slot < 5; slot = slot + 1) begin : ring
+        for (slot = 0; slot < SLOTS; slot = slot + 1) begin : ring
             wire        slot_clk;
             reg [255:0] data;
             reg [5:0]   first;          // first header, 32 if none
             reg         has_trigger;
+            reg         has_trigger_end;
             reg [255:0] merged;
             reg [5:0]   merged_first;
             reg         merged_trigger;
@@ -613,7 +630,7 @@ module ptu_packer (
                 merged = clean[slot] ? 256'd0 : data;
                 for (index = 0; index < 4; index = index + 1) begin
                     for (byte_index = 0; byte_index < 32; byte_index = byte_index + 1) begin
-                        if (lane_active[index] & (upper[index][byte_index] ? lane_slot[5*index + slot] : lane_next_slot[index][slot]))
+                        if (lane_active[index] & (upper[index][byte_index] ? lane_slot[SLOTS*index + slot] : lane_next_slot[index][slot]))
                             merged[8*byte_index +: 8] = merged[8*byte_index +: 8] | rotated[256*index + 8*byte_index +: 8];
                     end
                 end
@@ -625,7 +642,7 @@ module ptu_packer (
                 merged_trigger = ~clean[slot] & has_trigger;
                 found = ~merged_first[5];
                 for (index = 0; index < 5; index = index + 1) begin
-                    if (header_valid[index] & header_slot[5*index + slot]) begin
+                    if (header_valid[index] & header_slot[SLOTS*index + slot]) begin
                         if (~found)
                             merged_first = {1'b0, header_offset[5*index +: 5]};
                         found = 1'b1;
@@ -638,11 +655,13 @@ module ptu_packer (
                 data <= merged;
                 first <= merged_first;
                 has_trigger <= merged_trigger;
+                has_trigger_end <= (~clean[slot] & has_trigger_end) | trigger_end_slot[slot];
             end
 
             assign ring_data[256*slot +: 256] = data;
             assign ring_first[6*slot +: 6] = first;
             assign ring_trigger[slot] = has_trigger;
+            assign ring_trigger_end[slot] = has_trigger_end;
         end
     endgenerate
 
@@ -654,11 +673,13 @@ module ptu_packer (
         line_data = 256'd0;
         line_first_offset = 6'd0;
         line_has_trigger = 1'b0;
-        for (index = 0; index < 5; index = index + 1) begin
+        line_trigger_end = 1'b0;
+        for (index = 0; index < SLOTS; index = index + 1) begin
             if (out_slot[index]) begin
                 line_data = line_data | ring_data[256*index +: 256];
                 line_first_offset = line_first_offset | ring_first[6*index +: 6];
                 line_has_trigger = line_has_trigger | ring_trigger[index];
+                line_trigger_end = line_trigger_end | ring_trigger_end[index];
             end
         end
     end

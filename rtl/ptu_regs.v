@@ -123,7 +123,7 @@ module ptu_regs #(
     wire [7:0] revision;
 
     ptu_revision_id #(
-        .REVISION (8'h03)
+        .REVISION (8'h04)
     ) u_revision_id (
         .clk      (clk),
         .revision (revision)

@@ -9,6 +9,7 @@ module ptu_trace_store (
     input  wire [255:0] line_data,
     input  wire [5:0]   line_first_offset,
     input  wire         line_has_trigger,
+    input  wire         line_trigger_end,
     input  wire         trigger_stored,
     input  wire         packer_empty,
 
@@ -47,6 +48,8 @@ module ptu_trace_store (
     wire clear = reset | restart;
 
     reg draining;               // writing out the packer before the stop
+    reg [2:0] closing;          // no new record, those in the encoders still taken
+    wire      stop_start;
     reg marked;                 // the triggering record is in the trace path
     reg post_zero;              // no line is written after the trigger line
 
@@ -56,7 +59,7 @@ module ptu_trace_store (
     assign accept = ~status_stopped & ~draining & ~(trigger_stored & post_zero);
     assign flush = draining;
     assign mark_enable = ~marked;
-    assign trace_active = trace_enable & ~status_stopped & ~draining;
+    assign trace_active = trace_enable & ~status_stopped & ~draining & ~(|closing) & ~stop_start;
     assign status_running = trace_enable & ~status_stopped;
 
     // LINE WRITE
@@ -148,16 +151,21 @@ module ptu_trace_store (
             post_remaining <= 10'd0;
         else if (trigger_write)
             post_remaining <= post_lines;
-        else
+        else if (post_remaining != 10'd0)
             post_remaining <= post_remaining - 10'd1;
     end
 
-    wire window_end = (trigger_write & (post_lines == 10'd0)) | (window_write & (post_remaining == 10'd1));
+    // With no line after the trigger line, the window ends at the line that
+    // holds the triggering record's last byte, which is the trigger line or
+    // the one after it.
+    wire window_end = (trigger_write & (post_lines == 10'd0) & line_trigger_end)
+                    | (window_write & (post_remaining == 10'd0) & line_trigger_end)
+                    | (window_write & (post_remaining == 10'd1));
 
     // IDLE LIMIT
 
     reg  [15:0] idle_count;     // cycles with no traced transition since the trigger
-    wire        counting = marked & ~status_stopped & ~draining;
+    wire        counting = marked & ~status_stopped & ~draining & ~(|closing);
     wire        traced = |capture_valid & trace_active;
     wire        idle_end = counting & (idle_limit != 16'd0) & (idle_count == idle_limit);
 
@@ -179,17 +187,24 @@ module ptu_trace_store (
 
     // STOP
 
-    wire drain_start = ~status_stopped & ~draining & (stop | idle_end | (trigger_stored & post_zero));
+    // A stop or the idle end takes no new record at once, and starts the
+    // drain three cycles later, once the records already in the encoders
+    // have reached the packer. After the trigger with no line to follow,
+    // the packer takes nothing more, so the drain starts at once.
+    assign stop_start = ~status_stopped & ~draining & ~(|closing) & (stop | idle_end);
+    wire drain_start = ~status_stopped & ~draining & ((trigger_stored & post_zero) | closing[2]);
     wire drain_end = draining & packer_empty;
 
     always @(posedge clk) begin
         if (clear) begin
             draining <= 1'b0;
+            closing <= 3'd0;
             status_stopped <= 1'b0;
             marked <= 1'b0;
             status_triggered <= 1'b0;
         end else begin
             draining <= (draining | drain_start) & ~drain_end & ~window_end;
+            closing <= {closing[1:0], stop_start} & {3{~drain_start & ~window_end & ~status_stopped}};
             status_stopped <= status_stopped | drain_end | window_end;
             marked <= marked | trigger_stored;
             status_triggered <= status_triggered | trigger_write;

@@ -628,9 +628,9 @@ if {[llength $densities]} {
 
 # Each bit of the revision field has a TIEHI and a TIELO side by side and a
 # scan flop whose D is on the tie of the bit's value in this level's
-# PTU_ID. The level gives its revision in PTU_REVISION (0x01 at the base).
+# PTU_ID. The level gives its revision in PTU_REVISION (0x04 by default).
 # The other tie of each pair has its output open.
-set revision 0x01
+set revision 0x04
 if {[info exists ::env(PTU_REVISION)] && $::env(PTU_REVISION) ne ""} {
     set revision $::env(PTU_REVISION)
 }
@@ -903,17 +903,54 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+# Routed signal wires are decoded shape by shape. A via counts on its top
+# layer, so a via up from M7 counts as M8.
+set decoder [odb::dbWireDecoder]
+set end_decode $odb::dbWireDecoder_END_DECODE
+set tech_via $odb::dbWireDecoder_TECH_VIA
+set block_via $odb::dbWireDecoder_VIA
+set routed_nets 0
+set high_nets 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
-            if {![$box isVia] && [[$box getTechLayer] getName] in {M8 M9}} {
-                fail "signal net [$net getName] has a wire on [[$box getTechLayer] getName]"
+            if {![$box isVia] && [[$box getTechLayer] getRoutingLevel] > $max_signal} {
+                fail "signal net [$net getName] has a special wire on [[$box getTechLayer] getName]"
                 set layers_ok 0
             }
         }
     }
+    set wire [$net getWire]
+    if {$wire eq "NULL" || $wire eq ""} continue
+    incr routed_nets
+    set high {}
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $end_decode} {
+        if {$opcode == $tech_via} {
+            set layer [[$decoder getTechVia] getTopLayer]
+        } elseif {$opcode == $block_via} {
+            set layer [[$decoder getVia] getTopLayer]
+        } else {
+            set layer [$decoder getLayer]
+        }
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $max_signal} {
+            set high [$layer getName]
+            break
+        }
+    }
+    if {$high ne ""} {
+        incr high_nets
+        if {$high_nets <= 10} {
+            fail "signal net [$net getName] has a routed wire on $high"
+        }
+        set layers_ok 0
+    }
 }
+if {$high_nets > 10} {
+    fail "[expr {$high_nets - 10}] more signal nets have routed wires above M7"
+}
+puts "routed signal nets read: $routed_nets, with a wire above M7: $high_nets"
 foreach net {VDD VSS} {
     set found {}
     foreach swire [[$block findNet $net] getSWires] {
@@ -931,7 +968,7 @@ foreach net {VDD VSS} {
     }
 }
 if {$layers_ok} {
-    pass "signal routing [dict get $settings MIN_ROUTING_LAYER] to M7, signal pins at or below M7, supply straps on M8 and M9, supply pins on M9"
+    pass "signal routing [dict get $settings MIN_ROUTING_LAYER] to M7 on $routed_nets routed nets, signal pins at or below M7, supply straps on M8 and M9, supply pins on M9"
 }
 
 if {$failures} {

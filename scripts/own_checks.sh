@@ -14,22 +14,7 @@ case $LEVEL in
         RESULTS=$FLOW/results/asap7/ptu/base
         FINAL_ODB=$FLOW/ptu_final.odb
         CONFIG=signoff/ptu.toml
-        REVISION=0x01
-        ;;
-    ptu_eco)
-        FLOW=build/eco/flow
-        RESULTS=$FLOW/results/asap7/ptu/base
-        FINAL_ODB=$RESULTS/6_final.odb
-        CONFIG=signoff/ptu_eco.toml
-        REVISION=0x02
-        ;;
-    ptu_meco)
-        FLOW=build/meco/flow
-        RESULTS=$FLOW/results/asap7/ptu/base
-        FINAL_ODB=$RESULTS/6_final.odb
-        CONFIG=signoff/ptu_meco.toml
-        SPARES_TAKEN=$FLOW/meco/plan.txt
-        REVISION=0x03
+        REVISION=0x04
         ;;
     *)
         echo "FAIL: no level $LEVEL"
@@ -82,6 +67,10 @@ done
 run_check floorplan env PTU_ODB="$FINAL_ODB" PTU_FLOW_CONFIG=flow/config.mk PTU_SPARES_TAKEN="${SPARES_TAKEN:-}" PTU_REVISION=$REVISION \
     openroad -no_splash -exit -threads 1 scripts/check_floorplan.tcl
 
+# SLVT SHARE OF THE FINAL DATABASE
+
+run_check slvt_share env PTU_ODB="$FINAL_ODB" openroad -no_splash -exit -threads 1 scripts/slvt_share.tcl
+
 # DRIVERS WITHOUT LOAD
 
 run_check unloaded_drivers env PTU_ODB="$FINAL_ODB" openroad -no_splash -exit -threads 1 scripts/unloaded_drivers.tcl
@@ -99,13 +88,7 @@ layout_stages() {
         grep -H -E 'SLVT|utilization|violations|overflow|clean' "$log"
     done
 }
-# The revisions have no stage checks of their own. Their macros are
-# compared with their start databases instead.
-case $LEVEL in
-    ptu) run_check layout_stages layout_stages ;;
-    ptu_eco) run_check eco_macros make --no-print-directory eco-check-macros ;;
-    ptu_meco) run_check meco_macros make --no-print-directory meco-check-macros ;;
-esac
+run_check layout_stages layout_stages
 
 # SCAN SHIFT AND RESET SIMULATIONS OF THE FINAL NETLIST
 

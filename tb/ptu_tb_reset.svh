@@ -5,7 +5,7 @@
 
   localparam logic [15:0] REG_POST = 16'h0020;
   localparam logic [31:0] POST_RESET = 32'h0000_0200;
-  localparam logic [31:0] PTU_ID = 32'h5054_5503;
+  localparam logic [31:0] PTU_ID = 32'h5054_5504;
   localparam logic [7:0] VIOLATION_INDEX = 8'h7E;
   localparam logic [7:0] GRANT_INDEX = 8'h12;
   localparam logic [7:0] VIOLATION_CAUSE = 8'h5A;
