@@ -272,7 +272,7 @@ The IR drop under Routing layers and power and the block's power of 74.2 mW (run
 Views
 -----
 
-``make views`` writes the hand-off views of each level from its final database into build/views/LEVEL/, and then reads every view back. The level ``ptu`` is the frozen design. ``make views`` builds it from the flow's final database (``build/flow``) and first brings the flow up to date. ``ptu_eco`` is built as well once its database exists (see ECO level). ``make views-ptu`` and ``make views-ptu_eco`` build one level, and asking for a level whose database is missing stops make with an error. ``make views-check-ptu`` runs the checks alone on the views as they stand. The database and GDS of a level can be named on the command line (``VIEWS_ODB_ptu``, ``VIEWS_GDS_ptu``), and ``VIEWS_BUILD`` moves the output.
+``make views`` writes the hand-off views of the level ``ptu`` from its final database into build/views/ptu/, and then reads every view back. It builds them from the flow's final database (``build/flow``) and first brings the flow up to date. ``make views-ptu`` builds the one level, and asking for a level whose database is missing stops make with an error. ``make views-check-ptu`` runs the checks alone on the views as they stand. The database and GDS of a level can be named on the command line (``VIEWS_ODB_ptu``, ``VIEWS_GDS_ptu``), and ``VIEWS_BUILD`` moves the output.
 
 .. list-table::
    :header-rows: 1
@@ -359,6 +359,11 @@ Base revision B adds two classes. The spare grid's gate outputs (``spare_grid*``
 The flow's extraction prints the same 686 as nets without parasitics. The 120 that its message counts "at spare gates" are the tie cells' outputs, which are routed and annotated, not drivers without load.
 
 A level takes about 7.5 minutes on two threads: 10 s for the LEF and netlist, 30 s for the extraction, 55 to 65 s for each model, 45 to 55 s for each SDC, and 2 minutes for the checks.
+
+Revision 4 and the earlier levels
+---------------------------------
+
+The block is built as revision 4 (PTU_ID 0x50545504), laid out whole by the flow from rtl/ as the level ``ptu``. It holds the ack count check of revision 2, the ACK_EXEMPT bit of revision 3 and the trace path of revision 4 (interface specification, Revisions). Release 3.0 (commit 825f678) made revisions 2 and 3 as an ECO level and a metal-only revision of its own frozen database, as the two sections below describe. Their scripts and patches stay in eco/ and meco/, but this tree's make does not use them, since their patches are already part of rtl/. They build at commit 825f678.
 
 ECO level
 ---------

@@ -146,8 +146,8 @@ The contents of the SRAMs (rule tables and trace lines) are not cleared by eithe
 
 Core reset alone (``rst_n`` low, ``axi_rst_n`` high):
 
-* The AXI slave drops ``axi_arready``, ``axi_awready`` and ``axi_wready`` from the second ``clk`` edge after ``rst_n`` is sampled low, one AXI cycle before the core is cleared, and keeps them low until the core leaves reset. No address is accepted into a core that is about to reset or is in reset.
-* An access that the slave accepted before that point and has not answered is answered with SLVERR (read data 0).
+* The AXI slave drops ``axi_arready``, ``axi_awready`` and ``axi_wready`` at the first ``axi_clk`` edge at or after the second ``clk`` edge after ``rst_n`` is sampled low, and keeps them low until the core leaves reset. An address can still be taken at that edge, one or two ``clk`` cycles before the core is cleared, and it is answered with SLVERR. No address is accepted into a core that is in reset.
+* An access that the slave accepted before that point and has not answered is answered with SLVERR (read data 0). A write whose address or data was taken before the core reset began and whose other half comes after it is answered with SLVERR once its other half arrives, and writes nothing.
 * Transitions on the ports are neither recorded nor checked while the core is in reset. ``freeze`` and ``freeze_cause`` are 0.
 * After reset every register but PTU_ID holds its reset value (see Register map). Checking and tracing are disabled, the grant window is empty, all counters are 0, and the time counter starts at 0.
 
@@ -190,7 +190,7 @@ A transition is taken whenever ``trcN_valid`` is high at a rising ``clk`` edge. 
 Time base
 ---------
 
-The time counter C is 48 bits wide and advances by one every ``clk`` cycle. It is 0 in the first cycle after the core reset ends. When ``time_sync`` is high in cycle c, the counter holds the value of TIME_SYNC_VALUE in cycle c+2 and counts on from there. A sync in the same cycle as a write of TIME_SYNC_VALUE loads the old value.
+The time counter C is 48 bits wide and advances by one every ``clk`` cycle. It is 0 in the first cycle after the core reset ends. When ``time_sync`` is high in cycle c, the counter holds the value of TIME_SYNC_VALUE in cycle c+2 and counts on from there. A sync in the same cycle as a write of TIME_SYNC_VALUE loads the old value. A sync while the core is in reset is ignored, so C counts from 0 until the first sync after the reset ends.
 
 The timestamp of a transition is the value of C in the cycle in which the transition is on its port.
 
@@ -306,7 +306,20 @@ To decode the buffer after a wrap, a reader takes the oldest line (TRACE_WRITE_P
 Overflow
 ~~~~~~~~
 
-The packer buffer holds 160 bytes: a partial line, four whole records, and 22 bytes kept free for the triggering record. A record is dropped only when the bytes that have arrived since the buffer was last empty exceed the lines written since then by more than the buffer can hold. Here every record offered in the current or the previous cycle counts as arrived, whether or not it is stored, a loss marker counts three bytes in each of those two cycles, and the buffer can hold 138 bytes besides the 22 kept for the triggering record. At four records a cycle, records averaging 60 bits keep the buffer near empty. At exactly 64 bits the backlog is a random walk, and a wide spread of record lengths can then fill it. The packer drops whole records, never part of one, and then:
+The packer buffer holds 384 bytes (twelve lines). Records and loss markers may fill 362 of them, and 22 bytes are kept free for the triggering record. Here a record's cycle is the cycle of its transition. At the end of every cycle in which the buffer holds 32 bytes or more, after that cycle's records, the oldest line is written and leaves the buffer.
+
+A record of cycle k, other than the triggering record, is stored only if::
+
+    L + A + 6 <= 362 + 32 W
+
+where
+
+* L is the number of bytes in the buffer at the start of cycle k-1, before that cycle's records and marker;
+* A is the sum of the lengths of every record of cycle k-1 and of the records of cycle k up to and including this one in port order, each whether it is stored or not;
+* 6 counts a loss marker of three bytes in each of cycles k-1 and k, whether or not one is placed;
+* W is 1 if a line was written at the end of cycle k-1, and 0 otherwise.
+
+The sizes are derived in the plan (Throughput). The packer drops whole records, never part of one, and then:
 
 * every later record of a losing engine is discarded until that engine's next whole record is stored, and each discarded record counts as lost;
 * a loss marker naming every losing engine is placed in the trace after the last record stored before the loss and before the losing engines' next stored records;
@@ -319,11 +332,13 @@ The triggering record is never dropped. When it belongs to an engine that is dis
 Trigger window and stop
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-When the trigger fires (see Trigger and freeze), the triggering record is marked (H1 bit 7) as it enters the trace. The line holding its first byte is the trigger line, given by TRIGGER_LINE, and TRACE_STATUS.TRIGGERED is set. Only the first trigger after a reset or restart marks a record. The triggering record is stored whenever tracing is enabled and the store has not stopped, even with a post-trigger window of 0.
+When the trigger fires (see Trigger and freeze), the triggering record is marked (H1 bit 7) as it enters the trace. The line holding its first byte is the trigger line, given by TRIGGER_LINE, and TRACE_STATUS.TRIGGERED is set. The first trigger after a reset or restart whose record is traced marks it. A trigger whose record is not traced marks no record and sets neither TRIGGERED nor TRIGGER_LINE. The triggering record is stored whole whenever tracing is enabled and the store has not stopped, even with a post-trigger window of 0.
 
-The store then writes POST more lines after the trigger line and stops, where POST is the smaller of TRACE_POST_WINDOW and 1,023 minus TRACE_PRE_WINDOW. The pre-trigger window therefore keeps at least TRACE_PRE_WINDOW lines from before the trigger line. With POST = 0 the trigger line is padded and written in the cycle after the triggering record enters it.
+The store then writes POST more lines after the trigger line and stops, where POST is the smaller of TRACE_POST_WINDOW and 1,023 minus TRACE_PRE_WINDOW. With POST of 1 or more the store therefore never writes past line TRIGGER_LINE + POST. With POST = 0 the packer takes no record of a later cycle than the triggering record's, pads the line that holds the triggering record's last byte, writes it, and stops. That line is the trigger line or the one after it, and a later record of the same cycle is cut at its end. The pre-trigger window keeps at least TRACE_PRE_WINDOW lines from before the trigger line, except that with TRACE_PRE_WINDOW at 1,023 a triggering record that runs into the next line overwrites the oldest of them.
 
-The window ends early when no transition is traced for TRACE_IDLE_LIMIT consecutive cycles after the trigger (a limit of 0 never ends it), or when software writes TRACE_CONTROL.STOP. The store then writes out every byte still in the packer, pads the last line, and stops. STOP also works without a trigger, and is how software flushes the trace. The store never writes past line TRIGGER_LINE + POST.
+TRACE_PRE_WINDOW and TRACE_POST_WINDOW are read when the triggering record enters the trace and again when the trigger line is written, so a write after the trigger line is written acts at the next trigger. They must not be written between the trigger and the write of the trigger line, and TRACE_IDLE_LIMIT must not be written between the trigger and the stop.
+
+The window ends early when no transition is traced for TRACE_IDLE_LIMIT consecutive cycles (a limit of 0 never ends it), or when software writes TRACE_CONTROL.STOP. For a trigger whose transition is in cycle t, the idle cycles are counted from cycle t+6, or from the cycle after the last traced transition if that is later. With a limit of L and no transition traced from cycle c on, where c is the later of the two, the transitions from cycle c+L on are not traced. A STOP likewise leaves untraced every transition from the cycle in which it takes effect. In both cases every record of a transition traced before then is stored, or counted as lost under the rule of Overflow. The store waits for those records to reach the packer, writes out every byte in the packer, pads the last line, and stops. STOP also works without a trigger, and is how software flushes the trace.
 
 Once stopped, TRACE_STATUS.STOPPED is set, no record is accepted, and the write pointer holds the line after the last one written. Only a restart or a core reset clears it.
 
@@ -474,9 +489,9 @@ The trigger fires in a cycle when TRIGGER_CONTROL.ARM is set, ``freeze`` is low,
 AXI4-Lite
 ---------
 
-The slave has a 16-bit byte address and 32-bit data, and ignores address bits 1:0. It holds one read and one write at a time. Each of ``axi_arready``, ``axi_awready`` and ``axi_wready`` is high while its channel has nothing held and neither domain is in reset. A write is served once both its address and its data are held.
+The slave has a 16-bit byte address and 32-bit data, and ignores address bits 1:0. It holds one read and one write at a time. Each of ``axi_arready``, ``axi_awready`` and ``axi_wready`` is high while its channel has nothing held and neither domain is in reset. A channel holds its access until the master has taken the response, and its READY is high again in the next ``axi_clk`` cycle. A write is served once both its address and its data are held.
 
-The slave serves one access at a time, in the order in which they were accepted. A read and a write accepted at the same edge are served read first. ``axi_rvalid`` and ``axi_bvalid`` are held until the master takes the response.
+The slave serves one access at a time, in the order in which they were accepted. A write counts as accepted at the edge at which the second of its halves is taken, so a read taken between its two halves is served first. A read and a write accepted at the same edge are served read first. ``axi_rvalid`` and ``axi_bvalid`` are held until the master takes the response.
 
 A response is SLVERR, with read data 0, for:
 
@@ -491,6 +506,8 @@ Writes to read-only registers are ignored with OKAY. Write-only fields read as 0
 Register map
 ------------
 
+Bits outside the named fields read as 0, and writes to them are ignored.
+
 .. list-table::
    :header-rows: 1
 
@@ -502,7 +519,7 @@ Register map
    * - 0x0000
      - PTU_ID
      - RO
-     - per level, not reset (see the PTU_ID fields below)
+     - not reset (see the PTU_ID fields below)
      -
    * - 0x0004
      - PTU_CONFIG
@@ -523,7 +540,7 @@ Register map
      - TRACE_STATUS
      - RO
      - 0
-     - 0 RUNNING, 1 TRIGGERED, 2 STOPPED, 3 WRAPPED, 4 LOSS
+     - 0 RUNNING (ENABLE set and STOPPED clear), 1 TRIGGERED, 2 STOPPED, 3 WRAPPED, 4 LOSS
    * - 0x0014
      - TRACE_WRITE_POINTER
      - RO
@@ -628,11 +645,13 @@ PTU_ID names the unit and its revision:
      - 0x505455, the same on every revision
    * - 7:0
      - revision
-     - 0x01 on ``ptu``, 0x02 on the ECO level ``ptu_eco``, 0x03 on the metal-only level ``ptu_meco``
+     - 0x04 (see Revisions)
 
-PTU_ID therefore reads 0x50545501, 0x50545502 and 0x50545503 on the three levels. Neither reset acts on it. Its revision bits are loaded at every ``clk`` edge, so PTU_ID holds its value from the first ``clk`` cycle of either reset, and the first access after either reset ends returns it. After a scan test it holds its value again once the resets that must follow the test (see Test mode) have been applied.
+PTU_ID therefore reads 0x50545504. Neither reset acts on it. Its revision bits are loaded at every ``clk`` edge, so PTU_ID holds its value from the first ``clk`` cycle of either reset, and the first access after either reset ends returns it. After a scan test it holds its value again once the resets that must follow the test (see Test mode) have been applied.
 
-A write of RULE_LOW is kept in a staging register. A write of RULE_HIGH writes the whole entry, {written word, staging register}, to the table. A read of either word reads the entry from the table.
+A write of RULE_LOW is kept in a staging register. One staging register serves every port and entry, so a RULE_HIGH write takes the last RULE_LOW written to any port. A write of RULE_HIGH writes the whole entry, {written word, staging register}, to the table. A read of either word reads the entry from the table.
+
+TRIGGER_STATUS.CAUSE is ``freeze_cause``, so it reads 0 once the freeze is cleared. PORT and CLASS keep the last trigger's values until the next trigger or a core reset.
 
 A read of word 0 of a trace line copies the whole line into a holding register and returns word 0. A read of another word of the line in the holding register is served from it. A read of any word of another line loads that line first. A line is therefore never torn between two passes of the buffer when it is read in word order from word 0.
 
@@ -641,7 +660,7 @@ TRACE_CONTROL.RESTART empties the packer, clears the write pointer, TRIGGER_LINE
 Revisions
 ~~~~~~~~~
 
-PTU_ID gives the revision of the unit:
+PTU_ID gives the revision of the unit. This document describes revision 4. The earlier revisions differ as the table shows:
 
 .. list-table::
    :header-rows: 1
@@ -650,18 +669,29 @@ PTU_ID gives the revision of the unit:
      - Revision
      - Ack count check
      - Rule-entry bit 8
+     - Trace path
    * - 0x50545501
      - 1
      - not made (0xC4 to 0xC7 reserved)
      - reserved
+     - 160-byte packer buffer and the faults below
    * - 0x50545502
      - 2
      - made on every exclusive grant
      - reserved
+     - as revision 1
    * - 0x50545503
      - 3
      - made on every exclusive grant whose entry does not have ACK_EXEMPT set
      - ACK_EXEMPT
+     - as revision 1
+   * - 0x50545504
+     - 4
+     - as revision 3
+     - ACK_EXEMPT
+     - as this document
+
+In revisions 1 to 3 the packer buffer holds 160 bytes, of which records and markers may fill 138. With POST = 0 the store stops after the trigger line, so the part of a triggering record that runs into the next line is not stored. At the idle end and at a STOP, records of up to the last four cycles of traced transitions can be lost without being counted in LOSS_COUNT. At four records a cycle, records averaging 56 to 60 bits with widely spread lengths can overflow the smaller buffer, and those losses are counted.
 
 Every revision stores bit 8 and reads it back as written, so a read-back of an entry does not tell the revisions apart. Software must read PTU_ID before it loads a table that sets ACK_EXEMPT. A revision 2 unit holds the grants of such entries to the ack count check and flags them as class 2 violations, with cause 0xC4 + port where classes 0 and 1 pass (see Ack count check). A revision 1 unit makes no ack count check at all.
 
@@ -705,6 +735,8 @@ Where requests meet
      - The old value is loaded.
    * - RESTART while the trigger window runs
      - The window is cancelled and tracing starts again at line 0.
+   * - TRACE_CONTROL written with RESTART and STOP both set
+     - The restart acts, and the STOP is ignored.
    * - STOP in the cycle of a trigger
      - The order is free: the triggering record may or may not be stored before the store stops.
    * - Core reset while frozen

@@ -25,7 +25,28 @@ Four transitions a cycle at an average of 64 bits a record is 32 bytes a cycle, 
 
 Whole records are 22 bytes. With one whole record for each engine every 256 cycles, they add 22 x 4 / 256 = 0.34 bytes a cycle, which counts in the 64-bit average like every other byte. A buffer pass at full rate is 1,024 cycles, so each engine's records can be decoded from the start of any pass after the first 256 cycles of it.
 
-Packer buffer: the largest burst that the plan allows is four whole records in one cycle (88 bytes), arriving on top of a partial line (at most 31 bytes), with 22 bytes kept for the triggering record: 141 bytes, rounded up to 160 (five lines).
+Packer buffer: one burst of four whole records in one cycle (88 bytes) on top of a partial line (at most 31 bytes), with 22 bytes kept for the triggering record, needs only 141 bytes. The buffer must instead hold the backlog of four records a cycle whose lengths are spread widely at the same average. Below 64 bits a record the store drains faster than records arrive, but the backlog still climbs in runs of long records. We size it on the throughput workload: 3-byte delta records with probability 0.73 and 18-byte ones otherwise, and a whole record from each engine every 256 cycles, 56.9 bits a record on average. model/buffer_backlog.py takes the left side of the room test (Overflow in the interface specification) at its peak over a run of 700 cycles with nothing dropped. Over 30,000 runs (``--runs 30000 --seed 2``) the median peak is 173 bytes, the 99th percentile 284 bytes and the largest 448 bytes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Room for records and markers
+     - Runs of 30,000 that would drop a record
+   * - 5 lines (160 bytes, revisions 1 to 3)
+     - 138 bytes
+     - 28,042
+   * - 10 lines
+     - 298 bytes
+     - 172
+   * - 12 lines (384 bytes)
+     - 362 bytes
+     - 18
+   * - 14 lines
+     - 426 bytes
+     - 1
+
+The buffer has twelve lines. Each line beyond that costs about 1,000 cells and a further load on every byte of the merge, whose paths are the packer's longest, for a drop in a few runs in 10,000. At 60.4 bits a record (18-byte records with probability 0.30) twelve lines still leave 5.3% of runs with a drop (``--long-share 0.30 --seed 3``). The room test counts the records of two cycles and two markers against the level of the cycle before, so it is up to about 100 bytes more cautious than the level itself.
 
 Pipelines
 ---------
@@ -74,13 +95,15 @@ Trace path:
    * - n+5
      - pack 1: record offsets within the cycle's block, the four records shifted into one block
    * - n+6
-     - pack 2: trigger mark, drop decision, merge into the 160-byte buffer
+     - pack 2: trigger mark, drop decision, merge into the 384-byte buffer
    * - n+7
      - line register
    * - n+8
      - macro write
    
 The record reaches pack 2 in the cycle in which the trigger decision for its transition is on the trigger's output register (edge n+5). The trigger mark is therefore applied exactly to the triggering record, and the drop decision can keep it.
+
+A stop, by STOP or by the idle limit, lowers ``trace_active`` in the cycle in which it acts, so no transition captured from then on is encoded. A transition captured at edge m is taken by pack 2 in cycle m+4, so the packer keeps taking records for three cycles after the one in which the stop acts, and the drain begins in the fourth. The idle count runs on the capture registers and starts once the triggering record has entered the buffer, with the capture at edge n+7 for a trigger in cycle n. With no line after the trigger line, the packer stops taking records in the cycle after the triggering record enters the buffer, and the store ends the window at the line that holds that record's last byte. Each buffer line carries a flag for that byte beside the flag for the record's header.
 
 The encoder's record stage was changed under the RTL freeze, for the sign-off report of run ``pass-2``. Its worst setup path at the slow corner ran in ``u_encoder2`` from ``field_time_used`` through the length of the time field, the record length and the test against 22 bytes to the whole-record select of all 176 bits of ``record_bytes``, with 841 ps of data path against the 833 ps period. The record length and the whole-record decision need only the outputs of encode 1, so encode 2 now computes and registers them. Encode 3 is left a register to a select, with four copies of the select register, one for each 44 bits of the record, which synthesis keeps apart. No stage was added, and every latency of the trace path is as before. The same change shortens three other groups of register-to-register paths that had more than 700 ps of data path after global routing in that run:
 
@@ -119,7 +142,7 @@ One module per file under rtl/. Every flop uses synchronous reset, active high i
      - three-stage encoder, previous record, whole-record requests
    * - ``ptu_packer``
      - ``u_packer``
-     - block assembly, trigger mark, drop and loss marker, 160-byte buffer, line output, loss counter
+     - block assembly, trigger mark, drop and loss marker, 384-byte buffer, line output, loss counter
    * - ``ptu_trace_store``
      - ``u_trace_store``
      - sixteen macros as four banks of four slices with a clock gate a macro, write pointer, start table, trigger window and stop, line reads with the holding register
@@ -185,7 +208,7 @@ Signals between units, by producer. Widths in brackets. Every unit also has ``cl
      - ``force_whole[3:0]``: the engine lost a record; its next encoded record must be whole
    * - ``ptu_packer``
      - ``ptu_trace_store``
-     - ``line_valid``, ``line_data[255:0]``, ``line_first_offset[5:0]`` (first header in the line, 32 if none), ``line_has_trigger`` (the triggering record's H0 is in this line), ``trigger_stored`` (pulse: the triggering record entered the buffer), ``packer_empty``
+     - ``line_valid``, ``line_data[255:0]``, ``line_first_offset[5:0]`` (first header in the line, 32 if none), ``line_has_trigger`` (the triggering record's H0 is in this line), ``line_trigger_end`` (the triggering record's last byte is in this line), ``trigger_stored`` (pulse: the triggering record entered the buffer), ``packer_empty``
    * - ``ptu_packer``
      - ``ptu_regs``
      - ``loss_count[15:0]``, ``loss_seen``
@@ -194,7 +217,7 @@ Signals between units, by producer. Widths in brackets. Every unit also has ``cl
      - ``accept`` (records may enter the buffer), ``flush`` (write out every buffered byte, padding the last line), ``mark_enable`` (no record marked since restart), ``trace_restart`` (pulse: empty the buffer, discard records in flight)
    * - ``ptu_trace_store``
      - encoders
-     - ``trace_active`` (tracing enabled and the store neither stopped nor draining), taken by each encoder's ``accept`` input; ``trace_restart``
+     - ``trace_active`` (tracing enabled and the store neither stopped, nor closing after a stop or the idle end, nor draining), taken by each encoder's ``accept`` input; ``trace_restart``
    * - capture registers
      - ``ptu_trace_store``
      - ``capture_valid[3:0]``, which with ``trace_active`` counts idle cycles for the idle limit

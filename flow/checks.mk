@@ -62,3 +62,25 @@ macro-clock-report:
 	$(ORFS) run RUN_SCRIPT=$(PTU_ROOT)/scripts/macro_clocks.tcl RUN_LOG_NAME_STEM=macro_clocks_$(MACRO_CORNER) \
 		FLOW_ODB=$(CHECK_ODB) MACRO_CORNER=$(MACRO_CORNER) MACRO_SPEF=$(MACRO_SPEF) \
 		MACRO_REFERENCE=$(MACRO_REFERENCE) MACRO_GATED=$(MACRO_GATED) MACRO_WRITE=$(MACRO_WRITE)
+
+# OWN CHECKS ON BAD INPUTS
+
+# Outside CI. A copy of the placed database with every logic cell that has
+# an SLVT twin swapped to it must fail the SLVT share check, and a copy
+# with a signal net routed up to M8 must fail the floorplan check's layer
+# test. Each check must fail with its own message.
+OWN_BAD = $(dir $(FLOW_WORK))own-checks-bad-input
+
+own-checks-bad-input: $(FLOW_WORK)/place.done
+	mkdir -p $(OWN_BAD)
+	PTU_ODB=$(FLOW_WORK)/ptu_placed.odb PTU_BAD_ODB=$(OWN_BAD)/slvt.odb PTU_BAD_CASE=slvt \
+		$(OPENROAD) -no_splash -exit -threads 1 $(PTU_ROOT)/tests/cases/own_checks_bad_input.tcl
+	! PTU_ODB=$(OWN_BAD)/slvt.odb $(OPENROAD) -no_splash -exit -threads 1 $(PTU_ROOT)/scripts/slvt_share.tcl \
+		> $(OWN_BAD)/slvt.log 2>&1
+	grep 'FAIL: SLVT is' $(OWN_BAD)/slvt.log
+	PTU_ODB=$(FLOW_WORK)/ptu_placed.odb PTU_BAD_ODB=$(OWN_BAD)/high_wire.odb PTU_BAD_CASE=high_wire \
+		$(OPENROAD) -no_splash -exit -threads 1 $(PTU_ROOT)/tests/cases/own_checks_bad_input.tcl
+	! PTU_ODB=$(OWN_BAD)/high_wire.odb PTU_FLOW_CONFIG=$(PTU_ROOT)/flow/config.mk \
+		$(OPENROAD) -no_splash -exit -threads 1 $(PTU_ROOT)/scripts/check_floorplan.tcl > $(OWN_BAD)/high_wire.log 2>&1
+	grep 'FAIL: signal net freeze has a routed wire on M8' $(OWN_BAD)/high_wire.log
+	grep 'with a wire above M7: 1$$' $(OWN_BAD)/high_wire.log
