@@ -147,7 +147,7 @@ The contents of the SRAMs (rule tables and trace lines) are not cleared by eithe
 Core reset alone (``rst_n`` low, ``axi_rst_n`` high):
 
 * The AXI slave drops ``axi_arready``, ``axi_awready`` and ``axi_wready`` at the first ``axi_clk`` edge at or after the second ``clk`` edge after ``rst_n`` is sampled low, and keeps them low until the core leaves reset. An address can still be taken at that edge, one or two ``clk`` cycles before the core is cleared, and it is answered with SLVERR. No address is accepted into a core that is in reset.
-* An access that the slave accepted before that point and has not answered is answered with SLVERR (read data 0). A write whose address or data was taken before the core reset began and whose other half comes after it is answered with SLVERR once its other half arrives, and writes nothing.
+* An access that the slave accepted before that point and has not answered is answered with SLVERR (read data 0). A write whose address or data was taken before the core reset began and whose other half comes after it is answered with SLVERR once its other half arrives, and writes nothing. A rule-table write answered with SLVERR because the core reset began after it was accepted may or may not have written its entry.
 * Transitions on the ports are neither recorded nor checked while the core is in reset. ``freeze`` and ``freeze_cause`` are 0.
 * After reset every register but PTU_ID holds its reset value (see Register map). Checking and tracing are disabled, the grant window is empty, all counters are 0, and the time counter starts at 0.
 
@@ -319,7 +319,7 @@ where
 * 6 counts a loss marker of three bytes in each of cycles k-1 and k, whether or not one is placed;
 * W is 1 if a line was written at the end of cycle k-1, and 0 otherwise.
 
-The sizes are derived in the plan (Throughput). The packer drops whole records, never part of one, and then:
+The sizes are derived in the plan (Throughput). Records whose lengths are spread widely can still be dropped below an average of 64 bits. The packer drops whole records, never part of one, and then:
 
 * every later record of a losing engine is discarded until that engine's next whole record is stored, and each discarded record counts as lost;
 * a loss marker naming every losing engine is placed in the trace after the last record stored before the loss and before the losing engines' next stored records;
@@ -332,13 +332,13 @@ The triggering record is never dropped. When it belongs to an engine that is dis
 Trigger window and stop
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-When the trigger fires (see Trigger and freeze), the triggering record is marked (H1 bit 7) as it enters the trace. The line holding its first byte is the trigger line, given by TRIGGER_LINE, and TRACE_STATUS.TRIGGERED is set. The first trigger after a reset or restart whose record is traced marks it. A trigger whose record is not traced marks no record and sets neither TRIGGERED nor TRIGGER_LINE. The triggering record is stored whole whenever tracing is enabled and the store has not stopped, even with a post-trigger window of 0.
+When the trigger fires (see Trigger and freeze), the triggering record is marked (H1 bit 7) as it enters the trace. The line holding its first byte is the trigger line, given by TRIGGER_LINE, and TRACE_STATUS.TRIGGERED is set. The first trigger after a reset or restart whose record is traced marks it. A trigger whose record is not traced marks no record and sets neither TRIGGERED nor TRIGGER_LINE. The triggering record is stored in full whenever its transition is traced, even with a post-trigger window of 0.
 
 The store then writes POST more lines after the trigger line and stops, where POST is the smaller of TRACE_POST_WINDOW and 1,023 minus TRACE_PRE_WINDOW. With POST of 1 or more the store therefore never writes past line TRIGGER_LINE + POST. With POST = 0 the packer takes no record of a later cycle than the triggering record's, pads the line that holds the triggering record's last byte, writes it, and stops. That line is the trigger line or the one after it, and a later record of the same cycle is cut at its end. The pre-trigger window keeps at least TRACE_PRE_WINDOW lines from before the trigger line, except that with TRACE_PRE_WINDOW at 1,023 a triggering record that runs into the next line overwrites the oldest of them.
 
 TRACE_PRE_WINDOW and TRACE_POST_WINDOW are read when the triggering record enters the trace and again when the trigger line is written, so a write after the trigger line is written acts at the next trigger. They must not be written between the trigger and the write of the trigger line, and TRACE_IDLE_LIMIT must not be written between the trigger and the stop.
 
-The window ends early when no transition is traced for TRACE_IDLE_LIMIT consecutive cycles (a limit of 0 never ends it), or when software writes TRACE_CONTROL.STOP. For a trigger whose transition is in cycle t, the idle cycles are counted from cycle t+6, or from the cycle after the last traced transition if that is later. With a limit of L and no transition traced from cycle c on, where c is the later of the two, the transitions from cycle c+L on are not traced. A STOP likewise leaves untraced every transition from the cycle in which it takes effect. In both cases every record of a transition traced before then is stored, or counted as lost under the rule of Overflow. The store waits for those records to reach the packer, writes out every byte in the packer, pads the last line, and stops. STOP also works without a trigger, and is how software flushes the trace.
+The window ends early when no transition is traced for TRACE_IDLE_LIMIT consecutive cycles (a limit of 0 never ends it), or when software writes TRACE_CONTROL.STOP. For a trigger whose transition is in cycle t, the idle cycles are counted from cycle t+6, or from the cycle after the last traced transition if that is later. With a limit of L and no transition traced from cycle c on, where c is the later of the two, the transitions from cycle c+L on are not traced. A STOP likewise leaves untraced every transition from the cycle in which it takes effect. In both cases every record of a transition traced before then is stored, or counted as lost under the rule of Overflow. The store waits for those records to reach the packer, writes out every byte in the packer, pads the last line, and stops. After a trigger the store still stops at line TRIGGER_LINE + POST if the drain reaches it first, and records beyond that line are neither stored nor counted as lost. STOP also works without a trigger, and is how software flushes the trace.
 
 Once stopped, TRACE_STATUS.STOPPED is set, no record is accepted, and the write pointer holds the line after the last one written. Only a restart or a core reset clears it.
 
@@ -489,7 +489,7 @@ The trigger fires in a cycle when TRIGGER_CONTROL.ARM is set, ``freeze`` is low,
 AXI4-Lite
 ---------
 
-The slave has a 16-bit byte address and 32-bit data, and ignores address bits 1:0. It holds one read and one write at a time. Each of ``axi_arready``, ``axi_awready`` and ``axi_wready`` is high while its channel has nothing held and neither domain is in reset. A channel holds its access until the master has taken the response, and its READY is high again in the next ``axi_clk`` cycle. A write is served once both its address and its data are held.
+The slave has a 16-bit byte address and 32-bit data, and ignores address bits 1:0. It holds one read and one write at a time. Each of ``axi_arready``, ``axi_awready`` and ``axi_wready`` is high while its channel has nothing held, the AXI domain is out of reset and the core is neither in reset nor entering it (see Resets). A channel holds its access until the master has taken the response, and its READY is high again in the next ``axi_clk`` cycle. A write is served once both its address and its data are held.
 
 The slave serves one access at a time, in the order in which they were accepted. A write counts as accepted at the edge at which the second of its halves is taken, so a read taken between its two halves is served first. A read and a write accepted at the same edge are served read first. ``axi_rvalid`` and ``axi_bvalid`` are held until the master takes the response.
 
@@ -499,7 +499,7 @@ A response is SLVERR, with read data 0, for:
 * a write whose ``axi_wstrb`` is not all ones (nothing is written);
 * a write to the trace window;
 * a rule-table access while checking on that port is enabled (the table and the staging register are untouched);
-* an access that was outstanding when the core reset began.
+* an access that was accepted and not yet answered when the core reset began.
 
 Writes to read-only registers are ignored with OKAY. Write-only fields read as 0.
 
@@ -738,7 +738,7 @@ Where requests meet
    * - TRACE_CONTROL written with RESTART and STOP both set
      - The restart acts, and the STOP is ignored.
    * - STOP in the cycle of a trigger
-     - The order is free: the triggering record may or may not be stored before the store stops.
+     - The triggering record is stored and marked if its transition was traced before the STOP takes effect, and is not traced otherwise.
    * - Core reset while frozen
      - ``freeze`` and ``freeze_cause`` return to 0.
 

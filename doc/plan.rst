@@ -23,9 +23,9 @@ Throughput
 
 Four transitions a cycle at an average of 64 bits a record is 32 bytes a cycle, exactly one 256-bit line. The store therefore writes one line a cycle, 307 Gb/s at 1.2 GHz, and a line carries record bytes only. One byte of framing a line would drop one record in 32 at that average.
 
-Whole records are 22 bytes. With one whole record for each engine every 256 cycles, they add 22 x 4 / 256 = 0.34 bytes a cycle, which counts in the 64-bit average like every other byte. A buffer pass at full rate is 1,024 cycles, so each engine's records can be decoded from the start of any pass after the first 256 cycles of it.
+Whole records are 22 bytes. With one whole record for each engine every 256 cycles, they add 22 x 4 / 256 = 0.34 bytes a cycle, which counts in the 64-bit average like every other byte. A buffer pass at full rate is 1,024 cycles. A reader starts at the first line after the oldest whose number is a multiple of 64, at most 63 lines on, and each engine's first whole record follows within 256 cycles of traffic.
 
-Packer buffer: one burst of four whole records in one cycle (88 bytes) on top of a partial line (at most 31 bytes), with 22 bytes kept for the triggering record, needs only 141 bytes. The buffer must instead hold the backlog of four records a cycle whose lengths are spread widely at the same average. Below 64 bits a record the store drains faster than records arrive, but the backlog still climbs in runs of long records. We size it on the throughput workload: 3-byte delta records with probability 0.73 and 18-byte ones otherwise, and a whole record from each engine every 256 cycles, 56.9 bits a record on average. model/buffer_backlog.py takes the left side of the room test (Overflow in the interface specification) at its peak over a run of 700 cycles with nothing dropped. Over 30,000 runs (``--runs 30000 --seed 2``) the median peak is 173 bytes, the 99th percentile 284 bytes and the largest 448 bytes.
+Packer buffer: revisions 1 to 3 sized the buffer for one burst of four whole records in one cycle (88 bytes) on top of a partial line, with 22 bytes kept for the triggering record, which came to five lines. The buffer must instead hold the backlog of four records a cycle whose lengths are spread widely at the same average. Below 64 bits a record the store drains faster than records arrive, but the backlog still climbs in runs of long records. We size it on the throughput workload: 3-byte delta records with probability 0.73 and 18-byte ones otherwise, and a whole record from each engine every 256 cycles, 56.9 bits a record on average. model/buffer_backlog.py takes the left side of the room test (Overflow in the interface specification) less 32 W, at its peak over a run of 700 cycles with nothing dropped, and a buffer of N lines drops a record in a run whose peak is above 32 N - 22. Over 30,000 runs (``--runs 30000 --seed 2``) the median peak is 173 bytes, the 99th percentile 284 bytes and the largest 448 bytes.
 
 .. list-table::
    :header-rows: 1
@@ -47,6 +47,8 @@ Packer buffer: one burst of four whole records in one cycle (88 bytes) on top of
      - 1
 
 The buffer has twelve lines. Each line beyond that costs about 1,000 cells and a further load on every byte of the merge, whose paths are the packer's longest, for a drop in a few runs in 10,000. At 60.4 bits a record (18-byte records with probability 0.30) twelve lines still leave 5.3% of runs with a drop (``--long-share 0.30 --seed 3``). The room test counts the records of two cycles and two markers against the level of the cycle before, so it is up to about 100 bytes more cautious than the level itself.
+
+No finite buffer meets the requirement's 64 bits a record at every spread of lengths. At exactly 64 bits the store drains only as fast as records arrive, so the backlog is a random walk that sooner or later fills any buffer. Revision 4 therefore loses nothing on the throughput workload in all but about 0.06% of 700-cycle runs, and a wide spread of lengths nearer 64 bits can still drop records, which are then counted.
 
 Pipelines
 ---------
@@ -260,7 +262,7 @@ The request and response form a four-phase handshake between the two synchronous
 Revision ID
 ~~~~~~~~~~~
 
-PTU_ID bits 31:8 are the constant 0x505455. Bits 7:0, the revision, come from ``ptu_revision_id``, which holds for each bit k a TIEHIx1 (``g_bit[k].u_tie_high``), a TIELOx1 (``g_bit[k].u_tie_low``) and a flop ``revision[k]`` whose D is on the tie of the bit's value. ``ptu_regs`` sets its REVISION parameter: 8'h01 in the frozen design, 8'h02 in the ECO's RTL patch and 8'h03 in the metal-only revision's.
+PTU_ID bits 31:8 are the constant 0x505455. Bits 7:0, the revision, come from ``ptu_revision_id``, which holds for each bit k a TIEHIx1 (``g_bit[k].u_tie_high``), a TIELOx1 (``g_bit[k].u_tie_low``) and a flop ``revision[k]`` whose D is on the tie of the bit's value. ``ptu_regs`` sets its REVISION parameter to 8'h04 for revision 4. Release 3.0 set it to 8'h01 in its frozen design, 8'h02 in the ECO's RTL patch and 8'h03 in the metal-only revision's.
 
 The flop is there for timing. The timer propagates a tie's constant, so a bit read straight from a tie has no timed read path, and a revision that turned it on would time it for the first time in the level where no cell can change. With the flop, the register 0 read of every bit runs from ``revision[k]`` through the read select to ``response_read_data[k]``. It is a timed path in every level, closed and repaired by the same stages as every other register read, and the run record of each level lists its slack. A later revision flips bit k by moving the D net of ``revision[k]`` from one tie of its pair to the other, a wire of a few microns, and nothing on the read path changes.
 
@@ -272,7 +274,7 @@ The unused tie of each pair has an open output, which synthesis's clean-up and t
 
 The flops themselves are not fixed or dont_touch, because the clock tree must reach them, and a dont_touch flop stops the tree (as for the spare bank, see Floorplan). Repair can therefore resize a revision flop, and legalization can move it away from its pair. A resize changes no function and no ID value, and a metal-only revision changes no cell at all. The floorplan check, on the placed database and on the final database of every level (see Verification), prints the distance from each pair to its flop and fails a pair more than 5 um from it.
 
-The ECO and the metal-only revision must change no revision cell. Their cone rebuild and plan must read each revision tie as a leaf named by its bit, not as a constant, since a cone rebuild that reads it as a constant builds the changed bits again with ties of its own and leaves the pair feeding nothing (design review, Base revision B). A rewire step then moves the D net of every bit whose tie differs between the two syntheses, and the rewired netlist is proved against the patched synthesis. The ECO moves bits 0 and 1 (0x01 to 0x02), and revision 3 moves bit 0 to its TIEHI (0x02 to 0x03).
+The ECO and the metal-only revision of release 3.0 changed no revision cell. Their cone rebuild and plan must read each revision tie as a leaf named by its bit, not as a constant, since a cone rebuild that reads it as a constant builds the changed bits again with ties of its own and leaves the pair feeding nothing (design review, Base revision B). A rewire step then moves the D net of every bit whose tie differs between the two syntheses, and the rewired netlist is proved against the patched synthesis. The ECO moves bits 0 and 1 (0x01 to 0x02), and revision 3 moves bit 0 to its TIEHI (0x02 to 0x03).
 
 Memories
 --------
@@ -342,7 +344,7 @@ Reset lengths:
 
 Full scan: every flop but the divider's phase flop is a scan flop, on eight chains stitched by placement. ASAP7's SDFH has only a QN output, so chains invert at every flop. In shift mode ``test_mode`` is 1, every clock gate is open, and both domains shift on ``clk`` at 200 MHz.
 
-The ``axi_clk`` flops are few (108 of 9,105 in base revision B, which adds eight revision flops to the 9,097 of run ``release-1.1``), so they head one chain, and a lockup latch (``DLLx1``, open while its clock is low) passes their last bit to that chain's ``clk`` flops. The latch is clocked from the clock net of the flop that launches into it, the usual rule, so it holds the bit through the rising edge and the first ``clk`` flop has half a shift cycle of hold against the skew between the two trees. The clock tree takes the latch as a sink like a flop. The other seven chains hold ``clk`` flops only, and chain lengths differ by one flop at most. Chains of their own for the ``axi_clk`` flops would need no latch, but one chain of 108 flops would leave the other seven at about 1,285, and shift time follows the longest chain.
+The ``axi_clk`` flops are few (108 of 11,024 in revision 4, whose larger packer buffer adds about 1,900 flops to the 9,105 of base revision B), so they head one chain, and a lockup latch (``DLLx1``, open while its clock is low) passes their last bit to that chain's ``clk`` flops. The latch is clocked from the clock net of the flop that launches into it, the usual rule, so it holds the bit through the rising edge and the first ``clk`` flop has half a shift cycle of hold against the skew between the two trees. The clock tree takes the latch as a sink like a flop. The other seven chains hold ``clk`` flops only, and chain lengths differ by one flop at most. Chains of their own for the ``axi_clk`` flops would need no latch, but one chain of 108 flops would leave the other seven at about 1,560 against 1,378 for eight even chains, and shift time follows the longest chain.
 
 Both test controls are held low in functional operation, so the ``func`` constraints hold them at 0 by case analysis. The ``shift`` constraints hold only ``test_mode`` at 1 and leave ``scan_en`` free, which times its step between shift and capture at 200 MHz. The flow times a third set (``flow``): ``func`` with ``scan_en`` free, so that hold repair also sees the scan paths, and with ``scan_en`` given the 2.5 ns that shift leaves it after its 2.5 ns budget, so that the flow builds a scan-enable tree that meets shift. With its setup paths cut instead (run ``close-4``), repair left a serial chain of buffers that missed shift by 1.04 ns. Before this change ``func`` left both controls free, and the worst setup path of run ``eco-3`` was ``scan_en`` to the clock-gate test enables against its 417 ps port budget.
 
@@ -449,6 +451,8 @@ Base revision B is such a change, made for the setup miss of the metal-only revi
 
 Power revision C is the next such change, made for the power report of run ``release-2.0``. Sign-off read 73.9 mW at the workload (typical corner), 67.2 mW of it in the twenty macros, whose clock pins toggled in every cycle whether or not they were enabled. The requirements ask for clock gating throughout, and the macro clocks were by far the largest clock load without a gate. The revision gives each macro a clock gate of its own (see Memory clocks). Function, register values (PTU_ID included), ports, outline, macro placement, spare grid, revision cells and limits are those of release 2.0, and the testbench and its cases are unchanged. The netlist gains the twenty gates, and the clock tree no longer adds the twenty BUFx12f that stood at the macro clock pins, so the outline and the budgets stay as they are. The ECO must still change fewer than 3% of the placed instances, and revision 3 no cell.
 
+Revision 4 is the next change, made for three faults of the trace path that runs of the bench on the ``ptu_meco`` sources of release 3.0 showed (interface specification, Revisions). The packer buffer grows from five lines to twelve (see Throughput), and the ECO's ack count check and revision 3's ACK_EXEMPT become part of rtl/. Seven more buffer lines are about 1,900 flops and their merge logic, more than the 3% that an ECO may change and more than a metal-only revision can make, so revision 4 is laid out whole as the level ``ptu``. Synthesis gives 67,994 cells and 8,657 um2 of standard cells (run ``rev4-1``), against 53,934 cells in release 3.0. The outline is the one that the limits fix, so utilization of the core rises from 54.0% at the freeze to 58.6% as synthesized. The standard cells fill about 35% of the core area beside the macros, below the placement density of 0.58. Function, ports, macro placement, spare grid, revision cells and limits are otherwise those of release 3.0.
+
 Power
 -----
 
@@ -493,7 +497,7 @@ Verification
 * A self-checking Verilator testbench of at most twelve runs and 40 seconds in all. Its workload run keeps all four ports valid every cycle with records averaging 60 to 64 bits, counts every emitted byte, and prints ``FIGURE records_per_cycle``. Every run that raises ``freeze`` prints ``FIGURE freeze_latency_cycles``.
 * ``make check-floorplan`` (scripts/check_floorplan.tcl) holds the placed design to the floorplan, the spare bank, the spare grid and the revision cells. CI runs ``make place``: global placement, the hook after it that places the spare bank and grid (flow/spare_gates.tcl), resizing, detailed placement, and the hook after that, which repairs setup, legalizes again, places and fixes the revision pairs and fixes every spare (flow/post_detail_place.tcl and flow/revision_place.tcl). The check then reads build/flow/ptu_placed.odb, which is the detailed placement's database (3_place.odb) and holds the grid and the fixed pairs. The own checks of ``make signoff`` run the same script on the final database of each level (check ``floorplan`` of scripts/own_checks.sh), after the clock tree, the repair steps and the level's revision have added or changed cells. Its rules for base revision B are these:
 
-  * Sixteen revision ties, dont_touch, the two of each bit in one row and at most one site apart. Each flop's D is on the tie of its bit for the level's revision (``PTU_REVISION``: 0x01 for ``ptu`` and in CI, 0x02 for ``ptu_eco``, 0x03 for ``ptu_meco``), and the other tie is open. Each pair lies within 5 um of its flop, centre to centre (Manhattan), and the distance is printed.
+  * Sixteen revision ties, dont_touch, the two of each bit in one row and at most one site apart. Each flop's D is on the tie of its bit for the level's revision (``PTU_REVISION``: 0x04 for ``ptu`` and in CI; 0x01 to 0x03 for the levels of release 3.0), and the other tie is open. Each pair lies within 5 um of its flop, centre to centre (Manhattan), and the distance is printed.
   * Every logic cell within 25 um of a free spare gate of the bank or the grid, with the worst cell printed. A logic cell is a placed standard cell of class CORE that is not a tie, tap, filler, decap or free spare, so a taken spare counts as logic and a tie never counts as a spare. The distance is Manhattan, between the centres of the cell and the gate.
   * At most 16 inputs on a tie of the bank and at most 11 on a tie of the grid.
   * The grid's clusters held to the bank's rules (no flop, LVT, dont_touch, inputs on a tie of their own cluster, outputs open), each with the same ten gates and two ties.
@@ -506,6 +510,8 @@ The design is flat, so flat timing across a hierarchy does not apply.
 
 Functional ECO
 --------------
+
+This section and the next describe how release 3.0 (commit 825f678) made revisions 2 and 3 on its own signed-off database, with the scripts and patches that stay in eco/ and meco/ and build at that commit. In revision 4 both changes are part of rtl/, and the block is laid out whole (see Outline).
 
 After sign-off the unit gains the ack count check of the interface specification: a record of an exclusive grant whose ack count differs from its sharer count is a class 2 violation with cause 0xC4 + port. It is made as an ECO on the signed-off database. Outline, pins and macro placement stay as they are, the limits are the same, and fewer than 3% of the placed instances may be added, removed, resized or moved.
 

@@ -1093,6 +1093,28 @@ def run_trigger():
     run.stream_end()
     section_decode(run, first, None, complete_row=last)
     run.clear_freeze()
+
+    # the triggering record's header in each of the twelve buffer lines, with POST 0, so that
+    # the store stops at the line that holds its last byte
+    run.write(REG_PRE_WINDOW, 0)
+    run.write(REG_POST_WINDOW, 0)
+    for slot in range(12):
+        restart(run)
+        run.stream_begin()
+        first = len(run.rows)
+        trace = run.model.trace
+        step = 0
+        while trace.written * LINE_BYTES + len(trace.pending) < slot * LINE_BYTES:
+            run.cycle(single(step % 4, level=4))
+            run.idle(5)
+            step += 1
+        run.cycle({(slot + 1) % 4: violation((slot + 1) % 4, 16 + slot)})
+        run.idle(9)
+        trigger = run.trigger_row()
+        run.stream_end()
+        assert trace.stopped and trace.triggered and trace.trigger_line == slot, (slot, trace.trigger_line)
+        section_decode(run, first, trigger)
+        run.clear_freeze()
     return run
 
 

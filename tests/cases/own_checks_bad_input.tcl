@@ -9,7 +9,7 @@ switch $::env(PTU_BAD_CASE) {
         set swapped 0
         foreach inst [$block getInsts] {
             set master [$inst getMaster]
-            if {[$master isBlock]} continue
+            if {[$master isBlock] || [$inst isDoNotTouch]} continue
             if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> stem]} continue
             set twin [[ord::get_db] findMaster ${stem}SL]
             if {$twin eq "NULL"} continue
