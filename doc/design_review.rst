@@ -478,3 +478,100 @@ The changed sections of the plan and the integration notes were read again again
      - minor
      - The findings are listed.
      - Text.
+
+Trace path revision 4
+---------------------
+
+Three faults of the trace path were found by runs of the bench on the sources of ``ptu_meco`` in release 3.0. Each was fixed in the RTL, the model and the specification, and each has a bench run that fails on the release 3.0 sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - With POST = 0 a whole triggering record that starts 22 bytes into a line (bytes 22 to 31 of line 0 and 0 to 11 of line 1) is cut: the store stops when the trigger line is written, and its last 12 bytes are never written. R5's fix counted lines from the record's first byte.
+     - serious
+     - Each buffer line carries a flag for the triggering record's last byte, and with POST = 0 the window ends at the line that holds it.
+     - Bench run ``trigger`` (the triggering record's header in each of the twelve buffer lines with POST 0) and the run for this case.
+   * - D2
+     - With TRACE_IDLE_LIMIT 1 or 2, the records of the last one or two traced transitions before the idle cycles are neither stored nor counted: the drain starts while they are still in the encoders. A STOP cuts records in the same way.
+     - serious
+     - A stop or the idle end takes no new record at once, and the drain starts once the records in the encoders have passed pack 2 (plan, the paragraph after the trace path pipeline).
+     - Bench run for this case, at limits 1 to 4 and with a STOP.
+   * - D3
+     - At four records a cycle averaging 56 to 60 bits, 3-byte records with probability 0.73 and 18-byte ones otherwise lose up to 2.9% of their records in 700 cycles. R2's fix sized the buffer for one burst, not for a spread of lengths.
+     - serious
+     - The buffer grows to twelve lines, sized on that workload (plan, Throughput). The room test is stated exactly in the specification (Overflow).
+     - Bench run ``workload`` with that spread of lengths, and the run for this case.
+
+The changed sections of the plan and the interface specification were then read against the requirements and those two documents alone, as for the earlier revisions. Each finding was fixed in the text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-D1
+     - The plan still set REVISION to 0x01, 0x02 and 0x03 by level, so no level read revision 4, and a 12-line buffer could be neither an ECO (about 1,900 flops against 3% of the instances) nor a metal-only change.
+     - serious
+     - Revision 4 is laid out whole as ``ptu`` with REVISION 8'h04. The plan says so under Outline and Revision ID.
+     - Own floorplan check with ``PTU_REVISION`` 0x04 on the placed and the final database.
+   * - R-D2
+     - The outline's area was not derived again for seven more buffer lines (about 13% more cells), and the scan figures were stale.
+     - medium
+     - The plan gives the synthesized cells and area, the utilization at the fixed outline and the chain lengths.
+     - Text, and the own floorplan check's utilization.
+   * - R-D3
+     - At 64 bits a record with a wide spread of lengths no finite buffer loses nothing, and twelve lines still drop in 5.3% of runs at 60.4 bits. The documents did not say so.
+     - serious
+     - The plan states the residual drop rate on the workload and at 60.4 bits, and that a wide spread near 64 bits can still drop records. The specification says that records can be dropped below 64 bits.
+     - Text. It stays a miss against the requirement's 64 bits at every spread.
+   * - R-D4
+     - The sizing table seemed to leave out the 32 W term of the room test, and a remark on a single burst did not fit the stated test.
+     - medium
+     - The plan says that the figure is the left side less 32 W, and the burst remark now describes the old sizing only.
+     - Text.
+   * - R-D5
+     - A STOP or idle drain after a trigger could write past TRIGGER_LINE + POST and overwrite the pre-trigger window, or else leave traced records neither stored nor counted.
+     - medium
+     - The specification says that the store still stops at TRIGGER_LINE + POST, and that records beyond it are neither stored nor counted.
+     - Text.
+   * - R-D6
+     - "STOP in the cycle of a trigger: the order is free" no longer held, since a transition traced before the STOP is stored.
+     - medium
+     - The row gives the outcome.
+     - Text.
+   * - R-D7
+     - The triggering record was said to be stored whenever tracing is enabled and the store has not stopped, while a transition in the cycle of a STOP is not traced.
+     - medium
+     - It is stored in full whenever its transition is traced.
+     - Text.
+   * - R-D8
+     - Resets said "not answered" and the SLVERR list said "outstanding", which differ for a response already given, and READY was tied to the resets alone.
+     - medium
+     - Both say accepted and not yet answered, and READY follows the drop described under Resets.
+     - Text.
+   * - R-D9
+     - A rule-table write accepted just before a core reset had no stated outcome.
+     - medium
+     - The order is free: it may or may not have written its entry.
+     - Text.
+   * - R-D10
+     - No latency is given from the AXI handshake to the ``clk`` cycle in which a write acts, or from the end of a reset to the first cycle out of it, so some same-cycle rules cannot be set up from the pins.
+     - minor
+     - None yet. The bench and the model share the latencies of the RTL.
+     - Open.
+   * - R-D11
+     - The plan said that records can be decoded after the first 256 cycles of a pass, while a reader may first skip up to 63 lines.
+     - minor
+     - The plan gives 63 lines and 256 cycles.
+     - Text.

@@ -143,7 +143,7 @@ FORMAL_RUNS := \
 	ptu_macro_reads:answer_after_line_write:FAIL
 
 # The survivors of the mutant draws of revision C (runs/mutants_revc.rst).
-# They take about eleven minutes, so they run in make formal-survivors and
+# They take about nine minutes, so they run in make formal-survivors and
 # not in CI. The PTU_ID read at power-up and the packer's first offset
 # compared in every cycle must each give a counterexample, which shows that
 # the comparison can see its mutant at all.

@@ -1094,11 +1094,11 @@ def run_trigger():
     section_decode(run, first, None, complete_row=last)
     run.clear_freeze()
 
-    # the triggering record's header in each of the twelve buffer lines, with POST 0, so that
-    # the store stops at the line that holds its last byte
+    # the triggering record's header from every port in each of the twelve buffer lines, with
+    # POST 0, so that the store stops at the line that holds its last byte
     run.write(REG_PRE_WINDOW, 0)
     run.write(REG_POST_WINDOW, 0)
-    for slot in range(12):
+    for slot, port in itertools.product(range(12), range(4)):
         restart(run)
         run.stream_begin()
         first = len(run.rows)
@@ -1108,7 +1108,7 @@ def run_trigger():
             run.cycle(single(step % 4, level=4))
             run.idle(5)
             step += 1
-        run.cycle({(slot + 1) % 4: violation((slot + 1) % 4, 16 + slot)})
+        run.cycle({port: violation(port, 16 + 4 * slot + port)})
         run.idle(9)
         trigger = run.trigger_row()
         run.stream_end()
