@@ -24,6 +24,16 @@ $(FORMAL_BUILD)/ptu_regs_revision_mutant.v: rtl/ptu_regs.v
 	test "$$(diff $< $@.tmp | grep -c '^>')" = 2
 	mv $@.tmp $@
 
+# Revision bit 2 read as 1, mutant 14 of the revision 4 draw. The module
+# keeps the name of the bit 4 mutant, so that both proofs share one miter.
+$(FORMAL_BUILD)/ptu_regs_revision2_mutant.v: rtl/ptu_regs.v
+	mkdir -p $(FORMAL_BUILD)
+	sed -e 's/^module ptu_regs /module ptu_regs_revision_mutant /' \
+	    -e "s/register_value = {24'h505455, revision};/register_value = {24'h505455, revision[7:3], 1'b1, revision[1:0]};/" \
+	    $< > $@.tmp
+	test "$$(diff $< $@.tmp | grep -c '^>')" = 2
+	mv $@.tmp $@
+
 # Slot 2 of the packer with its clock gate always open, mutant 6 of the
 # --seed 3 draw.
 $(FORMAL_BUILD)/ptu_packer_slot_mutant.v: rtl/ptu_packer.v
@@ -151,6 +161,9 @@ FORMAL_SURVIVOR_RUNS := \
 	ptu_revision_mutant:reset_state:PASS \
 	ptu_revision_mutant:reach:PASS \
 	ptu_revision_mutant:read_at_power_up:FAIL \
+	ptu_revision2_mutant:reset_state:PASS \
+	ptu_revision2_mutant:reach:PASS \
+	ptu_revision2_mutant:read_at_power_up:FAIL \
 	ptu_packer_mutant:sent_slots:PASS \
 	ptu_packer_mutant:slot_holds:PASS \
 	ptu_packer_mutant:reach:PASS \
@@ -176,7 +189,7 @@ define formal_loop
 	exit $$status
 endef
 
-formal-survivors: $(FORMAL_BUILD)/ptu_regs_revision_mutant.v $(FORMAL_BUILD)/ptu_packer_slot_mutant.v
+formal-survivors: $(FORMAL_BUILD)/ptu_regs_revision_mutant.v $(FORMAL_BUILD)/ptu_regs_revision2_mutant.v $(FORMAL_BUILD)/ptu_packer_slot_mutant.v
 	$(call formal_loop,$(FORMAL_SURVIVOR_RUNS))
 
 formal: $(FORMAL_BUILD)/ptu_regs_mutant.v \

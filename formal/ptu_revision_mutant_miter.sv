@@ -1,4 +1,4 @@
-// Register unit against its copy that reads revision bit 4 as 0.
+// Register unit against its copy that reads one revision bit as the other value.
 module ptu_revision_mutant_miter (
     input  wire         clk,
     input  wire         reset,
@@ -178,7 +178,7 @@ module ptu_revision_mutant_miter (
             reset_seen <= 1'b1;
     end
 
-    wire id_answer = response_valid[0] & ~response_error[0] & (response_read_data[0] == 32'h50545501);
+    wire id_answer = response_valid[0] & ~response_error[0] & (response_read_data[0] == 32'h50545504);
 
     always @(*) begin
         cover (id_answer & (cycles == 3'd2));
