@@ -36,7 +36,7 @@
       "+test=ack_exempt",
       "+test=checks",
       "+test=grants",
-      "+test=trigger",
+      "+test=trigger,post_zero,idle_flush",
       "+test=overflow",
       "+test=sparse",
       "+test=reset_core +seed=1",

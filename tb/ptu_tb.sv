@@ -77,15 +77,19 @@ module ptu_tb;
   // RESULTS
 
   int    errors = 0;
+  string test_list = "";
   string test_name = "";
+  string test_names [$];
+  string test_tally = "";         // errors of each failed test of a list
   string cases_folder = "tests/cases";
   int    max_latency = -1;
 
+  // Kept short, because fail expands it at every check.
   task automatic finish_bench();
     if (max_latency >= 0)
       $display("FIGURE freeze_latency_cycles %0d", max_latency);
     if (errors != 0)
-      $display("BENCH FAIL %0d errors in %s", errors, test_name);
+      $display("BENCH FAIL %0d errors in %s%s", errors, test_list, test_tally);
     else
       $display("BENCH PASS");
     $finish;
@@ -345,6 +349,7 @@ module ptu_tb;
   `include "ptu_tb_reset.svh"
   `include "ptu_tb_directed.svh"
   `include "ptu_tb_exempt.svh"
+  `include "ptu_tb_window.svh"
 
   // WATCHDOG
 
@@ -361,24 +366,10 @@ module ptu_tb;
 
   int seed = 0;
 
-  initial begin : main
-    for (int port = 0; port < 4; port++)
-      trc_data[port] = 0;
-    for (int row = 0; row < TRAFFIC_ROWS; row++)
-      row_start_cycle[row] = -1;
-    for (int line = 0; line < 1024; line++)
-      image_valid[line] = 0;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    void'($value$plusargs("cases=%s", cases_folder));
-    trace_dump = $test$plusargs("trace_dump");
-    if ($value$plusargs("seed=%d", seed))
-      void'($urandom(seed));
-    wait (clock_running);
-    power_on_reset();
-    case (test_name)
+  task automatic run_test(input string name);
+    case (name)
       "workload", "checks", "grants", "trigger", "overflow", "sparse", "registers", "ack_check":
-        run_script(test_name);
+        run_script(name);
       "reset_core":
         run_reset_core();
       "reset_axi":
@@ -387,17 +378,62 @@ module ptu_tb;
         run_reset_both();
       "ack_exempt":
         run_ack_exempt();
+      "post_zero":
+        add_post_zero_cases();
+      "idle_flush":
+        add_idle_cases();
       default:
-        fail({"unknown test ", test_name});
+        fail({"unknown test ", name});
     endcase
-    if (test_name == "registers")
+    if (name == "registers")
       check_time_now_hold();
-    if (test_name == "overflow")
+    if (name == "overflow")
       check_trigger_alone();
-    if (test_name == "grants")
+    if (name == "grants")
       check_window_line_bits();
-    if (test_name == "trigger")
+    if (name == "trigger")
       check_start_offsets();
+    if (window_cases.size() > 0)
+      play_window_cases();
+  endtask
+
+  // A run may name several tests, as in +test=trigger,post_zero, to keep within twelve runs. Each test
+  // after the first starts from known_state, with the trace path as the test before it left it.
+  initial begin : main
+    int start;
+    int errors_before;
+    for (int port = 0; port < 4; port++)
+      trc_data[port] = 0;
+    for (int row = 0; row < TRAFFIC_ROWS; row++)
+      row_start_cycle[row] = -1;
+    for (int line = 0; line < 1024; line++)
+      image_valid[line] = 0;
+    if (!$value$plusargs("test=%s", test_list))
+      test_list = "workload";
+    start = 0;
+    for (int index = 0; index <= test_list.len(); index++)
+      if (index == test_list.len() || test_list[index] == ",") begin
+        test_names.push_back(test_list.substr(start, index - 1));
+        start = index + 1;
+      end
+    void'($value$plusargs("cases=%s", cases_folder));
+    trace_dump = $test$plusargs("trace_dump");
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    wait (clock_running);
+    power_on_reset();
+    foreach (test_names[number]) begin
+      if (number > 0)
+        known_state();
+      test_name = test_names[number];
+      errors_before = errors;
+      run_test(test_name);
+      if (test_names.size() > 1 && errors != errors_before)
+        test_tally = {test_tally, test_tally == "" ? " (" : ", ", $sformatf("%s %0d", test_name,
+                      errors - errors_before)};
+    end
+    if (test_tally != "")
+      test_tally = {test_tally, ")"};
     finish_bench();
   end
 

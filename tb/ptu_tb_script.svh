@@ -198,6 +198,11 @@
 
     for (int index = 0; index < SCRIPT_WORDS; index++)
       script[index] = {4{32'hDEADBEEF}};
+    for (int row = 0; row < TRAFFIC_ROWS; row++)
+      row_start_cycle[row] = -1;
+    rows_started = 0;
+    lines_loaded = 0;
+    images_loaded = 0;
     for (int index = 0; index < TRAFFIC_ROWS; index++)
       traffic[index] = {15{32'hDEADBEEF}};
     $readmemh({cases_folder, "/", name, "_script.hex"}, script);

@@ -214,6 +214,45 @@
     return text;
   endfunction
 
+  // PLANNED RECORDS
+
+  int planned_records = 0;
+  int planned_bytes = 0;
+  int planned_trigger_at = -1;    // byte of the trace where the triggering record starts
+  int planned_trigger_length = 0;
+
+  // Records of the transitions logged from first_cycle to last_cycle, packed from byte 0 with nothing lost,
+  // when each engine's first record in that span is whole.
+  function automatic void plan_records(input longint first_cycle, input longint last_cycle,
+                                       input longint trigger_at, input int trigger_port);
+    int first [4];
+    int index [4];
+    planned_records = 0;
+    planned_bytes = 0;
+    planned_trigger_at = -1;
+    for (int port = 0; port < 4; port++) begin
+      first[port] = first_index(port, first_cycle);
+      index[port] = first[port];
+    end
+    for (longint at = first_cycle; at <= last_cycle; at++)
+      for (int port = 0; port < 4; port++)
+        if (index[port] < log_count[port] && log_cycle[port][index[port]] == at) begin
+          if (index[port] == first[port])
+            encode_record(port, log_word[port][index[port]], log_stamp[port][index[port]], 0, 0, 0, 1, 0);
+          else
+            encode_record(port, log_word[port][index[port]], log_stamp[port][index[port]], 1,
+                          log_word[port][index[port] - 1], log_stamp[port][index[port] - 1],
+                          whole_due(port, log_stamp[port][index[port] - 1], log_stamp[port][index[port]]), 0);
+          if (at == trigger_at && port == trigger_port) begin
+            planned_trigger_at = planned_bytes;
+            planned_trigger_length = record_length;
+          end
+          planned_records = planned_records + 1;
+          planned_bytes = planned_bytes + record_length;
+          index[port] = index[port] + 1;
+        end
+  endfunction
+
   // Reads the status and the lines back and checks every record against the transitions sent.
   task automatic decode_trace();
     logic [31:0] status;
