@@ -37,7 +37,7 @@
       "+test=checks",
       "+test=grants",
       "+test=trigger,post_zero,idle_flush",
-      "+test=overflow",
+      "+test=overflow,throughput",
       "+test=sparse",
       "+test=reset_core +seed=1",
       "+test=reset_axi +seed=2",

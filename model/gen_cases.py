@@ -43,6 +43,7 @@ OP_BACKPRESSURE = 0x1B
 OP_CHECK_DEPTH = 0x1C
 OP_TIME_ORIGIN = 0x1E
 OP_CHECK_IMAGE = 0x1F
+OP_RATE = 0x20
 
 # DECODE PARAMETERS
 
@@ -475,6 +476,106 @@ def busy_cycles(rng, engines, count, stamp, levels, budget=32, lengths=None, act
     return cycles, lengths
 
 
+# TWO RECORD LENGTHS
+
+SHORT_RECORD = 3
+LONG_RECORD = 18
+LONG_SHARE = 0.27
+FAR_ADDRESS = 1 << 38   # an address difference of six LEB128 bytes
+
+
+class MixedEngine:
+    """An engine sending in every cycle, each delta record either 3 or 18 bytes long.
+
+    A short record changes one one-byte field, a long one changes the handler, states, messages and
+    counts, moves the address far and the transaction ID by a 4-byte difference. With legal set, only
+    the ID and the address change in short records and long ones take a transition of the default
+    rules, so that no record breaks a rule.
+    """
+
+    def __init__(self, engine, rng, legal=False):
+        self.engine = engine
+        self.rng = rng
+        self.legal = legal
+        self.handlers = (0x2000 + 0x111 * engine, 0x2800 + 0x111 * engine)
+        self.current = Transition(handler=self.handlers[0], before=S, after=S, incoming=GET_S, outgoing=OUT_DATA,
+                                  address=(0x40 + engine) << 32, sharers=1, ident=engine << 20)
+
+    def short(self):
+        rng = self.rng
+        current = self.current
+        kind = rng.randrange(2 if self.legal else 4)
+        if kind == 0:
+            return current.copy(ident=(current.ident + rng.randrange(1, 64)) & 0xFFFFFF)
+        if kind == 1:
+            step = rng.choice((-1, 1)) * rng.randrange(1, 64)
+            return current.copy(address=(current.address + step) & ((1 << 40) - 1))
+        if kind == 2:
+            return current.copy(after=current.after ^ rng.randrange(1, 16))
+        return current.copy(outgoing=current.outgoing ^ rng.randrange(1, 16))
+
+    def long(self):
+        rng = self.rng
+        current = self.current
+        handler = self.handlers[1] if current.handler == self.handlers[0] else self.handlers[0]
+        ident = (current.ident + rng.choice((-1, 1)) * rng.randrange(1 << 21, 1 << 23)) & 0xFFFFFF
+        address = current.address ^ FAR_ADDRESS
+        if not self.legal:
+            return current.copy(handler=handler, before=current.before ^ 1, incoming=current.incoming ^ 1,
+                                address=address, sharers=current.sharers ^ 1, ident=ident)
+        choices = []
+        for before, incoming, afters, outs, max_sharers, max_acks in LEGAL:
+            for after in afters:
+                for outgoing in outs:
+                    if before << 4 | after == current.states_byte():
+                        continue
+                    if incoming << 4 | outgoing == current.messages_byte():
+                        continue
+                    for sharers in range(min(max_sharers, 4) + 1):
+                        for acks in range(min(max_acks, 4) + 1):
+                            if (before, incoming) in EXCLUSIVE_GRANTS and acks != sharers:
+                                continue
+                            if (sharers, acks) != (current.sharers, current.acks):
+                                choices.append((before, incoming, after, outgoing, sharers, acks))
+        before, incoming, after, outgoing, sharers, acks = rng.choice(choices)
+        return current.copy(handler=handler, before=before, incoming=incoming, after=after, outgoing=outgoing,
+                            address=address, sharers=sharers, acks=acks, ident=ident)
+
+    def next(self, stamp):
+        previous = self.current
+        self.current = self.long() if self.rng.random() < LONG_SHARE else self.short()
+        length = len(encode_record(self.engine, self.current, stamp, previous, stamp - 1, False))
+        if length not in (SHORT_RECORD, LONG_RECORD):
+            raise ValueError("engine %d: a delta record of %d bytes" % (self.engine, length))
+        return self.current
+
+
+def mixed_cycles(engines, count, stamp):
+    """Every engine in every cycle, with the record bytes of the cycles as the encoder sends them."""
+    lengths = Lengths()
+    cycles = []
+    sizes = []
+    for step in range(count):
+        ports = {port: engines[port].next(stamp + step) for port in range(4)}
+        size = 0
+        for port, record in ports.items():
+            size += lengths.length(port, record, stamp + step)[0]
+            lengths.take(port, record, stamp + step)
+        cycles.append(ports)
+        sizes.append(size)
+    return cycles, sizes
+
+
+def buffer_peak(sizes):
+    """Most bytes held after an edge by a packer that writes a line whenever it holds one."""
+    level = 0
+    peak = 0
+    for size in sizes:
+        level += size - (LINE_BYTES if level >= LINE_BYTES else 0)
+        peak = max(peak, level)
+    return peak
+
+
 # RULE ENTRIES
 
 def entry(afters, outs, max_sharers, max_acks, exclusive=False, shared=False, release=False, freeze=True,
@@ -574,6 +675,41 @@ def scattered_reads(run, bank_start):
         for word in words:
             run.command(OP_READ_WORDS, data=line, mask=1 << word, parameter=0)
         run.command(OP_CHECK_VERSION, data=line, mask=1, parameter=sum(1 << word for word in words))
+
+
+# FOUR RECORDS A CYCLE OF 3 OR 18 BYTES
+
+# Each seed's traffic fits in RECORD_ROOM bytes of a packer that writes a line in every cycle in which it
+# holds one. Most seeds of this spread need more, so run_throughput refuses a seed that does.
+THROUGHPUT_SEEDS = (549, 443, 515)
+THROUGHPUT_CYCLES = 700
+
+
+def run_throughput():
+    run = Run("throughput")
+    setup_time(run, 0x0000_0005_0000)
+    run.write(REG_CHECK_ENABLE, 0)
+    run.write(REG_TRIGGER_CONTROL, 0)
+    for seed in THROUGHPUT_SEEDS:
+        rng = random.Random(seed)
+        engines = [MixedEngine(port, rng) for port in range(4)]
+        restart(run)
+        run.stream_begin()
+        first = len(run.rows)
+        cycles, sizes = mixed_cycles(engines, THROUGHPUT_CYCLES, run.model.time)
+        run.traffic(cycles)
+        end = len(run.rows)
+        run.stream_end(trailing=20)
+        run.write(REG_TRACE_CONTROL, 5)
+        run.decode(first, end - 1, flags=FLAG_STOPPED | FLAG_NO_LOSS | FLAG_POINTER_END)
+        run.command(OP_RATE, data=first, mask=end, parameter=seed)
+        peak = buffer_peak(sizes)
+        if peak > RECORD_ROOM:
+            raise ValueError("throughput: seed %d needs %d bytes of the packer, more than %d" % (seed, peak,
+                                                                                             RECORD_ROOM))
+        print("throughput seed %d: %.2f bits a record, at most %d bytes held" % (seed, 2 * sum(sizes) / len(sizes),
+                                                                               peak))
+    return run
 
 
 # CHECKS: classes, priority, gating, counters
@@ -2281,6 +2417,7 @@ RUNS = {
     "sparse": run_sparse,
     "registers": run_registers,
     "ack_check": run_ack_check,
+    "throughput": run_throughput,
 }
 
 

@@ -368,7 +368,7 @@ module ptu_tb;
 
   task automatic run_test(input string name);
     case (name)
-      "workload", "checks", "grants", "trigger", "overflow", "sparse", "registers", "ack_check":
+      "workload", "checks", "grants", "trigger", "overflow", "sparse", "registers", "ack_check", "throughput":
         run_script(name);
       "reset_core":
         run_reset_core();

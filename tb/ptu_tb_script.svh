@@ -25,6 +25,7 @@
   localparam logic [7:0] OP_CHECK_DEPTH = 8'h1C;
   localparam logic [7:0] OP_TIME_ORIGIN = 8'h1E;
   localparam logic [7:0] OP_CHECK_IMAGE = 8'h1F;
+  localparam logic [7:0] OP_RATE = 8'h20;
 
   localparam int IMAGE_LINES = 4096;
 
@@ -178,6 +179,38 @@
     $display("FIGURE lines_per_cycle %0.4f", real'(1024 * pointer_passes + pointer_last) / cycles);
     $display("traffic: %0d cycles, %0d records offered, %0d lost, %0d passes of the writer, pointer %0d",
              end_cycle - first_cycle, offered, loss[15:0], pointer_passes, pointer_last);
+  endtask
+
+  // Records sent in rows first_row to end_row - 1 with every port valid in every cycle, against LOSS_COUNT
+  // and the trace that the last decode read. The record length is the encoder's, with nothing lost.
+  task automatic check_rate(input logic [31:0] first_row, input logic [31:0] end_row, input int seed_number);
+    longint first_cycle;
+    longint end_cycle;
+    logic [31:0] loss;
+    logic [31:0] status;
+    real bits;
+    int missing;
+    first_cycle = row_cycle(first_row);
+    end_cycle = row_cycle(end_row);
+    if (first_cycle < 0 || end_cycle <= first_cycle) begin
+      fail("rate check asked for rows that were not played");
+      return;
+    end
+    plan_records(first_cycle, end_cycle - 1, -1, 0);
+    if (planned_records != 4 * (end_cycle - first_cycle)) begin
+      fail($sformatf("seed %0d: %0d records in %0d cycles, the run needs every port in every cycle", seed_number,
+                     planned_records, end_cycle - first_cycle));
+      return;
+    end
+    read_register(16'h0040, loss);
+    read_register(16'h0010, status);
+    bits = 8.0 * planned_bytes / planned_records;
+    missing = planned_records - decoded_records;
+    $display("seed %0d: %0d records in %0d cycles at %0.2f bits a record, %0d in the trace, LOSS_COUNT %0d",
+             seed_number, planned_records, end_cycle - first_cycle, bits, decoded_records, loss[15:0]);
+    if (loss[15:0] != 0 || status[4] || missing != 0)
+      fail($sformatf("seed %0d: %0d of %0d records lost at four records a cycle of %0.2f bits a record (LOSS_COUNT %0d, LOSS %0d)",
+                     seed_number, missing, planned_records, bits, loss[15:0], status[4]));
   endtask
 
   task automatic run_script(input string name);
@@ -338,6 +371,7 @@
             fail($sformatf("%04x never reached the value the run waits for (last %08x)", address, result.data));
         end
         OP_FIGURES: print_figures(data, mask);
+        OP_RATE: check_rate(data, mask, int'(parameter_value));
         OP_END: return;
         OP_SELECT_DEPTH: begin
           read_register(16'h0004, data);
