@@ -597,18 +597,22 @@ def setup_time(run, value):
     run.write(REG_SYNC_HIGH, value >> 32)
 
 
+WORKLOAD_SEED = 18
+WORKLOAD_CYCLES = 1400
+
+
 def run_workload():
     run = Run("workload")
-    rng = random.Random(11)
+    rng = random.Random(WORKLOAD_SEED)
     run.load_default()
     setup_time(run, 0x0000_0003_0000)
     run.write(REG_CHECK_ENABLE, 0xF)
     run.write(REG_TRIGGER_CONTROL, 0xF1)
     run.write(REG_TRACE_CONTROL, 1)
 
-    engines = [Engine(port, rng) for port in range(4)]
+    engines = [MixedEngine(port, rng, legal=True) for port in range(4)]
     run.stream_begin()
-    cycles, _ = busy_cycles(rng, engines, 1280, run.model.time, levels=(1, 2, 3, 3, 4, 4, 5), budget=32, low=29)
+    cycles, sizes = mixed_cycles(engines, WORKLOAD_CYCLES, run.model.time)
     traffic_first = len(run.rows)
     polls = [run.cycle(ports) for ports in cycles][80::160]
     traffic_last = len(run.rows) - 1
@@ -659,6 +663,7 @@ def run_workload():
     assert trace.wrapped and trace.loss_count == 0, (trace.wrapped, trace.loss_count)
     assert trace.written < 2 * LINES - 256
     run.self_check(traffic_first)
+    print("workload: %.2f bits a record, at most %d bytes held" % (2 * sum(sizes) / len(sizes), buffer_peak(sizes)))
     return run
 
 
