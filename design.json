@@ -36,8 +36,8 @@
       "+test=ack_exempt",
       "+test=checks",
       "+test=grants",
-      "+test=trigger,post_zero,idle_flush",
-      "+test=overflow,throughput",
+      "+test=trigger",
+      "+test=overflow",
       "+test=sparse",
       "+test=reset_core +seed=1",
       "+test=reset_axi +seed=2",

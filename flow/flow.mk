@@ -37,7 +37,7 @@ place: $(FLOW_WORK)/place.done
 cts: $(FLOW_WORK)/cts.done
 grt: $(FLOW_WORK)/grt.done
 route: $(FLOW_WORK)/route.done
-repair: $(FLOW_WORK)/repair2.done
+repair: $(FLOW_WORK)/repair.done
 final: $(FLOW_WORK)/final.done
 
 .DELETE_ON_ERROR:
@@ -92,10 +92,7 @@ $(FLOW_WORK)/route.key: $(FLOW_WORK)/grt.key $(PTU_ROOT)/flow/post_fillcell.tcl 
 $(FLOW_WORK)/repair.key: $(FLOW_WORK)/route.key $(REPAIR_SCRIPTS) flow-content
 	$(content_key)
 
-$(FLOW_WORK)/repair2.key: $(FLOW_WORK)/repair.key flow-content
-	$(content_key)
-
-$(FLOW_WORK)/final.key: $(FLOW_WORK)/repair2.key $(PTU_ROOT)/flow/final_report.tcl flow-content
+$(FLOW_WORK)/final.key: $(FLOW_WORK)/repair.key $(PTU_ROOT)/flow/final_report.tcl flow-content
 	$(content_key)
 
 $(FLOW_WORK)/check.key: $(PTU_ROOT)/flow/check_stage.tcl $(SDC_FILES) flow-content
@@ -233,41 +230,39 @@ REPAIR_SCRIPTS = $(addprefix $(PTU_ROOT)/flow/,repair.tcl extraction.tcl hold_ec
 
 # The repair steps, shared with the ECO level: $(1) runs ORFS in the
 # level's work folder, $(2) is its results folder, $(3) the routed input
-# and $(4) the repaired output. $(5) names the pass's files and logs (5_4
-# by default), and $(6), when given, leaves out the list of cells whose
-# clock is delayed.
+# and $(4) the repaired output.
 define repair_steps
-	rm -f $(2)/$(or $(5),5_4)_* $(2)/../../../../reports/asap7/ptu/base/eco_route_hold*
-	$(1) run RUN_SCRIPT=$(PTU_ROOT)/flow/repair.tcl RUN_LOG_NAME_STEM=$(or $(5),5_4)_repair_setup \
-		CORNERS=slow REPAIR_KIND=setup REPAIR_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) $(if $(6),,REPAIR_SKEW_LIST=$(2)/$(or $(5),5_4)_skew.txt) \
-		$(if $(filter 1,$(REPAIR_SIZE)),REPAIR_SIZE_LIST=$(2)/$(or $(5),5_4)_size.txt) \
-		REPAIR_INPUT_ODB=$(3) REPAIR_OUTPUT_ODB=$(2)/$(or $(5),5_4)_repair_setup.odb
-	$(1) run RUN_SCRIPT=$(PTU_ROOT)/flow/repair.tcl RUN_LOG_NAME_STEM=$(or $(5),5_4)_repair_hold_fast \
-		CORNERS=fast REPAIR_KIND=hold_fast $(call repair_lists,$(2),$(or $(5),5_4)) REPAIR_HOLD_LIST=$(2)/$(or $(5),5_4)_hold_fast.txt \
-		REPAIR_SLEW_LIST=$(2)/$(or $(5),5_4)_slew_fast.txt REPAIR_INPUT_ODB=$(2)/$(or $(5),5_4)_repair_setup.odb
-	$(1) run RUN_SCRIPT=$(PTU_ROOT)/flow/repair.tcl RUN_LOG_NAME_STEM=$(or $(5),5_4)_repair_hold_slow \
-		CORNERS=slow REPAIR_KIND=hold_slow $(call repair_lists,$(2),$(or $(5),5_4)) REPAIR_HOLD_LIST=$(2)/$(or $(5),5_4)_hold_slow.txt \
-		REPAIR_SLEW_LIST=$(2)/$(or $(5),5_4)_slew_slow.txt REPAIR_INPUT_ODB=$(2)/$(or $(5),5_4)_repair_setup.odb
-	$(1) run RUN_SCRIPT=$(PTU_ROOT)/flow/hold_eco.tcl RUN_LOG_NAME_STEM=$(or $(5),5_4)_repair_hold \
-		CORNERS=fast $(call repair_lists,$(2),$(or $(5),5_4)) REPAIR_ROUTE_ALL=$(REPAIR_ROUTE_ALL) \
-		REPAIR_INPUT_ODB=$(2)/$(or $(5),5_4)_repair_setup.odb REPAIR_OUTPUT_ODB=$(2)/$(or $(5),5_4)_repair_hold.odb
-	$(1) run RUN_SCRIPT=$(PTU_ROOT)/flow/repair.tcl RUN_LOG_NAME_STEM=$(or $(5),5_4)_repair_setup_after \
+	rm -f $(2)/5_4_* $(2)/../../../../reports/asap7/ptu/base/eco_route_hold*
+	$(1) run RUN_SCRIPT=$(PTU_ROOT)/flow/repair.tcl RUN_LOG_NAME_STEM=5_4_repair_setup \
+		CORNERS=slow REPAIR_KIND=setup REPAIR_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) REPAIR_SKEW_LIST=$(2)/5_4_skew.txt \
+		$(if $(filter 1,$(REPAIR_SIZE)),REPAIR_SIZE_LIST=$(2)/5_4_size.txt) \
+		REPAIR_INPUT_ODB=$(3) REPAIR_OUTPUT_ODB=$(2)/5_4_repair_setup.odb
+	$(1) run RUN_SCRIPT=$(PTU_ROOT)/flow/repair.tcl RUN_LOG_NAME_STEM=5_4_repair_hold_fast \
+		CORNERS=fast REPAIR_KIND=hold_fast $(call repair_lists,$(2)) REPAIR_HOLD_LIST=$(2)/5_4_hold_fast.txt \
+		REPAIR_SLEW_LIST=$(2)/5_4_slew_fast.txt REPAIR_INPUT_ODB=$(2)/5_4_repair_setup.odb
+	$(1) run RUN_SCRIPT=$(PTU_ROOT)/flow/repair.tcl RUN_LOG_NAME_STEM=5_4_repair_hold_slow \
+		CORNERS=slow REPAIR_KIND=hold_slow $(call repair_lists,$(2)) REPAIR_HOLD_LIST=$(2)/5_4_hold_slow.txt \
+		REPAIR_SLEW_LIST=$(2)/5_4_slew_slow.txt REPAIR_INPUT_ODB=$(2)/5_4_repair_setup.odb
+	$(1) run RUN_SCRIPT=$(PTU_ROOT)/flow/hold_eco.tcl RUN_LOG_NAME_STEM=5_4_repair_hold \
+		CORNERS=fast $(call repair_lists,$(2)) REPAIR_ROUTE_ALL=$(REPAIR_ROUTE_ALL) \
+		REPAIR_INPUT_ODB=$(2)/5_4_repair_setup.odb REPAIR_OUTPUT_ODB=$(2)/5_4_repair_hold.odb
+	$(1) run RUN_SCRIPT=$(PTU_ROOT)/flow/repair.tcl RUN_LOG_NAME_STEM=5_4_repair_setup_after \
 		CORNERS=slow REPAIR_KIND=setup REPAIR_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) \
-		REPAIR_INPUT_ODB=$(2)/$(or $(5),5_4)_repair_hold.odb REPAIR_OUTPUT_ODB=$(2)/$(or $(5),5_4)_repair_setup_after.odb
-	$(1) run RUN_SCRIPT=$(PTU_ROOT)/flow/repair.tcl RUN_LOG_NAME_STEM=$(or $(5),5_4)_repair_hold_fast_after \
-		CORNERS=fast REPAIR_KIND=hold_fast $(call repair_lists_after,$(2),$(or $(5),5_4)) REPAIR_HOLD_LIST=$(2)/$(or $(5),5_4)_after_hold_fast.txt \
-		REPAIR_SLEW_LIST=$(2)/$(or $(5),5_4)_after_slew_fast.txt REPAIR_INPUT_ODB=$(2)/$(or $(5),5_4)_repair_setup_after.odb
-	$(1) run RUN_SCRIPT=$(PTU_ROOT)/flow/repair.tcl RUN_LOG_NAME_STEM=$(or $(5),5_4)_repair_hold_slow_after \
-		CORNERS=slow REPAIR_KIND=hold_slow $(call repair_lists_after,$(2),$(or $(5),5_4)) REPAIR_HOLD_LIST=$(2)/$(or $(5),5_4)_after_hold_slow.txt \
-		REPAIR_SLEW_LIST=$(2)/$(or $(5),5_4)_after_slew_slow.txt REPAIR_INPUT_ODB=$(2)/$(or $(5),5_4)_repair_setup_after.odb
-	$(1) run RUN_SCRIPT=$(PTU_ROOT)/flow/repair.tcl RUN_LOG_NAME_STEM=$(or $(5),5_4)_repair_hold_swap \
-		CORNERS=slow REPAIR_KIND=hold_swap REPAIR_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) $(call repair_lists_after,$(2),$(or $(5),5_4)) \
-		REPAIR_INPUT_ODB=$(2)/$(or $(5),5_4)_repair_setup_after.odb REPAIR_OUTPUT_ODB=$(4)
+		REPAIR_INPUT_ODB=$(2)/5_4_repair_hold.odb REPAIR_OUTPUT_ODB=$(2)/5_4_repair_setup_after.odb
+	$(1) run RUN_SCRIPT=$(PTU_ROOT)/flow/repair.tcl RUN_LOG_NAME_STEM=5_4_repair_hold_fast_after \
+		CORNERS=fast REPAIR_KIND=hold_fast $(call repair_lists_after,$(2)) REPAIR_HOLD_LIST=$(2)/5_4_after_hold_fast.txt \
+		REPAIR_SLEW_LIST=$(2)/5_4_after_slew_fast.txt REPAIR_INPUT_ODB=$(2)/5_4_repair_setup_after.odb
+	$(1) run RUN_SCRIPT=$(PTU_ROOT)/flow/repair.tcl RUN_LOG_NAME_STEM=5_4_repair_hold_slow_after \
+		CORNERS=slow REPAIR_KIND=hold_slow $(call repair_lists_after,$(2)) REPAIR_HOLD_LIST=$(2)/5_4_after_hold_slow.txt \
+		REPAIR_SLEW_LIST=$(2)/5_4_after_slew_slow.txt REPAIR_INPUT_ODB=$(2)/5_4_repair_setup_after.odb
+	$(1) run RUN_SCRIPT=$(PTU_ROOT)/flow/repair.tcl RUN_LOG_NAME_STEM=5_4_repair_hold_swap \
+		CORNERS=slow REPAIR_KIND=hold_swap REPAIR_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) $(call repair_lists_after,$(2)) \
+		REPAIR_INPUT_ODB=$(2)/5_4_repair_setup_after.odb REPAIR_OUTPUT_ODB=$(4)
 endef
 repair_lists = REPAIR_HOLD_TARGET=$(REPAIR_HOLD_TARGET) REPAIR_SLEW_TARGET=$(REPAIR_SLEW_TARGET) \
-	REPAIR_HOLD_FAST=$(1)/$(2)_hold_fast.txt REPAIR_HOLD_SLOW=$(1)/$(2)_hold_slow.txt \
-	REPAIR_SLEW_FAST=$(1)/$(2)_slew_fast.txt REPAIR_SLEW_SLOW=$(1)/$(2)_slew_slow.txt \
-	REPAIR_HOLD_PLAN=$(1)/$(2)_hold_plan.txt REPAIR_SIZE_LIST=$(1)/$(2)_size.txt REPAIR_SKEW_LIST=$(1)/$(2)_skew.txt
+	REPAIR_HOLD_FAST=$(1)/5_4_hold_fast.txt REPAIR_HOLD_SLOW=$(1)/5_4_hold_slow.txt \
+	REPAIR_SLEW_FAST=$(1)/5_4_slew_fast.txt REPAIR_SLEW_SLOW=$(1)/5_4_slew_slow.txt \
+	REPAIR_HOLD_PLAN=$(1)/5_4_hold_plan.txt REPAIR_SIZE_LIST=$(1)/5_4_size.txt REPAIR_SKEW_LIST=$(1)/5_4_skew.txt
 # The pass after the whole route lists the hold endpoints that it left
 # below REPAIR_HOLD_TARGET_AFTER at either corner, and slows the cells on
 # their paths to RVT where setup has room (repair.tcl, hold_swap). It moves
@@ -276,10 +271,10 @@ repair_lists = REPAIR_HOLD_TARGET=$(REPAIR_HOLD_TARGET) REPAIR_SLEW_TARGET=$(REP
 # need a route (a partial route of 17 nets for 2 hold buffers and 1 slew
 # buffer on the close-5 ECO layout left 18 violations after 28 minutes).
 repair_lists_after = REPAIR_HOLD_TARGET=$(REPAIR_HOLD_TARGET_AFTER) REPAIR_SLEW_TARGET=$(REPAIR_SLEW_TARGET) \
-	REPAIR_HOLD_FAST=$(1)/$(2)_after_hold_fast.txt REPAIR_HOLD_SLOW=$(1)/$(2)_after_hold_slow.txt \
-	REPAIR_SLEW_FAST=$(1)/$(2)_after_slew_fast.txt REPAIR_SLEW_SLOW=$(1)/$(2)_after_slew_slow.txt \
-	REPAIR_HOLD_PLAN=$(1)/$(2)_after_hold_plan.txt REPAIR_SIZE_LIST=$(1)/$(2)_after_size.txt \
-	REPAIR_SKEW_LIST=$(1)/$(2)_after_skew.txt
+	REPAIR_HOLD_FAST=$(1)/5_4_after_hold_fast.txt REPAIR_HOLD_SLOW=$(1)/5_4_after_hold_slow.txt \
+	REPAIR_SLEW_FAST=$(1)/5_4_after_slew_fast.txt REPAIR_SLEW_SLOW=$(1)/5_4_after_slew_slow.txt \
+	REPAIR_HOLD_PLAN=$(1)/5_4_after_hold_plan.txt REPAIR_SIZE_LIST=$(1)/5_4_after_size.txt \
+	REPAIR_SKEW_LIST=$(1)/5_4_after_skew.txt
 
 $(FLOW_WORK)/repair.run: $(FLOW_WORK)/repair.key | $(FLOW_WORK)/route.done
 	rm -f $@
@@ -295,39 +290,9 @@ $(FLOW_WORK)/repair.done: $(FLOW_WORK)/repair.run $(FLOW_WORK)/check.key $(FLOW_
 	ln -f $(FLOW_RESULTS)/5_route.odb $(FLOW_WORK)/ptu_routed.odb
 	touch $@
 
-# SECOND REPAIR PASS
-
-# The whole route of the first pass moves hold at the fast corner, and the
-# delayed clock of a clock gate takes more hold from the scan inputs behind
-# it than the plan charges (36 ps at FF against 10 ps for one ring gate of
-# run rev4-1). When the last hold lists of the first pass hold an endpoint
-# below 0, the repair steps run once more on its result as pass 5_5, with
-# no further clock delay. Otherwise the first pass's result is taken.
-.PHONY: repair-second-pass
-repair-second-pass:
-	$(call repair_steps,$(ORFS),$(FLOW_RESULTS),$(FLOW_RESULTS)/5_4_repair.odb,$(FLOW_RESULTS)/5_5_repair.odb,5_5,no_skew)
-
-$(FLOW_WORK)/repair2.run: $(FLOW_WORK)/repair2.key | $(FLOW_WORK)/repair.done
-	rm -f $@ $(FLOW_RESULTS)/5_5_repair.odb
-	if awk '$$2 < 0 {found = 1} END {exit !found}' $(FLOW_RESULTS)/5_4_after_hold_fast.txt $(FLOW_RESULTS)/5_4_after_hold_slow.txt; then \
-		$(MAKE) --no-print-directory repair-second-pass; \
-	else \
-		cp $(FLOW_RESULTS)/5_4_repair.odb $(FLOW_RESULTS)/5_5_repair.odb; \
-	fi
-	cp $(FLOW_RESULTS)/5_5_repair.odb $(FLOW_RESULTS)/5_route.odb
-	touch $@
-
-$(FLOW_WORK)/repair2.done: $(FLOW_WORK)/repair2.run $(FLOW_WORK)/check.key $(FLOW_WORK)/layout_check.key
-	rm -f $@
-	$(FLOW_CHECK) RUN_LOG_NAME_STEM=check_repair2 FLOW_STAGE=repair FLOW_ODB=$(FLOW_RESULTS)/5_route.odb
-	$(LAYOUT_CHECK) CORNERS=slow RUN_LOG_NAME_STEM=check_layout_repair2 FLOW_STAGE=repair FLOW_ODB=$(FLOW_RESULTS)/5_route.odb
-	$(LAYOUT_CHECK_FAST) RUN_LOG_NAME_STEM=check_layout_repair2_fast FLOW_STAGE=repair FLOW_ODB=$(FLOW_RESULTS)/5_route.odb
-	ln -f $(FLOW_RESULTS)/5_route.odb $(FLOW_WORK)/ptu_routed.odb
-	touch $@
-
 # METAL FILL, FINAL REPORT AND GDS
 
-$(FLOW_WORK)/final.run: $(FLOW_WORK)/final.key | $(FLOW_WORK)/repair2.done
+$(FLOW_WORK)/final.run: $(FLOW_WORK)/final.key | $(FLOW_WORK)/repair.done
 	rm -f $@ $(FLOW_RESULTS)/6_*
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	touch $@

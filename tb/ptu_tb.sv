@@ -397,8 +397,9 @@ module ptu_tb;
       play_window_cases();
   endtask
 
-  // A run may name several tests, as in +test=trigger,post_zero, to keep within twelve runs. Each test
-  // after the first starts from known_state, with the trace path as the test before it left it.
+  // A run may name several tests, as in +test=trigger,post_zero. Each test after the first starts from
+  // known_state, with the trace path as the test before it left it. The sign-off command takes at most
+  // twelve runs, so the trigger run carries the window tests and the overflow run the throughput test.
   initial begin : main
     int start;
     int errors_before;
@@ -410,6 +411,10 @@ module ptu_tb;
       image_valid[line] = 0;
     if (!$value$plusargs("test=%s", test_list))
       test_list = "workload";
+    if (test_list == "trigger")
+      test_list = "trigger,post_zero,idle_flush";
+    else if (test_list == "overflow")
+      test_list = "overflow,throughput";
     start = 0;
     for (int index = 0; index <= test_list.len(); index++)
       if (index == test_list.len() || test_list[index] == ",") begin
