@@ -497,17 +497,17 @@ Three faults of the trace path were found by runs of the bench on the sources of
      - With POST = 0 a whole triggering record that starts 22 bytes into a line (bytes 22 to 31 of line 0 and 0 to 11 of line 1) is cut: the store stops when the trigger line is written, and its last 12 bytes are never written. R5's fix counted lines from the record's first byte.
      - serious
      - Each buffer line carries a flag for the triggering record's last byte, and with POST = 0 the window ends at the line that holds it.
-     - Bench run ``trigger`` (the triggering record's header in each of the twelve buffer lines with POST 0) and the run for this case.
+     - Bench runs ``post_zero`` (PRE 0 and PRE 1,023, the record across two lines, alone in its line and ending at byte 31) and ``trigger`` (the triggering record from every port in each of the twelve buffer lines with POST 0). Both fail on the release 3.0 sources and pass (run record rev4-1).
    * - D2
      - With TRACE_IDLE_LIMIT 1 or 2, the records of the last one or two traced transitions before the idle cycles are neither stored nor counted: the drain starts while they are still in the encoders. A STOP cuts records in the same way.
      - serious
      - A stop or the idle end takes no new record at once, and the drain starts once the records in the encoders have passed pack 2 (plan, the paragraph after the trace path pipeline).
-     - Bench run for this case, at limits 1 to 4 and with a STOP.
+     - Bench run ``idle_flush`` (limits 1 to 4, and two STOP cases). Fails at limits 1 and 2 on the release 3.0 sources and passes.
    * - D3
      - At four records a cycle averaging 56 to 60 bits, 3-byte records with probability 0.73 and 18-byte ones otherwise lose up to 2.9% of their records in 700 cycles. R2's fix sized the buffer for one burst, not for a spread of lengths.
      - serious
      - The buffer grows to twelve lines, sized on that workload (plan, Throughput). The room test is stated exactly in the specification (Overflow).
-     - Bench run ``workload`` with that spread of lengths, and the run for this case.
+     - Bench run ``throughput`` (three seeds of 700 cycles, no record lost, 5, 5 and 45 lost on the release 3.0 sources) and ``workload`` with the same spread. A wide spread near 64 bits can still drop records (plan, Throughput).
 
 The changed sections of the plan and the interface specification were then read against the requirements and those two documents alone, as for the earlier revisions. Each finding was fixed in the text.
 

@@ -592,6 +592,33 @@ One row a run that reached a stage. Timing is func mode at the slow corner (SS, 
      - 0
      - clean
      - 22,689.6 (8,644.8 cells)
+   * - ``rev4-1``
+     - revision 4: 67,994 cells, twelve-line packer buffer
+     - global route
+     - -8.8
+     - -28.1
+     - -3.5 SS
+     - 0
+     -
+     - 22,702.2 as synthesized
+   * - ``rev4-1``
+     - revision 4, detailed route before repair
+     - detailed route
+     - -30.0
+     - -675.0
+     - +16.3 SS
+     - 0
+     - 0
+     -
+   * - ``rev4-1`` sign-off (``make signoff``, not signed off)
+     - revision 4 after repair: 315 + 112 cells to SLVT, 47 ring gate copies a buffer later, 634 hold buffers, one whole route
+     - GDS
+     - -0.3
+     - -0.3
+     - -2.8 SS, -16.1 FF
+     - 0
+     - clean
+     - 24,971.7 (10,926.9 cells)
 
 Records:
 
@@ -621,3 +648,5 @@ Records:
 * power_scripts.rst: the macro power check and the Liberty-only workload power script on a fixture and 17 bad inputs.
 * revc-1.rst: the first build of power revision C, the rebuild of release 2.0 beside it, and the correction of release 2.0's TT and FF setup figures.
 * mutants_revc.rst: four mutant draws of power revision C, the mutants in its changed lines, and the survivors of the new --seed 3 draw.
+* rev4-1.rst: revision 4, its three trace path fixes with the bench runs that fail before them, the SLVT and routed-layer own checks, and run ``rev4-1``, which is not signed off.
+* mutants_rev4.rst: the mutant draws of revision 4, the trigger run that catches survivor 101 and the proof for survivor 14.
