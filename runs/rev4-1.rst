@@ -96,7 +96,7 @@ Sign-off
    * - every other check
      - PASS (26 checks), among them bench, coverage 99.57% / 98.67%, mutants 96.7% / 100%, equivalence, gate-level simulation, DRC, LVS, IR drop 0.85% (5.98 mV) and power 57.78 mW
 
-The misses are listed in signoff/pending. ``signoff run signoff/ptu.toml --record`` then renewed the ``ptu`` rows of runs/signoff.csv from the same build.
+The misses are listed in signoff/pending. ``signoff run signoff/ptu.toml --record`` then renewed the ``ptu`` rows of runs/signoff.csv from the same build, with every figure as above, and read SIGNOFF OPEN (open: slack, electrical).
 
 Cause and next step
 -------------------

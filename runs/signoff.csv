@@ -1,21 +1,21 @@
 name,figure,value
 ptu,bench_freeze_latency_cycles,5
-ptu,bench_lines_per_cycle,0.9602
-ptu,bench_record_bits,61.35
+ptu,bench_lines_per_cycle,0.88
+ptu,bench_record_bits,56.17
 ptu,bench_records_per_cycle,4
-ptu,cell_area_um2,8624.16
+ptu,cell_area_um2,10926.9
 ptu,core_area_um2,38721.1
 ptu,die_area_um2,40434
 ptu,excepted_endpoints,8
 ptu,exceptions,5
-ptu,hold_slack_ns,0.003758
+ptu,hold_slack_ns,-0.016057
 ptu,max_delays_ns,0.833
 ptu,period_ns,0.833
-ptu,power_mw,56.9583
-ptu,setup_slack_ns,0.006476
-ptu,synth_cells,53934
-ptu,timed_endpoints,50319
-ptu,wire_length_um,672353
+ptu,power_mw,57.7753
+ptu,setup_slack_ns,-0.000296
+ptu,synth_cells,67974
+ptu,timed_endpoints,60352
+ptu,wire_length_um,848295
 ptu_eco,bench_freeze_latency_cycles,5
 ptu_eco,bench_lines_per_cycle,0.9602
 ptu_eco,bench_record_bits,61.34
