@@ -89,6 +89,9 @@ $(FLOW_WORK)/grt.key: $(FLOW_WORK)/cts.key $(addprefix $(PTU_ROOT)/flow/,pre_glo
 $(FLOW_WORK)/route.key: $(FLOW_WORK)/grt.key $(PTU_ROOT)/flow/post_fillcell.tcl flow-content
 	$(content_key)
 
+# Defined ahead of its rule, since make expands a rule's prerequisites as it
+# reads them.
+REPAIR_SCRIPTS = $(addprefix $(PTU_ROOT)/flow/,repair.tcl extraction.tcl hold_eco.tcl reroute.tcl)
 $(FLOW_WORK)/repair.key: $(FLOW_WORK)/route.key $(REPAIR_SCRIPTS) flow-content
 	$(content_key)
 
@@ -226,7 +229,6 @@ REPAIR_HOLD_TARGET_AFTER ?= 5
 REPAIR_SLEW_TARGET ?= 290
 REPAIR_ROUTE_ALL ?= 1
 REPAIR_SIZE ?= 0
-REPAIR_SCRIPTS = $(addprefix $(PTU_ROOT)/flow/,repair.tcl extraction.tcl hold_eco.tcl reroute.tcl)
 
 # The repair steps, shared with the ECO level: $(1) runs ORFS in the
 # level's work folder, $(2) is its results folder, $(3) the routed input

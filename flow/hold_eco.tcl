@@ -77,22 +77,9 @@ set skews {}
 if {[file exists $::env(REPAIR_SKEW_LIST)]} {
     set skews [read_list $::env(REPAIR_SKEW_LIST)]
 }
-# A clock gate in the list delays every flop on its gated clock.
 set ::skewed [dict create]
 foreach line $skews {
-    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} [lindex $line 0]]]
-    if {$inst eq "NULL"} {
-        error "hold: no cell [lindex $line 0]"
-    }
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-        dict set ::skewed [lindex $line 0] 1
-        continue
-    }
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
-            dict set ::skewed [string map {\\ {}} [[$iterm getInst] getName]] 1
-        }
-    }
+    dict set ::skewed [lindex $line 0] 1
 }
 proc skew_loss {name delay} {
     set slash [string last / $name]
@@ -306,8 +293,7 @@ foreach cell $new_cells {
 
 # CLOCK DELAYS
 
-# One buffer between the leaf and the clock pin of the flop or clock gate,
-# beside it.
+# One buffer between the leaf and the flop's clock pin, beside the flop.
 set index 0
 foreach line $skews {
     set name [lindex $line 0]

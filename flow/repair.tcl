@@ -35,25 +35,6 @@ proc pin_named {name} {
     get_pins -quiet $cell/[string range $name [expr {$slash + 1}] end]
 }
 
-# The flops whose clock a delay at this cell moves: the flop itself, or
-# every flop on the gated clock of a clock gate.
-proc clocked_flops {name} {
-    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
-    if {$inst eq "NULL"} {
-        error "repair: no cell $name"
-    }
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-        return [list $name]
-    }
-    set flops {}
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {[$iterm isInputSignal] && [string match CLK [[$iterm getMTerm] getName]]} {
-            lappend flops [string map {\\ {}} [[$iterm getInst] getName]]
-        }
-    }
-    return $flops
-}
-
 # One line an endpoint pin: the pin, its hold slack at this corner and, at
 # the slow corner, its worst setup slack. The slow list also takes every pin
 # of the fast one, so that the plan knows each pin's setup slack.
@@ -78,11 +59,9 @@ if {$kind in {hold_fast hold_slow}} {
     if {[info exists ::env(REPAIR_SKEW_LIST)] && [file exists $::env(REPAIR_SKEW_LIST)]} {
         set file [open $::env(REPAIR_SKEW_LIST)]
         while {[gets $file line] >= 0} {
-            foreach flop [clocked_flops [lindex $line 0]] {
-                foreach pin_name {D SI} {
-                    if {[llength [pin_named $flop/$pin_name]] == 1} {
-                        lappend extra $flop/$pin_name
-                    }
+            foreach pin_name {D SI} {
+                if {[llength [pin_named [lindex $line 0]/$pin_name]] == 1} {
+                    lappend extra [lindex $line 0]/$pin_name
                 }
             }
         }
@@ -316,11 +295,7 @@ puts [format "repair: %d cells swapped, SLVT %.1f%% of %d cells, setup %.1f ps, 
 # A flop whose data pin the swaps leave below the margin, by less than one
 # buffer's delay, and whose own paths have room for that delay, gets its
 # clock delayed by one buffer in hold_eco.tcl: one line a flop, its name,
-# the setup slack at its data pin and the worst slack of its own paths. A
-# clock gate whose enable is short in the same way is listed alike when the
-# paths of every flop on its gated clock have that room. The gate's copies
-# stand early in the tree, so its enable, which comes from leaf flops, loses
-# the skew between them (77 ps on the ring gates of run rev4-1).
+# the setup slack at its data pin and the worst slack of its own paths.
 set skew_delay 25.0
 set skews [dict create]
 if {[info exists ::env(REPAIR_SKEW_LIST)]} {
@@ -336,20 +311,16 @@ if {[info exists ::env(REPAIR_SKEW_LIST)]} {
         set db_pin [sta::sta_to_db_pin $endpoint]
         if {$db_pin eq "NULL" || $db_pin eq ""} continue
         set inst [$db_pin getInst]
-        set master [[$inst getMaster] getName]
-        if {[$db_pin getMTerm] eq "NULL" || $margin - $slack > $skew_delay - 5.0} continue
-        set data_pin [[$db_pin getMTerm] getName]
-        if {!([regexp {^(SDF|DFF)} $master] && $data_pin in {D SI}) && !([string match ICG* $master] && $data_pin eq "ENA")} continue
+        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [$db_pin getMTerm] eq "NULL"} continue
+        if {[[$db_pin getMTerm] getName] ni {D SI} || $margin - $slack > $skew_delay - 5.0} continue
         set name [string map {\\ {}} [$inst getName]]
         set launch 1e6
-        foreach flop [clocked_flops $name] {
-            foreach output {Q QN} {
-                set pin [pin_named $flop/$output]
-                if {[llength $pin] == 1} {
-                    set launched [find_timing_paths -path_delay max -through $pin]
-                    if {$launched ne ""} {
-                        set launch [expr {min($launch, [get_property $launched slack])}]
-                    }
+        foreach output {Q QN} {
+            set pin [pin_named $name/$output]
+            if {[llength $pin] == 1} {
+                set launched [find_timing_paths -path_delay max -through $pin]
+                if {$launched ne ""} {
+                    set launch [expr {min($launch, [get_property $launched slack])}]
                 }
             }
         }

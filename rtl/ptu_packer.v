@@ -410,6 +410,23 @@ module ptu_packer (
         end
     end
 
+    (* keep *) reg [3:0] gate_active;
+    (* keep *) reg       gate_stored0;
+    (* keep *) reg       gate_marker;
+
+    (* keep *)
+    always @(posedge clk) begin
+        if (clear) begin
+            gate_active <= 4'd0;
+            gate_stored0 <= 1'b0;
+            gate_marker <= 1'b0;
+        end else begin
+            gate_active <= lane_enable;
+            gate_stored0 <= keep[0];
+            gate_marker <= marker_due;
+        end
+    end
+
     wire lane0_clk;
     wire lane1_clk;
     wire lane2_clk;
@@ -461,6 +478,19 @@ module ptu_packer (
         record0_trigger <= trigger_lane[0];
     end
 
+    // Copies of the lane registers that the slot write enables of the ring
+    // gates read, apart from the merge's heavy loads (SLOT WRITE ENABLES).
+    (* keep *) reg [4:0]       gate0_offset;
+    (* keep *) reg [4:0]       gate0_length;
+    (* keep *) reg [SLOTS-1:0] gate0_slot;
+
+    (* keep *)
+    always @(posedge lane0_clk) begin
+        gate0_offset <= lane0_start[4:0];
+        gate0_length <= held_length[4:0];
+        gate0_slot <= lane0_slot_next;
+    end
+
     reg [199:0] lane1_data;
     reg [4:0]   lane1_offset;
     reg [SLOTS-1:0] lane1_slot;
@@ -473,6 +503,17 @@ module ptu_packer (
         lane1_slot <= lane1_slot_next;
         lane1_length <= held_length[9:5];
         lane1_trigger <= trigger_lane[1];
+    end
+
+    (* keep *) reg [4:0]       gate1_offset;
+    (* keep *) reg [4:0]       gate1_length;
+    (* keep *) reg [SLOTS-1:0] gate1_slot;
+
+    (* keep *)
+    always @(posedge lane1_clk) begin
+        gate1_offset <= place1[4:0];
+        gate1_length <= held_length[9:5];
+        gate1_slot <= lane1_slot_next;
     end
 
     reg [199:0] lane2_data;
@@ -489,6 +530,17 @@ module ptu_packer (
         lane2_trigger <= trigger_lane[2];
     end
 
+    (* keep *) reg [4:0]       gate2_offset;
+    (* keep *) reg [4:0]       gate2_length;
+    (* keep *) reg [SLOTS-1:0] gate2_slot;
+
+    (* keep *)
+    always @(posedge lane2_clk) begin
+        gate2_offset <= place2[4:0];
+        gate2_length <= held_length[14:10];
+        gate2_slot <= lane2_slot_next;
+    end
+
     reg [199:0] lane3_data;
     reg [4:0]   lane3_offset;
     reg [SLOTS-1:0] lane3_slot;
@@ -501,6 +553,17 @@ module ptu_packer (
         lane3_slot <= lane3_slot_next;
         lane3_length <= held_length[19:15];
         lane3_trigger <= trigger_lane[3];
+    end
+
+    (* keep *) reg [4:0]       gate3_offset;
+    (* keep *) reg [4:0]       gate3_length;
+    (* keep *) reg [SLOTS-1:0] gate3_slot;
+
+    (* keep *)
+    always @(posedge lane3_clk) begin
+        gate3_offset <= place3[4:0];
+        gate3_length <= held_length[19:15];
+        gate3_slot <= lane3_slot_next;
     end
 
     // MERGE: ROTATION TO THE BYTE IN THE SLOT
@@ -550,12 +613,16 @@ module ptu_packer (
 
     // MERGE: SLOT WRITE ENABLES
 
-    wire [5:0] lane0_span = (lane_marker ? 6'd3 : 6'd0) + (lane_stored[0] ? {1'b0, record0_length} : 6'd0);
+    // The enables of the ring gates come from the copies of the lane
+    // registers, so that the gates, which stand early in the clock tree,
+    // see a short path from flops.
+    wire [4*SLOTS-1:0] gate_slot = {gate3_slot, gate2_slot, gate1_slot, gate0_slot};
+    wire [5:0] lane0_span = (gate_marker ? 6'd3 : 6'd0) + (gate_stored0 ? {1'b0, gate0_length} : 6'd0);
     wire [3:0] lane_wraps;
-    assign lane_wraps[0] = {1'b0, lane0_offset} + lane0_span > 6'd32;
-    assign lane_wraps[1] = {1'b0, lane1_offset} + {1'b0, lane1_length} > 6'd32;
-    assign lane_wraps[2] = {1'b0, lane2_offset} + {1'b0, lane2_length} > 6'd32;
-    assign lane_wraps[3] = {1'b0, lane3_offset} + {1'b0, lane3_length} > 6'd32;
+    assign lane_wraps[0] = {1'b0, gate0_offset} + lane0_span > 6'd32;
+    assign lane_wraps[1] = {1'b0, gate1_offset} + {1'b0, gate1_length} > 6'd32;
+    assign lane_wraps[2] = {1'b0, gate2_offset} + {1'b0, gate2_length} > 6'd32;
+    assign lane_wraps[3] = {1'b0, gate3_offset} + {1'b0, gate3_length} > 6'd32;
 
     reg [SLOTS-1:0] written;
 
@@ -563,8 +630,8 @@ module ptu_packer (
         integer index;
         written = {SLOTS{1'b0}};
         for (index = 0; index < 4; index = index + 1) begin
-            if (lane_active[index])
-                written = written | lane_slot[SLOTS*index +: SLOTS] | (lane_wraps[index] ? lane_next_slot[index] : {SLOTS{1'b0}});
+            if (gate_active[index])
+                written = written | gate_slot[SLOTS*index +: SLOTS] | (lane_wraps[index] ? {gate_slot[SLOTS*index +: SLOTS-1], gate_slot[SLOTS*index + SLOTS-1]} : {SLOTS{1'b0}});
         end
     end
 
