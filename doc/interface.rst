@@ -147,7 +147,7 @@ The contents of the SRAMs (rule tables and trace lines) are not cleared by eithe
 Core reset alone (``rst_n`` low, ``axi_rst_n`` high):
 
 * The AXI slave drops ``axi_arready``, ``axi_awready`` and ``axi_wready`` at the first ``axi_clk`` edge at or after the second ``clk`` edge after ``rst_n`` is sampled low, and keeps them low until the core leaves reset. An address can still be taken at that edge, one or two ``clk`` cycles before the core is cleared, and it is answered with SLVERR. No address is accepted into a core that is in reset.
-* An access that the slave accepted before that point and has not answered is answered with SLVERR (read data 0). A write whose address or data was taken before the core reset began and whose other half comes after it is answered with SLVERR once its other half arrives, and writes nothing. A rule-table write answered with SLVERR because the core reset began after it was accepted may or may not have written its entry.
+* An access that was accepted and not yet answered when READY drops for a core reset is answered with SLVERR (read data 0); one answered before that edge is answered as usual. A write whose address or data was taken before READY drops for the core reset and whose other half comes after it is answered with SLVERR once its other half arrives, and writes nothing. A rule-table write answered with SLVERR because READY dropped for a core reset after it was accepted may or may not have written its entry.
 * Transitions on the ports are neither recorded nor checked while the core is in reset. ``freeze`` and ``freeze_cause`` are 0.
 * After reset every register but PTU_ID holds its reset value (see Register map). Checking and tracing are disabled, the grant window is empty, all counters are 0, and the time counter starts at 0.
 
@@ -314,10 +314,12 @@ A record of cycle k, other than the triggering record, is stored only if::
 
 where
 
-* L is the number of bytes in the buffer at the start of cycle k-1, before that cycle's records and marker;
+* L is the number of bytes in the buffer at the start of cycle k-1, before that cycle's records and marker; a loss marker enters the buffer ahead of the records of the cycle after the loss that it reports;
 * A is the sum of the lengths of every record of cycle k-1 and of the records of cycle k up to and including this one in port order, each whether it is stored or not;
 * 6 counts a loss marker of three bytes in each of cycles k-1 and k, whether or not one is placed;
 * W is 1 if a line was written at the end of cycle k-1, and 0 otherwise.
+
+A record that passes the test is dropped only if its engine is discarding or a record of its cycle fails the test.
 
 The sizes are derived in the plan (Throughput). Records whose lengths are spread widely can still be dropped below an average of 64 bits. The packer drops whole records, never part of one, and then:
 
@@ -499,7 +501,7 @@ A response is SLVERR, with read data 0, for:
 * a write whose ``axi_wstrb`` is not all ones (nothing is written);
 * a write to the trace window;
 * a rule-table access while checking on that port is enabled (the table and the staging register are untouched);
-* an access that was accepted and not yet answered when the core reset began.
+* an access that was accepted and not yet answered when READY drops for a core reset (see Resets).
 
 Writes to read-only registers are ignored with OKAY. Write-only fields read as 0.
 
