@@ -398,6 +398,9 @@ module ptu_packer (
     reg  [3:0] lane_stored;
     reg        lane_marker;
 
+    // The registers that the slot write enables copy below are kept in
+    // synthesis, as are their copies, so that neither takes the other's place.
+    (* keep *)
     always @(posedge clk) begin
         if (clear) begin
             lane_active <= 4'd0;
@@ -470,12 +473,16 @@ module ptu_packer (
 
     always @(posedge lane0_clk) begin
         lane0_data <= lane0_next;
-        lane0_offset <= lane0_start[4:0];
-        lane0_slot <= lane0_slot_next;
         record0_offset <= group_start[4:0];
         record0_slot <= record0_slot_next;
-        record0_length <= held_length[4:0];
         record0_trigger <= trigger_lane[0];
+    end
+
+    (* keep *)
+    always @(posedge lane0_clk) begin
+        lane0_offset <= lane0_start[4:0];
+        lane0_slot <= lane0_slot_next;
+        record0_length <= held_length[4:0];
     end
 
     // Copies of the lane registers that the slot write enables of the ring
@@ -499,10 +506,14 @@ module ptu_packer (
 
     always @(posedge lane1_clk) begin
         lane1_data <= lane1_next;
+        lane1_trigger <= trigger_lane[1];
+    end
+
+    (* keep *)
+    always @(posedge lane1_clk) begin
         lane1_offset <= place1[4:0];
         lane1_slot <= lane1_slot_next;
         lane1_length <= held_length[9:5];
-        lane1_trigger <= trigger_lane[1];
     end
 
     (* keep *) reg [4:0]       gate1_offset;
@@ -524,10 +535,14 @@ module ptu_packer (
 
     always @(posedge lane2_clk) begin
         lane2_data <= lane2_next;
+        lane2_trigger <= trigger_lane[2];
+    end
+
+    (* keep *)
+    always @(posedge lane2_clk) begin
         lane2_offset <= place2[4:0];
         lane2_slot <= lane2_slot_next;
         lane2_length <= held_length[14:10];
-        lane2_trigger <= trigger_lane[2];
     end
 
     (* keep *) reg [4:0]       gate2_offset;
@@ -549,10 +564,14 @@ module ptu_packer (
 
     always @(posedge lane3_clk) begin
         lane3_data <= lane3_next;
+        lane3_trigger <= trigger_lane[3];
+    end
+
+    (* keep *)
+    always @(posedge lane3_clk) begin
         lane3_offset <= place3[4:0];
         lane3_slot <= lane3_slot_next;
         lane3_length <= held_length[19:15];
-        lane3_trigger <= trigger_lane[3];
     end
 
     (* keep *) reg [4:0]       gate3_offset;
