@@ -468,7 +468,6 @@ module ptu_packer (
     reg [SLOTS-1:0] lane0_slot;
     reg [4:0]   record0_offset;     // record 0 header, after any marker
     reg [SLOTS-1:0] record0_slot;
-    reg [4:0]   record0_length;
     reg         record0_trigger;
 
     always @(posedge lane0_clk) begin
@@ -482,11 +481,11 @@ module ptu_packer (
     always @(posedge lane0_clk) begin
         lane0_offset <= lane0_start[4:0];
         lane0_slot <= lane0_slot_next;
-        record0_length <= held_length[4:0];
     end
 
     // Copies of the lane registers that the slot write enables of the ring
-    // gates read, apart from the merge's heavy loads (SLOT WRITE ENABLES).
+    // gates read, apart from the merge's heavy loads (SLOT WRITE ENABLES),
+    // and the record length, which only the enables read.
     (* keep *) reg [4:0]       gate0_offset;
     (* keep *) reg [4:0]       gate0_length;
     (* keep *) reg [SLOTS-1:0] gate0_slot;
@@ -501,7 +500,6 @@ module ptu_packer (
     reg [199:0] lane1_data;
     reg [4:0]   lane1_offset;
     reg [SLOTS-1:0] lane1_slot;
-    reg [4:0]   lane1_length;
     reg         lane1_trigger;
 
     always @(posedge lane1_clk) begin
@@ -513,7 +511,6 @@ module ptu_packer (
     always @(posedge lane1_clk) begin
         lane1_offset <= place1[4:0];
         lane1_slot <= lane1_slot_next;
-        lane1_length <= held_length[9:5];
     end
 
     (* keep *) reg [4:0]       gate1_offset;
@@ -530,7 +527,6 @@ module ptu_packer (
     reg [199:0] lane2_data;
     reg [4:0]   lane2_offset;
     reg [SLOTS-1:0] lane2_slot;
-    reg [4:0]   lane2_length;
     reg         lane2_trigger;
 
     always @(posedge lane2_clk) begin
@@ -542,7 +538,6 @@ module ptu_packer (
     always @(posedge lane2_clk) begin
         lane2_offset <= place2[4:0];
         lane2_slot <= lane2_slot_next;
-        lane2_length <= held_length[14:10];
     end
 
     (* keep *) reg [4:0]       gate2_offset;
@@ -559,7 +554,6 @@ module ptu_packer (
     reg [199:0] lane3_data;
     reg [4:0]   lane3_offset;
     reg [SLOTS-1:0] lane3_slot;
-    reg [4:0]   lane3_length;
     reg         lane3_trigger;
 
     always @(posedge lane3_clk) begin
@@ -571,7 +565,6 @@ module ptu_packer (
     always @(posedge lane3_clk) begin
         lane3_offset <= place3[4:0];
         lane3_slot <= lane3_slot_next;
-        lane3_length <= held_length[19:15];
     end
 
     (* keep *) reg [4:0]       gate3_offset;
