@@ -414,20 +414,26 @@ module ptu_packer (
     end
 
     (* keep *) reg [3:0] gate_active;
-    (* keep *) reg       gate_stored0;
-    (* keep *) reg       gate_marker;
 
     (* keep *)
     always @(posedge clk) begin
-        if (clear) begin
+        if (clear)
             gate_active <= 4'd0;
-            gate_stored0 <= 1'b0;
-            gate_marker <= 1'b0;
-        end else begin
+        else
             gate_active <= lane_enable;
-            gate_stored0 <= keep[0];
-            gate_marker <= marker_due;
-        end
+    end
+
+    // Lane 0 wraps into the next slot when its start, any marker and a kept
+    // record 0 pass the end of the slot. Neither adds anything when the
+    // lane does not load, so the test is registered every cycle.
+    wire [5:0] lane0_span_next = (marker_due ? 6'd3 : 6'd0) + (keep[0] ? {1'b0, held_length[4:0]} : 6'd0);
+    reg        lane0_wraps;
+
+    always @(posedge clk) begin
+        if (clear)
+            lane0_wraps <= 1'b0;
+        else
+            lane0_wraps <= {1'b0, lane0_start[4:0]} + lane0_span_next > 6'd32;
     end
 
     wire lane0_clk;
@@ -483,17 +489,13 @@ module ptu_packer (
         lane0_slot <= lane0_slot_next;
     end
 
-    // Copies of the lane registers that the slot write enables of the ring
-    // gates read, apart from the merge's heavy loads (SLOT WRITE ENABLES),
-    // and the record length, which only the enables read.
-    (* keep *) reg [4:0]       gate0_offset;
-    (* keep *) reg [4:0]       gate0_length;
+    // Copies of the lane slot registers that the slot write enables of the
+    // ring gates read, apart from the merge's heavy loads (SLOT WRITE
+    // ENABLES).
     (* keep *) reg [SLOTS-1:0] gate0_slot;
 
     (* keep *)
     always @(posedge lane0_clk) begin
-        gate0_offset <= lane0_start[4:0];
-        gate0_length <= held_length[4:0];
         gate0_slot <= lane0_slot_next;
     end
 
@@ -513,15 +515,13 @@ module ptu_packer (
         lane1_slot <= lane1_slot_next;
     end
 
-    (* keep *) reg [4:0]       gate1_offset;
-    (* keep *) reg [4:0]       gate1_length;
     (* keep *) reg [SLOTS-1:0] gate1_slot;
+    reg                    lane1_wraps;      // the record passes the end of its slot
 
     (* keep *)
     always @(posedge lane1_clk) begin
-        gate1_offset <= place1[4:0];
-        gate1_length <= held_length[9:5];
         gate1_slot <= lane1_slot_next;
+        lane1_wraps <= {1'b0, place1[4:0]} + {1'b0, held_length[9:5]} > 6'd32;
     end
 
     reg [199:0] lane2_data;
@@ -540,15 +540,13 @@ module ptu_packer (
         lane2_slot <= lane2_slot_next;
     end
 
-    (* keep *) reg [4:0]       gate2_offset;
-    (* keep *) reg [4:0]       gate2_length;
     (* keep *) reg [SLOTS-1:0] gate2_slot;
+    reg                    lane2_wraps;      // the record passes the end of its slot
 
     (* keep *)
     always @(posedge lane2_clk) begin
-        gate2_offset <= place2[4:0];
-        gate2_length <= held_length[14:10];
         gate2_slot <= lane2_slot_next;
+        lane2_wraps <= {1'b0, place2[4:0]} + {1'b0, held_length[14:10]} > 6'd32;
     end
 
     reg [199:0] lane3_data;
@@ -567,15 +565,13 @@ module ptu_packer (
         lane3_slot <= lane3_slot_next;
     end
 
-    (* keep *) reg [4:0]       gate3_offset;
-    (* keep *) reg [4:0]       gate3_length;
     (* keep *) reg [SLOTS-1:0] gate3_slot;
+    reg                    lane3_wraps;      // the record passes the end of its slot
 
     (* keep *)
     always @(posedge lane3_clk) begin
-        gate3_offset <= place3[4:0];
-        gate3_length <= held_length[19:15];
         gate3_slot <= lane3_slot_next;
+        lane3_wraps <= {1'b0, place3[4:0]} + {1'b0, held_length[19:15]} > 6'd32;
     end
 
     // MERGE: ROTATION TO THE BYTE IN THE SLOT
@@ -625,16 +621,12 @@ module ptu_packer (
 
     // MERGE: SLOT WRITE ENABLES
 
-    // The enables of the ring gates come from the copies of the lane
-    // registers, so that the gates, which stand early in the clock tree,
-    // see a short path from flops.
+    // The enables of the ring gates come from the copies of the lane slot
+    // registers and from the wrap tests, which are registered with the
+    // lanes, so that the gates, which stand early in the clock tree, see
+    // only an AND-OR after the flops.
     wire [4*SLOTS-1:0] gate_slot = {gate3_slot, gate2_slot, gate1_slot, gate0_slot};
-    wire [5:0] lane0_span = (gate_marker ? 6'd3 : 6'd0) + (gate_stored0 ? {1'b0, gate0_length} : 6'd0);
-    wire [3:0] lane_wraps;
-    assign lane_wraps[0] = {1'b0, gate0_offset} + lane0_span > 6'd32;
-    assign lane_wraps[1] = {1'b0, gate1_offset} + {1'b0, gate1_length} > 6'd32;
-    assign lane_wraps[2] = {1'b0, gate2_offset} + {1'b0, gate2_length} > 6'd32;
-    assign lane_wraps[3] = {1'b0, gate3_offset} + {1'b0, gate3_length} > 6'd32;
+    wire [3:0] lane_wraps = {lane3_wraps, lane2_wraps, lane1_wraps, lane0_wraps};
 
     reg [SLOTS-1:0] written;
 
