@@ -80,7 +80,7 @@ $(FLOW_WORK)/floorplan.key: $(FLOW_WORK)/synth.key $(addprefix $(PTU_ROOT)/flow/
 $(FLOW_WORK)/place.key: $(FLOW_WORK)/floorplan.key $(addprefix $(PTU_ROOT)/flow/,layer_rc.tcl place_regions.tcl post_global_place.tcl scan_stitch.tcl spare_gates.tcl post_detail_place.tcl revision_place.tcl) flow-content
 	$(content_key)
 
-$(FLOW_WORK)/cts.key: $(FLOW_WORK)/place.key $(addprefix $(PTU_ROOT)/flow/,clock_tree.tcl post_cts.tcl hold_repair.tcl) flow-content
+$(FLOW_WORK)/cts.key: $(FLOW_WORK)/place.key $(addprefix $(PTU_ROOT)/flow/,clock_tree.tcl post_cts.tcl hold_repair.tcl scan_reorder.tcl) flow-content
 	$(content_key)
 
 $(FLOW_WORK)/grt.key: $(FLOW_WORK)/cts.key $(addprefix $(PTU_ROOT)/flow/,pre_global_route.tcl post_global_route.tcl) flow-content
