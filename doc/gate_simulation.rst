@@ -8,7 +8,7 @@ Models
 
 The PDK has Verilog models for RVT cells only, and the netlist uses LVT, RVT and SLVT cells. ``scripts/gate_models.py`` writes ``build/gatesim/models/asap7_cells.v`` from the platform's RVT models, with each cell copied under its ``_R``, ``_L`` and ``_SL`` names, since the function is the same at every threshold voltage. Specify blocks and timing-check gates are removed, and the nets that the timing checks delay are tied to their pins. The file is generated at run time and is not kept in the repository.
 
-Flop and latch outputs have a delay of 10 ps. In a zero-delay netlist a flop behind clock buffers sees its edge some delta cycles after a flop nearer the root, and the primitive flop models update at once, so without the delay the later flop can take the new value of a flop launched at the same edge. This was seen on an earlier clock-tree database whose chains were stitched after the tree and so carried no buffers: with the delay set to 0 (``--output-delay 0``), chain 5 had 570 of its 1,628 compared bits wrong, and with 10 ps it passed. The final netlist passes with either setting, because the buffers on its scan paths put the data some delta cycles behind the clock.
+Flop and latch outputs have a delay of 10 ps. In a zero-delay netlist a flop behind clock buffers sees its edge some delta cycles after a flop nearer the root, and the primitive flop models update at once, so without the delay the later flop can take the new value of a flop launched at the same edge. This was seen on an earlier clock-tree database whose chains were stitched after the tree and so carried no buffers: with the delay set to 0 (``--output-delay 0``), chain 5 had 570 of its 1,628 compared bits wrong, and with 10 ps it passed. The chains are now ordered by clock leaf after the tree, so most shift paths carry no buffer again. On the netlist of the reordered clock-tree database of trial ``rev4-t1`` (before routing: eight chains of 1,382 or 1,383 flops, 246 buffers on the chains), the shift simulation passed with 10 ps and with 0 ps, every compared bit matched.
 
 The clock gates (``ICGx2_ASAP7_75t_L`` from the RTL, and the ``ICGx5`` and ``ICGx8DC`` copies and sizes that the clock tree makes of them) use the PDK's model, a latch that is open while ``CLK`` is low followed by an AND gate. The SRAM macro has its own model in ``tb/gate/ptu_gate_models.v``, because the platform's model ORs the write data into the word. In the project's model:
 

@@ -230,7 +230,7 @@ The supply pins are the M9 straps, which run north and south over the core's hei
 Scan
 ----
 
-Every flop except the divider's phase flop is on one of eight chains from ``scan_in[i]`` to ``scan_out[i]``, stitched by placement. ASAP7's scan flop has only a QN output, so each chain inverts at every flop. For shift, ``test_mode`` and ``scan_en`` are held at 1, every clock gate is open, and both clock domains shift on ``clk`` at 200 MHz. In functional operation both are held at 0 (interface specification, Test mode).
+Every flop except the divider's phase flop is on one of eight chains from ``scan_in[i]`` to ``scan_out[i]``, stitched by placement and, after the clock tree, ordered so that the flops of one clock leaf follow one another. ASAP7's scan flop has only a QN output, so each chain inverts at every flop. For shift, ``test_mode`` and ``scan_en`` are held at 1, every clock gate is open, and both clock domains shift on ``clk`` at 200 MHz. In functional operation both are held at 0 (interface specification, Test mode).
 
 The flops on ``axi_clk`` head one chain and are followed by a lockup latch, so that a chain changes clock domain at most once. The shift-mode SDC times the hold margin between the two trees.
 

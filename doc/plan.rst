@@ -342,7 +342,7 @@ Reset lengths:
 * ``rst_n``: four stages on ``clk``. Stage 2 (the first settled one) drops the AXI READY signals, and stage 4 resets the core two ``clk`` cycles (one AXI cycle) later. The raw pin reaches only stage 1, so no handshake ever sees a metastable value. Every core register clears at one edge, and the request and response handshake needs one AXI cycle to see ``core_block``. Four stages, one AXI cycle and margin for an ``axi_clk_phase`` that starts late give a minimum low time of 16 ``clk`` cycles.
 * ``axi_rst_n``: two stages on ``axi_clk``, one AXI cycle for the handshake, and the slave's registers clear at one edge: 4 ``axi_clk`` cycles, doubled to 8 (16 ``clk`` cycles) for margin.
 
-Full scan: every flop but the divider's phase flop is a scan flop, on eight chains stitched by placement. ASAP7's SDFH has only a QN output, so chains invert at every flop. In shift mode ``test_mode`` is 1, every clock gate is open, and both domains shift on ``clk`` at 200 MHz.
+Full scan: every flop but the divider's phase flop is a scan flop, on eight chains stitched by placement. After the clock tree each chain is ordered again so that the flops of one clock leaf follow one another, since a shift path between two leaves carries their skew into hold. ASAP7's SDFH has only a QN output, so chains invert at every flop. In shift mode ``test_mode`` is 1, every clock gate is open, and both domains shift on ``clk`` at 200 MHz.
 
 The ``axi_clk`` flops are few (108 of 11,024 in revision 4, whose larger packer buffer adds about 1,900 flops to the 9,105 of base revision B), so they head one chain, and a lockup latch (``DLLx1``, open while its clock is low) passes their last bit to that chain's ``clk`` flops. The latch is clocked from the clock net of the flop that launches into it, the usual rule, so it holds the bit through the rising edge and the first ``clk`` flop has half a shift cycle of hold against the skew between the two trees. The clock tree takes the latch as a sink like a flop. The other seven chains hold ``clk`` flops only, and chain lengths differ by one flop at most. Chains of their own for the ``axi_clk`` flops would need no latch, but one chain of 108 flops would leave the other seven at about 1,560 against 1,378 for eight even chains, and shift time follows the longest chain.
 
