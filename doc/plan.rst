@@ -344,7 +344,7 @@ Reset lengths:
 
 Full scan: every flop but the divider's phase flop is a scan flop, on eight chains stitched by placement. After the clock tree each chain is ordered again so that the flops of one clock leaf follow one another, since a shift path between two leaves carries their skew into hold. ASAP7's SDFH has only a QN output, so chains invert at every flop. In shift mode ``test_mode`` is 1, every clock gate is open, and both domains shift on ``clk`` at 200 MHz.
 
-The ``axi_clk`` flops are few (108 of 11,024 in revision 4, whose larger packer buffer adds about 1,900 flops to the 9,105 of base revision B), so they head one chain, and a lockup latch (``DLLx1``, open while its clock is low) passes their last bit to that chain's ``clk`` flops. The latch is clocked from the clock net of the flop that launches into it, the usual rule, so it holds the bit through the rising edge and the first ``clk`` flop has half a shift cycle of hold against the skew between the two trees. The clock tree takes the latch as a sink like a flop. The other seven chains hold ``clk`` flops only, and chain lengths differ by one flop at most. Chains of their own for the ``axi_clk`` flops would need no latch, but one chain of 108 flops would leave the other seven at about 1,560 against 1,378 for eight even chains, and shift time follows the longest chain.
+The ``axi_clk`` flops are few (108 of 11,063 in revision 4, whose larger packer buffer adds about 1,900 flops to the 9,105 of base revision B), so they head one chain, and a lockup latch (``DLLx1``, open while its clock is low) passes their last bit to that chain's ``clk`` flops. The latch is clocked from the clock net of the flop that launches into it, the usual rule, so it holds the bit through the rising edge and the first ``clk`` flop has half a shift cycle of hold against the skew between the two trees. The clock tree takes the latch as a sink like a flop. The other seven chains hold ``clk`` flops only, and chain lengths differ by one flop at most. Chains of their own for the ``axi_clk`` flops would need no latch, but one chain of 108 flops would leave the other seven at about 1,560 against 1,378 for eight even chains, and shift time follows the longest chain.
 
 Both test controls are held low in functional operation, so the ``func`` constraints hold them at 0 by case analysis. The ``shift`` constraints hold only ``test_mode`` at 1 and leave ``scan_en`` free, which times its step between shift and capture at 200 MHz. The flow times a third set (``flow``): ``func`` with ``scan_en`` free, so that hold repair also sees the scan paths, and with ``scan_en`` given the 2.5 ns that shift leaves it after its 2.5 ns budget, so that the flow builds a scan-enable tree that meets shift. With its setup paths cut instead (run ``close-4``), repair left a serial chain of buffers that missed shift by 1.04 ns. Before this change ``func`` left both controls free, and the worst setup path of run ``eco-3`` was ``scan_en`` to the clock-gate test enables against its 417 ps port budget.
 
@@ -451,7 +451,7 @@ Base revision B is such a change, made for the setup miss of the metal-only revi
 
 Power revision C is the next such change, made for the power report of run ``release-2.0``. Sign-off read 73.9 mW at the workload (typical corner), 67.2 mW of it in the twenty macros, whose clock pins toggled in every cycle whether or not they were enabled. The requirements ask for clock gating throughout, and the macro clocks were by far the largest clock load without a gate. The revision gives each macro a clock gate of its own (see Memory clocks). Function, register values (PTU_ID included), ports, outline, macro placement, spare grid, revision cells and limits are those of release 2.0, and the testbench and its cases are unchanged. The netlist gains the twenty gates, and the clock tree no longer adds the twenty BUFx12f that stood at the macro clock pins, so the outline and the budgets stay as they are. The ECO must still change fewer than 3% of the placed instances, and revision 3 no cell.
 
-Revision 4 is the next change, made for three faults of the trace path that runs of the bench on the ``ptu_meco`` sources of release 3.0 showed (interface specification, Revisions). The packer buffer grows from five lines to twelve (see Throughput), and the ECO's ack count check and revision 3's ACK_EXEMPT become part of rtl/. Seven more buffer lines are about 1,900 flops and their merge logic, more than the 3% that an ECO may change and more than a metal-only revision can make, so revision 4 is laid out whole as the level ``ptu``. Synthesis gives 67,994 cells and 8,657 um2 of standard cells (run ``rev4-1``), against 53,934 cells in release 3.0. The outline is the one that the limits fix, so utilization of the core rises from 54.0% at the freeze to 58.6% as synthesized. The standard cells fill about 35% of the core area beside the macros, below the placement density of 0.58. Function, ports, macro placement, spare grid, revision cells and limits are otherwise those of release 3.0.
+Revision 4 is the next change, made for three faults of the trace path that runs of the bench on the ``ptu_meco`` sources of release 3.0 showed (interface specification, Revisions). The packer buffer grows from five lines to twelve (see Throughput), and the ECO's ack count check and revision 3's ACK_EXEMPT become part of rtl/. Seven more buffer lines are about 1,900 flops and their merge logic, more than the 3% that an ECO may change and more than a metal-only revision can make, so revision 4 is laid out whole as the level ``ptu``. Synthesis gives 68,098 standard cells and 8,684 um2 of them (run ``rev4-4``), against 53,934 cells in release 3.0. The outline is the one that the limits fix, so utilization of the core rises from 54.0% at the freeze to 58.7% as synthesized. The standard cells fill about 35% of the core area beside the macros, below the placement density of 0.58. Function, ports, macro placement, spare grid, revision cells and limits are otherwise those of release 3.0.
 
 Power
 -----

@@ -3,19 +3,19 @@ ptu,bench_freeze_latency_cycles,5
 ptu,bench_lines_per_cycle,0.88
 ptu,bench_record_bits,56.17
 ptu,bench_records_per_cycle,4
-ptu,cell_area_um2,10926.9
+ptu,cell_area_um2,10690.8
 ptu,core_area_um2,38721.1
 ptu,die_area_um2,40434
 ptu,excepted_endpoints,8
 ptu,exceptions,5
-ptu,hold_slack_ns,-0.016057
+ptu,hold_slack_ns,0.005433
 ptu,max_delays_ns,0.833
 ptu,period_ns,0.833
-ptu,power_mw,57.7753
-ptu,setup_slack_ns,-0.000296
-ptu,synth_cells,67974
-ptu,timed_endpoints,60352
-ptu,wire_length_um,848295
+ptu,power_mw,57.0648
+ptu,setup_slack_ns,0.006132
+ptu,synth_cells,68098
+ptu,timed_endpoints,60604
+ptu,wire_length_um,873992
 ptu_eco,bench_freeze_latency_cycles,5
 ptu_eco,bench_lines_per_cycle,0.9602
 ptu_eco,bench_record_bits,61.34
