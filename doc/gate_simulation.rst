@@ -118,7 +118,7 @@ Results on the netlist written from the placed database of run ``scan-lockup`` (
 
 No chain has an inverter. Before the lockup rule, six of the eight chains mixed the two domains, and the trace of an earlier placement in the same build folder, stitched the earlier way, finds 75 domain changes without a latch (18, 12, 24, 2, 2 and 17 on chains 1 to 6) and fails.
 
-The final netlist carries many more buffers on the chains. In run ``pass-1``, with the earlier stitching, its chains held 8,227 buffers, nearly one a link, against 25 in its placed netlist, and it passed with 0 mismatches on every chain. The final netlist with the lockup latch has not been simulated yet. ``make signoff`` runs it.
+The final netlist carries many more buffers on the chains. In run ``pass-1``, with the earlier stitching, its chains held 8,227 buffers, nearly one a link, against 25 in its placed netlist, and it passed with 0 mismatches on every chain. ``make signoff`` runs it on the final netlist. In run ``rev4-4``, with the chains ordered by clock leaf after the tree and the lockup latch on chain 3, the eight chains of 1,382 or 1,383 flops held 331 buffers (24 to 79 a chain), and the simulation passed with every compared bit matched.
 
 Reset from an unknown state
 ---------------------------

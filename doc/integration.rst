@@ -260,7 +260,7 @@ Two power figures are given for the block, both from one sign-off run at the typ
 
 For IR the plan counts at least 2.5 mW for a trace macro and 1.5 mW for a rule macro (plan, Power). A gated trace macro falls short of its figure on the Liberty alone, so ``power.macro_mw`` is set for the least active trace macro at the workload to count 2.5 mW. The configuration adds it to every instance of the one master, and each rule macro then counts well above its 1.5 mW, so the IR drop is pessimistic.
 
-In run ``rev4-1`` (revision 4, not signed off) the two figures are 57.78 mW and 11.78 mW, with ``power.macro_mw`` at 2.3 mW. The least active trace macro, ``u_trace_store.u_bank3_slice1.u_ram``, has 0.233 mW from its Liberty and counts 2.533 mW. The static IR drop from the same run is 0.85% on VDD (5.98 mV) and 0.71% on VSS (4.97 mV), which is pessimistic for the rule macros. The figures of release 3.0 are in runs/release-3.0.rst.
+In run ``rev4-4`` (revision 4, not signed off) the two figures are 57.06 mW and 11.07 mW, with ``power.macro_mw`` at 2.3 mW. The least active trace macro, ``u_trace_store.u_bank1_slice0.u_ram``, has 0.233 mW from its Liberty and counts 2.533 mW. The static IR drop from the same run is 1.13% on VDD (7.89 mV) and 1.16% on VSS (8.09 mV), which is pessimistic for the rule macros. The figures of release 3.0 are in runs/release-3.0.rst.
 
 The macro model leaves out what a real memory does:
 
