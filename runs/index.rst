@@ -619,6 +619,78 @@ One row a run that reached a stage. Timing is func mode at the slow corner (SS, 
      - 0
      - clean
      - 24,971.7 (10,926.9 cells)
+   * - ``rev4-2``
+     - revision 4, ring gate enables from copies of the lane registers: 11,101 flops
+     - clock tree
+     - -56.0
+     - -13,500
+     - +16.7 SS, +9.8 FF
+     -
+     -
+     - 65%
+   * - ``rev4-2`` (``make signoff``, stopped after the bench item)
+     - the same after repair: 399 + 251 cells to SLVT, 439 hold buffers, one whole route
+     - GDS
+     - -28.9
+     - -196.1
+     - +15.4 SS, +6.0 FF
+     - 0
+     - 0 in the router; sign-off's DRC not run
+     - 25,181 (65.0%)
+   * - ``rev4-ta`` to ``rev4-tc``, ``rev4-t1`` to ``rev4-t3``
+     - trials of placement buffering and hold repair (rev4-2.rst)
+     - placement or clock tree
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``rev4-3``
+     - revision 4, wrap tests registered with the lanes: 11,063 flops; chains ordered by clock leaf, HB1xp67
+     - clock tree
+     - -59.7
+     - -4,167.1
+     - +26.8 SS, +8.9 FF
+     -
+     -
+     - 24,913 (64%)
+   * - ``rev4-3``
+     - the same
+     - detailed route
+     - -64.5
+     - -6,028.5
+     - +19.0 SS, +0.1 FF
+     - 0
+     - 0
+     - 24,917
+   * - ``rev4-3`` (stopped in the repair stage's last pass)
+     - the same after repair: 1,121 + 55 cells to SLVT, 159 hold and 11 slew buffers, one whole route
+     - repair
+     - +6.1
+     -
+     - +27.2 SS
+     - 0
+     - 0
+     -
+   * - ``rev4-4``
+     - commit 81e944b again: 68,098 cells
+     - detailed route
+     - -64.5
+     - -6,028.5
+     - +19.0 SS, +0.1 FF
+     - 0
+     - 0
+     - 24,917
+   * - ``rev4-4`` sign-off (``make signoff``, not signed off)
+     - the same after repair: 1,121 + 55 cells to SLVT, 159 hold and 11 slew buffers, one whole route
+     - GDS
+     - +6.1
+     - 0
+     - +27.2 SS, +5.4 FF
+     - 0
+     - clean
+     - 24,735.6 (10,690.8 cells), 64.4%
 
 Records:
 
@@ -650,3 +722,4 @@ Records:
 * mutants_revc.rst: four mutant draws of power revision C, the mutants in its changed lines, and the survivors of the new --seed 3 draw.
 * rev4-1.rst: revision 4, its three trace path fixes with the bench runs that fail before them, the SLVT and routed-layer own checks, and run ``rev4-1``, which is not signed off.
 * mutants_rev4.rst: the mutant draws of revision 4, the trigger run that catches survivor 101 and the proof for survivor 14.
+* rev4-2.rst: runs ``rev4-2``, ``rev4-3`` and ``rev4-4`` after ``rev4-1``, the ring gate enables registered with the lanes, the trials of placement buffering and hold repair, the scan chains ordered by clock leaf, and the utilization that stays open.
