@@ -24,7 +24,7 @@ Commit b4242bd. The ring gates' slot write enables come from copies of the lane 
    * - repair
      - 399 cells to SLVT (setup -21.5 ps), 439 hold buffers on 439 endpoints and a whole route (78,425 nets, 0 violations, 44 minutes), 251 cells to SLVT: setup -28.9 ps on 15 endpoints (TNS -196.1 ps), hold +15.4 ps at SS and +6.0 ps at FF
 
-Sign-off ran on this build until its ``bench`` item, and the run then stopped with its session, before the ``mutants``, gate-level simulation, power, IR, DRC and routing items and before the own checks. Of the items that ran, ``slack`` and ``electrical`` failed and the rest passed (lock, placement, size, structure, grid, design, crossings, macros, equivalence, parasitics, corners, LVS, coverage, bench):
+Sign-off ran on this build until its ``bench`` item, and the run then stopped with its machine, before the ``mutants``, gate-level simulation, power, IR, DRC and routing items and before the own checks. Of the items that ran, ``slack`` and ``electrical`` failed and the rest passed (lock, placement, size, structure, grid, design, crossings, macros, equivalence, parasitics, corners, LVS, coverage, bench):
 
 * setup at SS -28.9 ps, ``u_packer.gate_stored0`` to ``u_packer.ring[0].u_gate.u_icg_copy_18/ENA``, 15 of 24,412 endpoints, all ring gate copies; +172.1 ps at TT and +224.9 ps at FF;
 * hold +15.4, +10.2 and +6.0 ps at SS, TT and FF in both modes, so the six hold rows of the pending list had nothing under them, and sign-off failed each with "remove the row";
@@ -140,7 +140,7 @@ Synthesis gives 68,098 standard cells and the 20 macros, 22,729.0 um2. Each stag
    * - repair
      - 1,121 cells to SLVT (+1.0 ps); 159 hold buffers on 159 endpoints, 11 slew buffers, one flop a buffer of clock later, and a whole route of 74,999 nets (0 violations); 55 cells to SLVT; one cell to RVT for a hold endpoint at FF: setup +6.1 ps, hold +27.2 ps at SS and +5.4 ps at FF, no pin over 290 ps of slew; 24,930 um2 with the macros
 
-The flow's ``make signoff`` was stopped by hand when its sign-off step began, and ``make signoff SIGNOFF_ARGS=--record`` was run on the same build folder at commit e2693cd, whose only change is the pending list: every stage was up to date, so it ran the sign-off command with ``--record`` and the own checks.
+The first ``make signoff`` call was stopped when its sign-off step began, and ``make signoff SIGNOFF_ARGS=--record`` was run on the same build folder at commit e2693cd, whose only change is the pending list: every stage was up to date, so it ran the sign-off command with ``--record`` and the own checks.
 
 Sign-off (``signoff run --record``) reads **SIGNOFF FAIL** with 27 checks passed and one failed, ``clocks``:
 
