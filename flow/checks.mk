@@ -8,14 +8,49 @@
 FLOW_CHECK_STOP ?= 1
 LAYOUT_FAILURES = $(FLOW_WORK)/layout_failures.txt
 
-ifneq ($(FLOW_CHECK_STOP),1)
-LAYOUT_CHECK = layout_check() { \
-	stage=$$(echo "$$*" | sed -n 's/.*FLOW_STAGE=\([a-z]*\).*/\1/p'); \
-	if [ -f $(LAYOUT_FAILURES) ]; then sed -i "/^$$stage /d" $(LAYOUT_FAILURES); fi; \
-	$(ORFS) run RUN_SCRIPT=$(PTU_ROOT)/flow/check_layout.tcl FLOW_WORK_DIR=$(FLOW_WORK) "$$@" \
-		|| echo "$$stage layout check failed" >> $(LAYOUT_FAILURES); \
-	}; layout_check
+# $(1) is the check's script; the rest of the recipe line follows as its
+# arguments. A failure is listed under the check's log name, so that the
+# call at one corner does not clear the failure of the call before it.
+ifeq ($(FLOW_CHECK_STOP),1)
+check_call = $(ORFS) run RUN_SCRIPT=$(1) FLOW_WORK_DIR=$(FLOW_WORK)
+else
+check_call = check_call() { \
+	stem=$$(echo "$$*" | sed -n 's/.*RUN_LOG_NAME_STEM=\([a-z_]*\).*/\1/p'); \
+	if [ -f $(LAYOUT_FAILURES) ]; then sed -i "/^$$stem /d" $(LAYOUT_FAILURES); fi; \
+	$(ORFS) run RUN_SCRIPT=$(1) FLOW_WORK_DIR=$(FLOW_WORK) "$$@" \
+		|| echo "$$stem layout check failed" >> $(LAYOUT_FAILURES); \
+	}; check_call
 endif
+
+LAYOUT_CHECK = $(call check_call,$(PTU_ROOT)/flow/check_layout.tcl)
+
+# CLOCK PIN SLEW AT THE TYPICAL CORNER
+
+# Sign-off holds the slew at the clock pins of registers and macros to
+# 60 ps at the typical corner, and the stage checks time the slow and fast
+# corners only. So after the fast corner's check of each stage from global
+# routing on, the clock tree check (scripts/check_clock_tree.tcl) reads the
+# stage's database at the typical corner, on the stage's own parasitics
+# (the global routes' estimate, then the extraction), and fails any such
+# pin over that limit; the inputs of the tree's buffers and gates are
+# reported without a limit. On the global routes of run rev4-4's tree
+# (rebuilt from the same commit), it read 69.8 ps at u_encoder0.time_delta[0]
+# and failed 8 register pins, where sign-off read 69.56 ps on 9 after
+# routing. After the tree it does not run: the placement estimate prices
+# every clock wire at one resistance and read 46.6 ps at that pin. The tree
+# stage holds its leaves to the limit by itself (flow/post_cts.tcl, LEAF
+# SLEW).
+CLOCK_STAGE_SLEW_LIMIT ?= 60
+CLOCK_STAGE_CHECK = $(call check_call,$(PTU_ROOT)/scripts/check_clock_tree.tcl) \
+	CLOCK_CORNER=typ CLOCK_SLEW_LIMIT=$(CLOCK_STAGE_SLEW_LIMIT) CLOCK_SLEW_KINDS="sink macro_pin"
+
+LAYOUT_CHECK_FAST = stage_checks_fast() { \
+	stage=$$(echo "$$*" | sed -n 's/.*FLOW_STAGE=\([a-z]*\).*/\1/p'); \
+	$(LAYOUT_CHECK) CORNERS=fast "$$@" || return 1; \
+	if [ "$$stage" != cts ]; then \
+		$(CLOCK_STAGE_CHECK) "$$@" RUN_LOG_NAME_STEM=check_clock_typ_$$stage; \
+	fi; \
+	}; stage_checks_fast
 
 # CHECKS ON A GIVEN DATABASE
 

@@ -24,14 +24,28 @@ set skew_limit [limit CLOCK_SKEW_LIMIT 80]
 # judges clock pin slew at the typical corner. A limit given here fails the
 # pins above it.
 set slew_limit [limit CLOCK_SLEW_LIMIT none]
+# The kinds of tree pin that the slew limit applies to (see tree_kind):
+# every kind by default. Sign-off's clock check judges the clock pins of
+# registers and macros, so the flow's stage check gives "sink macro_pin".
+set slew_kinds [limit CLOCK_SLEW_KINDS {buffer gate macro_gate macro_pin sink}]
 
-# DESIGN AT THE SLOW CORNER
+# DESIGN AT ONE CORNER
 
 # One corner only, as sign-off times it. A generated clock's latency mixes
-# the corners when several are loaded.
+# the corners when several are loaded. CLOCK_CORNER is slow (the default)
+# or typ, the corner at which sign-off judges clock pin slew; the flow's
+# stage checks run it at typ with CLOCK_SLEW_LIMIT set (flow/checks.mk).
+# The insertion and skew limits are the slow corner's.
+set clock_corner [limit CLOCK_CORNER slow]
+switch -- $clock_corner {
+    slow {set libs $::env(SLOW_LIB_FILES)}
+    typ {set libs [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]}
+    default {error "CLOCK_CORNER is slow or typ, not $clock_corner"}
+}
+puts "clock tree check at the $clock_corner corner"
 read_db $::env(FLOW_ODB)
 set block [ord::get_db_block]
-foreach lib $::env(SLOW_LIB_FILES) {
+foreach lib $libs {
     read_liberty $lib
 }
 set ::env(SIGNOFF_MODE) func
@@ -63,6 +77,9 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
     source $::env(PTU_FLOW_DIR)/extraction.tcl
     extract_routed_parasitics
     puts "parasitics: extracted from the routed layout"
+} elseif {[info exists ::env(FLOW_STAGE)] && $::env(FLOW_STAGE) eq "grt"} {
+    estimate_parasitics -global_routing
+    puts "parasitics: estimated from global routing"
 } else {
     estimate_parasitics -placement
     puts "parasitics: estimated from placement"
@@ -197,6 +214,7 @@ foreach domain {clk axi_clk} {
 # inputs of buffers and gates, the macro clock pins and every sink's clock
 # pin. The macro gates and their macro pins are listed one by one.
 set worst [dict create]
+set over 0
 foreach entry $tree_pins {
     lassign $entry name kind
     set pin [get_pins $name]
@@ -213,17 +231,19 @@ foreach entry $tree_pins {
     if {$kind in {macro_gate macro_pin}} {
         puts [format "clock slew %-10s %6.1f ps at %s" $kind $slew $name]
     }
-    if {$slew_limit ne "none" && $slew > $slew_limit} {
+    if {$slew_limit ne "none" && $slew > $slew_limit && $kind in $slew_kinds} {
         fail [format "clock slew %.1f ps at %s is over %s ps" $slew $name $slew_limit]
+        incr over
     }
 }
+puts [format "clock slew: %d of %d pins of the tree over the limit (%s corner, limit %s on %s)" $over [llength $tree_pins] $clock_corner $slew_limit [join $slew_kinds ", "]]
 foreach kind {buffer gate macro_gate macro_pin sink} {
     if {![dict exists $worst $kind]} {
         fail "no $kind pins found on the clock tree"
         continue
     }
     lassign [dict get $worst $kind] slew name
-    puts [format "clock slew worst %-10s %6.1f ps at %s (limit %s)" $kind $slew $name $slew_limit]
+    puts [format "clock slew worst %-10s %6.1f ps at %s (%s corner, limit %s)" $kind $slew $name $clock_corner [expr {$kind in $slew_kinds ? $slew_limit : "none"}]]
 }
 
 if {[llength $failures]} {

@@ -87,6 +87,13 @@ layout_stages() {
         [ -f "$log" ] || { echo "FAIL: no layout check log for $stage"; return 1; }
         grep -H -E 'SLVT|utilization|violations|overflow|clean' "$log"
     done
+    # Clock pin slew at the typical corner, from global routing on
+    # (flow/checks.mk).
+    for stage in grt route repair final; do
+        log=$FLOW/logs/asap7/ptu/base/check_clock_typ_$stage.log
+        [ -f "$log" ] || { echo "FAIL: no typical-corner clock check log for $stage"; return 1; }
+        grep -H -E '^clock slew: |within limits' "$log"
+    done
 }
 run_check layout_stages layout_stages
 
