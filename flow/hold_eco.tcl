@@ -153,7 +153,48 @@ puts "hold: [llength $sizes] cells to a larger drive"
 
 puts "hold: [llength $skews] flops to a later clock"
 
-if {[llength $plan] == 0 && [dict size $slew_nets] == 0 && [llength $sizes] == 0 && [llength $skews] == 0} {
+# CLOCK LEAF PLAN
+
+# The clock check at the typical corner after routing (flow/checks.mk,
+# scripts/check_clock_tree.tcl) lists the register and macro clock pins
+# over sign-off's 60 ps in clock_slew_typ_route.txt. The tree stage sizes
+# each leaf for its load, but a larger cell does little for pins at the
+# far end of a long leaf wire: in run rev4-5 the eight far flops of
+# u_encoder0.u_difference_gate.u_icg_copy_12 still read 64.4 ps on the
+# global routes after that gate went from ICGx5 to ICGx8DC. So the listed
+# pins of each leaf move to a leaf of their own, below. A macro pin in the
+# list, or a pin whose driver is not a clock gate or buffer, stops the
+# stage.
+set clock_list [file dirname $::env(REPAIR_INPUT_ODB)]/clock_slew_typ_route.txt
+if {![file exists $clock_list]} {
+    error "hold: no clock check list $clock_list from the route stage"
+}
+set clock_moves [dict create]
+foreach line [read_list $clock_list] {
+    lassign $line pin_name slew
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+        error "hold: no instance for the clock pin $pin_name"
+    }
+    if {[[$inst getMaster] isBlock]} {
+        error "hold: macro clock pin $pin_name is over the slew limit"
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    set leaf NULL
+    foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal]} {
+            set leaf [$driver getInst]
+        }
+    }
+    if {$leaf eq "NULL" || ![regexp {^(ICG|BUF)} [[$leaf getMaster] getName]]} {
+        error "hold: the clock pin $pin_name is not driven by a clock gate or buffer"
+    }
+    dict lappend clock_moves [$leaf getName] $iterm
+}
+puts "hold: [llength [read_list $clock_list]] clock pins over the limit on [dict size $clock_moves] leaves"
+
+if {[llength $plan] == 0 && [dict size $slew_nets] == 0 && [llength $sizes] == 0 && [llength $skews] == 0 && [dict size $clock_moves] == 0} {
     file copy -force $::env(REPAIR_INPUT_ODB) $::env(REPAIR_OUTPUT_ODB)
     exit
 }
@@ -334,6 +375,69 @@ foreach line $sizes {
         error "hold: could not give $name the master $master_name"
     }
     lappend new_cells $inst
+}
+
+# CLOCK LEAVES
+
+# Each leaf with listed pins gets a copy of its cell, on the same clock
+# input and, for a clock gate, the same enable and test enable, at the
+# centre of the listed pins, which move to it. The whole route lays the
+# new leaf.
+set clock_copies 0
+dict for {leaf_name iterms} $clock_moves {
+    set leaf [$block findInst $leaf_name]
+    set master [$leaf getMaster]
+    set name ${leaf_name}_route_$clock_copies
+    set copy [odb::dbInst_create $block $master $name]
+    if {$copy eq "NULL"} {
+        error "hold: cannot create $name"
+    }
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    if {[string match ICG* [$master getName]]} {
+        foreach pin {CLK ENA SE} {
+            [$copy findITerm $pin] connect [[$leaf findITerm $pin] getNet]
+        }
+        [$copy findITerm GCLK] connect $net
+        lappend nets [[$leaf findITerm GCLK] getNet] [[$leaf findITerm CLK] getNet] [[$leaf findITerm ENA] getNet]
+    } else {
+        [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+        [$copy findITerm Y] connect $net
+        lappend nets [[$leaf findITerm Y] getNet] [[$leaf findITerm A] getNet]
+    }
+    # A pin that a clock delay above has put behind a buffer stays there.
+    set iterms [lmap iterm $iterms {
+        set driver_inst NULL
+        foreach driver [[$iterm getNet] getITerms] {
+            if {[$driver isOutputSignal]} {
+                set driver_inst [$driver getInst]
+            }
+        }
+        if {$driver_inst ne $leaf} continue
+        set iterm
+    }]
+    if {[llength $iterms] == 0} {
+        odb::dbInst_destroy $copy
+        odb::dbNet_destroy $net
+        continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+        set box [$iterm getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $units}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $units}]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    set x [expr {$x / [llength $iterms]}]
+    set y [expr {$y / [llength $iterms]}]
+    $copy setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+    $copy setPlacementStatus PLACED
+    lappend nets $net
+    lappend new_cells $copy
+    puts [format "hold: %s takes %d clock pins of %s at (%.1f, %.1f) um" $name [llength $iterms] $leaf_name $x $y]
+    incr clock_copies
 }
 
 # PLACEMENT

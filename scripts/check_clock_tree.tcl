@@ -215,6 +215,7 @@ foreach domain {clk axi_clk} {
 # pin. The macro gates and their macro pins are listed one by one.
 set worst [dict create]
 set over 0
+set over_pins {}
 foreach entry $tree_pins {
     lassign $entry name kind
     set pin [get_pins $name]
@@ -234,7 +235,19 @@ foreach entry $tree_pins {
     if {$slew_limit ne "none" && $slew > $slew_limit && $kind in $slew_kinds} {
         fail [format "clock slew %.1f ps at %s is over %s ps" $slew $name $slew_limit]
         incr over
+        lappend over_pins [list $name $slew]
     }
+}
+# At the typical corner after a flow stage, the pins over the limit are
+# also written to the stage's results, one line a pin (its name as the
+# database gives it, and its slew): the repair stage's hold_eco.tcl gives
+# the register pins in the list after routing a leaf of their own.
+if {$clock_corner eq "typ" && [info exists ::env(FLOW_STAGE)] && [info exists ::env(RESULTS_DIR)]} {
+    set list_file [open $::env(RESULTS_DIR)/clock_slew_typ_$::env(FLOW_STAGE).txt w]
+    foreach entry $over_pins {
+        puts $list_file $entry
+    }
+    close $list_file
 }
 puts [format "clock slew: %d of %d pins of the tree over the limit (%s corner, limit %s on %s)" $over [llength $tree_pins] $clock_corner $slew_limit [join $slew_kinds ", "]]
 foreach kind {buffer gate macro_gate macro_pin sink} {
