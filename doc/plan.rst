@@ -332,6 +332,8 @@ The tree is built by flow/clock_tree.tcl rather than by the tree builder, whose 
 * The divider's gate (ICGx8DC) hangs on a region buffer, one stage ahead of the leaves, and ``axi_clk`` has leaves of its own behind it.
 * Each macro's own clock gate becomes an ICGx5, stands beside the macro's clock pin and hangs on its region buffer, one stage ahead of the leaves, as the divider's gate does. Into a 25 fF macro clock pin an ICGx5 takes about 45.7 to 51.5 ps at SS, against 29.5 to 33.7 ps for the BUFx12f that clocked each macro before the gates (design review, Power revision C, C2). The 16 ps or so between them is about what the tap stage costs, so the macro clock pins arrive near their times of release 2.0. The script stops if a gate drives anything but one macro clock pin, or if a macro clock pin has no gate of its own.
 * After the tree, early leaves and taps are stepped down to weaker cells and late ones up to stronger ones, toward a band of 40 ps. The macro gates are leaves here and can move between ICGx3 and ICGx8DC like the other gate copies.
+* Last in the tree stage, each leaf is held to sign-off's 60 ps of clock-pin slew at the typical corner. The stage times only SS and FF, and the placement estimate prices a leaf's wire at about half of what the router lays (a leaf of run ``rev4-4`` read 46.6 ps at TT on it and 69.56 ps at sign-off), so each leaf net's wire is taken at twice its estimate, and a leaf over 70 ps at SS steps up its ladder or, at the top, is split in two (flow/post_cts.tcl, LEAF SLEW).
+* From global routing on, the flow checks the clock pins of registers and macros at the typical corner against 60 ps on each stage's own parasitics (flow/checks.mk). The pins over the limit after routing move, in the repair stage, to a copy of their leaf's cell placed among them, since a larger cell does little for the far end of a long leaf wire (flow/hold_eco.tcl).
 
 The paths from ``rd_out`` (the rule check, the ECO's ack compare, the trace read select) and the hold checks at the macro inputs depend on when each macro clock arrives, and run ``release-2.0`` closed at +10.6 ps of setup at SS and +7.5 ps of hold at FF. These margins are not assumed to carry over to the gated tree. The own check ``make macro-clock-report`` prints each macro clock pin's arrival at SS and FF beside that of release 2.0, and the stages that closed release 2.0 close whatever moves. The insertion and skew limits apply to every macro clock pin as to any other sink, and the own clock tree check includes them.
 
