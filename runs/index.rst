@@ -691,6 +691,24 @@ One row a run that reached a stage. Timing is func mode at the slow corner (SS, 
      - 0
      - clean
      - 24,735.6 (10,690.8 cells), 64.4%
+   * - ``rev4-5``
+     - the tree stage's leaf slew step (141 leaves stepped up) on ``rev4-4``'s placement
+     - detailed route
+     - -41.7
+     - -2,766.8
+     - +20.5 SS, +1.6 FF
+     - 0
+     - 0
+     - 24,958
+   * - ``rev4-5`` repair (not finished)
+     - 861 cells to SLVT, 131 hold and 16 slew buffers, whole route in progress
+     - repair
+     - +5.5 before the whole route
+     -
+     - +11.6 SS, -1.5 FF before the hold buffers
+     -
+     -
+     -
 
 Records:
 
@@ -723,3 +741,4 @@ Records:
 * rev4-1.rst: revision 4, its three trace path fixes with the bench runs that fail before them, the SLVT and routed-layer own checks, and run ``rev4-1``, which is not signed off.
 * mutants_rev4.rst: the mutant draws of revision 4, the trigger run that catches survivor 101 and the proof for survivor 14.
 * rev4-2.rst: runs ``rev4-2``, ``rev4-3`` and ``rev4-4`` after ``rev4-1``, the ring gate enables registered with the lanes, the trials of placement buffering and hold repair, the scan chains ordered by clock leaf, and the utilization that stays open.
+* rev4-5.rst: the clock leaf of ``rev4-4`` that missed the clock pin slew at TT, the tree stage's leaf slew step and the flow's clock check at TT (seen failing on ``rev4-4``'s tree), the trials ``rev4-t4`` to ``rev4-t7`` on utilization, and run ``rev4-5`` up to its repair stage.
