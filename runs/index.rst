@@ -701,11 +701,11 @@ One row a run that reached a stage. Timing is func mode at the slow corner (SS, 
      - 0
      - 24,958
    * - ``rev4-5`` repair (not finished)
-     - 861 cells to SLVT, 131 hold and 16 slew buffers, whole route in progress
+     - 861 cells to SLVT, 131 hold and 16 slew buffers, one whole route (0 violations), 45 cells to SLVT
      - repair
-     - +5.5 before the whole route
+     - +5.5
      -
-     - +11.6 SS, -1.5 FF before the hold buffers
+     - +27.7 SS (FF not yet timed)
      -
      -
      -

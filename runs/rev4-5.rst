@@ -97,14 +97,14 @@ Synthesis, floorplan and placement come from build ``A`` above (commit a479fbe, 
    * - detailed route
      - 0 violations; setup -41.7 ps (TNS -2.8 ns), hold +20.5 ps at SS and +1.6 ps at FF; clock pins at TT on the extraction: none over 60 ps, 57.4 ps at worst (``u_encoder0.time_delta[0]``), so the repair stage's list is empty
    * - repair (not finished)
-     - 861 cells to SLVT on the routed extraction: setup -41.7 to +5.5 ps, hold +11.6 ps at SS; hold lists of 130 endpoints at FF (-1.5 ps at worst) and SS, 131 hold buffers, 16 slew buffers on 4 nets, no clock pin to move, 0 cells to a larger drive; the whole route of 75,074 nets was in its third pass of detailed routing when this record was made
+     - 861 cells to SLVT on the routed extraction: setup -41.7 to +5.5 ps, hold +11.6 ps at SS; hold lists of 130 endpoints at FF (-1.5 ps at worst) and SS, 131 hold buffers, 16 slew buffers on 4 nets, no clock pin to move, 0 cells to a larger drive; a whole route of 75,074 nets (0 violations); on its extraction setup -7.0 ps, then 45 cells to SLVT: setup +5.5 ps, hold +27.7 ps at SS. The lists of hold below 5 ps at FF and SS after the whole route, their swaps to RVT and the final stage had not run when this record was made
 
 The run has no final layout, so none of sign-off's figures, the own checks or the layout picture exist for it.
 
 Where it stands
 ---------------
 
-* Clock pin slew at TT: on run ``rev4-5``'s routed extraction the flow's check reads 57.4 ps at worst and no register or macro clock pin over 60 ps, where the same leaf read 69.56 ps at sign-off in ``rev4-4``. The repair stage's whole route lays every net again, and the checks after the repair and final stages read the result at TT. Sign-off has not judged it, so the rows stay in the pending list.
+* Clock pin slew at TT: on run ``rev4-5``'s routed extraction the flow's check reads 57.4 ps at worst and no register or macro clock pin over 60 ps, where the same leaf read 69.56 ps at sign-off in ``rev4-4``. The repair stage's whole route laid every net again; the checks after the repair and final stages, which read the result at TT, had not run. Sign-off has not judged it, so the rows stay in the pending list.
 * The global routing estimate was pessimistic for that leaf in this run (64.4 ps against 57.4 ps after routing), so the stage check after global routing fails while the routed layout passes. That failure is listed (``own_layout_stages``).
 * Utilization: 24,958 um2 (64.5%) after detailed routing, about 40 um2 more than ``rev4-4`` at the same stage, for the larger leaf cells. The next step that the trials point to is ``repair_timing -recover_power`` in the tree stage (60 um2 at unchanged slack), which with the placement's buffers still leaves about 90 um2 to find.
 
